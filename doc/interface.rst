@@ -1,0 +1,643 @@
+Cornflower-DEPKT interface
+==========================
+
+Cornflower-DEPKT takes RTP datagrams that carry ST 2110-20 video (RFC 4175
+payload, YCbCr 4:2:2, 10-bit) for four channels from one 64-bit AXI4-Stream
+and plays each channel out as 20-bit BT.1120 video with a forwarded clock.
+This document gives what you see at the ports and registers of the block
+top ``depkt`` and of the channel partition ``depkt_channel``, fully enough to
+drive and check the block. Sizes, floorplan and clocking are in the plan.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Use
+   * - ``clk_core``
+     - 120 MHz (25 MHz in scan shift)
+     - ingress, parser, dispatch, registers, write side of each channel
+   * - ``clk_video``
+     - 74.25/1.001 MHz
+     - BT.1120 timing and output; asynchronous to ``clk_core``
+   * - ``vid0_clk`` to ``vid3_clk``
+     - as ``clk_video``
+     - forwarded clock of each channel, rising edge aligned with its data
+
+Both resets are active low and asserted asynchronously. Each is released
+through a synchronizer in every clock domain of each level, and each also
+reaches the other clock domain as a synchronous clear, so that no register
+of one domain is cleared asynchronously while the other domain runs on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it leaves
+   * - ``rst_core_n``
+     - skid buffer, parser, loss counters, credit counters, every register of
+       the register map, each channel's aligner, write queue, scheduler and
+       reader; through the video domain each channel's FIFO, BT.1120 timing
+       and output, which return to blanking and unlocked
+     - nothing; after release every channel clears its coverage store, and
+       ``s_axis_tready`` stays low until all four are done
+   * - ``rst_video_n``
+     - each channel's FIFO read side, BT.1120 timing, output enable
+       synchronizers and the top's launch registers; through the core domain
+       each channel's reader, FIFO write side and lock state, so that every
+       channel unlocks
+     - the register map, counters and the ingress path, which go on
+       accepting traffic; entries for an unlocked channel are dropped and
+       their credits returned
+
+The minimum length of either reset is 16 periods of ``clk_video``
+(216 ns), with both clocks running. This covers the two-stage synchronizer
+of the slower clock, the cross-domain clear and the FIFO flush handshake.
+After ``rst_core_n`` rises, ``s_axis_tready`` stays low for at most 100
+``clk_core`` cycles while the coverage stores are cleared. The register
+port answers a request that is already pending when a reset ends, at the
+earliest three ``clk_core`` cycles after release.
+
+While a reset is asserted, ``s_axis_tready`` and ``reg_ack`` are low, every
+``vidN_clk`` is stopped low and every ``vidN_data`` is at blanking level.
+
+Top ``depkt`` ports
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - west
+     - core clock, also the scan shift clock
+   * - ``clk_video``
+     - in
+     - 1
+     - south, centre
+     - video clock from the genlocked clock cleaner
+   * - ``rst_core_n``, ``rst_video_n``
+     - in
+     - 1
+     - west
+     - asynchronous resets, active low
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - west
+     - 0 in functional mode, both 1 in scan shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 11
+     - west
+     - scan chains 0 to 10; ``scan_out`` is 0 until chains are stitched
+   * - ``s_axis_tvalid``, ``s_axis_tready``
+     - in, out
+     - 1
+     - north
+     - AXI4-Stream handshake
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - north
+     - datagram bytes, byte 0 of the datagram in bits 7:0 of its first word
+   * - ``s_axis_tkeep``
+     - in
+     - 8
+     - north
+     - byte enables; all ones except on the last word, where the bytes held
+       are contiguous from lane 0
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - north
+     - last word of a datagram
+   * - ``s_axis_tdest``
+     - in
+     - 2
+     - north
+     - channel, held for the whole datagram
+   * - ``reg_req``, ``reg_ack``
+     - in, out
+     - 1
+     - west
+     - register port four-phase handshake
+   * - ``reg_write``
+     - in
+     - 1
+     - west
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 12
+     - west
+     - byte address, bits 1:0 ignored
+   * - ``reg_wdata``, ``reg_rdata``
+     - in, out
+     - 32
+     - west
+     - write data; read data, valid while ``reg_ack`` is high
+   * - ``vid0_data`` to ``vid3_data``
+     - out
+     - 20
+     - south
+     - BT.1120 data: bits 19:10 luma (Y), bits 9:0 chroma (Cb, Cr)
+   * - ``vid0_clk`` to ``vid3_clk``
+     - out
+     - 1
+     - south
+     - forwarded clock; data changes on its rising edge
+
+Every input except the clocks and resets is captured in a register in the
+block, and every output except ``vidN_clk`` comes from a register.
+
+Ingress stream
+--------------
+
+A transfer takes place in each ``clk_core`` cycle in which ``s_axis_tvalid``
+and ``s_axis_tready`` are both high. A datagram is the RTP packet (the UDP
+payload) of one channel, from the first byte of its RTP header up to the
+word with ``s_axis_tlast``. The block accepts one word in every cycle,
+headers included, and at most one idle cycle per datagram, into any mix of
+channels. ``s_axis_tready`` depends only on internal state, never on
+``s_axis_tvalid``.
+
+``s_axis_tready`` falls within four ``clk_core`` cycles of a channel's
+write queue filling, and words sent before it fell are absorbed. It is low
+during ``rst_core_n`` and while the coverage stores are cleared after it.
+
+After ``rst_core_n`` is released, the block discards every word up to and
+including the first word with ``s_axis_tlast``, because a reset in the middle
+of a datagram would otherwise let its payload be parsed as a header. If the
+reset fell between two datagrams, one whole datagram is discarded. The
+discarded words are not counted.
+
+Datagram format
+---------------
+
+Fields are in network byte order. Byte ``n`` of the datagram is bits
+``8(n mod 8)+7 : 8(n mod 8)`` of word ``n div 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Rule
+   * - 0
+     - V (7:6), P (5), X (4), CC (3:0)
+     - V must be 2, X must be 0, CC must be 0; P is ignored
+   * - 1
+     - M (7), PT (6:0)
+     - ignored
+   * - 2 to 3
+     - sequence number, low 16 bits
+     -
+   * - 4 to 11
+     - timestamp, SSRC
+     - ignored
+   * - 12 to 13
+     - extended sequence number, high 16 bits
+     -
+   * - 14 + 6k to 19 + 6k
+     - sample row data header k (k = 0, 1, 2): length (16 bits), F (1) and
+       row (15), C (1) and offset (15)
+     - C = 1 means another header follows; at most three headers
+   * - 20, 26 or 32 onwards
+     - segment data, the segments in header order, each directly after the
+       previous one
+     - bytes beyond the last segment are ignored
+
+A segment holds ``length`` bytes of pixel groups of 5 bytes (Cb, Y0, Cr, Y1,
+10 bits each, most significant bit first), starting at pixel ``offset`` of
+row ``row`` in field ``F``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Rows per field
+     - F
+     - Line width
+   * - 1080i (``FORMAT`` = 0)
+     - 540, in two fields
+     - 0 for the first field, 1 for the second
+     - 1920 pixels, 4,800 bytes, 600 line words
+   * - 720p (``FORMAT`` = 1)
+     - 720
+     - 0
+     - 1280 pixels, 3,200 bytes, 400 line words
+
+A datagram is malformed, is counted in ``MALFORMED`` and its remaining
+payload is dropped from the point where the fault is found, if any of these
+hold:
+
+* V is not 2, X is 1 or CC is not 0 (the whole datagram is dropped),
+* the datagram ends before its last sample row data header, or before the
+  bytes that its headers announce,
+* the C bit of the third header is 1,
+* a segment length is not a multiple of 5 or is below 10, or an offset is odd,
+* ``s_axis_tkeep`` is not all ones on a word other than the last, or is not
+  contiguous from lane 0 on the last.
+
+Bytes already passed to the channel before the fault was found stay written.
+A segment whose row is beyond the format's rows (or F = 1 in 720p) is not
+malformed, it is out of window. Bytes of a segment beyond the end of the
+line are dropped.
+
+Sequence numbers
+----------------
+
+Each channel keeps the expected extended sequence number, the
+concatenation of the extended and the plain sequence number, for datagrams
+whose first 16 bytes pass the V, X and CC rules. The first such datagram
+after ``rst_core_n`` or after a counter clear only sets the expected number
+to its own plus one. For every later one, with ``d`` = received minus
+expected (modulo 2\ :sup:`32`):
+
+* ``d`` = 0: in order; expected becomes received plus one,
+* 0 < ``d`` < 2\ :sup:`31`: ``LOST`` grows by ``d``; expected becomes received
+  plus one,
+* otherwise (duplicate or late): ``REORDER`` grows by one; expected is kept.
+
+The payload of a duplicate or late datagram is still written, subject to the
+write window. Every counter is 32 bits and stops at its maximum.
+
+Line buffer, write window and concealment
+-----------------------------------------
+
+Each channel writes payload into a three-line buffer by row and pixel
+offset, and a reader plays the rows out in raster order. Rows are numbered in
+stream order: in 1080i, row ``r`` of field ``F`` is stream row ``540F + r``
+(0 to 1079), in 720p stream row ``r`` (0 to 719), and the row after the last
+is 0. Stream row ``n`` uses line slot ``n mod 3``. Byte ``b`` of a row is pixel
+group byte ``b`` counted from pixel 0 (pixel ``p`` starts at byte
+``5p / 2``), in line word ``b div 8``, byte lane ``b mod 8``.
+
+While the reader plays stream row R:
+
+* entries for row R and R+1 are written,
+* an entry for row R+2 is written only if the reader has passed the last line
+  word that the entry touches, because that slot still holds row R-1,
+* every other entry is dropped and counted in ``WINDOW_DROPS``, and its
+  credit is returned at once; no entry waits for the reader.
+
+A line word counts as received once all eight of its bytes have been
+written since its slot was last opened, by one segment or by two adjacent
+segments of the same row, the second starting exactly where the first ended.
+The reader reads each line word of row R in order. A word that was not
+received is concealed: the reader plays the same word of the row before, and
+writes it into row R's slot so that the next row can conceal from it. If no
+row has been played since the channel locked, the concealed word is black
+(Y 0x040, Cb and Cr 0x200, bytes ``80 04 02 00 40`` repeating from pixel 0).
+Each concealed word is counted in ``CONCEALED``.
+
+A word written after the reader has passed it is not played. A coverage bit
+is never seen before the data it covers, so a race between a write and the
+reader can only conceal a word, never show stale data.
+
+Lock to the stream
+------------------
+
+A channel is unlocked after either reset, while ``ENABLE`` is 0, after a
+change of ``FORMAT``, after ``UNLOCK_LIMIT`` consecutive segments out of
+window (a segment whose row is not R, R+1 or R+2 when it starts), and after a
+FIFO underrun. On unlocking, the channel stops its reader, flushes its FIFO,
+word converter and BT.1120 timing through a handshake with the video domain,
+and shows flat blanking with no timing references. Once the flush is done,
+it waits for the first segment of row 0 of the first field (F = 0) with
+``ENABLE`` set, and locks there. Entries before the lock are dropped and not
+counted.
+
+At the lock the reader stands at the row before stream row 0, with every
+word passed, so rows 0 and 1 are written. The video domain starts its
+timing so that the first active sample of row 0 comes ``LEAD`` cycles of
+``clk_video`` after the lock event reaches it. In each field the video domain
+signals the reader 1,024 samples before the field's first active sample, and
+only then does the reader move from the last row of the previous field to
+row 0 of the new one. A ``LEAD`` below 1,100 is not supported.
+
+A sender whose fields are spaced by exactly half a frame arrives 0.5 line
+earlier, relative to the raster, in the second field of 1080i than in the
+first, because the BT.1120 raster puts 563 lines between the fields' first
+active lines. The reset value of ``LEAD``, 2,420 samples (1.1 lines), gives
+a lead of 1.1 lines in the first field and 1.6 in the second, both inside the
+two-line window.
+
+Video output
+------------
+
+Timing follows BT.1120 with the line starting at EAV. Samples 0 to 3 are
+EAV, then horizontal blanking, then SAV, then the active samples. EAV and SAV
+are 0x3FF, 0x000, 0x000, XYZ on both luma and chroma, where XYZ is
+``1 F V H P3 P2 P1 P0 0 0`` with the usual protection bits. Blanking is
+Y 0x040 and C 0x200; line number and CRC words are left at blanking level,
+for the serializer to insert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Format
+     - Samples per line
+     - SAV
+     - Active samples
+     - Lines
+     - Active lines
+     - F = 1
+   * - 1080i
+     - 2,200
+     - 276 to 279
+     - 280 to 2,199
+     - 1,125
+     - 21 to 560, 584 to 1,123
+     - lines 564 to 1,125
+   * - 720p
+     - 1,650
+     - 366 to 369
+     - 370 to 1,649
+     - 750
+     - 26 to 745
+     - never
+
+V is 1 on every line that is not active. In an active line, pixel group
+``Cb Y0 Cr Y1`` is played as two samples, ``{Y0, Cb}`` then ``{Y1, Cr}``.
+
+``vidN_clk`` runs while the channel's ``ENABLE`` is 1 and no reset is
+asserted. ``vidN_data`` changes on its rising edge and is within ±250 ps of
+it at the pins. When ``ENABLE`` falls, the output shows blanking for at
+least two cycles, then ``vidN_clk`` stops low within 16 cycles and
+``vidN_data`` holds blanking. When ``ENABLE`` rises, ``vidN_clk`` starts
+within 16 cycles with blanking until the channel locks.
+
+If the FIFO is empty when an active sample is due, the sample is black,
+``UNDERRUN`` is set and the channel unlocks.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_core``. You raise
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and hold
+all of them until ``reg_ack`` is high. ``reg_rdata`` is valid while
+``reg_ack`` is high. You then drop ``reg_req``, and the block drops
+``reg_ack``; the next request may start once ``reg_ack`` is low. ``reg_ack``
+rises within 8 cycles of ``reg_req``. A write takes effect in the cycle
+``reg_ack`` rises. No request is acknowledged while ``rst_core_n`` is low or
+before its synchronizer has released the register block. Unmapped addresses
+read 0 and ignore writes, and are acknowledged.
+
+Registers are 32 bits. Fields not listed read 0. Channel ``N`` (0 to 3) has
+its registers at ``0x100 (N + 1)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4450_4B54
+     - block identifier
+   * - 0x004
+     - ``LOCKED``
+     - RO
+     - 0
+     - bit N: channel N is locked
+   * - 0x008
+     - ``CLEAR``
+     - WO
+     - 0
+     - bit N: write 1 to clear channel N's counters and its sequence state
+   * - 0x00C
+     - ``SCRATCH``
+     - RW
+     - 0
+     - free for software
+   * - base + 0x00
+     - ``CTRL``
+     - RW
+     - 0
+     - bit 0 ``ENABLE`` (output on); bit 1 ``FORMAT`` (0 1080i, 1 720p)
+   * - base + 0x04
+     - ``LEAD``
+     - RW
+     - 2,420
+     - bits 15:0: ``clk_video`` cycles from the lock event to row 0
+   * - base + 0x08
+     - ``UNLOCK_LIMIT``
+     - RW
+     - 16
+     - bits 7:0: consecutive out-of-window segments that unlock; 0 never
+   * - base + 0x0C
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 locked; bit 1 ``UNDERRUN`` (sticky, cleared by ``CLEAR``)
+   * - base + 0x10
+     - ``RX_COUNT``
+     - RO
+     - 0
+     - datagrams received
+   * - base + 0x14
+     - ``LOST``
+     - RO
+     - 0
+     - datagrams missing from the sequence
+   * - base + 0x18
+     - ``REORDER``
+     - RO
+     - 0
+     - duplicate or late datagrams
+   * - base + 0x1C
+     - ``MALFORMED``
+     - RO
+     - 0
+     - malformed datagrams
+   * - base + 0x20
+     - ``WINDOW_DROPS``
+     - RO
+     - 0
+     - bits 15:0: entries dropped by the write window while locked
+   * - base + 0x24
+     - ``CONCEALED``
+     - RO
+     - 0
+     - bits 15:0: line words concealed
+   * - base + 0x28
+     - ``EXPECTED``
+     - RO
+     - 0
+     - next expected extended sequence number
+
+Counters stop at their maximum. ``LEAD`` is sampled at each lock, so a write
+while locked takes effect at the next lock. A write of ``CTRL`` that changes
+``FORMAT`` unlocks the channel. A ``CLEAR`` in the same cycle as a counter
+increment leaves the counter at 0. A channel's ``WINDOW_DROPS``,
+``CONCEALED`` and ``UNDERRUN`` reach the register block through pipeline
+registers, so a read shows them as they were up to 4 cycles earlier.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Outcome
+   * - queue head and reader on one bank in one cycle
+     - the queue head wins unless the reader's prefetch is below its low
+       mark; the loser retries next cycle; data of the two never mix
+   * - coverage set and slot clear on one coverage word
+     - the clear runs before any set of the slot's new row; a set for the
+       old row that is still pending when the slot reopens is discarded
+   * - coverage read and a pending set of the same word
+     - the reader sees the set only if the data is already in the bank
+   * - a write and the reader on one line word
+     - the word is either played from the write or concealed, never mixed
+   * - FIFO write side and read side on an empty or full FIFO
+     - Gray pointers through two-stage synchronizers; the writer waits on
+       full, the reader on empty (underrun rule above)
+   * - register write and traffic
+     - ``ENABLE``, ``FORMAT``, ``UNLOCK_LIMIT`` reach the channel within 4
+       cycles; ``LEAD`` at the next lock
+   * - ``CLEAR`` and a counter increment in one cycle
+     - the counter is 0
+   * - two channels' datagrams
+     - channels are independent; a datagram is never interleaved with
+       another on the stream
+
+Channel partition ``depkt_channel``
+-----------------------------------
+
+The top connects each partition through the ports below. Every port except
+clocks and resets is registered inside the partition, and every output comes
+from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk_core``, ``rst_core_n``, ``rst_video_n``
+     - in
+     - 1
+     - north
+     - clock and resets
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - north
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - north
+     - chain 0 on ``clk_core``, chain 1 on ``clk_video``
+   * - ``disp_valid``
+     - in
+     - 1
+     - north
+     - a dispatch beat
+   * - ``disp_data``
+     - in
+     - 64
+     - north
+     - the bus word, lanes as on ``s_axis_tdata``
+   * - ``disp_keep``
+     - in
+     - 8
+     - north
+     - lanes that hold segment bytes
+   * - ``disp_start``
+     - in
+     - 1
+     - north
+     - a segment starts in this beat at lane ``disp_lane``
+   * - ``disp_lane``
+     - in
+     - 3
+     - north
+     - first lane of the new segment; lanes below it that are kept belong to
+       the previous segment
+   * - ``disp_row``, ``disp_field``, ``disp_offset``
+     - in
+     - 10, 1, 11
+     - north
+     - row, F and pixel offset of the new segment (valid with ``disp_start``)
+   * - ``credit_return``
+     - out
+     - 2
+     - north
+     - credits returned this cycle (0, 1 or 2)
+   * - ``cfg_enable``, ``cfg_format``
+     - in
+     - 1
+     - north
+     - ``ENABLE`` and ``FORMAT``
+   * - ``cfg_lead``
+     - in
+     - 16
+     - north
+     - ``LEAD``
+   * - ``cfg_unlock_limit``
+     - in
+     - 8
+     - north
+     - ``UNLOCK_LIMIT``
+   * - ``cfg_clear``
+     - in
+     - 1
+     - north
+     - one-cycle pulse, clears the channel's counters and ``UNDERRUN``
+   * - ``stat_ready``
+     - out
+     - 1
+     - north
+     - the coverage store is cleared after ``rst_core_n``
+   * - ``stat_locked``, ``stat_underrun``
+     - out
+     - 1
+     - north
+     - lock state, sticky underrun
+   * - ``stat_window_drops``, ``stat_concealed``
+     - out
+     - 16
+     - north
+     - counters
+   * - ``clk_video``
+     - in
+     - 1
+     - south
+     - video clock
+   * - ``pix_data``
+     - out
+     - 20
+     - south
+     - registered BT.1120 sample, as ``vidN_data`` one cycle earlier
+
+A beat makes one write-queue entry for each segment that has bytes in it: two
+when ``disp_start`` is set, ``disp_lane`` is not 0 and a lane below
+``disp_lane`` is kept, otherwise one, and none when ``disp_keep`` is 0. An
+entry holds two adjacent line words (128 data bits, 16 byte enables), the
+slot and the first word's number. The top starts with ``WQ_DEPTH`` credits for
+each channel, takes one for each entry a beat makes before it sends the beat,
+and sends no beat without enough credits. The channel returns one credit for
+each entry written to the banks or dropped, so the count never exceeds
+``WQ_DEPTH``. At most two segments start or end in one beat, because a
+segment is at least 10 bytes long.
