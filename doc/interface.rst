@@ -158,8 +158,9 @@ Top ``depkt`` ports
      - south
      - forwarded clock; data changes on its rising edge
 
-Every input except the clocks and resets is captured in a register in the
-block, and every output except ``vidN_clk`` comes from a register.
+Every input except the clocks, resets, ``test_mode`` and ``scan_en`` is
+captured in a register in the block, and every output except ``vidN_clk``
+comes from a register.
 
 Ingress stream
 --------------
@@ -271,7 +272,8 @@ expected (modulo 2\ :sup:`32`):
 * otherwise (duplicate or late): ``REORDER`` grows by one; expected is kept.
 
 The payload of a duplicate or late datagram is still written, subject to the
-write window. Every counter is 32 bits and stops at its maximum.
+write window. ``RX_COUNT``, ``LOST``, ``REORDER`` and ``MALFORMED`` are 32
+bits, and every counter stops at its maximum.
 
 Line buffer, write window and concealment
 -----------------------------------------
@@ -315,9 +317,9 @@ window (a segment whose row is not R, R+1 or R+2 when it starts), and after a
 FIFO underrun. On unlocking, the channel stops its reader, flushes its FIFO,
 word converter and BT.1120 timing through a handshake with the video domain,
 and shows flat blanking with no timing references. Once the flush is done,
-it waits for the first segment of row 0 of the first field (F = 0) with
-``ENABLE`` set, and locks there. Entries before the lock are dropped and not
-counted.
+it waits for a segment of row 0 of the first field (F = 0) that starts at
+pixel offset 0, with ``ENABLE`` set, and locks there. Entries before the
+lock are dropped and not counted.
 
 At the lock the reader stands at the row before stream row 0, with every
 word passed, so rows 0 and 1 are written. The video domain starts its
@@ -330,9 +332,10 @@ row 0 of the new one. A ``LEAD`` below 1,100 is not supported.
 A sender whose fields are spaced by exactly half a frame arrives 0.5 line
 earlier, relative to the raster, in the second field of 1080i than in the
 first, because the BT.1120 raster puts 563 lines between the fields' first
-active lines. The reset value of ``LEAD``, 2,420 samples (1.1 lines), gives
-a lead of 1.1 lines in the first field and 1.6 in the second, both inside the
-two-line window.
+active lines. The reset value of ``LEAD``, 2,420 samples (1.1 lines in
+1080i), gives a lead of 1.1 lines in the first field and 1.6 in the second,
+both inside the two-line window. In 720p the same value is 1.47 lines, and
+1,815 gives 1.1 lines.
 
 Video output
 ------------
@@ -523,8 +526,10 @@ Channel partition ``depkt_channel``
 -----------------------------------
 
 The top connects each partition through the ports below. Every port except
-clocks and resets is registered inside the partition, and every output comes
-from a register.
+clocks, resets, ``test_mode`` and ``scan_en`` is registered inside the
+partition, and every output comes from a register. The top sends a row of
+1,023 or more as 1,023 and an offset of 2,047 or more as 2,047, so that the
+channel treats both as beyond the format.
 
 .. list-table::
    :header-rows: 1
