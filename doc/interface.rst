@@ -301,7 +301,7 @@ The reader reads each line word of row R in order. A word that was not
 received is concealed: the reader plays the same word of the row before, and
 writes it into row R's slot so that the next row can conceal from it. If no
 row has been played since the channel locked, the concealed word is black
-(Y 0x040, Cb and Cr 0x200, bytes ``80 04 02 00 40`` repeating from pixel 0).
+(Y 0x040, Cb and Cr 0x200, bytes ``80 04 08 00 40`` repeating from pixel 0).
 Each concealed word is counted in ``CONCEALED``.
 
 A word written after the reader has passed it is not played. A coverage bit

@@ -1,0 +1,895 @@
+#!/usr/bin/env python3
+# Cornflower-DEPKT bench cases
+
+import argparse
+import filecmp
+import os
+import random
+import shutil
+import sys
+import tempfile
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import depkt_model as model
+from depkt_model import FORMAT_1080I, FORMAT_720P, VIDEO_CYCLE, Run, Segment
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+HEADER = '# Written by model/cases.py, do not edit by hand'
+ALL = 0xFFFFFFFF
+
+
+# Datagrams of one sender
+
+class Packet:
+    def __init__(self, cycle, sender, chunks, label):
+        self.cycle = cycle
+        self.sender = sender
+        self.channel = sender.channel
+        self.chunks = chunks
+        self.label = label
+        self.build = None
+        self.sequence = None
+        self.copy_of = None
+        self.lost = False
+        self.gaps = None
+        self.keep_fault = None
+        self.resume = None
+
+    def data(self):
+        if self.build is not None:
+            data, self.keep_fault = self.build(self.sequence)
+            return data
+        return self.sender.datagram(self.sequence, self.chunks)
+
+
+class Sender:
+    def __init__(self, channel, video, sequence):
+        self.channel = channel
+        self.video = video
+        self.sequence = sequence & 0xFFFFFFFF
+        self.ssrc = 0x21100000 + channel
+
+    def take_sequence(self):
+        number = self.sequence
+        self.sequence = (number + 1) & 0xFFFFFFFF
+        return number
+
+    def datagram(self, sequence, chunks):
+        segments = []
+        frame = chunks[0][0]
+        for frame, number, start, length in chunks:
+            field, row = self.video.split(number)
+            data = model.row_payload(self.channel, frame, self.video.code, number)[start:start + length]
+            segments.append(Segment(field, row, start * 2 // 5, data))
+        last = chunks[-1]
+        marker = last[2] + last[3] == self.video.line_bytes and self.video.split(last[1])[1] == self.video.field_rows - 1
+        timestamp = frame * (3003 if self.video.fields == 2 else 1502)
+        return model.build_datagram(sequence, segments, timestamp, self.ssrc, marker)
+
+    def packet(self, cycle, chunks, label=''):
+        return Packet(cycle, self, chunks, label)
+
+    def broken(self, cycle, kind, segment, label, sequence=None):
+        # Build a malformed datagram once its sequence number is known
+        packet = Packet(cycle, self, None, label)
+        packet.sequence = sequence
+        packet.build = lambda number: model.malformed_datagram(kind, number, segment, self.ssrc)
+        return packet
+
+    def copy(self, packet, cycle, label):
+        duplicate = Packet(cycle, self, packet.chunks, label)
+        duplicate.copy_of = packet
+        return duplicate
+
+    def send(self, frame, plan, row0_time, label=''):
+        # Pace datagrams at line rate from the sender's row 0 time
+        packets = []
+        for chunks in plan:
+            _, number, start, _ = chunks[0]
+            lines = self.video.sender_lines(number) + start / self.video.line_bytes
+            cycle = row0_time + lines * self.video.line_cycles
+            chunks = [(frame,) + chunk[1:] for chunk in chunks]
+            packets.append(self.packet(cycle, chunks, label))
+        return packets
+
+
+# Ways of cutting rows into datagrams
+
+def row_plan(video, numbers, size):
+    plan = []
+    for number in numbers:
+        for start in range(0, video.line_bytes, size):
+            plan.append([(0, number, start, min(size, video.line_bytes - start))])
+    return plan
+
+
+def block_plan(video, numbers, size):
+    # Fill every datagram with size bytes, splitting at row ends
+    plan = []
+    chunks = []
+    room = size
+    for number in numbers:
+        start = 0
+        while start < video.line_bytes:
+            length = min(room, video.line_bytes - start)
+            chunks.append((0, number, start, length))
+            start += length
+            room -= length
+            if room == 0:
+                plan.append(chunks)
+                chunks = []
+                room = size
+    if chunks:
+        plan.append(chunks)
+    return plan
+
+
+def mixed_plan(video, numbers, generator):
+    # Cut rows into random segments, one to three to a datagram
+    pieces = []
+    for number in numbers:
+        start = 0
+        while start < video.line_bytes:
+            length = 5 * generator.choice((2, 3, 7, 40, 90, 160, 240, 250))
+            length = min(length, video.line_bytes - start)
+            if video.line_bytes - start - length < 10:
+                length = video.line_bytes - start
+            pieces.append((0, number, start, length))
+            start += length
+    plan = []
+    while pieces:
+        count = min(len(pieces), generator.choice((1, 1, 2, 2, 3, 3)))
+        taken = pieces[:count]
+        while len(taken) > 1 and sum(piece[3] for piece in taken) > 1400:
+            taken.pop()
+        plan.append(taken)
+        pieces = pieces[len(taken):]
+    return plan
+
+
+def short_plan(video, numbers, pattern):
+    # Start each datagram with two ten-byte segments
+    plan = []
+    index = 0
+    for number in numbers:
+        start = 0
+        while start < video.line_bytes:
+            size = pattern[index % len(pattern)]
+            index += 1
+            size = min(size, video.line_bytes - start)
+            chunks = []
+            for length in (10, 10, size - 20):
+                length = min(length, video.line_bytes - start)
+                if length >= 10:
+                    chunks.append((0, number, start, length))
+                    start += length
+            if video.line_bytes - start and video.line_bytes - start < 10:
+                last = chunks[-1]
+                chunks[-1] = last[:3] + (last[3] + video.line_bytes - start,)
+                start = video.line_bytes
+            plan.append(chunks)
+    return plan
+
+
+def preamble(sender):
+    # The first datagram after a core reset is discarded, so lead with a spare one
+    packet = sender.packet(0, [(9, 100, 0, 40)], 'discarded after reset')
+    packet.sequence = (sender.sequence - 3) & 0xFFFFFFFF
+    return packet
+
+
+def emit(run, packets, exact=False):
+    # Number each channel's datagrams in time order, then add them to the stream
+    order = sorted(enumerate(packets), key=lambda item: (item[1].cycle, item[0]))
+    for _, packet in order:
+        if packet.sequence is not None:
+            continue
+        if packet.copy_of is not None:
+            packet.sequence = packet.copy_of.sequence
+        else:
+            packet.sequence = packet.sender.take_sequence()
+    for _, packet in order:
+        if packet.lost:
+            run.stream.note('channel %d, sequence %08x lost' % (packet.channel, packet.sequence))
+            continue
+        data = packet.data()
+        run.stream.add(0 if exact else packet.cycle, packet.channel, data, packet.label, packet.gaps,
+                       packet.keep_fault, packet.resume, exact)
+
+
+def quiet(packets, begin, end):
+    # Move datagrams out of a window so that a reset falls between datagrams
+    moved = [packet for packet in packets if begin <= packet.cycle < end]
+    for packet in moved:
+        packet.cycle = end
+    if moved:
+        moved[0].label = 'first after a reset, discarded'
+
+
+def stop(packets, channel, cycle):
+    # End a sender's frame where it jumps ahead to a new one
+    return [packet for packet in packets if packet.channel != channel or packet.cycle < cycle]
+
+
+def split(packets, channel, cycle, beat=20):
+    # Hold the tail of the last datagram before cycle back until cycle
+    chosen = max((packet for packet in packets if packet.channel == channel and packet.cycle < cycle - 250),
+                 key=lambda packet: packet.cycle)
+    chosen.resume = (beat, cycle)
+    chosen.label = 'held across a reset'
+    return chosen
+
+
+# Script helpers
+
+def control(video, enable=True):
+    return (1 if enable else 0) | (video.code << 1)
+
+
+def write(run, address, value):
+    run.command('write', address, value)
+
+
+def read(run, address, mask=ALL):
+    run.command('read', address, mask)
+
+
+def enable(run, channel, video, lead=None):
+    if lead is not None:
+        write(run, model.register_address('LEAD', channel), lead)
+    write(run, model.register_address('CTRL', channel), control(video))
+
+
+def read_counters(run, channel, names=('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'EXPECTED')):
+    for name in names:
+        read(run, model.register_address(name, channel), 0xFFFF if name in ('WINDOW_DROPS', 'CONCEALED') else ALL)
+
+
+def read_status(run, channel):
+    read(run, model.register_address('STATUS', channel), 0x3)
+
+
+def row_end(video, lock, lead, number):
+    lines = video.raster_line(number) - video.raster_line(0)
+    return lock + 40 + (lead + lines * video.samples_per_line + video.pixels) * VIDEO_CYCLE
+
+
+# Runs
+
+def workload():
+    run = Run('workload', 'Four streams at line rate, channels 0 and 1 in 1080i and 2 and 3 in 720p, LEAD at reset, for throughput and power activity (DR-2, DR-9)')
+    senders = [Sender(0, FORMAT_1080I, 0xFFFFFFF0), Sender(1, FORMAT_1080I, 0x0001FFF8),
+               Sender(2, FORMAT_720P, 0x1234FFF0), Sender(3, FORMAT_720P, 100)]
+    packets = [preamble(senders[0])]
+    packets += senders[0].send(1, row_plan(FORMAT_1080I, range(4), 1200), 400)
+    packets += senders[1].send(1, block_plan(FORMAT_1080I, range(4), 1260), 1100)
+    packets += senders[2].send(1, row_plan(FORMAT_720P, range(5), 1100), 1800)
+    packets += senders[3].send(1, block_plan(FORMAT_720P, range(5), 1260), 2500)
+    emit(run, packets)
+
+    for sender in senders:
+        enable(run, sender.channel, sender.video)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 3, 4)
+    for channel in range(4):
+        read(run, model.register_address('CONCEALED', channel), 0xFFFF)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    for channel in range(4):
+        read_counters(run, channel, ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'WINDOW_DROPS', 'EXPECTED'))
+        read_status(run, channel)
+    read(run, model.register_address('LOCKED'), 0xF)
+    run.command('end')
+    for channel in range(4):
+        run.check(channel, 0, range(3 if channel < 2 else 4))
+    return run
+
+
+def burst():
+    run = Run('burst', 'Datagrams back to back to all four channels while the readers run, rate figures (DR-9)')
+    run.bus_slack = 0.3
+    senders = [Sender(0, FORMAT_1080I, 5000), Sender(1, FORMAT_1080I, 0x7FFFFFFE),
+               Sender(2, FORMAT_720P, 0xFFFE), Sender(3, FORMAT_720P, 1)]
+    lists = [senders[0].send(2, row_plan(FORMAT_1080I, range(2), 1200), 0),
+             senders[1].send(2, row_plan(FORMAT_1080I, range(2), 1200), 0),
+             senders[2].send(2, row_plan(FORMAT_720P, range(2), 1100), 0),
+             senders[3].send(2, block_plan(FORMAT_720P, range(2), 1260), 0)]
+    packets = [preamble(senders[3])]
+    for index in range(max(len(item) for item in lists)):
+        for item in lists:
+            if index < len(item):
+                packets.append(item[index])
+    for order, packet in enumerate(packets):
+        packet.cycle = order
+    emit(run, packets, exact=True)
+
+    for sender in senders:
+        enable(run, sender.channel, sender.video)
+    run.command('wait', 1000)
+    run.command('stream')
+    run.command('wait_stream')
+    run.command('wait', 300)
+    run.command('figures')
+    run.command('wait_rows', 1, 2)
+    run.command('wait', 500)
+    for channel in range(4):
+        read_counters(run, channel, ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'EXPECTED'))
+        read_status(run, channel)
+    read(run, model.register_address('LOCKED'), 0xF)
+    run.command('end')
+    for channel in range(4):
+        run.check(channel, 0, range(2))
+    words = len(run.stream.beats)
+    datagrams = len(run.stream.datagrams)
+    run.notes.append('Offers %d words in %d datagrams, so burst_cycles may be at most %d' % (words, datagrams, words + datagrams))
+    return run
+
+
+def idle():
+    run = Run('idle', 'No streams and every output off for idle power, register read-back with the video clocks stopped')
+    read(run, model.register_address('ID'))
+    read(run, model.register_address('LOCKED'), 0xF)
+    write(run, model.register_address('SCRATCH'), 0x5A5AA5A5)
+    read(run, model.register_address('SCRATCH'))
+    for channel in range(4):
+        read(run, model.register_address('CTRL', channel))
+        read_status(run, channel)
+    run.command('wait', 8000)
+    read(run, model.register_address('SCRATCH'))
+    for channel in range(4):
+        read_counters(run, channel, ('RX_COUNT', 'WINDOW_DROPS', 'CONCEALED'))
+    read(run, model.register_address('LOCKED'), 0xF)
+    run.command('end')
+    return run
+
+
+def lock():
+    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows, relock at pixel 0 (DR-1)')
+    lead = 1500
+    first = Sender(0, FORMAT_1080I, 0x00FFFFF0)
+    second = Sender(2, FORMAT_720P, 77)
+    packets = [preamble(first)]
+
+    # Send rows 300 and 540 of channel 0 before the lock, then frames 1 and 2
+    packets += first.send(0, row_plan(FORMAT_1080I, [300], 1200)[:2], 100 - 300 * FORMAT_1080I.line_cycles)
+    packets += first.send(0, row_plan(FORMAT_1080I, [540], 1200)[:2], 2300 - 562.5 * FORMAT_1080I.line_cycles)
+    packets += first.send(1, row_plan(FORMAT_1080I, range(3), 1200), 4000)
+    lock_time = 4000
+    unlock_time = row_end(FORMAT_1080I, lock_time, lead, 1) + 600
+    stray = []
+    for index in range(6):
+        chunks = [(5, 200 + 3 * index + part, 100 * part, 10) for part in range(3)]
+        stray.append(first.packet(unlock_time + 10 * index, chunks, 'out of window'))
+    relock = unlock_time + 1100
+    packets = stop(packets, 0, unlock_time)
+    packets += stray
+    packets += first.send(2, row_plan(FORMAT_1080I, range(2), 1200), relock)
+
+    # Send row 500 of channel 2 before the lock, frame 1, then frame 2 after the output is off and on
+    packets += second.send(0, row_plan(FORMAT_720P, [500], 1100)[:2], 300 - 500 * FORMAT_720P.line_cycles)
+    packets += second.send(1, row_plan(FORMAT_720P, range(3), 1100), 3000)
+    reenable = row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1) + 800
+    packets += second.send(2, row_plan(FORMAT_720P, range(2), 1100), reenable + 1400)
+    emit(run, packets)
+
+    write(run, model.register_address('LEAD', 0), lead)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait', 1500)
+    write(run, model.register_address('CTRL', 0), control(FORMAT_1080I))
+    write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
+    run.command('wait_rows', 2, 2)
+    read(run, model.register_address('LOCKED'), 0x5)
+    run.command('wait', int(reenable - row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1)))
+    write(run, model.register_address('CTRL', 2), control(FORMAT_720P, False))
+    run.command('wait', 200)
+    write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
+    run.command('wait', int(unlock_time + 400 - reenable - 230))
+    read(run, model.register_address('LOCKED'), 0x1)
+    read_status(run, 0)
+    run.command('wait', int(row_end(FORMAT_1080I, relock, lead, 1) + 600 - unlock_time - 450))
+    read(run, model.register_address('LOCKED'), 0x5)
+    read_status(run, 0)
+    read_counters(run, 0)
+    read_counters(run, 2)
+    run.command('end')
+    run.check(0, 0, range(2))
+    run.check(0, 1, range(2))
+    run.check(2, 0, range(2))
+    run.check(2, 1, range(2))
+    return run
+
+
+def conceal():
+    run = Run('conceal', 'Block-packed loss with words split between datagrams, black after lock, concealment write-back, LOST and CONCEALED (DR-6, DR-8)')
+    first = Sender(1, FORMAT_1080I, 0x0003FFF0)
+    second = Sender(2, FORMAT_720P, 0x0000FFFE)
+    packets = [preamble(first)]
+
+    # Lose the channel 1 datagrams that start inside words 187 and 217 of rows 1 and 2
+    sent = first.send(1, block_plan(FORMAT_1080I, range(5), 1260), 300)
+    sent[5].lost = True
+    sent[9].lost = True
+    packets += sent
+    packets.append(first.copy(sent[13], sent[13].cycle + 300, 'duplicate'))
+
+    # Lose words 100 to 199 of row 0 and 200 to 299 of row 1 on channel 2, swap two datagrams of row 2
+    sent = second.send(1, row_plan(FORMAT_720P, range(6), 800), 600)
+    sent[1].lost = True
+    sent[6].lost = True
+    packets += sent
+    emit(run, packets)
+    swap(run, second, 9, 10)
+
+    enable(run, 1, FORMAT_1080I)
+    enable(run, 2, FORMAT_720P)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 1, 4)
+    for channel in (1, 2):
+        read(run, model.register_address('CONCEALED', channel), 0xFFFF)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    for channel in (1, 2):
+        read_counters(run, channel)
+    run.command('end')
+    run.check(1, 0, range(4))
+    run.check(2, 0, range(4))
+    return run
+
+
+def swap(run, sender, first, second):
+    # Exchange the beats of two datagrams of one channel, keeping their times
+    records = [record for record in run.stream.datagrams if record['dest'] == sender.channel]
+    one, other = records[first], records[second]
+    if one['count'] != other['count']:
+        raise model.ModelError('swap needs datagrams of one size')
+    beats = run.stream.beats
+    for offset in range(one['count']):
+        left = one['first'] + offset
+        right = other['first'] + offset
+        beats[left], beats[right] = beats[left][:1] + beats[right][1:], beats[right][:1] + beats[left][1:]
+    for record in (one, other):
+        run.stream.notes.setdefault(record['first'], []).append('channel %d, swapped' % sender.channel)
+
+
+def segments():
+    run = Run('segments', 'One, two and three segment headers per datagram, segments splitting lines across datagrams and rows')
+    generator = random.Random(2110)
+    first = Sender(0, FORMAT_1080I, 0x00ABFFF0)
+    second = Sender(3, FORMAT_720P, 0x55)
+    packets = [preamble(first)]
+    packets += first.send(3, mixed_plan(FORMAT_1080I, range(4), generator), 300)
+    packets += second.send(3, mixed_plan(FORMAT_720P, range(5), generator), 900)
+    emit(run, packets)
+
+    enable(run, 0, FORMAT_1080I)
+    enable(run, 3, FORMAT_720P)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 3, 4)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    for channel in (0, 3):
+        read_counters(run, channel)
+    run.command('end')
+    run.check(0, 0, range(3))
+    run.check(3, 0, range(4))
+    return run
+
+
+def window():
+    run = Run('window', 'Late, early and malformed datagrams beyond WQ_DEPTH entries, an output-off channel with traffic (DR-4)')
+    senders = [Sender(0, FORMAT_1080I, 0x100), Sender(1, FORMAT_720P, 0x2000),
+               Sender(2, FORMAT_720P, 0x30000), Sender(3, FORMAT_720P, 0xFFFFFFFC)]
+    packets = [preamble(senders[0])]
+
+    # Malformed datagrams while channel 3 waits for row 0
+    segment = Segment(0, 5, 0, model.row_payload(3, 0, 1, 5)[:400])
+    for index, kind in enumerate(model.MALFORMED_KINDS + ('length_five',)):
+        fixed = 0xBAD0 + index if kind in ('version', 'extension', 'csrc') else None
+        packets.append(senders[3].broken(200 + 60 * index, kind, segment, 'malformed ' + kind, fixed))
+    packets += senders[3].send(1, row_plan(FORMAT_720P, range(3), 1000), 1400)
+
+    # Send a late and an early datagram once the channel 0 reader is in row 2
+    sent = senders[0].send(1, row_plan(FORMAT_1080I, range(6), 1200), 300)
+    packets += sent
+    reader_row2 = row_end(FORMAT_1080I, 300, model.LEAD_RESET, 1) + 900
+    packets.append(senders[0].copy(sent[2], reader_row2, 'late, row 0'))
+    packets.append(senders[0].packet(reader_row2 + 200, [(7, 6, 0, 1200)], 'early, row 6, another picture'))
+
+    # Header faults on channel 0 carry another picture, so a wrong write shows
+    for index, kind in enumerate(('length_short', 'odd_offset', 'third_continuation')):
+        wrong = Segment(0, 3, 0, model.row_payload(0, 8, 0, 3)[:1200])
+        packets.append(senders[0].broken(reader_row2 - 1500 + 100 * index, kind, wrong, 'malformed ' + kind))
+
+    # Channels 1 and 2 carry traffic throughout, channel 2 with its output off
+    packets += senders[1].send(1, row_plan(FORMAT_720P, range(6), 1100), 900)
+    packets += senders[2].send(1, block_plan(FORMAT_720P, range(6), 1260), 500)
+    emit(run, packets)
+
+    enable(run, 0, FORMAT_1080I)
+    enable(run, 1, FORMAT_720P)
+    enable(run, 3, FORMAT_720P)
+    write(run, model.register_address('CTRL', 2), control(FORMAT_720P, False))
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 0, 4)
+    read(run, model.register_address('WINDOW_DROPS', 0), 0xFFFF)
+    read(run, model.register_address('WINDOW_DROPS', 2), 0xFFFF)
+    read(run, model.register_address('LOCKED'), 0xF)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    for channel in range(4):
+        names = ('LOST', 'REORDER', 'MALFORMED', 'EXPECTED') if channel in (0, 3) else ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'EXPECTED')
+        read_counters(run, channel, names)
+    run.command('end')
+    run.check(0, 0, range(4))
+    run.check(1, 0, range(4))
+    run.check(3, 0, range(2))
+    return run
+
+
+
+
+
+def gaps():
+    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate (DR-2)')
+    generator = random.Random(1120)
+    senders = [Sender(1, FORMAT_1080I, 0x900), Sender(2, FORMAT_720P, 0xA00), Sender(0, FORMAT_720P, 0xB00)]
+    packets = [preamble(senders[0])]
+    gapped = senders[0].send(1, row_plan(FORMAT_1080I, range(3), 600), 300)
+    gapped += senders[1].send(1, block_plan(FORMAT_720P, range(4), 1260), 700)
+    packets += gapped
+    packets += senders[2].send(1, row_plan(FORMAT_720P, range(4), 400), 1100)
+    for packet in gapped:
+        count = (packet.sender.video.line_bytes + 100) // 8
+        packet.gaps = [generator.randint(1, 20) if index == 0 or generator.random() < 0.1 else 0 for index in range(count)]
+    emit(run, packets)
+
+    for sender in senders:
+        enable(run, sender.channel, sender.video)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 1, 3)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    for sender in senders:
+        read_counters(run, sender.channel)
+    run.command('end')
+    run.check(1, 0, range(3))
+    run.check(2, 0, range(3))
+    run.check(0, 0, range(3))
+    return run
+
+
+def backpressure():
+    run = Run('backpressure', 'Short segments with two entries per word fill a write queue, so s_axis_tready falls within four cycles')
+    run.bus_slack = 1.0
+    first = Sender(0, FORMAT_1080I, 0x4000)
+    second = Sender(1, FORMAT_720P, 0x5000)
+    packets = [preamble(first)]
+    burst_first = first.send(1, short_plan(FORMAT_1080I, range(2), (30, 30, 30, 600, 1200)), 300)
+    burst_second = second.send(1, short_plan(FORMAT_720P, range(2), (30, 30, 800)), 300)
+    merged = []
+    for index in range(max(len(burst_first), len(burst_second))):
+        for item in (burst_first, burst_second):
+            if index < len(item):
+                merged.append(item[index])
+    for packet in merged:
+        packet.cycle = 300
+    packets += merged
+    packets += first.send(1, short_plan(FORMAT_1080I, range(2, 3), (30, 1200)), 300)
+    packets += second.send(1, short_plan(FORMAT_720P, range(2, 4), (30, 800)), 300)
+    emit(run, packets)
+
+    enable(run, 0, FORMAT_1080I)
+    enable(run, 1, FORMAT_720P)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 0, 3)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    for channel in (0, 1):
+        read_counters(run, channel)
+    run.command('end')
+    run.check(0, 0, range(3))
+    run.check(1, 0, range(4))
+    return run
+
+
+def registers():
+    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, accesses in the first cycle after each reset (DR-5)')
+    sender = Sender(1, FORMAT_720P, 0xFFFFFFFE)
+    packets = [preamble(sender)]
+    made = sender.send(0, row_plan(FORMAT_720P, [10], 400), 0)
+    for index, packet in enumerate(made):
+        packet.cycle = 200 + 60 * index
+    made[3].lost = True
+    packets += made
+    packets.append(sender.copy(made[5], 800, 'duplicate'))
+    after_clear = sender.send(0, row_plan(FORMAT_720P, [11], 1600), 0)
+    for packet in after_clear:
+        packet.cycle = 1800
+    packets += after_clear
+    emit(run, packets)
+
+    # Reset values
+    read(run, model.register_address('ID'))
+    read(run, model.register_address('LOCKED'))
+    read(run, model.register_address('CLEAR'))
+    read(run, model.register_address('SCRATCH'))
+    for channel in range(4):
+        for name in model.CHANNEL_REGISTERS:
+            read(run, model.register_address(name, channel))
+
+    # Read and write, with writes to read-only and unmapped addresses ignored
+    for value in (0xFFFFFFFF, 0xA5A5A5A5, 0x00000000, 0x12345678):
+        write(run, model.register_address('SCRATCH'), value)
+        read(run, model.register_address('SCRATCH'))
+    read(run, 0x00F)
+    write(run, model.register_address('ID'), 0)
+    write(run, model.register_address('LOCKED'), 0xF)
+    for address in (0x010, 0x0FC, 0x12C, 0x1FC, 0x50C, 0x80C, 0xFFC):
+        write(run, address, 0xFFFFFFFF)
+        read(run, address)
+    read(run, model.register_address('ID'))
+    read(run, model.register_address('SCRATCH'))
+    for channel in range(4):
+        write(run, model.register_address('LEAD', channel), 0xFFFFFFFF)
+        write(run, model.register_address('UNLOCK_LIMIT', channel), 0xFFFFFFFF)
+        write(run, model.register_address('CTRL', channel), 0xFFFFFFFF)
+        write(run, model.register_address('STATUS', channel), 0xFFFFFFFF)
+        write(run, model.register_address('LOST', channel), 0xFFFFFFFF)
+        for name in ('LEAD', 'UNLOCK_LIMIT', 'CTRL', 'STATUS', 'LOST'):
+            read(run, model.register_address(name, channel))
+        write(run, model.register_address('LEAD', channel), 1100 + channel)
+        write(run, model.register_address('CTRL', channel), 0)
+        read(run, model.register_address('LEAD', channel))
+        read(run, model.register_address('CTRL', channel))
+
+    # Counters from traffic on an output-off channel, then CLEAR
+    run.command('stream')
+    run.command('wait', 1200)
+    read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'WINDOW_DROPS', 'CONCEALED', 'EXPECTED'))
+    write(run, model.register_address('CLEAR'), 0x2)
+    read(run, model.register_address('CLEAR'))
+    read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'EXPECTED'))
+    run.command('wait_stream')
+    run.command('wait', 300)
+    read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'EXPECTED'))
+
+    # Accesses in the first cycle after each reset
+    run.command('reset', 'video', model.RESET_MIN_VIDEO)
+    read(run, model.register_address('SCRATCH'))
+    read(run, model.register_address('LEAD', 2))
+    read(run, model.register_address('RX_COUNT', 1))
+    run.command('reset', 'core', model.RESET_MIN_VIDEO)
+    read(run, model.register_address('SCRATCH'))
+    read(run, model.register_address('LEAD', 2))
+    read(run, model.register_address('RX_COUNT', 1))
+    write(run, model.register_address('SCRATCH'), 0xCAFEF00D)
+    run.command('reset', 'both', model.RESET_MIN_VIDEO)
+    write(run, model.register_address('SCRATCH'), 0x0BADCAFE)
+    read(run, model.register_address('SCRATCH'))
+    read(run, model.register_address('UNLOCK_LIMIT', 3))
+    run.command('end')
+    return run
+
+
+def reset_alone():
+    run = Run('reset_alone', 'Each reset alone at minimum length mid-traffic, core reset mid-datagram and between datagrams, relock after each (DR-5, DR-6)')
+    lead = 1500
+    first = Sender(0, FORMAT_720P, 0x00C0FFEE)
+    second = Sender(3, FORMAT_720P, 0x10)
+    packets = [preamble(first)]
+
+    # Frame 1 until the core resets
+    frame1 = 300
+    packets += first.send(1, row_plan(FORMAT_720P, range(5), 1200), frame1)
+    packets += second.send(1, row_plan(FORMAT_720P, range(5), 800), frame1 + 150)
+    core = int(row_end(FORMAT_720P, frame1, lead, 1) + 1200)
+    split(packets, 0, core)
+    core_second = core + 500
+    quiet(packets, core_second - 400, core_second + 150)
+
+    # Frame 2 after the core resets, with a lost datagram in row 0 of channel 0
+    frame2 = core_second + 1000
+    packets = stop(stop(packets, 0, frame2 - 100), 3, frame2 + 50)
+    sent = first.send(2, row_plan(FORMAT_720P, range(4), 1200), frame2)
+    sent[1].lost = True
+    packets += sent
+    packets += second.send(2, row_plan(FORMAT_720P, range(4), 800), frame2 + 150)
+    video = int(row_end(FORMAT_720P, frame2, lead, 1) + 1200)
+    video_second = video + 150
+
+    # Frame 3 after the video resets
+    frame3 = video_second + 900
+    packets = stop(stop(packets, 0, frame3 - 100), 3, frame3 + 50)
+    packets += first.send(3, row_plan(FORMAT_720P, range(2), 1200), frame3)
+    packets += second.send(3, row_plan(FORMAT_720P, range(2), 800), frame3 + 150)
+    emit(run, packets)
+
+    for channel in (0, 3):
+        enable(run, channel, FORMAT_720P, lead)
+    write(run, model.register_address('UNLOCK_LIMIT', 3), 0)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait', core)
+    run.command('reset', 'core', model.RESET_MIN_VIDEO)
+    for channel in (0, 3):
+        enable(run, channel, FORMAT_720P, lead)
+    run.command('wait', core_second - core - 26 - 4 * 12)
+    run.command('reset', 'core', model.RESET_MIN_VIDEO)
+    for channel in (0, 3):
+        enable(run, channel, FORMAT_720P, lead)
+    write(run, model.register_address('SCRATCH'), 0x600DF00D)
+    run.command('wait', video - core_second - 26 - 5 * 12)
+    run.command('reset', 'video', model.RESET_MIN_VIDEO)
+    read(run, model.register_address('SCRATCH'))
+    run.command('wait', video_second - video - 26 - 12)
+    run.command('reset', 'video', model.RESET_MIN_VIDEO + 4)
+    read(run, model.register_address('CTRL', 0))
+    run.command('wait', int(row_end(FORMAT_720P, frame3 + 150, lead, 1) + 500 - video_second - 33 - 12))
+    read(run, model.register_address('LOCKED'), 0x9)
+    for channel in (0, 3):
+        read_counters(run, channel)
+        read(run, model.register_address('LEAD', channel))
+    run.command('end')
+    for channel in (0, 3):
+        for epoch in range(3):
+            run.check(channel, epoch, range(2))
+    return run
+
+
+def reset_both():
+    run = Run('reset_both', 'Both resets together at minimum length mid-datagram, then traffic, relock and counters (DR-5, DR-6)')
+    lead = 1500
+    first = Sender(1, FORMAT_1080I, 0x7FFFFFF0)
+    second = Sender(2, FORMAT_720P, 0x3000)
+    packets = [preamble(first)]
+    frame1 = 300
+    packets += first.send(1, row_plan(FORMAT_1080I, range(4), 1200), frame1)
+    packets += second.send(1, row_plan(FORMAT_720P, range(5), 1100), frame1 + 200)
+    both = int(row_end(FORMAT_1080I, frame1, lead, 1) + 1400)
+    split(packets, 1, both)
+    frame2 = both + 900
+    packets = stop(stop(packets, 1, frame2 - 100), 2, frame2 + 100)
+    sent = first.send(2, row_plan(FORMAT_1080I, range(3), 1200), frame2)
+    sent[6].lost = True
+    packets += sent
+    packets += second.send(2, row_plan(FORMAT_720P, range(3), 1100), frame2 + 200)
+    emit(run, packets)
+
+    enable(run, 1, FORMAT_1080I, lead)
+    enable(run, 2, FORMAT_720P, lead)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait', both)
+    run.command('reset', 'both', model.RESET_MIN_VIDEO)
+    enable(run, 1, FORMAT_1080I, lead)
+    enable(run, 2, FORMAT_720P, lead)
+    run.command('wait', int(row_end(FORMAT_1080I, frame2, lead, 1) + 300 - both - 26 - 4 * 12))
+    read(run, model.register_address('LOCKED'), 0x6)
+    for channel in (1, 2):
+        read_counters(run, channel)
+    run.command('end')
+    for channel in (1, 2):
+        for epoch in range(2):
+            run.check(channel, epoch, range(2))
+    return run
+
+
+RUNS = (workload, burst, idle, lock, conceal, segments, window, gaps, backpressure, registers, reset_alone, reset_both)
+
+
+# Files
+
+def script_line(command):
+    word = command[0]
+    if word == 'write':
+        return 'write %03x %08x' % (command[1], command[2])
+    if word == 'read':
+        return 'read %03x %08x %08x' % (command[1], command[2], command[3])
+    return ' '.join(str(item) for item in command)
+
+
+def write_run(run, prediction, folder):
+    os.makedirs(folder, exist_ok=True)
+    lines = [HEADER, '# ' + run.summary]
+    lines += ['# ' + note for note in run.notes]
+    lines += [script_line(command) for command in prediction.script]
+    with open(os.path.join(folder, 'script.txt'), 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+    lines = [HEADER]
+    for index, (cycle, dest, last, keep, word) in enumerate(run.stream.beats):
+        lines += ['# ' + text for text in run.stream.notes.get(index, [])]
+        lines.append('%d %d %d %02x %016x' % (cycle, dest, 1 if last else 0, keep, word))
+    lines += ['# ' + text for text in run.stream.notes.get(len(run.stream.beats), [])]
+    with open(os.path.join(folder, 'stream.txt'), 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+
+    for channel in range(4):
+        blocks = prediction.blocks[channel]
+        if not blocks:
+            continue
+        lines = [HEADER]
+        for field, row, showing, samples, _ in blocks:
+            lines.append('row %d %d %d' % (field, row, showing))
+            lines += ['%05x' % sample for sample in samples]
+        with open(os.path.join(folder, 'expect%d.txt' % channel), 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+
+
+def folder_size(folder):
+    return sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
+
+
+def generate(target, selected=None):
+    total = 0
+    for build in RUNS:
+        run = build()
+        if selected and run.name not in selected:
+            continue
+        prediction = model.predict(run)
+        folder = os.path.join(target, run.name)
+        if os.path.isdir(folder):
+            shutil.rmtree(folder)
+        write_run(run, prediction, folder)
+        size = folder_size(folder)
+        total += size
+        rows = ' '.join('%d:%d' % (channel, len(prediction.blocks[channel])) for channel in range(4) if prediction.blocks[channel])
+        cycles = prediction.end[1] - prediction.times[0][0][0] + 30
+        print('%-13s %6.0f cycles, %5d beats, %3d datagrams, rows checked %-15s %7.1f kB, reader slack %s'
+              % (run.name, cycles, len(run.stream.beats), len(run.stream.datagrams),
+                 rows or '-', size / 1000.0, prediction.slack_text()))
+    print('total %.1f kB' % (total / 1000.0))
+
+
+def compare(expected, actual):
+    differences = []
+    names = sorted(set(os.listdir(expected)) | set(os.listdir(actual)))
+    for name in names:
+        if name == 'README.rst':
+            continue
+        left = os.path.join(expected, name)
+        right = os.path.join(actual, name)
+        if os.path.isdir(left) and os.path.isdir(right):
+            match, mismatch, errors = filecmp.cmpfiles(left, right, sorted(set(os.listdir(left)) | set(os.listdir(right))), shallow=False)
+            differences += [os.path.join(name, item) for item in mismatch + errors]
+        elif os.path.exists(left) != os.path.exists(right) or os.path.isdir(left) != os.path.isdir(right):
+            differences.append(name)
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Write the bench cases in tests/cases')
+    parser.add_argument('--check', action='store_true', help='regenerate into a temporary folder and compare')
+    parser.add_argument('--only', nargs='*', help='write only these runs')
+    arguments = parser.parse_args()
+    try:
+        if arguments.check:
+            with tempfile.TemporaryDirectory() as folder:
+                generate(folder)
+                differences = compare(CASES, folder)
+            if differences:
+                print('tests/cases differs from model/cases.py:')
+                for name in differences:
+                    print('  ' + name)
+                return 1
+            print('tests/cases matches model/cases.py')
+            return 0
+        generate(CASES, arguments.only)
+    except model.ModelError as error:
+        print('model error in %s' % error)
+        return 1
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())
