@@ -62,7 +62,9 @@ After ``rst_core_n`` rises, ``s_axis_tready`` stays low for at most 100
 port answers a request that is already pending when a reset ends, at the
 earliest three ``clk_core`` cycles after release.
 
-While a reset is asserted, ``s_axis_tready`` and ``reg_ack`` are low, every
+While ``rst_core_n`` is asserted, ``s_axis_tready`` and ``reg_ack`` are low.
+From the first rising edge of ``clk_video`` after ``rst_video_n`` falls, and
+from the eighth after ``rst_core_n`` falls, until the reset is released, every
 ``vidN_clk`` is stopped low and every ``vidN_data`` is at blanking level.
 
 Top ``depkt`` ports
