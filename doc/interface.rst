@@ -530,7 +530,7 @@ Channel partition ``depkt_channel``
 The top connects each partition through the ports below. Every port except
 clocks, resets, ``test_mode`` and ``scan_en`` is registered inside the
 partition, and every output comes from a register. The top sends a row of
-1,023 or more as 1,023 and an offset of 2,047 or more as 2,047, so that the
+1,023 or more as 1,023 and an offset of 2,046 or more as 2,046, so that the
 channel treats both as beyond the format.
 
 .. list-table::
