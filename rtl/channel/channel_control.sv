@@ -146,7 +146,9 @@ module channel_control (
   assign lock_ready = !locked & !video_reset & (clear_state == CLEAR_DONE) & flush_done & (settle == 3'd0) & drained;
   assign lock_now = lock_ready & enable & lock_candidate;
   assign full_clear_start = (clear_state == CLEAR_START);
-  assign fifo_write_clear = !locked & (video_reset | flush_done);
+  // Clear the write side in the first cycle the video reset is seen, because
+  // the read pointer seen from this domain falls to 0 in that same cycle
+  assign fifo_write_clear = video_reset | (!locked & flush_done);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

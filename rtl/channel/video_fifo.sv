@@ -118,7 +118,7 @@ module video_fifo (
     return binary;
   endfunction
 
-  assert property (@(posedge clk_write)
+  assert property (@(posedge clk_write) disable iff (write_clear)
     write_valid |-> ((write_pointer - to_binary(read_gray_synced)) <= 4'(DEPTH)));
 
   assert property (@(posedge clk_read)
