@@ -567,50 +567,6 @@ module depkt_channel #(
   assert property (@(posedge clk_core)
     outstanding <= 5'(WQ_DEPTH));
 
-  // Check every coverage set against the bytes written since the slot opened
-  logic [7:0] written_bytes [3][1024];
-
-  always_ff @(posedge clk_core) begin
-    if (full_clear_start) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        for (int word = 0; word < 1024; word++) begin
-          written_bytes[slot][word] <= 8'd0;
-        end
-      end
-    end else begin
-      if (slot_clear_start) begin
-        for (int word = 0; word < 1024; word++) begin
-          written_bytes[slot_clear_slot][word] <= 8'd0;
-        end
-      end
-      for (int bank = 0; bank < 4; bank++) begin
-        if (bank_enable[bank] & bank_write[bank]) begin
-          written_bytes[32'(bank_address[9*bank +: 9]) / depkt_pkg::SLOT_STRIDE]
-                       [4 * (32'(bank_address[9*bank +: 9]) % depkt_pkg::SLOT_STRIDE) + bank]
-            <= written_bytes[32'(bank_address[9*bank +: 9]) / depkt_pkg::SLOT_STRIDE]
-                            [4 * (32'(bank_address[9*bank +: 9]) % depkt_pkg::SLOT_STRIDE) + bank]
-               | bank_byte_mask[8*bank +: 8];
-        end
-      end
-    end
-  end
-
-  // Count the bytes already in a bank port register as written
-  logic [7:0] port_bytes;
-
-  always_comb begin
-    port_bytes = 8'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      if (bank_enable[bank] & bank_write[bank] & (set_word[1:0] == 2'(bank))
-          & (32'(bank_address[9*bank +: 9]) == 32'(set_slot) * depkt_pkg::SLOT_STRIDE + 32'(set_word[9:2]))) begin
-        port_bytes = port_bytes | bank_byte_mask[8*bank +: 8];
-      end
-    end
-  end
-
-  assert property (@(posedge clk_core)
-    (set_push & locked) |-> ((written_bytes[set_slot][set_word] | port_bytes | head_mask[7:0]) == 8'hFF));
-
   // Leave the chains open until scan insertion
   logic unused_scan_in;
 

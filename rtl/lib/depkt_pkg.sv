@@ -3,7 +3,7 @@
 package depkt_pkg;
 
   // write queue depth, shared by the channel and the top's credit counters
-  localparam int WQ_DEPTH = 8;
+  localparam int WQ_DEPTH = 12;
 
   // line geometry in 64-bit line words
   localparam int WORDS_1080 = 600;
