@@ -1,0 +1,35 @@
+# Channel partition, ORFS settings
+
+export DESIGN_NAME = depkt_channel
+export PLATFORM = ihp-sg13g2
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export YOSYS_FLAGS = -v 3 -m slang
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/lib/depkt_pkg.sv \
+  $(filter-out %/depkt_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv))) \
+  $(sort $(wildcard $(PROJECT_DIR)/rtl/channel/*.sv))
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/depkt_channel.sdc
+
+# Memories, with views at both sign-off corners
+LINE_BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+COVERAGE = RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(LINE_BANK).lef $(PLATFORM_DIR)/lef/$(COVERAGE).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/$(LINE_BANK)_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/$(COVERAGE)_slow_1p08V_125C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(LINE_BANK).gds $(PLATFORM_DIR)/gds/$(COVERAGE).gds
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(PLATFORM_DIR)/lib/$(LINE_BANK)_fast_1p32V_m55C.lib \
+  $(PLATFORM_DIR)/lib/$(COVERAGE)_fast_1p32V_m55C.lib
+
+# Map at the slow corner, where setup binds
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# The flow SDC reads its clocks from another file, so ABC gets the core period here.
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 400
+export ABC_AREA = 1

@@ -1,0 +1,149 @@
+# Shared stage steps
+
+source $::env(FLOW_SETTINGS)
+set stage_dir $::env(STAGE_DIR)
+set stage_start [clock seconds]
+
+# Print progress with the stage's elapsed time
+proc progress {message} {
+  puts "flow: [expr {[clock seconds] - $::stage_start}] s: $message"
+  flush stdout
+}
+
+proc read_corners {} {
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {name} {
+  read_corners
+  read_db $::stage_dir/$name.odb
+  read_sdc $::env(SDC_FILE)
+  source $::platform_dir/setRC.tcl
+  progress "loaded $name.odb"
+}
+
+# Write through a temporary name, so that a crash never leaves a partial
+# database behind for make to take as done
+proc save_stage {name} {
+  write_db $::stage_dir/$name.odb.partial
+  file rename -force $::stage_dir/$name.odb.partial $::stage_dir/$name.odb
+  progress "wrote $name.odb"
+}
+
+# Convert between microns and database units
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc microns {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Find memories, sorted by name so that bank 0 comes first
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  set sorted {}
+  foreach name [lsort -dictionary [dict keys $found]] {
+    lappend sorted [dict get $found $name]
+  }
+  return $sorted
+}
+
+# Map each kept module instance of the netlist to its module name. The
+# SystemVerilog frontend names each module MODULE$PATH, so the part before the
+# dollar sign is the RTL module.
+proc read_hierarchy {} {
+  set file [open $::netlist]
+  set children {}
+  set module ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^module\s+\\?([^ (]+)} $line -> module]} {
+      continue
+    }
+    if {[regexp {^\s+\\?(\S+)\s+\\?(\S+)\s*\($} $line -> type name]} {
+      dict lappend children $module [list $type $name]
+    }
+  }
+  close $file
+  set ::module_of_instance {}
+  foreach child [dict get $children $::design] {
+    lassign $child type name
+    if {[dict exists $children $type]} {
+      dict set ::module_of_instance $name [lindex [split $type {$}] 0]
+    }
+  }
+}
+
+# Name the unit that holds a cell, or return an empty string for the
+# partition's own logic
+proc unit_of_cell {name} {
+  set top [lindex [split [string map {\\ {}} $name] /] 0]
+  if {[dict exists $::module_of_instance $top]} {
+    return [dict get $::module_of_instance $top]
+  }
+  return ""
+}
+
+# Return the band of a cell, or for a memory the band that its pins face
+proc band_of {inst} {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $::line_bank_master} {
+    return channel
+  }
+  if {$master_name eq $::coverage_master} {
+    return south
+  }
+  set unit [unit_of_cell [$inst getName]]
+  if {[dict exists $::unit_bands $unit]} {
+    return [dict get $::unit_bands $unit]
+  }
+  return $::default_band
+}
+
+# Return the cell area of each band as boxes in microns, from the placed
+# memories. A few rows along the north and south edges are left out, because
+# the global placer fails on a design whose fences cover every row. The south
+# band is drawn around the coverage SRAM.
+proc band_boxes {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set strip [expr {$::port_strip_rows * $row_height}]
+  set x0 [microns [$core xMin]]
+  set x1 [microns [$core xMax]]
+  set banks [instances_of $::line_bank_master]
+  set upper [[lindex $banks 0] getBBox]
+  set lower [[lindex $banks 2] getBBox]
+  set coverage [[lindex [instances_of $::coverage_master] 0] getBBox]
+  set upper_bottom [expr {[microns [$upper yMin]] - $::macro_halo_y}]
+  set upper_top [expr {[microns [$upper yMax]] + $::macro_halo_y}]
+  set lower_bottom [expr {[microns [$lower yMin]] - $::macro_halo_y}]
+  set lower_top [expr {[microns [$lower yMax]] + $::macro_halo_y}]
+  set coverage_bottom [expr {[microns [$coverage yMin]] - $::macro_halo_y}]
+  set coverage_right [expr {[microns [$coverage xMax]] + $::macro_halo_x}]
+  dict create \
+    write [list [list $x0 $upper_top $x1 [expr {[microns [$core yMax]] - $strip}]]] \
+    channel [list [list $x0 $lower_top $x1 $upper_bottom]] \
+    south [list [list $x0 [expr {[microns [$core yMin]] + $strip}] $x1 $coverage_bottom] \
+      [list $coverage_right $coverage_bottom $x1 $lower_bottom]]
+}

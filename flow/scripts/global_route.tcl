@@ -1,0 +1,42 @@
+# Global route for congestion
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+load_stage place
+
+# Route signals on Metal2 to Metal5, with room left on Metal2 for pin access
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Reserve Metal2 for pin access over the cell bands, leaving it open in the
+# centre gaps of the bank rows
+dict for {band boxes} [band_boxes] {
+  foreach box $boxes {
+    set_global_routing_region_adjustment $box -layer Metal2 -adjustment $cell_band_metal2_adjustment
+  }
+  progress "Metal2 over the $band band reduced by a further $cell_band_metal2_adjustment"
+}
+
+# Route, and keep a congested result for inspection
+set congestion_file $stage_dir/reports/congestion.rpt
+file delete -force $congestion_file
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion_file -verbose
+set overflow 0
+if {[file exists $congestion_file]} {
+  set file [open $congestion_file]
+  set overflow [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+progress "$overflow congested edges"
+
+# Time with global-route parasitics
+estimate_parasitics -global_routing
+set report_stage global_route
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+
+if {$overflow > 0} {
+  save_stage global_route_congested
+  error "global route left $overflow congested edges"
+}
+save_stage global_route

@@ -1,0 +1,54 @@
+# Placement and setup repair
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+load_stage pdn
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Count the signals that must cross each bank row
+source $::env(FLOW_SCRIPTS)/crossings.tcl
+
+# Place globally, each unit inside its band's fence. Buffers that the timing
+# mode would keep are left out, because they belong to no fence.
+global_placement -density $place_density -timing_driven -routability_driven \
+  -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+progress "global placement done"
+
+# Drop the fences, which the placement checker cannot read. From here on
+# cells move only locally, so each unit stays in its band.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Buffer the ports
+buffer_ports
+estimate_parasitics -placement
+progress [format "buffered the ports, worst slack %.3f ns" [expr {1e9 * [sta::worst_slack_cmd max]}]]
+
+# Repair slew, capacitance and fanout
+repair_design -verbose
+progress "repaired the design"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Repair setup, which binds at the slow corner
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+
+# Connect the supply pins of the cells that repair added
+global_connect
+estimate_parasitics -placement
+progress "repaired timing"
+
+set report_stage place
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+
+save_stage place

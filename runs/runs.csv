@@ -1,0 +1,7 @@
+run,level,stage_reached,place_wns_core_ns,place_wns_video_ns,place_tns_ns,place_hold_ns,groute_overflow,drc,cell_area_um2,utilization_pct
+plan_bands,depkt_channel,global_route,0.369,4.462,-2.970,-0.303,8631,not run,389387,50.9
+regions_without_groups,depkt_channel,global_route,0.553,4.471,-3.126,-0.304,5265,not run,389744,50.9
+fenced_bands,depkt_channel,global_route,0.133,2.065,0.000,-0.294,0,not run,409514,51.9
+scan_enables_joined,depkt_channel,global_route,0.077,2.568,0.000,-0.297,0,not run,416938,52.2
+fences_end_at_global_placement,depkt_channel,global_route,-0.115,3.553,-7.696,-0.300,0,not run,396113,51.2
+queue_depth_12,depkt_channel,global_route,-0.240,3.589,-29.216,-0.305,0,not run,454005,51.8
