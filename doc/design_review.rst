@@ -8,7 +8,8 @@ errors and mode changes, and one its budgets. Each worked concrete cases step
 by step, recomputed the budgets and reported only faults that it could show
 with a failing case. Fifteen faults were reported, and two pairs of them were
 the same fault, which leaves DR-1 to DR-13. A later review of the revised plan
-found DR-14 to DR-18. Each fault was fixed in the plan, and in the interface
+found DR-14 to DR-18, and the first placement of the partition found DR-19.
+Each fault was fixed in the plan, and in the interface
 specification where it is seen at the ports.
 
 The first review found these sound: the bank and coverage address maps, slot
@@ -185,3 +186,15 @@ clock periods and forwarded-clock window of the limits.
      - After release all words are discarded up to and including the first
        ``s_axis_tlast``. This can discard one whole datagram.
      - ``reset_alone``, ``reset_both``
+   * - DR-19
+     - medium
+     - The first placement of the partition on the plan's bands sent 255
+       signals across the upper bank row and 434 across the lower one,
+       against about 284 routable tracks, because no vertical track crosses
+       a bank. Global routing overflowed on 8,631 edges.
+     - Every unit that reads or writes the banks sits in the bank channel,
+       which grows to 432.4 um. Only the dispatch bus crosses the upper row
+       (148 signals) and the coverage port and pixel groups the lower row
+       (170).
+     - global routing of the placed partition with no overflow,
+       ``check_floorplan`` in CI

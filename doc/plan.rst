@@ -437,13 +437,13 @@ holds the rest of the top.
      - 1,650 um
    * - partition die height
      - core area / core width + 2 x 5 um margin
-     - 1,250 um (estimate)
+     - 1,315.44 um (cells measured after placement, run fenced_bands)
    * - south margin
      - video trunk and output stages
      - 40 um
    * - north strip
-     - 1,700 - 1,250 - 40
-     - 410 um (estimate)
+     - 1,700 - 1,315.44 - 40
+     - 344.56 um
 
 The partition area follows from its SRAMs, the cell estimate and the
 utilization target of 52% (cells and macros over the core).
@@ -510,7 +510,11 @@ each half, and the register block beside its pins. This keeps each dispatch
 hop within about 1,700 um, and all four partitions see the same dispatch
 latency.
 
-Inside a partition the data flows from north to south.
+Inside a partition the data flows from north to south, and every unit that
+reads or writes the banks sits in the bank channel between the two bank rows.
+The die is 1,650.00 x 1,315.44 um. Its height comes from 650,899 um2 of
+memories and 455,000 um2 of cells measured after placement, at 52%
+utilization.
 
 .. list-table::
    :header-rows: 1
@@ -519,72 +523,39 @@ Inside a partition the data flows from north to south.
      - Height (um)
      - Contents
    * - write band
-     - about 200
-     - input registers, aligner, write queue, credit register
+     - 167.8
+     - configuration and status logic beside the north pins
    * - upper bank row
      - 191.34
      - banks 0 and 1, orientation R0, pins facing south
    * - bank channel
-     - about 160
-     - scheduler, SRAM input registers and read-data registers under the
-       pins
+     - 432.4
+     - aligner, write queue, scheduler, reader, word converter, SRAM input
+       and read-data registers under the pins
    * - lower bank row
      - 191.34
      - banks 2 and 3, orientation MX, pins facing north
    * - coverage row
      - 64.36
-     - coverage SRAM, R0, pins facing south, reader logic beside it
-   * - reader band
-     - about 130
-     - coverage port registers under its pins, raster reader
+     - coverage SRAM, R0, at the west edge
    * - video band
-     - about 300
-     - word converter, FIFO, BT.1120 output, ``pix_data`` registers under
-       the south pins
+     - 241.9
+     - coverage port logic, FIFO, BT.1120 output, ``pix_data`` registers
+       under the south pins
 
-Over a bank the macro's supply stripes and obstructions cover Metal2 and
-Metal4 across its whole width, and Metal1 and Metal3 are obstructed too, so no
-vertical track crosses a bank. A signal that crosses a bank row runs in the
-gaps beside and between its two banks, which add up to 1,640 - 2 x 784.48 = 71
-um. The banks of a row are placed against the west and east core edges, so the
-gap is one central channel of about 148 tracks on Metal2 and 148 on Metal4 at
-the 0.48 um pitch. The gap holds no cells. Metal5 runs east and west over the
-banks.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Signals crossing
-     - Upper bank row
-     - Lower bank row
-   * - queue head entry and handshake
-     - 158
-     -
-   * - reader position for the write window
-     - 25
-     -
-   * - read words and concealment write-back
-     -
-     - 144
-   * - coverage sets and clears
-     -
-     - 28
-   * - configuration and status for the reader and video band
-     - 38
-     - 38
-   * - test, reset and gated clocks
-     - 9
-     - 9
-   * - total, against 296 tracks
-     - 230 (78%)
-     - 219 (74%)
-
-These counts are estimates from the unit ports and are repeated on the
-synthesized netlist before placement. They leave little room for pin-access
-detours, so global routing of the placed partition must show no overflow in
-the gaps before detailed routing starts. Logic sits on the side its SRAM pins
-face. Floorplan, macro placement, pins and grid are written as Tcl that finds
-objects by query and derives positions from these rules.
+No vertical track crosses a bank, because the macro's supply stripes and
+obstructions cover Metal2 and Metal4 over its whole width and Metal1 and
+Metal3 are obstructed too. A signal that crosses a bank row runs in the
+69.92 um gap between its two banks or in the 5.28 um margins at the die
+edges, 334 tracks on Metal2 and Metal4 together. The global router keeps part
+of Metal2 for pin access, which leaves about 284 tracks per row. With the
+units in the bank channel, 148 signals cross the upper row (the dispatch bus
+and a few controls) and 170 the lower row (the coverage port, the pixel
+groups and a few controls). These counts are taken from the synthesized
+netlist before placement, and the placed partition routes globally with no
+overflow. Metal5 runs east and west over the banks. Floorplan, macro
+placement, pins and grid are written as Tcl that finds objects by query and
+derives positions from these rules.
 
 Clock trees
 -----------
@@ -741,8 +712,8 @@ Budgets
      - 240 ps against ±250 ps
      - estimate
    * - crossings of a bank row
-     - 230 signals against 296 gap tracks
-     - estimate
+     - 148 (upper) and 170 (lower) signals against about 284 tracks
+     - counted on the synthesized netlist
    * - idle standard-cell power
      - at most 15% of full load
      - target
