@@ -51,4 +51,8 @@ progress "repaired timing"
 set report_stage place
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 
+# Stop on an unmatched constraint, an unconstrained endpoint, an illegal
+# macro or an open supply pin
+source $::env(FLOW_SCRIPTS)/place_checks.tcl
+
 save_stage place
