@@ -297,8 +297,9 @@ While the reader plays stream row R:
   credit is returned at once; no entry waits for the reader.
 
 A line word counts as received once all eight of its bytes have been
-written since its slot was last opened, by one segment or by two adjacent
-segments of the same row, the second starting exactly where the first ended.
+written since its slot was last opened, by one segment or by two segments of
+the same row that follow each other in the channel's stream, the second
+starting exactly where the first ended.
 The reader reads each line word of row R in order. A word that was not
 received is concealed: the reader plays the same word of the row before, and
 writes it into row R's slot so that the next row can conceal from it. If no
@@ -319,8 +320,8 @@ window (a segment whose row is not R, R+1 or R+2 when it starts), and after a
 FIFO underrun. On unlocking, the channel stops its reader, flushes its FIFO,
 word converter and BT.1120 timing through a handshake with the video domain,
 and shows flat blanking with no timing references. Once the flush is done,
-it waits for a segment of row 0 of the first field (F = 0) that starts at
-pixel offset 0, with ``ENABLE`` set, and locks there. Entries before the
+it waits for a segment of row 0 of the first field (F = 0), at any pixel
+offset, with ``ENABLE`` set, and locks there. Entries before the
 lock are dropped and not counted.
 
 At the lock the reader stands at the row before stream row 0, with every
@@ -329,7 +330,9 @@ timing so that the first active sample of row 0 comes ``LEAD`` cycles of
 ``clk_video`` after the lock event reaches it. In each field the video domain
 signals the reader 1,024 samples before the field's first active sample, and
 only then does the reader move from the last row of the previous field to
-row 0 of the new one. A ``LEAD`` below 1,100 is not supported.
+row 0 of the new one. ``LEAD`` must lie between 1,100 and the length of the
+vertical blanking before row 0 (48,680 samples in 1080i, 49,870 in 720p).
+Outside that range row 0 underruns.
 
 A sender whose fields are spaced by exactly half a frame arrives 0.5 line
 earlier, relative to the raster, in the second field of 1080i than in the

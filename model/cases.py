@@ -348,10 +348,13 @@ def idle():
 
 
 def lock():
-    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows, relock at pixel 0 (DR-1)')
+    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows, relock at pixel 0, a longer LEAD taken at the next lock and the largest LEAD (DR-1)')
     lead = 1500
+    longer = 5000
+    largest = 0xFFFF
     first = Sender(0, FORMAT_1080I, 0x00FFFFF0)
     second = Sender(2, FORMAT_720P, 77)
+    third = Sender(3, FORMAT_720P, 0x0ABC0000)
     packets = [preamble(first)]
 
     # Send rows 300 and 540 of channel 0 before the lock, then frames 1 and 2
@@ -373,18 +376,30 @@ def lock():
     packets += second.send(0, row_plan(FORMAT_720P, [500], 1100)[:2], 300 - 500 * FORMAT_720P.line_cycles)
     packets += second.send(1, row_plan(FORMAT_720P, range(3), 1100), 3000)
     reenable = row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1) + 800
-    packets += second.send(2, row_plan(FORMAT_720P, range(2), 1100), reenable + 1400)
+
+    # Lock frame 2 on ten bytes of row 0 and send the rest of it one line later, which is still
+    # ahead of a reader that starts row 0 on its field signal
+    relock_second = reenable + 1400
+    packets.append(second.packet(relock_second, [(2, 0, 0, 10)], 'row 0 lock, LEAD 5000'))
+    packets += second.send(2, row_plan(FORMAT_720P, range(2), 1100), relock_second + (longer - model.LEAD_RESET) * VIDEO_CYCLE)
+
+    # Lock channel 3 with the largest LEAD, which starts the timing in active lines of the frame before
+    packets.append(third.packet(1000, [(1, 0, 0, 1100)], 'row 0 lock, largest LEAD'))
     emit(run, packets)
 
     write(run, model.register_address('LEAD', 0), lead)
+    write(run, model.register_address('LEAD', 3), largest)
+    write(run, model.register_address('CTRL', 3), control(FORMAT_720P))
     run.command('wait', 600)
     run.command('stream')
     run.command('wait', 1500)
     write(run, model.register_address('CTRL', 0), control(FORMAT_1080I))
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
     run.command('wait_rows', 2, 2)
-    read(run, model.register_address('LOCKED'), 0x5)
-    run.command('wait', int(reenable - row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1)))
+    read(run, model.register_address('LOCKED'), 0xD)
+    read_status(run, 3)
+    write(run, model.register_address('LEAD', 2), longer)
+    run.command('wait', int(reenable - row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1)) - 20)
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P, False))
     run.command('wait', 200)
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
@@ -392,10 +407,13 @@ def lock():
     read(run, model.register_address('LOCKED'), 0x1)
     read_status(run, 0)
     run.command('wait', int(row_end(FORMAT_1080I, relock, lead, 1) + 600 - unlock_time - 450))
-    read(run, model.register_address('LOCKED'), 0x5)
+    run.command('wait_rows', 2, 2)
+    run.command('wait', 300)
+    read(run, model.register_address('LOCKED'), 0xD)
     read_status(run, 0)
     read_counters(run, 0)
     read_counters(run, 2)
+    read(run, model.register_address('LEAD', 2))
     run.command('end')
     run.check(0, 0, range(2))
     run.check(0, 1, range(2))
@@ -417,13 +435,14 @@ def conceal():
     packets += sent
     packets.append(first.copy(sent[13], sent[13].cycle + 300, 'duplicate'))
 
-    # Lose words 100 to 199 of row 0 and 200 to 299 of row 1 on channel 2, swap two datagrams of row 2
-    sent = second.send(1, row_plan(FORMAT_720P, range(6), 800), 600)
-    sent[1].lost = True
-    sent[6].lost = True
+    # Lose words 101 to 202 of rows 0 and 1 on channel 2, so that row 1 conceals from the write-back
+    # of row 0, then words 202 to 303 of row 2, and swap the middle datagrams of row 3
+    sent = second.send(1, row_plan(FORMAT_720P, range(6), 810), 600)
+    for index in (1, 5, 10):
+        sent[index].lost = True
     packets += sent
     emit(run, packets)
-    swap(run, second, 9, 10)
+    swap(run, second, 10, 11)
 
     enable(run, 1, FORMAT_1080I)
     enable(run, 2, FORMAT_720P)
@@ -458,13 +477,17 @@ def swap(run, sender, first, second):
 
 
 def segments():
-    run = Run('segments', 'One, two and three segment headers per datagram, segments splitting lines across datagrams and rows')
+    run = Run('segments', 'One, two and three segment headers per datagram, segments splitting lines across datagrams and rows, one datagram lost')
     generator = random.Random(2110)
     first = Sender(0, FORMAT_1080I, 0x00ABFFF0)
     second = Sender(3, FORMAT_720P, 0x55)
     packets = [preamble(first)]
     packets += first.send(3, mixed_plan(FORMAT_1080I, range(4), generator), 300)
-    packets += second.send(3, mixed_plan(FORMAT_720P, range(5), generator), 900)
+    sent = second.send(3, mixed_plan(FORMAT_720P, range(5), generator), 900)
+
+    # Lose the second datagram of row 1 on channel 3
+    [packet for packet in sent if packet.chunks[0][1] == 1][1].lost = True
+    packets += sent
     emit(run, packets)
 
     enable(run, 0, FORMAT_1080I)
@@ -490,7 +513,7 @@ def window():
 
     # Malformed datagrams while channel 3 waits for row 0
     segment = Segment(0, 5, 0, model.row_payload(3, 0, 1, 5)[:400])
-    for index, kind in enumerate(model.MALFORMED_KINDS + ('length_five',)):
+    for index, kind in enumerate(model.MALFORMED_KINDS + ('length_five', 'short_payload')):
         fixed = 0xBAD0 + index if kind in ('version', 'extension', 'csrc') else None
         packets.append(senders[3].broken(200 + 60 * index, kind, segment, 'malformed ' + kind, fixed))
     packets += senders[3].send(1, row_plan(FORMAT_720P, range(3), 1000), 1400)
@@ -538,7 +561,7 @@ def window():
 
 
 def gaps():
-    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate (DR-2)')
+    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate, unlock on out-of-window segments (DR-2)')
     generator = random.Random(1120)
     senders = [Sender(1, FORMAT_1080I, 0x900), Sender(2, FORMAT_720P, 0xA00), Sender(0, FORMAT_720P, 0xB00)]
     packets = [preamble(senders[0])]
@@ -549,6 +572,12 @@ def gaps():
     for packet in gapped:
         count = (packet.sender.video.line_bytes + 100) // 8
         packet.gaps = [generator.randint(1, 20) if index == 0 or generator.random() < 0.1 else 0 for index in range(count)]
+
+    # Unlock channel 2 with out-of-window segments once its row 2 has been shown
+    unlock_time = row_end(FORMAT_720P, 700, model.LEAD_RESET, 2) + 600
+    for index in range(6):
+        chunks = [(5, 300 + 3 * index + part, 100 * part, 10) for part in range(3)]
+        packets.append(senders[1].packet(unlock_time + 10 * index, chunks, 'out of window'))
     emit(run, packets)
 
     for sender in senders:
@@ -558,6 +587,7 @@ def gaps():
     run.command('wait_rows', 1, 3)
     run.command('wait_stream')
     run.command('wait', 300)
+    read(run, model.register_address('LOCKED'), 0x7)
     for sender in senders:
         read_counters(run, sender.channel)
     run.command('end')
@@ -567,44 +597,77 @@ def gaps():
     return run
 
 
+def scatter_plan(video, number, first, size=80):
+    # Take one piece from each third of the row tail per datagram, so that coverage sets change word
+    pieces = (video.line_bytes - first) // size
+    bounds = [first + size * ((pieces * part + 2) // 3) for part in range(4)]
+    plan = []
+    for index in range((bounds[1] - bounds[0]) // size):
+        chunks = []
+        for part in range(3):
+            start = bounds[part] + size * index
+            if start < bounds[part + 1]:
+                chunks.append((0, number, start, size))
+        plan.append(chunks)
+    return plan
+
+
+def reader_turn(video, lock, lead, number):
+    # Estimate when the reader enters row number, which starts a slot clear
+    if number == 0:
+        return lock + (lead - model.FIELD_SIGNAL_SAMPLES) * VIDEO_CYCLE
+    return row_end(video, lock, lead, number - 1) - 40
+
+
 def backpressure():
-    run = Run('backpressure', 'Short segments with two entries per word fill a write queue, so s_axis_tready falls within four cycles')
-    run.bus_slack = 1.0
-    first = Sender(0, FORMAT_1080I, 0x4000)
-    second = Sender(1, FORMAT_720P, 0x5000)
-    packets = [preamble(first)]
-    burst_first = first.send(1, short_plan(FORMAT_1080I, range(2), (30, 30, 30, 600, 1200)), 300)
-    burst_second = second.send(1, short_plan(FORMAT_720P, range(2), (30, 30, 800)), 300)
-    merged = []
-    for index in range(max(len(burst_first), len(burst_second))):
-        for item in (burst_first, burst_second):
-            if index < len(item):
-                merged.append(item[index])
-    for packet in merged:
-        packet.cycle = 300
-    packets += merged
-    packets += first.send(1, short_plan(FORMAT_1080I, range(2, 3), (30, 1200)), 300)
-    packets += second.send(1, short_plan(FORMAT_720P, range(2, 4), (30, 800)), 300)
+    run = Run('backpressure', 'Coverage sets that change word during each slot clear hold the queue head, so a write queue fills and s_axis_tready falls')
+    run.bus_slack = 0.3
+    senders = [Sender(0, FORMAT_1080I, 0x4000), Sender(1, FORMAT_720P, 0x5000)]
+    starts = (300, 2675)
+    heads = (1600, 1200)
+    counts = (5, 6)
+    beats = (32 + 3 * 80) // 8
+    packets = [preamble(senders[0])]
+
+    # Send each row head well ahead, and each row tail as one burst around the reader's turn into it.
+    # The credit loop alone never empties twelve credits, so the burst must meet a slot clear, which
+    # holds the coverage sets and with them the queue head. Shift each burst by 0.45 datagram more
+    # than the last, so that some turns fall at the start of a datagram whatever the pipeline delays.
+    for sender, start, head, count in zip(senders, starts, heads, counts):
+        video = sender.video
+        lock = start + 20
+        packets += sender.send(1, [[(0, 0, 0, head)]], start)
+        for number in range(count):
+            turn = reader_turn(video, lock, model.LEAD_RESET, number)
+            tail = sender.send(1, scatter_plan(video, number, head), 0)
+            for packet in tail:
+                packet.cycle = turn - beats * (len(tail) * 0.5 + number * 0.45)
+            packets += tail
+            if number + 1 < count:
+                packets += sender.send(1, [[(0, number + 1, 0, head)]], 0)
+                packets[-1].cycle = turn + video.line_cycles / 3
     emit(run, packets)
 
     enable(run, 0, FORMAT_1080I)
     enable(run, 1, FORMAT_720P)
     run.command('wait', 600)
     run.command('stream')
-    run.command('wait_rows', 0, 3)
+    run.command('wait_rows', 0, 5)
     run.command('wait_stream')
+    run.command('wait_rows', 1, 1)
     run.command('wait', 300)
     for channel in (0, 1):
         read_counters(run, channel)
     run.command('end')
-    run.check(0, 0, range(3))
-    run.check(1, 0, range(4))
+    run.check(0, 0, range(5))
+    run.check(1, 0, range(6))
     return run
 
 
 def registers():
-    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, accesses in the first cycle after each reset (DR-5)')
+    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, UNDERRUN, accesses in the first cycle after each reset (DR-5)')
     sender = Sender(1, FORMAT_720P, 0xFFFFFFFE)
+    other = Sender(2, FORMAT_720P, 0x6000)
     packets = [preamble(sender)]
     made = sender.send(0, row_plan(FORMAT_720P, [10], 400), 0)
     for index, packet in enumerate(made):
@@ -616,6 +679,10 @@ def registers():
     for packet in after_clear:
         packet.cycle = 1800
     packets += after_clear
+
+    # Lock channels 1 and 2 with a LEAD too short for the field signal, so that row 0 underruns
+    for source in (sender, other):
+        packets.append(source.packet(2600, [(1, 0, 0, 400)], 'row 0, LEAD below the field signal'))
     emit(run, packets)
 
     # Reset values
@@ -659,15 +726,28 @@ def registers():
     write(run, model.register_address('CLEAR'), 0x2)
     read(run, model.register_address('CLEAR'))
     read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'EXPECTED'))
+    for channel in (1, 2):
+        enable(run, channel, FORMAT_720P, 600)
     run.command('wait_stream')
     run.command('wait', 300)
     read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'EXPECTED'))
+
+    # UNDERRUN is sticky and unlocks, CLEAR takes it back
+    run.command('wait', 1200)
+    read(run, model.register_address('LOCKED'), 0xF)
+    for channel in (1, 2):
+        read_status(run, channel)
+    write(run, model.register_address('CLEAR'), 0x4)
+    for channel in (1, 2):
+        read_status(run, channel)
 
     # Accesses in the first cycle after each reset
     run.command('reset', 'video', model.RESET_MIN_VIDEO)
     read(run, model.register_address('SCRATCH'))
     read(run, model.register_address('LEAD', 2))
     read(run, model.register_address('RX_COUNT', 1))
+    for channel in (1, 2):
+        read_status(run, channel)
     run.command('reset', 'core', model.RESET_MIN_VIDEO)
     read(run, model.register_address('SCRATCH'))
     read(run, model.register_address('LEAD', 2))

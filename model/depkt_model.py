@@ -27,6 +27,9 @@ ENTRY_LATENCY = (3, 40)
 COUNTER_LATENCY = 40
 READER_LEAD = 400
 FLUSH_TIME = 300
+UNDERRUN_LATENCY = 20
+LEAD_SUPPORTED = 1100
+LEAD_TOLERANCE = 200
 MARGIN = 100
 
 GLOBAL_REGISTERS = {
@@ -100,6 +103,10 @@ class VideoFormat:
         self.line_bytes = pixels * 5 // 2
         self.line_words = self.line_bytes // 8
         self.line_cycles = samples_per_line * VIDEO_CYCLE
+
+        # Samples from the last active sample of a frame to the first of row 0
+        last_active = first_active_lines[-1] + field_rows - 1
+        self.blanking_lead = 1 + (lines - last_active + first_active_lines[0] - 1) * samples_per_line + active_start
 
     def split(self, number):
         number %= self.rows
@@ -511,6 +518,7 @@ class Epoch:
         self.segments = {}
         self.uncertain_rows = set()
         self.played = {}
+        self.underrun = False
 
     def out_start(self, number, lock):
         lines = self.video.raster_line(number) - self.video.raster_line(0)
@@ -581,6 +589,7 @@ class Channel:
         self.index = index
         self.counters = {name: Events() for name in COUNTERS}
         self.locked = Events()
+        self.underrun = Events()
         self.epochs = []
         self.lines = []
 
@@ -769,6 +778,7 @@ def simulate_channel(run, prediction, writes, resets, accept, fates, index, hori
     config_time = {'CTRL': (-1e12, -1e12), 'LEAD': (-1e12, -1e12)}
     ready = (-1e12, -1e12)
     epoch = None
+    underrun = None
     outside = 0
     serial = 0
     actions = channel_actions(run, writes, resets, accept, fates, index)
@@ -786,7 +796,20 @@ def simulate_channel(run, prediction, writes, resets, accept, fates, index, hori
             epoch = None
         ready = (max(ready[0], interval[0]), max(ready[1], interval[1] + FLUSH_TIME))
 
+    def settle_underrun():
+        # End a lock whose reader never got its field signal at the first active sample
+        nonlocal underrun
+        unlock(underrun)
+        state.underrun.set(underrun[0], underrun[1], 1)
+        underrun = None
+
     for interval, _, kind, detail in actions:
+        if underrun is not None:
+            if interval[0] > underrun[1] + MARGIN:
+                settle_underrun()
+            elif interval[1] + MARGIN >= underrun[0]:
+                report('%s at %.0f meets the underrun at %.0f-%.0f' % (kind, interval[0], underrun[0], underrun[1]))
+
         if kind == 'reset':
             which, released, position = detail
             unlock(interval, position)
@@ -795,6 +818,7 @@ def simulate_channel(run, prediction, writes, resets, accept, fates, index, hori
             if which in ('core', 'both'):
                 for name in COUNTERS:
                     counters[name].set(interval[0], interval[1], 0, order=position)
+                state.underrun.set(interval[0], interval[1], 0, order=position)
                 sequence.clear()
                 config = {'CTRL': 0, 'LEAD': LEAD_RESET, 'UNLOCK_LIMIT': UNLOCK_LIMIT_RESET}
                 config_time = {'CTRL': interval, 'LEAD': interval}
@@ -803,6 +827,7 @@ def simulate_channel(run, prediction, writes, resets, accept, fates, index, hori
         if kind == 'clear':
             for name in COUNTERS:
                 counters[name].set(interval[0], interval[1], 0, order=detail)
+            state.underrun.set(interval[0], interval[1], 0, order=detail)
             sequence.clear()
             continue
 
@@ -879,10 +904,28 @@ def simulate_channel(run, prediction, writes, resets, accept, fates, index, hori
                     state.epochs.append(epoch)
                     state.locked.set(lock[0], lock[1], 1)
                     outside = 0
+                    if config['LEAD'] < FIELD_SIGNAL_SAMPLES:
+                        epoch.underrun = True
+                        underrun = (epoch.out_start(0, lock[0]), epoch.out_start(0, lock[1]) + UNDERRUN_LATENCY)
+                    elif config['LEAD'] < LEAD_SUPPORTED:
+                        report('LEAD %d is below the supported range' % config['LEAD'])
+
+                    # A LEAD beyond the vertical blanking starts the timing in active lines of the frame before
+                    if config['LEAD'] > video.blanking_lead + LEAD_TOLERANCE:
+                        epoch.underrun = True
+                        underrun = (lock[0], lock[1] + 2 * video.line_cycles + UNDERRUN_LATENCY)
+                    elif config['LEAD'] > video.blanking_lead - LEAD_TOLERANCE:
+                        report('LEAD %d is on the edge of the vertical blanking' % config['LEAD'])
                 else:
                     if segment_time[1] + MARGIN >= max(ready[0], enable_time[0]):
                         report('row 0 at %.0f meets the lock readiness (%.0f-%.0f)' % (segment_time[0], ready[0], ready[1]))
                     continue
+
+            # Keep traffic of a lock that underruns to the rows written at the lock
+            if epoch.underrun:
+                if number not in (0, 1):
+                    report('row %s reaches a lock that underruns' % number)
+                continue
 
             # Count segments outside the window
             early, late = epoch.positions(segment_time[0], segment_time[1])
@@ -938,6 +981,9 @@ def simulate_channel(run, prediction, writes, resets, accept, fates, index, hori
                     slot[0][lane] = parsed.data[start + line_byte - origin]
                     slot[1][serial] = slot[1].get(serial, 0) | (1 << lane)
 
+    if underrun is not None and underrun[1] + MARGIN < horizon:
+        settle_underrun()
+
     # Play every epoch up to its end or the horizon
     for epoch in state.epochs:
         play_epoch(prediction, state, epoch, horizon)
@@ -962,6 +1008,9 @@ def play_epoch(prediction, state, epoch, horizon):
     # Read every row of the lock in order, concealing words that were not received
     video = epoch.video
     end = epoch.end if epoch.end is not None else (horizon, horizon)
+    if epoch.underrun:
+        state.lines.append((epoch.complete(0), 'cut', epoch, 0))
+        return
     previous = None
     number = 0
     while True:
@@ -1099,7 +1148,11 @@ def register_value(prediction, address, interval, mask, position):
     if name in ('CTRL', 'LEAD', 'UNLOCK_LIMIT'):
         return config_value(prediction, channel, name, position)
     if name == 'STATUS':
-        return prediction.channels[channel].locked.value(low, high, position=position)
+        locked, locked_sure = prediction.channels[channel].locked.value(low, high, position=position)
+        if not mask & 2:
+            return locked, locked_sure
+        underrun, underrun_sure = prediction.channels[channel].underrun.value(low - 4, high, 1, position)
+        return locked | underrun << 1, locked_sure and underrun_sure
     maximum = COUNTER_MAXIMUM.get(name, 0xFFFFFFFF)
     return prediction.channels[channel].counters[name].value(low - 4, high, maximum, position)
 
@@ -1273,6 +1326,7 @@ def self_test():
     # Concealment and a small run
     check('concealment rule', concealment_check())
     check('prediction of a small run', small_run_check())
+    check('LEAD outside the field signal and the blanking underruns', underrun_check())
 
     # Line-rate pacing
     check('1080i line is 3,559 clk_core cycles', round(FORMAT_1080I.line_cycles) == 3559)
@@ -1312,6 +1366,25 @@ def concealment_check():
     good = good and played1[160:240] == row0[160:240] and played1[240:] == row1[240:]
     good = good and epoch.played[2] == row_payload(0, 0, 1, 2)
     return good
+
+
+def underrun_check():
+    # Lock on row 0 with a short LEAD, a largest LEAD and the reset LEAD, and read STATUS
+    results = []
+    for lead, expected in ((600, 2), (0xFFFF, 2), (LEAD_RESET, 1)):
+        run = Run('underrun', 'self-test')
+        run.stream.add(0, 0, build_datagram(7, [Segment(0, 9, 0, row_payload(0, 0, 1, 9)[:40])]))
+        run.stream.add(300, 0, build_datagram(8, [Segment(0, 0, 0, row_payload(0, 0, 1, 0)[:400])]))
+        run.command('write', register_address('LEAD', 0), lead)
+        run.command('write', register_address('CTRL', 0), 3)
+        run.command('wait', 600)
+        run.command('stream')
+        run.command('wait', 6000)
+        run.command('read', register_address('STATUS', 0), 0x3)
+        run.command('end')
+        reads = [command for command in predict(run).script if command[0] == 'read']
+        results.append(reads[0][2] == expected)
+    return all(results)
 
 
 def small_run_check():

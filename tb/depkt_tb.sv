@@ -90,6 +90,7 @@ module depkt_tb;
   logic judge = 1'b0;
 
   string test_name = "";
+  bit failed = 1'b0;
   int reset_count = 0;
   logic [15:0] scan_pattern = 16'hACE1;
 
@@ -230,6 +231,7 @@ module depkt_tb;
   // Report a failure and stop
   task automatic fail(input string reason);
     $display("BENCH FAIL %s (%0.3f ns)", reason, $realtime);
+    failed = 1'b1;
     $finish;
   endtask
 
@@ -534,6 +536,10 @@ module depkt_tb;
   // Check the end of the run
   task automatic end_run();
     int open;
+
+    // Give no verdict twice, since the script can reach its end in the cycle of a failure
+    if (failed)
+      return;
     open = 0;
     for (int channel = 0; channel < 4; channel++)
       open += blocks_open[channel];

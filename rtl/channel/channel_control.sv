@@ -104,7 +104,9 @@ module channel_control (
   logic underrun_event;
 
   assign field_start = locked & (field_synced != field_seen);
-  assign underrun_event = locked & (underrun_synced != underrun_seen);
+  // Ignore the toggle while a video reset is seen, because that reset returns
+  // the toggle to 0 and would otherwise read as an underrun
+  assign underrun_event = locked & !video_reset & (underrun_synced != underrun_seen);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin

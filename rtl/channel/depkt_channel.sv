@@ -561,10 +561,10 @@ module depkt_channel #(
     end
   end
 
-  assert property (@(posedge clk_core)
+  assert property (@(posedge clk_core) disable iff (!core_reset_n)
     (outstanding + 5'(beat_entries)) >= 5'(credit_return));
 
-  assert property (@(posedge clk_core)
+  assert property (@(posedge clk_core) disable iff (!core_reset_n)
     outstanding <= 5'(WQ_DEPTH));
 
   // Leave the chains open until scan insertion
