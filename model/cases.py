@@ -665,7 +665,7 @@ def backpressure():
 
 
 def registers():
-    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, UNDERRUN, accesses in the first cycle after each reset (DR-5)')
+    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, UNDERRUN, a video reset under a relock after an underrun, accesses in the first cycle after each reset (DR-5)')
     sender = Sender(1, FORMAT_720P, 0xFFFFFFFE)
     other = Sender(2, FORMAT_720P, 0x6000)
     packets = [preamble(sender)]
@@ -683,6 +683,9 @@ def registers():
     # Lock channels 1 and 2 with a LEAD too short for the field signal, so that row 0 underruns
     for source in (sender, other):
         packets.append(source.packet(2600, [(1, 0, 0, 400)], 'row 0, LEAD below the field signal'))
+
+    # Relock channel 2 with the reset LEAD after its UNDERRUN is cleared
+    packets += other.send(2, row_plan(FORMAT_720P, range(2), 1100), 5200)
     emit(run, packets)
 
     # Reset values
@@ -728,8 +731,7 @@ def registers():
     read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'EXPECTED'))
     for channel in (1, 2):
         enable(run, channel, FORMAT_720P, 600)
-    run.command('wait_stream')
-    run.command('wait', 300)
+    run.command('wait', 1800)
     read_counters(run, 1, ('RX_COUNT', 'LOST', 'REORDER', 'EXPECTED'))
 
     # UNDERRUN is sticky and unlocks, CLEAR takes it back
@@ -741,6 +743,16 @@ def registers():
     for channel in (1, 2):
         read_status(run, channel)
 
+    # Relock channel 2 and reset the video domain under the lock
+    # One underrun leaves the channel's underrun toggle at 1 and the video reset
+    # returns it to 0. The core side must not take that as an underrun.
+    write(run, model.register_address('LEAD', 2), model.LEAD_RESET)
+    run.command('wait_stream')
+    run.command('wait_rows', 2, 2)
+    run.command('wait', 300)
+    read(run, model.register_address('LOCKED'), 0xF)
+    read_status(run, 2)
+
     # Accesses in the first cycle after each reset
     run.command('reset', 'video', model.RESET_MIN_VIDEO)
     read(run, model.register_address('SCRATCH'))
@@ -748,6 +760,7 @@ def registers():
     read(run, model.register_address('RX_COUNT', 1))
     for channel in (1, 2):
         read_status(run, channel)
+    read(run, model.register_address('LOCKED'), 0xF)
     run.command('reset', 'core', model.RESET_MIN_VIDEO)
     read(run, model.register_address('SCRATCH'))
     read(run, model.register_address('LEAD', 2))
@@ -758,6 +771,7 @@ def registers():
     read(run, model.register_address('SCRATCH'))
     read(run, model.register_address('UNLOCK_LIMIT', 3))
     run.command('end')
+    run.check(2, 1, [1])
     return run
 
 
