@@ -32,6 +32,6 @@ function:
 	signoff run signoff/depkt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_depkt -j $(SIGNOFF_THREADS)
 
 # Hold both levels' constraints to the limits before routing
-early: $(CHANNEL_DIR)/place.odb depkt-synth
+early: $(CHANNEL_DIR)/place.odb depkt-place
 	signoff run signoff/depkt_channel.toml --early $(CHANNEL_DIR)/place.odb --out build/signoff/early_depkt_channel
-	signoff run signoff/depkt.toml --early build/depkt/synth/depkt.v --out build/signoff/early_depkt
+	signoff run signoff/depkt.toml --early build/depkt/place.odb --out build/signoff/early_depkt

@@ -124,3 +124,78 @@ depkt_channel-picture: $(CHANNEL_DIR)/place.odb
 check-floorplan: $(CHANNEL_DIR)/place.odb
 	$(CHANNEL_STAGE_ENV) CHECK_DB=$< $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+# Block top: partition views, floorplan, placement and global route
+TOP_STAGE_ENV = FLOW_SETTINGS=$(FLOW_DIR)/depkt/settings.tcl STAGE_DIR=$(TOP_DIR) \
+  SDC_FILE=$(TOP_SDC) FLOW_SCRIPTS=$(FLOW_DIR)/scripts CHANNEL_DIR=$(CHANNEL_DIR) PROJECT_DIR=$(PROJECT_DIR)
+VIEW_DIR = $(CHANNEL_DIR)/abstract
+VIEW_CORNERS = slow typ fast
+CHANNEL_VIEWS = $(VIEW_DIR)/depkt_channel.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/depkt_channel_$(corner).lib)
+VIEW_MEMORY_LIBS = $(CHANNEL_MEMORY_LIBS) $(foreach memory,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+  $(CHANNEL_DIR)/lib/$(memory)_typ_1p20V_25C.lib)
+VIEW_SDC = $(VIEW_DIR)/sdc/depkt_channel_ports.sdc
+
+# Port constraints of the views without the input driver
+$(VIEW_SDC): $(PROJECT_DIR)/constraints/depkt_channel_ports.sdc
+	@mkdir -p $(dir $@)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@.partial
+	! grep -q 'set_driving_cell' $@.partial
+	mv $@.partial $@
+
+$(VIEW_DIR)/views.sha256: $(CHANNEL_DIR)/place.sha256 $(VIEW_MEMORY_LIBS) $(VIEW_SDC) FORCE
+	$(call input_hash,$@,$< $(FLOW_DIR)/scripts/top_views.tcl $(FLOW_DIR)/scripts/common.tcl \
+	  $(FLOW_DIR)/depkt/settings.tcl $(CHANNEL_SDC_FILES) $(VIEW_MEMORY_LIBS) $(VIEW_SDC))
+
+# Write each view in a session of its own
+view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst depkt_channel_%.lib,%,$(notdir $(1))))
+$(CHANNEL_VIEWS): VIEW = $(call view_of,$@)
+$(CHANNEL_VIEWS): $(VIEW_DIR)/views.sha256 | $(CHANNEL_DIR)/place.odb
+	@echo "flow: depkt_channel $(VIEW) view"
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_STAGE_ENV) VIEW=$(VIEW) bash -o pipefail -c '$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit $(FLOW_DIR)/scripts/top_views.tcl 2>&1 | tee $(TOP_DIR)/logs/view_$(VIEW).log'
+
+.PHONY: depkt_channel-views
+depkt_channel-views: $(CHANNEL_VIEWS)
+
+# Top stages, each reading the database of the stage before it
+TOP_STAGES = floorplan macros pins scan pdn place global_route
+top_previous_floorplan = synth
+top_previous_macros = floorplan
+top_previous_pins = macros
+top_previous_scan = pins
+top_previous_pdn = scan
+top_previous_place = pdn
+top_previous_global_route = place
+top_output_synth = $(TOP_NETLIST)
+$(foreach stage,$(TOP_STAGES),$(eval top_script_$(stage) = $(FLOW_DIR)/scripts/top_$(stage).tcl))
+top_script_scan = $(FLOW_DIR)/scripts/scan.tcl
+top_extra_place = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
+  $(FLOW_DIR)/scripts/top_checks.tcl
+top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
+$(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))
+
+define top_stage
+$(TOP_DIR)/$(1).sha256: $(TOP_DIR)/$(top_previous_$(1)).sha256 $(CHANNEL_VIEWS) FORCE
+	$$(call input_hash,$$@,$$< $(top_script_$(1)) $(FLOW_DIR)/scripts/common.tcl \
+	  $(FLOW_DIR)/scripts/top_common.tcl $(FLOW_DIR)/depkt/settings.tcl $(TOP_SDC_FILES) $(CHANNEL_VIEWS) $(top_extra_$(1)))
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha256 | $(top_output_$(top_previous_$(1)))
+	@echo "flow: depkt $(1)"
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	$(TOP_STAGE_ENV) bash -o pipefail -c '$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit $(top_script_$(1)) 2>&1 | tee $(TOP_DIR)/logs/$(1).log'
+
+.PHONY: depkt-$(1)
+depkt-$(1): $(TOP_DIR)/$(1).odb
+endef
+$(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
+
+# Layout picture of the placed top, wide enough that the renderer draws
+# standard cells (about 3.5 um a pixel)
+.PHONY: depkt-picture
+depkt-picture: $(TOP_DIR)/place.odb
+	$(TOP_STAGE_ENV) PICTURE_STAGE=place PICTURE_WIDTH=1920 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_FILE=$(PROJECT_DIR)/runs/depkt_place.png \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl

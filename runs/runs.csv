@@ -5,3 +5,9 @@ fenced_bands,depkt_channel,global_route,0.133,2.065,0.000,-0.294,0,not run,40951
 scan_enables_joined,depkt_channel,global_route,0.077,2.568,0.000,-0.297,0,not run,416938,52.2
 fences_end_at_global_placement,depkt_channel,global_route,-0.115,3.553,-7.696,-0.300,0,not run,396113,51.2
 queue_depth_12,depkt_channel,global_route,-0.240,3.589,-29.216,-0.305,0,not run,454005,51.8
+majority_clusters,depkt,place,-0.684,10.567,-76.461,0.042,not run,not run,318483,13.1
+unanimous_clusters,depkt,place,-0.614,11.013,-104.032,0.042,not run,not run,316782,13.0
+timing_driven_placement,depkt,place,-1.169,11.015,-798.328,0.042,not run,not run,317789,13.0
+loss_region_scan_en_south,depkt,place,-0.442,11.026,-113.712,0.053,not run,not run,321318,13.2
+edge_margin_rows,depkt,place,-0.530,10.585,-525.150,0.051,not run,not run,320541,12.7
+dense_regions,depkt,global_route,-0.402,10.607,-110.081,0.051,0,not run,321319,12.7

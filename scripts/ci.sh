@@ -47,9 +47,9 @@ step check_floorplan make check-floorplan
 step early_depkt_channel signoff run signoff/depkt_channel.toml --early build/depkt_channel/place.odb --out build/ci/early_depkt_channel
 step partition_function signoff_function depkt_channel lock,design,bench 4
 
-# Synthesize the top and hold its constraints to the limits
-step synth_depkt make depkt-synth FLOW_THREADS=8
-step early_depkt signoff run signoff/depkt.toml --early build/depkt/synth/depkt.v --out build/ci/early_depkt
+# Place the top on the partitions' views and hold its constraints to the limits
+step flow_depkt make depkt-place FLOW_THREADS=8
+step early_depkt signoff run signoff/depkt.toml --early build/depkt/place.odb --out build/ci/early_depkt
 
 # Collect the background function checks
 wait "$function_pid"

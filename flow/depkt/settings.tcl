@@ -1,0 +1,125 @@
+# Block top flow settings
+
+# Libraries
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set partition_master depkt_channel
+set channel_dir $::env(CHANNEL_DIR)
+set view_dir $channel_dir/abstract
+set macro_lefs [list $view_dir/$partition_master.lef]
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib $view_dir/${partition_master}_slow.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $view_dir/${partition_master}_fast.lib]]
+set netlist $::env(STAGE_DIR)/synth/depkt.v
+set design depkt
+
+# Partition views
+# Each view is written in a session with its corner alone. The memories are
+# read from the partition's run-time copies, whose A_DOUT limit is in pF.
+set line_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set coverage_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set view_source $channel_dir/place.odb
+set view_corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+set view_sdc_files [list $::env(PROJECT_DIR)/constraints/depkt_channel_func.sdc \
+  $::env(PROJECT_DIR)/constraints/depkt_channel_clocks.sdc \
+  $view_dir/sdc/depkt_channel_ports.sdc]
+
+# Floorplan
+# The south edge holds 84 video pins and clk_video at the 80 um pad pitch,
+# 85 x 80 = 6,800 um, and the outline is about 4:1.
+set die_width 6800.0
+set die_height 1700.0
+set core_margin 5.0
+set remove_abc_buffers 1
+set tie_separation 5.0
+set clock_delay_master sg13g2_dlygate4sd1_1
+set clock_delay_pattern *u_forward_delay*
+
+# Partitions
+# Four partitions in a row, 40 um apart and 40 um from the west and east
+# edges: 4 x 1,650 + 3 x 40 + 2 x 40 = 6,800 um. The pitch is rounded down to
+# the 0.48 um Metal4 track pitch, so that each partition's pins land on the
+# top's tracks. The channels come out at 39.6 um, and centring the row on
+# the track grid leaves 40.32 um at the west edge and 40.88 um at the east.
+# The 40 um south margin is rounded up to whole rows (41.58 um). The north
+# strip keeps the rest of the height: 1,700 - 41.58 - 1,315.44 = 342.98 um.
+# The halo keeps the top's Metal1 rails off the partitions' edges.
+set partition_channel 40.0
+set south_margin 40.0
+set partition_halo 1.0
+set track_pitch_x 0.48
+
+# Pins
+set edge_pin_layer Metal4
+set west_pin_layer Metal3
+set north_pins {s_axis_*}
+set west_pins {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* clk_core
+  rst_core_n rst_video_n test_mode scan_in* scan_out*}
+# scan_en reaches every scan flop, the farthest in the east output stage.
+# From the south end of the west edge that branch is 6.8 mm long, against
+# 8.3 mm from the north strip.
+set west_south_pins {scan_en}
+set south_pins {vid*_data* vid*_clk clk_video}
+set video_pin_pitch 80.0
+set axis_pin_pitch 5.0
+set west_pin_pitch 3.0
+
+# Power grid
+# TopMetal2 straps of 10 um at a 40 um pitch leave 10 um between VDD and
+# VSS, over the 5 um that lines wider than 5 um need. The offset puts one
+# pair over the south margin.
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set top_strap_layer TopMetal2
+set top_strap_width 10.0
+set top_strap_pitch 40.0
+set top_strap_offset 10.0
+set top_strap_spacing_min 5.0
+set top_strap_wide 5.0
+set top_strap_parallel 50.0
+
+# Placement regions
+# Cells keep their module's name only on registers, so every other cell
+# joins the region of the registers it connects to. Nets with more pins than
+# the limit (clocks, resets, enables) carry no membership.
+# Regions are sized at 65% cell density: at 50% the loss counters' 32-bit
+# subtracts spread over 550 um and missed by 0.5 ns.
+set region_fanout_limit 24
+set region_density 0.65
+set cluster_units {
+  ingress {u_skid. u_parser. u_dispatch.}
+  loss {u_loss.}
+  repeater_west {u_dispatch.u_repeater_west.}
+  repeater_east {u_dispatch.u_repeater_east.}
+  registers {u_config.}
+  output0 {u_video_output0.}
+  output1 {u_video_output1.}
+  output2 {u_video_output2.}
+  output3 {u_video_output3.}
+}
+set repeater_height 100.0
+set video_stage_overhang 10.0
+set dispatch_limit 1700.0
+
+# Placement
+set place_density 0.70
+# Timing-driven global placement stopped in its first virtual repair with
+# the fences in place (RSZ-2008). With its first pass delayed to 30%
+# overflow it ran, but ended 0.6 ns worse on the functional paths.
+set place_timing_driven 0
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set setup_margin 0.0
+set tns_end_percent 100
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -1,0 +1,58 @@
+# Block top global route
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/top_common.tcl
+load_stage place
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Route signals on Metal2 to TopMetal1, leaving TopMetal2 to the supply
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, and keep a congested result for inspection
+set congestion_file $stage_dir/reports/congestion.rpt
+file delete -force $congestion_file
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion_file -verbose
+set overflow 0
+if {[file exists $congestion_file]} {
+  set file [open $congestion_file]
+  set overflow [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+progress "$overflow congested edges"
+
+# Time with global-route parasitics
+estimate_parasitics -global_routing
+set report_stage global_route_unrepaired
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+source $::env(FLOW_SCRIPTS)/top_report.tcl
+
+# Repair setup on the routed estimate, legalize, and route the changed nets
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
+check_placement -verbose
+connect_supplies
+set overflow 0
+if {[file exists $congestion_file]} {
+  set file [open $congestion_file]
+  set overflow [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+progress "$overflow congested edges after repair"
+
+estimate_parasitics -global_routing
+set report_stage global_route
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+source $::env(FLOW_SCRIPTS)/top_report.tcl
+
+if {$overflow > 0} {
+  save_stage global_route_congested
+  error "global route left $overflow congested edges"
+}
+save_stage global_route

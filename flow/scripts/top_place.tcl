@@ -1,0 +1,332 @@
+# Block top placement and setup repair
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/top_common.tcl
+load_stage pdn
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Name each register's cluster by the longest module path that matches
+proc cluster_of_name {name} {
+  set name [string map {\\ {}} $name]
+  set found ""
+  set length 0
+  foreach {cluster prefixes} $::cluster_units {
+    foreach prefix $prefixes {
+      if {[string match $prefix* $name] && [string length $prefix] > $length} {
+        set found $cluster
+        set length [string length $prefix]
+      }
+    }
+  }
+  if {$found eq "" && [string first . $name] > 0} {
+    set found free
+  }
+  return $found
+}
+
+set cluster {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    continue
+  }
+  set name [cluster_of_name [$inst getName]]
+  if {$name eq ""} {
+    lappend unnamed $inst
+  } else {
+    dict set cluster $inst $name
+  }
+}
+progress "[dict size $cluster] cells named by module, [llength $unnamed] to place by connection"
+
+# Give every other cell the cluster of its neighbours, one step of
+# connection at a time out from the registers. A cell between two clusters
+# stays free, so that the placer can weigh both sides. Free registers (the
+# pipelines between clusters) count only where no cluster is in reach,
+# because logic behind a pipeline register belongs beside its reader.
+proc neighbours {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] > $::region_fanout_limit} {
+      continue
+    }
+    foreach other $iterms {
+      if {[$other getInst] ne $inst} {
+        lappend found [$other getInst]
+      }
+    }
+  }
+  return $found
+}
+
+set neighbour_list {}
+foreach inst $unnamed {
+  dict set neighbour_list $inst [neighbours $inst]
+}
+set boundary {}
+set step 0
+while {[llength $unnamed] > 0} {
+  incr step
+  set joined {}
+  set left {}
+  foreach inst $unnamed {
+    set names {}
+    foreach other [dict get $neighbour_list $inst] {
+      if {[dict exists $cluster $other]} {
+        dict set names [dict get $cluster $other] 1
+      }
+    }
+    if {[dict size $names] > 1} {
+      dict unset names free
+    }
+    if {[dict size $names] == 0} {
+      lappend left $inst
+    } elseif {[dict size $names] == 1} {
+      lappend joined $inst [lindex [dict keys $names] 0]
+    } else {
+      lappend boundary $inst
+    }
+  }
+  if {[llength $joined] == 0} {
+    break
+  }
+  dict for {inst name} $joined {
+    dict set cluster $inst $name
+  }
+  set unnamed $left
+}
+foreach inst [concat $unnamed $boundary] {
+  dict set cluster $inst free
+}
+progress "[llength $boundary] cells between clusters and [llength $unnamed] unreached cells left free after $step steps"
+
+# Sum the cell area of each cluster
+set cluster_area {free 0.0}
+dict for {inst name} $cluster {
+  set master [$inst getMaster]
+  if {![dict exists $cluster_area $name]} {
+    dict set cluster_area $name 0.0
+  }
+  dict set cluster_area $name [expr {[dict get $cluster_area $name] \
+    + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# Measure the north strip and the south margin from the rows
+set partitions [instances_of $partition_master]
+set partition_bottom [microns [[[lindex $partitions 0] getBBox] yMin]]
+set partition_top [microns [[[lindex $partitions 0] getBBox] yMax]]
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set north_y0 1e9
+set north_y1 0
+set south_y0 1e9
+set south_y1 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [microns [$box yMin]]
+  set y1 [microns [$box yMax]]
+  if {$y0 >= $partition_top} {
+    set north_y0 [expr {min($north_y0, $y0)}]
+    set north_y1 [expr {max($north_y1, $y1)}]
+  } elseif {$y1 <= $partition_bottom} {
+    set south_y0 [expr {min($south_y0, $y0)}]
+    set south_y1 [expr {max($south_y1, $y1)}]
+  }
+}
+set centre_x [microns [expr {([$core xMin] + [$core xMax]) / 2}]]
+set north_height [expr {$north_y1 - $north_y0}]
+
+# Size a region for a cluster's cells at the region density
+proc region_width {name height} {
+  expr {[dict get $::cluster_area $name] / $::region_density / $height}
+}
+
+# Ingress cluster: the whole strip's height, centred under the AXI4-Stream
+# pins
+set boxes {}
+set width [region_width ingress $north_height]
+dict set boxes ingress [list [expr {$centre_x - $width / 2}] $north_y0 [expr {$centre_x + $width / 2}] $north_y1]
+
+# Loss counters: west of the ingress cluster, towards the register block
+# that reads them
+set width [region_width loss $north_height]
+dict set boxes loss [list [expr {[lindex [dict get $boxes ingress] 0] - $width}] $north_y0 \
+  [lindex [dict get $boxes ingress] 0] $north_y1]
+
+# Register block: the west end of the strip, beside its pins
+set width [region_width registers $north_height]
+dict set boxes registers [list $core_lx $north_y0 [expr {$core_lx + $width}] $north_y1]
+
+# Dispatch repeaters: along the partitions' north edges, midway between the
+# ingress cluster's near edge and the farthest dispatch pin that each one
+# drives, which keeps both hops equal
+lassign [dict get $boxes ingress] ingress_x0 ingress_y0 ingress_x1 ingress_y1
+foreach name {repeater_west repeater_east} {
+  set pins_x {}
+  dict for {inst cluster_name} $cluster {
+    if {$cluster_name ne $name} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach sink [$net getITerms] {
+        if {[[[$sink getInst] getMaster] getType] eq "BLOCK"} {
+          set box [$sink getBBox]
+          lappend pins_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+  }
+  if {[llength $pins_x] == 0} {
+    error "$name drives no partition pin"
+  }
+  set west_pin [tcl::mathfunc::min {*}$pins_x]
+  set east_pin [tcl::mathfunc::max {*}$pins_x]
+  if {abs($west_pin - $centre_x) > abs($east_pin - $centre_x)} {
+    set far $west_pin
+    set near $ingress_x0
+  } else {
+    set far $east_pin
+    set near $ingress_x1
+  }
+  set x [expr {($near + $far) / 2}]
+  set hop [expr {abs($far - $x) + $repeater_height}]
+  if {$hop > $dispatch_limit} {
+    error [format "%s: %.0f um to its farthest pin, over the %.0f um dispatch limit" $name $hop $dispatch_limit]
+  }
+  set width [region_width $name $repeater_height]
+  dict set boxes $name [list [expr {$x - $width / 2}] $north_y0 [expr {$x + $width / 2}] [expr {$north_y0 + $repeater_height}]]
+  progress [format "%s centred at x = %.0f um, pins from %.0f to %.0f um, longest hop about %.0f um" \
+    $name $x $west_pin $east_pin $hop]
+}
+
+# Output stages: the south margin under each channel's pins
+foreach name {output0 output1 output2 output3} {
+  set channel [string index $name end]
+  set pins_x {}
+  foreach bterm [$block getBTerms] {
+    if {[string match vid${channel}_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pins_x [microns [$box xMin]] [microns [$box xMax]]
+    }
+  }
+  set x0 [expr {[tcl::mathfunc::min {*}$pins_x] - $video_stage_overhang}]
+  set x1 [expr {[tcl::mathfunc::max {*}$pins_x] + $video_stage_overhang}]
+  dict set boxes $name [list $x0 $south_y0 $x1 $south_y1]
+}
+
+# Fence each cluster with the tie cells of its inputs. The placer treats
+# fences as exclusive, so free cells keep the rest of the rows.
+set groups {}
+dict for {name box} $boxes {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  dict set groups $name [odb::dbGroup_create $region $name]
+}
+dict for {inst name} $cluster {
+  set master_name [[$inst getMaster] getName]
+  if {[string match sg13g2_tie* $master_name]} {
+    set output [$inst findITerm [expr {$master_name eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]]
+    foreach iterm [[$output getNet] getITerms] {
+      set other [$iterm getInst]
+      if {$other ne $inst && [dict exists $cluster $other]} {
+        set name [dict get $cluster $other]
+      }
+    }
+  }
+  if {[dict exists $groups $name]} {
+    [dict get $groups $name] addInst $inst
+  }
+}
+dict for {name group} $groups {
+  lassign [dict get $boxes $name] x0 y0 x1 y1
+  progress [format "fenced %d cells (%.0f um2) of %s into (%.1f, %.1f) to (%.1f, %.1f)" \
+    [llength [$group getInsts]] [dict get $cluster_area $name] $name $x0 $y0 $x1 $y1]
+}
+progress [format "%.0f um2 of cells left free" [dict get $cluster_area free]]
+
+# Place globally, each cluster inside its fence. Buffers that the timing
+# mode would keep are left out, because they belong to no fence.
+if {$place_timing_driven} {
+  global_placement -density $place_density -timing_driven -routability_driven \
+    -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
+} else {
+  global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
+}
+progress "global placement done"
+
+# Drop the fences, which the placement checker cannot read
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Buffer the ports. The forwarded clock outputs keep their delay cell as
+# the port driver, because a buffer there would sit in the matched path.
+set forwarded_delays {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend forwarded_delays [$inst getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+buffer_ports
+estimate_parasitics -placement
+progress [format "buffered the ports, worst slack %.3f ns" [expr {1e9 * [sta::worst_slack_cmd max]}]]
+
+# Repair slew, capacitance and fanout
+repair_design -verbose
+progress "repaired the design"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# Repair setup, which binds at the slow corner
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+
+# Remove the chains of single-load buffers that repair strings along some
+# short paths, where each adds about 0.1 ns
+set chained [buffer_chains rebuffer*]
+if {[llength $chained] > 0} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+}
+progress [format "removed %d chained repair buffers, worst slack %.3f ns" [llength $chained] \
+  [expr {1e9 * [sta::worst_slack_cmd max]}]]
+detailed_placement
+check_placement -verbose
+
+# Connect the supply pins of the cells that repair added
+connect_supplies
+estimate_parasitics -placement
+progress "repaired timing"
+
+set report_stage place
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+source $::env(FLOW_SCRIPTS)/top_report.tcl
+
+# Stop on an unmatched constraint, an unconstrained endpoint, an illegal
+# partition, a cell in a channel, an open supply pin or a lost delay cell
+source $::env(FLOW_SCRIPTS)/top_checks.tcl
+
+save_stage place
