@@ -13,8 +13,9 @@ specification.
 Hand-off views
 --------------
 
-The views are built from a clean checkout by ``make views``, which writes them
-under ``build/views/``, one folder for each level. Netlists, parasitics and
+The views will be built from a clean checkout by ``make views``, which will
+write them under ``build/views/``, one folder for each level. That target
+does not exist yet, because neither level is routed. Netlists, parasitics and
 GDS are built files and are not committed.
 
 .. list-table::

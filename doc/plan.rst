@@ -807,10 +807,10 @@ measure.
 
 CI runs ``signoff run --only lock,design,bench`` on every landing, with
 mutants once the testbench passes and coverage from RTL freeze on. It also
-runs the flow through global placement of the partition,
+runs the flow through placement of the partition and of the top,
 ``signoff run --early`` on both levels and the floorplan and scan check.
-``make signoff`` rebuilds both levels from a clean checkout and runs
-``signoff`` and the scripts above. Until both levels give SIGNOFF PASS, each
+``make signoff``, which does not exist yet, will rebuild both levels from a
+clean checkout and run ``signoff`` and the scripts above. Until both levels give SIGNOFF PASS, each
 miss stands in ``signoff/pending`` with its figure.
 
 RTL freeze

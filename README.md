@@ -23,30 +23,56 @@ video band at the south edge.
 ## Status
 
 The block is not signed off. RTL, testbench, reference model and constraints
-exist for both levels; the partition is placed and globally routed, and the
-top is synthesized. Clock trees, detailed routing, GDS and a full `signoff`
-run have not been done yet.
+exist for both levels, and both levels are placed and globally routed with
+ideal clocks. Scan stitching, clock trees, hold repair, detailed routing, GDS
+and a full `signoff` run have not been done yet, and the RTL is not frozen.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | partition cells at first synthesis | about 17,000 | 15,829 at `WQ_DEPTH` 12 (14,186 at 8) | `queue_depth_12`, runs/runs.csv |
-| top cells at first synthesis | about 13,000 | 14,407 (flat, partitions as black boxes) | `make depkt-synth` |
+| top cells at first synthesis | about 13,000 | 13,314 (partitions as black boxes) | runs/cell_counts.rst |
+| top placed core WNS, slow corner | no worse than -0.42 ns for this stage | -0.402 ns (-0.074 ns after global route and repair) | runs/depkt_place.rst |
+| top placed video WNS, slow corner | no worse than -0.67 ns for this stage | +10.607 ns | runs/depkt_place.rst |
+| forwarded clock window, placed | ±250 ps at the pins | -0.33 to -0.36 ns with ideal clocks (delay cell not yet counted) | runs/depkt_place.rst |
+| top global-route overflow | 0 | 0 | runs/depkt_place.rst |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | bench run `burst` |
 | partition placed core WNS, slow corner | no worse than -0.42 ns for this stage | -0.240 ns | `queue_depth_12` |
 | partition placed video WNS, slow corner | no worse than -0.67 ns for this stage | +3.589 ns | `queue_depth_12` |
 | partition utilization | 52% | 51.8% | `queue_depth_12` |
 | partition global-route overflow | 0 | 0 | `queue_depth_12` |
-| bench runs | 12 passing | see runs/ | `signoff run --only bench` |
-| coverage of lines and branches | 90% | passes | `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 60% of 30 (open) | `signoff run --only mutants` |
+| bench runs | 12 passing, under 40 s | 12 passing, 11 s | `signoff run --only bench` |
+| coverage of lines and branches | 90% | 99.3% lines, 98.1% branches | `signoff run --only coverage` |
+| mutants caught, control logic | 70% of 20 | 18 of 20 | `signoff run --only mutants` |
+| mutants caught, all modules | 85% of 30 | 22 of 30 (open, signoff/pending) | `signoff run --only mutants` |
 | forwarded clock window | ±250 ps | not measured | open |
 | clock insertion and skew | core 5.1 / 0.7 ns, video 4.6 / 0.5 ns | not measured | open |
 | idle power ratio | at most 15% | not measured | open |
 | static IR drop | top 1%, partition 2% | not measured | open |
 
-Figures come from the commits that carry their run records under runs/.
+Figures come from the commit that carries this README and the run records
+under runs/ (run table runs/runs.csv).
 Timing before the clock tree uses ideal clocks and estimated parasitics, and
 the SRAMs are timed by the kit's Liberty views.
+
+## Open items
+
+- Mutants over all modules: 22 of 30 caught against 26. The eight survivors
+  are listed in signoff/pending with their reasons; none has a proof yet.
+- The second field of 1080i (finding DR-15 of the design review) is covered
+  only by the reference model, because the bench cannot reach it within its
+  time budget. A longer simulation of two fields does not exist yet.
+- After global route the partition's core WNS is -1.508 ns, on the lock state
+  that crosses the upper bank row to the reader, and the top's is -0.074 ns
+  after repair. Neither has been repaired on extracted parasitics yet.
+- `scan_en` has a functional-period budget in the flow SDC and makes most of
+  the top's failing core endpoints. Scan chains are not stitched.
+- The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
+  wrong unit. The flow reads a corrected run-time copy; sign-off reads the
+  kit's files and will need the pins listed.
+- Clock trees, hold repair, detailed routing, GDS, the project's own
+  sign-off scripts (flat timing, forwarded-clock report, idle power, IR drop
+  and current density, TopMetal2 spacing, scan shift and four-state
+  simulation) and a full `signoff` run at either level are not done.
 
 ## Using the repository
 
