@@ -168,8 +168,33 @@ After global route the worst is ``u_control/locked`` to
 state leaves the write band and crosses the upper bank row to the reader.
 Placement estimates that net straight over the bank, but global routing takes
 it through the gap, and its two small drivers (a buf_1 on 0.20 pF and a
-nor2b_1 on 0.17 pF) then take 2.7 ns. No repair has been run on global-route
-parasitics.
+nor2b_1 on 0.17 pF) then take 2.7 ns.
+
+The global-route stage now repairs setup on the routed estimate, legalizes
+and reroutes the changed nets incrementally, as the top's stage does. On the
+same placed database (``make depkt_channel-global_route``, 48 s on 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route, unrepaired
+     - After repair and reroute
+   * - ``clk_core`` setup WNS
+     - -1.508 ns
+     - -0.009 ns
+   * - ``clk_video`` setup WNS
+     - 3.562 ns
+     - 3.501 ns
+   * - setup TNS
+     - -408.7 ns
+     - -0.106 ns
+   * - overflow
+     - 0
+     - 0
+   * - cells, utilization
+     - 23,850, 51.8%
+     - 23,786, 51.8%
 
 The hold misses are the banks' ``A_DIN`` hold of 0.37 ns at the fast corner
 with ideal clocks, which the early memory clock is meant to cover.

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_SCRIPTS)/common.tcl
 load_stage place
+set_dont_use $dont_use_cells
 
 # Route signals on Metal2 to Metal5, with room left on Metal2 for pin access
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
@@ -31,6 +32,27 @@ if {[file exists $congestion_file]} {
 progress "$overflow congested edges"
 
 # Time with global-route parasitics
+estimate_parasitics -global_routing
+set report_stage global_route_unrepaired
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+
+# Repair setup on the routed estimate, because nets through the bank-row gaps
+# run longer than placement assumed; legalize and route the changed nets
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_file
+check_placement -verbose
+global_connect
+set overflow 0
+if {[file exists $congestion_file]} {
+  set file [open $congestion_file]
+  set overflow [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
+progress "$overflow congested edges after repair"
+
 estimate_parasitics -global_routing
 set report_stage global_route
 source $::env(FLOW_SCRIPTS)/timing_report.tcl

@@ -40,6 +40,7 @@ and a full `signoff` run have not been done yet, and the RTL is not frozen.
 | partition placed video WNS, slow corner | no worse than -0.67 ns for this stage | +3.589 ns | `queue_depth_12` |
 | partition utilization | 52% | 51.8% | `queue_depth_12` |
 | partition global-route overflow | 0 | 0 | `queue_depth_12` |
+| partition core WNS after global route and repair | no worse than -0.42 ns for this stage | -0.009 ns | runs/depkt_channel_place.rst |
 | bench runs | 12 passing, under 40 s | 12 passing, 11 s | `signoff run --only bench` |
 | coverage of lines and branches | 90% | 99.3% lines, 98.1% branches | `signoff run --only coverage` |
 | mutants caught, control logic | 70% of 20 | 18 of 20 | `signoff run --only mutants` |
@@ -61,9 +62,9 @@ the SRAMs are timed by the kit's Liberty views.
 - The second field of 1080i (finding DR-15 of the design review) is covered
   only by the reference model, because the bench cannot reach it within its
   time budget. A longer simulation of two fields does not exist yet.
-- After global route the partition's core WNS is -1.508 ns, on the lock state
-  that crosses the upper bank row to the reader, and the top's is -0.074 ns
-  after repair. Neither has been repaired on extracted parasitics yet.
+- After global route and its repair the partition's core WNS is -0.009 ns
+  and the top's -0.074 ns. Neither level has been timed on extracted
+  parasitics or with a clock tree yet.
 - `scan_en` has a functional-period budget in the flow SDC and makes most of
   the top's failing core endpoints. Scan chains are not stitched.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
