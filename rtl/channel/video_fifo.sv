@@ -119,7 +119,7 @@ module video_fifo (
   endfunction
 
   assert property (@(posedge clk_write) disable iff (write_clear)
-    write_valid |-> ((write_pointer - to_binary(read_gray_synced)) <= 4'(DEPTH)));
+    !write_valid || ((write_pointer - to_binary(read_gray_synced)) <= 4'(DEPTH)));
 
   assert property (@(posedge clk_read)
     !(read_pop & read_empty));

@@ -59,7 +59,9 @@ module word_converter (
   end
 
   always_ff @(posedge clk) begin
-    buffer <= next_buffer;
+    for (int position = 0; position < BUFFER_BYTES; position++) begin
+      buffer[position] <= next_buffer[position];
+    end
   end
 
   // Unpack bytes 0 to 4 most significant bit first
