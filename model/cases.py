@@ -770,6 +770,11 @@ def registers():
     write(run, model.register_address('SCRATCH'), 0x0BADCAFE)
     read(run, model.register_address('SCRATCH'))
     read(run, model.register_address('UNLOCK_LIMIT', 3))
+
+    # Shift with both test controls high, which ends with both resets
+    run.command('shift', 64)
+    read(run, model.register_address('SCRATCH'))
+    read(run, model.register_address('LOCKED'), 0xF)
     run.command('end')
     run.check(2, 1, [1])
     return run
@@ -878,7 +883,34 @@ def reset_both():
     return run
 
 
+def field2():
+    run = Run('field2', 'Long run outside the twelve: a 1080i channel with LEAD at reset plays through the end of the first field into the second, from a sender that spaces its fields by half a frame (DR-15)')
+    sender = Sender(0, FORMAT_1080I, 0x00F2F2F0)
+    packets = [preamble(sender)]
+
+    # Send the first rows, the last rows of field 0 and the first rows of field 1, and leave the rest concealed
+    numbers = list(range(3)) + list(range(537, 544))
+    packets += sender.send(1, row_plan(FORMAT_1080I, numbers, 1200), 300)
+    emit(run, packets)
+
+    enable(run, 0, FORMAT_1080I)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 0, 544)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    read_counters(run, 0, ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'WINDOW_DROPS', 'EXPECTED'))
+    read_status(run, 0)
+    read(run, model.register_address('LOCKED'), 0xF)
+    run.command('end')
+    run.check(0, 0, [0, 1, 2, 3, 538, 539, 540, 541, 542, 543])
+    return run
+
+
 RUNS = (workload, burst, idle, lock, conceal, segments, window, gaps, backpressure, registers, reset_alone, reset_both)
+
+# Runs outside the bench's twelve, started by scripts/long_sim.sh
+LONG_RUNS = (field2,)
 
 
 # Files
@@ -926,7 +958,7 @@ def folder_size(folder):
 
 def generate(target, selected=None):
     total = 0
-    for build in RUNS:
+    for build in RUNS + LONG_RUNS:
         run = build()
         if selected and run.name not in selected:
             continue

@@ -14,6 +14,7 @@ LEAD_RESET = 2420
 UNLOCK_LIMIT_RESET = 16
 FIELD_SIGNAL_SAMPLES = 1024
 RESET_MIN_VIDEO = 16
+SHIFT_SETTLE = 3
 
 BLANK_Y = 0x040
 BLANK_C = 0x200
@@ -542,7 +543,7 @@ class Epoch:
         signal = self.out_start(0, lock) - FIELD_SIGNAL_SAMPLES * VIDEO_CYCLE
         if time < signal:
             return (-1, words)
-        number = 0
+        number = self.first_unfinished(time, lock, lead)
         while True:
             if number and self.video.starts_field(number):
                 signal = self.out_start(number, lock) - FIELD_SIGNAL_SAMPLES * VIDEO_CYCLE
@@ -554,6 +555,24 @@ class Epoch:
             if passed < words:
                 return (number, passed)
             number += 1
+
+    def first_unfinished(self, time, lock, lead):
+        # Skip to the first row that the reader may not have passed whole. Walking from
+        # row 0 gives the same position, because every row before it is passed and its
+        # field signal is past.
+        finished = (self.video.line_words - 1) * 3.2 * VIDEO_CYCLE
+        low = 0
+        high = 1
+        while time + lead - self.out_start(high, lock) >= finished:
+            low = high
+            high *= 2
+        while high - low > 1:
+            middle = (low + high) // 2
+            if time + lead - self.out_start(middle, lock) >= finished:
+                low = middle
+            else:
+                high = middle
+        return low if time + lead - self.out_start(low, lock) < finished else high
 
     def positions(self, low, high):
         early = self.position(low - MARGIN, self.lock[1], 0)
@@ -642,6 +661,10 @@ def script_events(run, times):
             writes.append((command[1], command[2], (start[0], end[1]), position))
         elif command[0] == 'reset':
             resets.append((command[1], start, end, position))
+        elif command[0] == 'shift':
+            # A scan shift ends with both resets at their minimum length
+            shifted = (start[0] + int(command[1]) + SHIFT_SETTLE, start[1] + int(command[1]) + SHIFT_SETTLE + 2)
+            resets.append(('both', shifted, end, position))
         elif command[0] == 'stream':
             stream_start = start
     return writes, resets, stream_start
@@ -1057,6 +1080,9 @@ def command_length(command, cursor, prediction):
     if word == 'reset':
         length = int(command[2]) * VIDEO_CYCLE
         return (cursor[0] + length + RESET_RELEASE[0], cursor[1] + length + RESET_RELEASE[1] + 2)
+    if word == 'shift':
+        length = int(command[1]) + SHIFT_SETTLE + RESET_MIN_VIDEO * VIDEO_CYCLE
+        return (cursor[0] + length + RESET_RELEASE[0], cursor[1] + length + RESET_RELEASE[1] + 4)
     if word == 'wait_stream':
         last = prediction.accept[-1] if prediction.accept else (0.0, 0.0)
         return (max(cursor[0], last[0]), max(cursor[1], last[1]) + 1)
@@ -1168,7 +1194,7 @@ def config_value(prediction, channel, name, position):
     for index, command in enumerate(prediction.commands[:position]):
         if command[0] == 'write' and command[1] & 0xFFC == address:
             value = command[2] & CONFIG_MASK[name]
-        elif command[0] == 'reset' and command[1] in ('core', 'both'):
+        elif (command[0] == 'reset' and command[1] in ('core', 'both')) or command[0] == 'shift':
             value = CONFIG_RESET[name]
     return value, True
 

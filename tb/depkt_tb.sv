@@ -12,6 +12,8 @@ module depkt_tb;
   localparam int RESET_SETTLE_CYCLES = 4;
   localparam int REGISTER_TIMEOUT = 1000;
   localparam int ROW_TIMEOUT_LINES = 8;
+  localparam int SHIFT_SETTLE_CYCLES = 2;
+  localparam real SHIFT_EDGE_TOLERANCE = 1.0;
   localparam logic [31:0] ID_VALUE = 32'h4450_4B54;
   localparam logic [15:0] LEAD_RESET = 16'd2420;
 
@@ -90,9 +92,15 @@ module depkt_tb;
   logic judge = 1'b0;
 
   string test_name = "";
+  int watchdog_cycles = WATCHDOG_CYCLES;
   bit failed = 1'b0;
   int reset_count = 0;
   logic [15:0] scan_pattern = 16'hACE1;
+
+  // forwarded clock edges counted in scan shift
+  bit shift_counting = 1'b0;
+  int shift_edges [4] = '{0, 0, 0, 0};
+  real core_edge_time = 0.0;
 
   depkt dut (
     .clk_core      (clk_core),
@@ -248,6 +256,29 @@ module depkt_tb;
     forever #(VIDEO_PERIOD / 2.0) clk_video = ~clk_video;
   end
 
+  // Note the time of each core clock edge
+  always @(posedge clk_core)
+    core_edge_time = $realtime;
+
+  // Count forwarded clock edges in scan shift, each on a clk_core edge
+  task automatic shift_edge(input int channel);
+    real offset;
+    if (!shift_counting)
+      return;
+
+    // Measure from the nearest core edge, since both edges can fall in one time step
+    offset = $realtime - core_edge_time;
+    offset = offset - core_period * $floor(offset / core_period + 0.5);
+    if (offset > SHIFT_EDGE_TOLERANCE || offset < -SHIFT_EDGE_TOLERANCE)
+      fail($sformatf("shift_clock: vid%0d_clk rises %0.3f ns from a clk_core edge in scan shift", channel, offset));
+    shift_edges[channel]++;
+  endtask
+
+  always @(posedge vid0_clk) shift_edge(0);
+  always @(posedge vid1_clk) shift_edge(1);
+  always @(posedge vid2_clk) shift_edge(2);
+  always @(posedge vid3_clk) shift_edge(3);
+
   // Sample the ports at each core clock edge
   always @(posedge clk_core) begin
     valid_sample <= s_axis_tvalid;
@@ -258,10 +289,14 @@ module depkt_tb;
     core_cycle <= core_cycle + 1;
   end
 
-  // Stop a run that hangs
+  // Stop a run that hangs, later for a long run that gives +watchdog_cycles
+  initial
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+      watchdog_cycles = WATCHDOG_CYCLES;
+
   always @(posedge clk_core)
-    if (core_cycle > WATCHDOG_CYCLES)
-      fail($sformatf("watchdog: no verdict after %0d core cycles", WATCHDOG_CYCLES));
+    if (core_cycle > watchdog_cycles)
+      fail($sformatf("watchdog: no verdict after %0d core cycles", watchdog_cycles));
 
   // dr7_scan_held: scan inputs toggle with test_mode and scan_en held at 0
   always @(posedge clk_core) begin
@@ -338,6 +373,7 @@ module depkt_tb;
       "wait": return "d";
       "wait_rows": return "dd";
       "reset": return "wd";
+      "shift": return "d";
       "stream", "wait_stream", "figures", "end": return "";
       default: return "?";
     endcase
@@ -466,6 +502,12 @@ module depkt_tb;
       rst_video_n = 1'b0;
     $display("reset %s asserted for %0d clk_video cycles, %0.3f ns", which, cycles, $realtime);
 
+    // Resume the output checks that a scan shift stopped, once the reset has settled
+    if (!judge)
+      fork
+        #(RESET_SETTLE_CYCLES * VIDEO_PERIOD) judge = 1'b1;
+      join_none
+
     // Raise a read of ID during a core reset and hold it across the release
     if (core) begin
       #(2.0 * VIDEO_PERIOD);
@@ -486,6 +528,36 @@ module depkt_tb;
       register_access(1'b0, 12'h000, 32'h0, value);
     if (value !== ID_VALUE)
       fail($sformatf("reset_first_access: ID read %08h right after the reset, expected %08h", value, ID_VALUE));
+  endtask
+
+  // Shift with both test controls high, then reset both domains
+  // The test multiplexers clock every video tree from clk_core in scan shift, so each
+  // vidN_clk must follow it. The output checks stay off until the reset has settled.
+  task automatic scan_shift(input int cycles);
+    if (cycles < 1)
+      fail("case asks for a scan shift of no cycles");
+    judge = 1'b0;
+    next_cycle();
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    $display("shift: test_mode and scan_en high for %0d clk_core cycles, %0.3f ns", cycles, $realtime);
+    repeat (SHIFT_SETTLE_CYCLES) next_cycle();
+
+    // Count the forwarded clock edges
+    for (int channel = 0; channel < 4; channel++)
+      shift_edges[channel] = 0;
+    shift_counting = 1'b1;
+    repeat (cycles) next_cycle();
+    shift_counting = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+
+    // dr7_shift_clock: every forwarded clock runs on clk_core in scan shift
+    for (int channel = 0; channel < 4; channel++)
+      if (shift_edges[channel] != cycles)
+        fail($sformatf("dr7_shift_clock: vid%0d_clk rose %0d times in %0d clk_core cycles of scan shift", channel, shift_edges[channel], cycles));
+    $display("shift: every vidN_clk rose %0d times, %0.3f ns", cycles, $realtime);
+    apply_reset("both", RESET_MIN_CYCLES);
   endtask
 
   // Print the rate figures of the stream so far
@@ -521,11 +593,17 @@ module depkt_tb;
   // Wait until a channel has played more active lines
   task automatic wait_rows(input int channel, input int count);
     int target;
+    int blanking_lines;
+    int fields;
     real deadline;
     if (channel < 0 || channel > 3 || count < 0)
       fail($sformatf("case asks for rows of channel %0d", channel));
     target = rows_played[channel] + count;
-    deadline = $realtime + (count + ROW_TIMEOUT_LINES) * (format_setting[channel] ? 1650 : 2200) * VIDEO_PERIOD;
+
+    // Allow the vertical blanking of every field that the wait can cross
+    blanking_lines = format_setting[channel] ? 30 : 45;
+    fields = count / (format_setting[channel] ? 720 : 540) + 1;
+    deadline = $realtime + (count + ROW_TIMEOUT_LINES + blanking_lines * fields) * (format_setting[channel] ? 1650 : 2200) * VIDEO_PERIOD;
     while (rows_played[channel] < target) begin
       next_cycle();
       if ($realtime > deadline)
@@ -649,6 +727,9 @@ module depkt_tb;
 
       end else if (command == "reset") begin
         apply_reset(words[1], words[2].atoi());
+
+      end else if (command == "shift") begin
+        scan_shift(words[1].atoi());
 
       end else if (command == "figures") begin
         print_figures();

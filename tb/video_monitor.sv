@@ -41,6 +41,11 @@ module video_monitor #(
   localparam int LOCK_PIPELINE_CORE = 100;
   localparam int LOCK_PIPELINE_VIDEO = 20;
 
+  // Hold the lead of the second field in 1080i inside the two-line write window,
+  // from the smallest LEAD that the specification supports
+  localparam int SECOND_LEAD_MIN = 1100;
+  localparam int SECOND_LEAD_MAX = 2 * 2200;
+
   localparam logic [19:0] BLANK = 20'h10200;
   localparam logic [19:0] REFERENCE_START = 20'hFFFFF;
 
@@ -55,6 +60,9 @@ module video_monitor #(
 
   // row 0 arrivals on the stream
   real row_zero_arrivals [$];
+  real second_field_arrivals [$];
+  real lock_time = 0.0;
+  real first_lead = 0.0;
   int word_index = 0;
   bit datagram_valid = 1'b0;
   bit more_headers = 1'b0;
@@ -88,6 +96,7 @@ module video_monitor #(
   real core_reset_time = 0.0;
   real video_reset_time = 0.0;
   real reset_release_time = 0.0;
+  real judge_time = 0.0;
   logic [19:0] previous_sample [2] = '{BLANK, BLANK};
 
   assign reset_active = !rst_core_n || !rst_video_n;
@@ -265,6 +274,28 @@ module video_monitor #(
     if (first_active - latest > limit)
       raster_fail($sformatf("lock_time: row 0 shown %0.3f ns after its segment arrived, LEAD %0d allows %0.3f ns",
                      first_active - latest, raster_lead, limit));
+    lock_time = latest;
+    first_lead = (first_active - latest) / VIDEO_PERIOD;
+  endtask
+
+  // Check the lead of row 0 of the second field against its segment at pixel 0
+  task automatic check_second_lead(input real first_active);
+    real latest;
+    real lead_samples;
+    latest = -1.0;
+    foreach (second_field_arrivals[index])
+      if (second_field_arrivals[index] > lock_time && second_field_arrivals[index] <= first_active)
+        latest = second_field_arrivals[index];
+    if (latest < 0.0)
+      return;
+    lead_samples = (first_active - latest) / VIDEO_PERIOD;
+    $display("channel %0d: row F1 R0 starts %0.0f samples (%0.2f lines) after its segment, row F0 R0 %0.0f samples (%0.2f lines), LEAD %0d",
+             CHANNEL, lead_samples, lead_samples / 2200.0, first_lead, first_lead / 2200.0, raster_lead);
+
+    // dr15_second_field_lead: the second field's lead stays inside the two-line window
+    if (lead_samples < SECOND_LEAD_MIN || lead_samples > SECOND_LEAD_MAX)
+      raster_fail($sformatf("dr15_second_field_lead: row F1 R0 starts %0.0f samples after its segment, outside %0d to %0d",
+                            lead_samples, SECOND_LEAD_MIN, SECOND_LEAD_MAX));
   endtask
 
   // Handle the XYZ word of a reference before the first active line
@@ -326,6 +357,8 @@ module video_monitor #(
         if (block_size[compare_block] != width)
           fail($sformatf("case row F%0d R%0d holds %0d samples, the %s line has %0d", row_field, row_number, block_size[compare_block], format_name(raster_format), width));
       end
+      if (!raster_format && row_field && row_number == 0)
+        check_second_lead($realtime);
       if (comparing)
         $display("channel %0d: row F%0d R%0d showing %0d, compared", CHANNEL, row_field, row_number, row_showing);
       else
@@ -459,7 +492,7 @@ module video_monitor #(
     return enable && !reset_active && now >= start + CLOCK_CHANGE_CYCLES * VIDEO_PERIOD + CONFIG_DELAY_CYCLES * core_period;
   endfunction
 
-  // Note each datagram of this channel that carries a segment of row 0, field 0
+  // Note each datagram of this channel that carries a segment of row 0
   always @(posedge clk_core) begin
     if (s_axis_tvalid && s_axis_tready && s_axis_tdest == 2'(CHANNEL)) begin
       case (word_index)
@@ -467,6 +500,10 @@ module video_monitor #(
         2: begin
           if (datagram_valid && s_axis_tdata[15:0] == 16'h0000)
             row_zero_arrivals.push_back($realtime);
+
+          // Take a first segment at pixel 0 of row 0 in the second field
+          if (datagram_valid && s_axis_tdata[15:0] == 16'h0080 && s_axis_tdata[31:24] == 8'h00 && s_axis_tdata[22:16] == 7'h00)
+            second_field_arrivals.push_back($realtime);
           more_headers = s_axis_tdata[23];
           if (datagram_valid && more_headers && s_axis_tdata[63:48] == 16'h0000)
             row_zero_arrivals.push_back($realtime);
@@ -514,6 +551,10 @@ module video_monitor #(
   // Track the video clock
   always @(posedge clk_video)
     last_video_rise = $realtime;
+
+  // Note when checking resumes, because a scan shift runs every forwarded clock with checks off
+  always @(posedge judge)
+    judge_time = $realtime;
 
   // Track data changes outside resets
   always @(vid_data)
@@ -563,7 +604,7 @@ module video_monitor #(
         fail($sformatf("unknown_output: vid%0d_clk %b vid%0d_data %05h", CHANNEL, vid_clk, CHANNEL, vid_data));
       deadline = stop_deadline();
       if (now >= deadline) begin
-        if (vid_clk !== 1'b0 || last_clock_rise > deadline)
+        if (vid_clk !== 1'b0 || (last_clock_rise > deadline && last_clock_rise > judge_time))
           fail($sformatf("forwarded_clock_stop: vid%0d_clk runs %s", CHANNEL, stop_cause()));
         if (vid_data !== BLANK)
           fail($sformatf("stopped_output_blanking: vid%0d_data is %05h %s", CHANNEL, vid_data, stop_cause()));
