@@ -161,10 +161,10 @@ clock periods and forwarded-clock window of the limits.
        raster than the first, so a lead of 1.5 lines became 2.0 lines and
        fell outside the window.
      - The reset value of ``LEAD`` is 1.1 lines (2,420 samples), which gives
-       1.6 lines in the second field. This stays open until the long
-       simulation has shown it, because the bench cannot reach the second
-       field within its time budget.
-     - reference model, long simulation outside CI
+       1.6 lines in the second field. The long simulation of case
+       ``field2`` plays into the second field and measured 3,477 samples
+       (1.58 lines) of lead there.
+     - reference model; ``scripts/long_sim.sh`` (case ``field2``), outside CI
    * - DR-16
      - high
      - ``rst_video_n`` cleared core registers asynchronously while the core
