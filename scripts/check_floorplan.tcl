@@ -370,6 +370,196 @@ check "every clock gate's test enable is driven from scan_en" {
   }
 }
 
+# Name the clock port at the root of a clock pin's tree. Buffers, delay
+# cells, inverters and clock gates pass the clock on, and a test multiplexer
+# belongs to the tree of its functional input (A0).
+proc tree_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      switch -glob [[$inst getMaster] getName] {
+        sg13g2_buf_* - sg13g2_inv_* - sg13g2_dlygate* {set next [[$inst findITerm A] getNet]}
+        sg13g2_*lgcp_* {set next [[$inst findITerm CLK] getNet]}
+        sg13g2_mux2_* {set next [[$inst findITerm A0] getNet]}
+      }
+    }
+    set net $next
+  }
+  return untraced
+}
+
+# List the scan data pins and scan_out ports that a net reaches through
+# buffers and delay cells
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads [list flop $inst]
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]
+          || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Find the scan flip-flops and their trees
+set flop_tree {}
+foreach cell $cells {
+  if {[$cell findITerm SCD] ne "NULL" && [$cell findITerm CLK] ne "NULL"} {
+    dict set flop_tree $cell [tree_root [$cell findITerm CLK]]
+  }
+}
+
+check "scan chains [join [dict keys $scan_chains] {, }] unbroken from scan_in through SCD and Q to scan_out" {
+  set chain_flops {}
+  dict for {chain tree} $scan_chains {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend misses "scan_in\[$chain\] is missing or open"
+      continue
+    }
+    set net [$port getNet]
+    set flops {}
+    set seen {}
+    set last [$port getName]
+    while {1} {
+      set loads [scan_loads $net]
+      if {[llength $loads] != 1} {
+        lappend misses "chain $chain: [llength $loads] scan loads after $last"
+        break
+      }
+      lassign [lindex $loads 0] kind load
+      if {$kind eq "port"} {
+        if {$load ne "scan_out\[$chain\]"} {
+          lappend misses "chain $chain reaches $load after $last"
+        }
+        break
+      }
+      if {[dict exists $seen $load]} {
+        lappend misses "chain $chain loops back to [$load getName]"
+        break
+      }
+      dict set seen $load 1
+      lappend flops $load
+      set last [$load getName]
+      set net [[$load findITerm Q] getNet]
+      if {$net eq "NULL"} {
+        lappend misses "chain $chain ends at the open output of $last"
+        break
+      }
+    }
+    dict set chain_flops $chain $flops
+    puts "     chain $chain on $tree: [llength $flops] flip-flops"
+  }
+}
+
+check "every chain keeps to its own clock tree" {
+  dict for {chain flops} $chain_flops {
+    set tree [dict get $scan_chains $chain]
+    foreach inst $flops {
+      if {[dict get $flop_tree $inst] ne $tree} {
+        lappend misses "chain $chain on $tree holds [$inst getName] on [dict get $flop_tree $inst]"
+      }
+    }
+  }
+}
+
+# Name where a flip-flop's D comes from, through buffers, delay cells and
+# inverters: a clock tree, an input port, a tie cell or other logic
+proc d_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[dict exists $::flop_tree $driver]} {
+      return [list tree [dict get $::flop_tree $driver]]
+    } elseif {[string match sg13g2_tie* $master]} {
+      return constant
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]
+        || [string match sg13g2_dlygate* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return logic
+    }
+  }
+  return open
+}
+
+check "no chain ends on a synchronizer first stage" {
+  dict for {chain flops} $chain_flops {
+    if {[llength $flops] == 0} {
+      lappend misses "chain $chain holds no flip-flop"
+      continue
+    }
+    set inst [lindex $flops end]
+    set source [d_source $inst]
+    lassign $source kind name
+    if {$source eq "constant" || ($kind eq "port" && $name in $asynchronous_inputs)
+        || ($kind eq "tree" && $name ne [dict get $flop_tree $inst])} {
+      lappend misses "chain $chain ends on [$inst getName], whose D comes from $source"
+    }
+  }
+}
+
+check "every scan flip-flop on exactly one chain" {
+  set on_chain {}
+  dict for {chain flops} $chain_flops {
+    foreach inst $flops {
+      dict incr on_chain $inst
+    }
+  }
+  dict for {inst tree} $flop_tree {
+    if {[[$inst findITerm SCD] getNet] eq "NULL"} {
+      lappend misses "[$inst getName] has an open SCD pin"
+    } elseif {![dict exists $on_chain $inst]} {
+      lappend misses "[$inst getName] on $tree is on no chain"
+    } elseif {[dict get $on_chain $inst] > 1} {
+      lappend misses "[$inst getName] is on [dict get $on_chain $inst] chains"
+    }
+  }
+  puts "     [dict size $on_chain] of [dict size $flop_tree] scan flip-flops on chains"
+}
+
 if {$failures > 0} {
   puts "check_floorplan: $failures checks failed"
   exit 1

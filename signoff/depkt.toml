@@ -1,5 +1,5 @@
 # Block top sign-off
-include = "signoff/depkt.limits.toml"
+include = ["signoff/depkt.limits.toml", "signoff/depkt_power.toml"]
 design = "design.json"
 
 # Read the partition views from another folder with -D channel_views=FOLDER
@@ -8,7 +8,7 @@ channel_views = "build/depkt_channel/abstract"
 
 [files]
 synth = "build/depkt/synth/depkt.v"
-odb = "build/depkt/place.odb"
+odb = "build/depkt/final.odb"
 gds = "build/depkt/final/depkt.gds"
 
 # Time both modes
@@ -89,8 +89,15 @@ reason = "each partition releases both resets through its own synchronizers, whi
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_core_n", "rst_video_n"]
 reason = "both resets are asserted asynchronously and released through a two-stage synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_video_n"]
+reason = "in test mode both resets bypass their synchronizers so that the tester drives them directly, and they stay inactive while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"

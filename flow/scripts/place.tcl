@@ -13,6 +13,7 @@ source $::env(FLOW_SCRIPTS)/crossings.tcl
 global_placement -density $place_density -timing_driven -routability_driven \
   -keep_resize_below_overflow 0 -pad_left 1 -pad_right 1
 progress "global placement done"
+source $::env(FLOW_SCRIPTS)/stitch.tcl
 
 # Drop the fences, which the placement checker cannot read. From here on
 # cells move only locally, so each unit stays in its band.

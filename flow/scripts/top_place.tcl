@@ -265,6 +265,7 @@ if {$place_timing_driven} {
   global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 }
 progress "global placement done"
+source $::env(FLOW_SCRIPTS)/stitch.tcl
 
 # Drop the fences, which the placement checker cannot read
 foreach group [$block getGroups] {

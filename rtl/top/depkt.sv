@@ -124,22 +124,29 @@ module depkt (
   logic [3:0][15:0] stat_concealed_far;
 
   logic [19:0] pix_data [4];
-  logic [1:0]  unused_partition_scan [4];
   logic [2:0]  unused_top_scan;
   logic [1:0]  unused_address;
 
-  // Resets
+  // Release each reset through a synchronizer. Test mode takes the ports
+  // directly, so that data shifted through a synchronizer never resets a chain.
+  logic core_rst_synced_n;
+  logic video_rst_synced_n;
+
   reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
-    .rst_out_n (core_rst_n)
+    .rst_out_n (core_rst_synced_n)
   );
+
+  assign core_rst_n = test_mode ? rst_core_n : core_rst_synced_n;
 
   reset_sync u_video_reset (
     .clk       (clk_video_trunk),
     .rst_in_n  (rst_video_n),
-    .rst_out_n (video_rst_n)
+    .rst_out_n (video_rst_synced_n)
   );
+
+  assign video_rst_n = test_mode ? rst_video_n : video_rst_synced_n;
 
   // Keep the ingress gate open during reset, so that every register behind
   // it also takes its reset value on a clock edge in simulation
@@ -369,7 +376,7 @@ module depkt (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[1:0]),
-    .scan_out          (unused_partition_scan[0]),
+    .scan_out          (scan_out[1:0]),
     .disp_valid        (disp_valid[0]),
     .disp_data         (west_data),
     .disp_keep         (west_keep),
@@ -400,7 +407,7 @@ module depkt (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[3:2]),
-    .scan_out          (unused_partition_scan[1]),
+    .scan_out          (scan_out[3:2]),
     .disp_valid        (disp_valid[1]),
     .disp_data         (west_data),
     .disp_keep         (west_keep),
@@ -431,7 +438,7 @@ module depkt (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[5:4]),
-    .scan_out          (unused_partition_scan[2]),
+    .scan_out          (scan_out[5:4]),
     .disp_valid        (disp_valid[2]),
     .disp_data         (east_data),
     .disp_keep         (east_keep),
@@ -462,7 +469,7 @@ module depkt (
     .test_mode         (test_mode),
     .scan_en           (scan_en),
     .scan_in           (scan_in[7:6]),
-    .scan_out          (unused_partition_scan[3]),
+    .scan_out          (scan_out[7:6]),
     .disp_valid        (disp_valid[3]),
     .disp_data         (east_data),
     .disp_keep         (east_keep),
@@ -526,8 +533,8 @@ module depkt (
     .vid_clk   (vid3_clk)
   );
 
-  // Tie off scan until the chains are stitched
-  assign scan_out = '0;
+  // Tie off the top's own chains until the flow stitches them
+  assign scan_out[10:8] = '0;
   assign unused_top_scan = scan_in[10:8];
   assign unused_address = reg_addr[1:0];
 
