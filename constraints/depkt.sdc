@@ -4,11 +4,15 @@
 source [file join [file dirname [info script]] depkt_clocks.sdc]
 source [file join [file dirname [info script]] depkt_ports.sdc]
 
-# Budget the test controls
+# Bound the test controls
 # test_mode and scan_en are left free here, unlike in the sign-off modes, so that clk_core also
 # reaches the video trees through the test multiplexers and the flow repairs shift paths too.
-set_input_delay {*}$core_outside -max 4.2 [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
+# Both are held constant in every sign-off mode and change only between shift and capture, which
+# the tester spaces by a 40 ns shift period, so the flow bounds them to half of it and drops
+# their hold check. The input delay only ties them to clk_core, and the bound replaces it.
+set_input_delay {*}$core_outside 0.0 [get_ports {test_mode scan_en}]
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # Cut the mixed-clock paths
 # With test_mode free, clk_core and clk_video both reach the video registers through the test
@@ -17,3 +21,17 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports {test_mode scan_en}]
 # crossings keep their bound.
 set_false_path -from [get_clocks clk_video] -to [get_clocks clk_core]
 set_false_path -from [get_clocks clk_core] -to [get_clocks vid*_clk]
+
+# Leave the forwarded clock windows out of repair
+# With both corners loaded, the generated clocks take their latency from the fast corner against
+# slow data, so the flow would chase windows that do not exist. The window is matched by
+# construction in the clock tree step and judged with one corner loaded, at both corners, by
+# sign-off and by the forwarded clock report.
+set_false_path -to [get_ports vid*_data*]
+
+# Bound the scan ports
+# The chains shift only in test mode, at the 40 ns shift period, where the shift constraints give the
+# ports their 4.2 ns budgets. The functional period would otherwise hold scan_in[6] to 4.2 ns across
+# 5.5 mm to u_channel3, and the flow bounds the scan ports to half the shift period instead.
+set_max_delay 20.0 -from [get_ports scan_in*]
+set_max_delay 20.0 -to [get_ports scan_out*]

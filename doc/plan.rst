@@ -593,9 +593,40 @@ ahead of the flip-flops around them. This covers the SRAM input hold time and
 adds to the read path. Insertion and skew are measured over flip-flops only,
 and the SRAM offset is reported separately.
 
+The trees are built in the clock tree stage of each level
+(``flow/scripts/cts.tcl`` and ``top_cts.tcl``) in four steps.
+
+1. The tree builder makes the register trees with leaf clusters of at most
+   eight sinks, because the kit's Liberty limits every output to a fanout of
+   eight. Its root delay chains, which balance each gate's subtree against
+   the ungated registers, are turned off. In the partition they cost over
+   1 ns of insertion.
+2. A padding pass then takes the 97th percentile of the register arrivals
+   at the slow corner as its target. Every branch whose registers are all
+   more than 0.12 ns early gets one delay cell ahead of its buffer or gate,
+   at the highest point of the tree where that holds, chosen by the gap
+   (``sg13g2_dlygate4sd3_1`` from 0.6 ns, ``sg13g2_dlygate4sd1_1`` from
+   0.25 ns, ``sg13g2_buf_4`` below). The pass repeats until no branch is
+   early. Late branches are left alone, so insertion does not grow.
+3. In the partition, the SRAM clock pins are taken off the tree before it is
+   built and get a branch of their own: a root buffer in the bank channel
+   and a buffer beside each clock pin, with delay cells ahead of the root
+   until the pins arrive within 0.1 ns of 0.9 ns ahead of the flip-flops'
+   mean.
+4. At the top, the partitions' clock pins hang on trunks of their own. The
+   ``clk_core`` trunk has a buffer every 1,000 um along the lowest row of the
+   north strip and a tap over each partition's pin; the ``clk_video`` trunk
+   runs the same way east and west in the south margin. Near taps get delay
+   cells until they match the farthest. Each of the top's register trees is
+   then delayed at its root, with a delay cell beside each load of the root
+   net, until its mean arrival matches the partitions' pins plus the
+   partition's own mean register insertion, which the partition's clock tree
+   stage records.
+
 Each output stage hangs on a separate branch. The output gate drives a
-balanced line along the 1,600 um pin row to the 20 launch registers, each
-beside its pin, and to the forwarded clock path at the middle pin. The
+balanced tree along the 1,600 um pin row to the 20 launch registers, each
+beside its pin. The forwarded clock path at the middle pin is taken off the
+tree while it is built and then joins the leaf of that tree nearest to it. The
 forwarded clock passes ``clock_delay``, which matches the launch register's
 clock-to-output (0.40 to 0.45 ns at the slow corner, 0.17 to 0.22 ns at the
 fast corner). Note that by the Liberty tables the wrapper's

@@ -33,8 +33,10 @@ define input_hash
 endef
 
 # Synthesis
+# Synthesis takes its clock period from config.mk, so of the constraints
+# only the clocks file is an input
 $(CHANNEL_DIR)/synth.sha256: FORCE
-	$(call input_hash,$@,$(CHANNEL_RTL) $(FLOW_DIR)/depkt_channel/config.mk $(CHANNEL_SDC_FILES))
+	$(call input_hash,$@,$(CHANNEL_RTL) $(FLOW_DIR)/depkt_channel/config.mk $(PROJECT_DIR)/constraints/depkt_channel_clocks.sdc)
 
 $(CHANNEL_NETLIST): $(CHANNEL_DIR)/synth.sha256
 	@echo "flow: synthesizing depkt_channel"
@@ -54,7 +56,7 @@ TOP_NETLIST = $(TOP_DIR)/synth/depkt.v
 TOP_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/lib/*.sv $(PROJECT_DIR)/rtl/channel/*.sv $(PROJECT_DIR)/rtl/top/*.sv))
 
 $(TOP_DIR)/synth.sha256: FORCE
-	$(call input_hash,$@,$(TOP_RTL) $(FLOW_DIR)/depkt/config.mk $(TOP_SDC_FILES))
+	$(call input_hash,$@,$(TOP_RTL) $(FLOW_DIR)/depkt/config.mk $(PROJECT_DIR)/constraints/depkt_clocks.sdc)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth.sha256
 	@echo "flow: synthesizing depkt"
@@ -79,17 +81,22 @@ $(CHANNEL_DIR)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mv $@.partial $@
 
 # OpenROAD stages, each reading the database of the stage before it
-CHANNEL_STAGES = floorplan macros pins scan pdn place global_route
+CHANNEL_STAGES = floorplan macros pins scan pdn place cts global_route route final
 channel_previous_floorplan = synth
 channel_previous_macros = floorplan
 channel_previous_pins = macros
 channel_previous_scan = pins
 channel_previous_pdn = scan
 channel_previous_place = pdn
-channel_previous_global_route = place
+channel_previous_cts = place
+channel_previous_global_route = cts
+channel_previous_route = global_route
+channel_previous_final = route
 channel_output_synth = $(CHANNEL_NETLIST)
-channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl
+channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl
+channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
+channel_extra_route = $(FLOW_DIR)/scripts/timing_report.tcl
 $(foreach stage,$(CHANNEL_STAGES),$(eval channel_output_$(stage) = $(CHANNEL_DIR)/$(stage).odb))
 
 define channel_stage
@@ -143,14 +150,14 @@ $(VIEW_SDC): $(PROJECT_DIR)/constraints/depkt_channel_ports.sdc
 	! grep -q 'set_driving_cell' $@.partial
 	mv $@.partial $@
 
-$(VIEW_DIR)/views.sha256: $(CHANNEL_DIR)/place.sha256 $(VIEW_MEMORY_LIBS) $(VIEW_SDC) FORCE
+$(VIEW_DIR)/views.sha256: $(CHANNEL_DIR)/final.sha256 $(VIEW_MEMORY_LIBS) $(VIEW_SDC) FORCE
 	$(call input_hash,$@,$< $(FLOW_DIR)/scripts/top_views.tcl $(FLOW_DIR)/scripts/common.tcl \
 	  $(FLOW_DIR)/depkt/settings.tcl $(CHANNEL_SDC_FILES) $(VIEW_MEMORY_LIBS) $(VIEW_SDC))
 
 # Write each view in a session of its own
 view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst depkt_channel_%.lib,%,$(notdir $(1))))
 $(CHANNEL_VIEWS): VIEW = $(call view_of,$@)
-$(CHANNEL_VIEWS): $(VIEW_DIR)/views.sha256 | $(CHANNEL_DIR)/place.odb
+$(CHANNEL_VIEWS): $(VIEW_DIR)/views.sha256 | $(CHANNEL_DIR)/final.odb
 	@echo "flow: depkt_channel $(VIEW) view"
 	@mkdir -p $(TOP_DIR)/logs
 	$(TOP_STAGE_ENV) VIEW=$(VIEW) bash -o pipefail -c '$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
@@ -160,19 +167,26 @@ $(CHANNEL_VIEWS): $(VIEW_DIR)/views.sha256 | $(CHANNEL_DIR)/place.odb
 depkt_channel-views: $(CHANNEL_VIEWS)
 
 # Top stages, each reading the database of the stage before it
-TOP_STAGES = floorplan macros pins scan pdn place global_route
+TOP_STAGES = floorplan macros pins scan pdn place cts global_route route final
 top_previous_floorplan = synth
 top_previous_macros = floorplan
 top_previous_pins = macros
 top_previous_scan = pins
 top_previous_pdn = scan
 top_previous_place = pdn
-top_previous_global_route = place
+top_previous_cts = place
+top_previous_global_route = cts
+top_previous_route = global_route
+top_previous_final = route
 top_output_synth = $(TOP_NETLIST)
 $(foreach stage,$(TOP_STAGES),$(eval top_script_$(stage) = $(FLOW_DIR)/scripts/top_$(stage).tcl))
 top_script_scan = $(FLOW_DIR)/scripts/scan.tcl
+top_script_route = $(FLOW_DIR)/scripts/route.tcl
+top_script_final = $(FLOW_DIR)/scripts/final.tcl
 top_extra_place = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
-  $(FLOW_DIR)/scripts/top_checks.tcl
+  $(FLOW_DIR)/scripts/top_checks.tcl $(FLOW_DIR)/scripts/stitch.tcl
+top_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
+  $(FLOW_DIR)/scripts/clock_common.tcl $(CHANNEL_DIR)/reports/clock_insertion.tcl
 top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
 $(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))
 
@@ -199,3 +213,37 @@ depkt-picture: $(TOP_DIR)/place.odb
 	$(TOP_STAGE_ENV) PICTURE_STAGE=place PICTURE_WIDTH=1920 QT_QPA_PLATFORM=offscreen \
 	  PICTURE_FILE=$(PROJECT_DIR)/runs/depkt_place.png \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl
+
+# Layout of a routed level: its DEF merged with the layouts of the cells,
+# the memories and, at the top, the partitions. KLayout finds the LEF files
+# relative to the DEF's folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MEMORY_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+MEMORY_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+CHANNEL_GDS = $(CHANNEL_DIR)/final/depkt_channel.gds
+TOP_GDS = $(TOP_DIR)/final/depkt.gds
+
+# Write a level's layout: $(1) level folder, $(2) design, $(3) LEF files,
+# $(4) layouts to merge
+define merge_layout
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(1)/final/klayout.lyt --lef-files $(3) --reference-dir $(1)/final
+	cd $(1)/final && QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(2) -rd in_def=$(2).def \
+	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2).gds.partial \
+	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee merge.log
+	! grep -q ERROR $(1)/final/merge.log
+	mv $(1)/final/$(2).gds.partial $(1)/final/$(2).gds
+endef
+
+$(CHANNEL_GDS): $(CHANNEL_DIR)/final.odb
+	@echo "flow: depkt_channel layout"
+	$(call merge_layout,$(CHANNEL_DIR),depkt_channel,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MEMORY_LEFS),$(CELL_GDS) $(MEMORY_GDS))
+
+$(TOP_GDS): $(TOP_DIR)/final.odb $(CHANNEL_GDS)
+	@echo "flow: depkt layout"
+	$(call merge_layout,$(TOP_DIR),depkt,$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(VIEW_DIR)/depkt_channel.lef,$(CELL_GDS) $(CHANNEL_GDS))
+
+.PHONY: depkt_channel-gds depkt-gds
+depkt_channel-gds: $(CHANNEL_GDS)
+depkt-gds: $(TOP_GDS)

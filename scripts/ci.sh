@@ -47,9 +47,13 @@ step check_floorplan make check-floorplan
 step early_depkt_channel signoff run signoff/depkt_channel.toml --early build/depkt_channel/place.odb --out build/ci/early_depkt_channel
 step partition_function signoff_function depkt_channel lock,design,bench 4
 
-# Place the top on the partitions' views and hold its constraints to the limits
-step flow_depkt make depkt-place FLOW_THREADS=8
-step early_depkt signoff run signoff/depkt.toml --early build/depkt/place.odb --out build/ci/early_depkt
+# Synthesize the top and hold its constraints to the limits on the netlist.
+# The top is placed on the routed partition's views, which CI does not build.
+step synth_depkt make depkt-synth FLOW_THREADS=8
+step early_depkt signoff run signoff/depkt.toml --early build/depkt/synth/depkt.v --out build/ci/early_depkt
+
+# Run the four-state reset simulation
+step reset_sim bash scripts/reset_sim.sh
 
 # Collect the background function checks
 wait "$function_pid"

@@ -4,7 +4,7 @@ design = "designs/depkt_channel.json"
 
 [files]
 synth = "build/depkt_channel/synth/depkt_channel.v"
-odb = "build/depkt_channel/place.odb"
+odb = "build/depkt_channel/final.odb"
 gds = "build/depkt_channel/final/depkt_channel.gds"
 
 # Time both modes

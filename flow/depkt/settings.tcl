@@ -1,6 +1,7 @@
 # Block top flow settings
 
 # Libraries
+set stage_libraries {top_common.tcl}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
@@ -19,7 +20,7 @@ set design depkt
 # read from the partition's run-time copies, whose A_DOUT limit is in pF.
 set line_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set coverage_master RM_IHPSG13_1P_64x64_c2_bm_bist
-set view_source $channel_dir/place.odb
+set view_source $channel_dir/final.odb
 set view_corners {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
@@ -109,6 +110,18 @@ set repeater_height 100.0
 set video_stage_overhang 10.0
 set dispatch_limit 1700.0
 
+# Scan chains
+# Chains 0 to 7 pass through the partitions. The top's clk_core flip-flops
+# are split south and north into chains 8 and 9, so that both run the length
+# of the north strip from the west pins. The stripes run north and south,
+# and each chain goes east along one half of its flip-flops and returns
+# along the other. Chain 10, one row in the south margin, goes out in a
+# single pass.
+set scan_chains {8 clk_core 9 clk_core 10 clk_video}
+set scan_stripe_axis y
+set scan_stripe_width 20.0
+set asynchronous_inputs {rst_core_n rst_video_n}
+
 # Placement
 set place_density 0.70
 # Timing-driven global placement stopped in its first virtual repair with
@@ -123,3 +136,48 @@ set tns_end_percent 100
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Clock trees
+# The top's own register trees are built as in the partition. Each
+# partition's clock pins hang on a trunk of their own, a buffer every
+# 1,000 um along the lowest row of the north strip (clk_core) or the south
+# margin (clk_video) and a tap buffer over each pin. Near taps get delay
+# cells until they match the farthest, and the top's register trees are
+# then delayed at their roots until their mean arrival matches the
+# partitions' registers.
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_buffer_distance 200
+# The tree builder balances each gate's subtree by delay chains at the
+# root, which cost over 1 ns of insertion here. Without them the early
+# leaves are padded after the tree is built.
+set cts_extra_args {-no_insertion_delay}
+set balance_rounds 8
+set balance_quantile 0.97
+set balance_step 0.12
+set balance_buffer sg13g2_buf_4
+set clock_mux_master sg13g2_mux2_2
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set trunk_spacing 1000.0
+set core_trunk_offset 2.0
+set video_trunk_y 30.24
+set tap_delay_cell sg13g2_dlygate4sd1_1
+set tap_delay_step 0.3
+set tap_delay_limit 12
+set root_delay_limit 12
+set hold_margin 0.05
+set antenna_iterations 5
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+set macro_masters [list $partition_master]
+# The trunks run 6 mm and more, so clocks route on Metal3 and above, and
+# are estimated on Metal5.
+set min_clock_routing_layer Metal3
+set clock_wire_layer Metal5
+# Delay cells for the early leaves, each with the least gap in ns that it
+# fills at the slow corner
+set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

@@ -1,6 +1,7 @@
 # Channel partition flow settings
 
 # Libraries
+set stage_libraries {}
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set line_bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set coverage_master RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -86,6 +87,16 @@ set macro_strap_width 2.0
 set macro_strap_pitch 15.0
 set macro_strap_offset 4.0
 
+# Scan chains
+# Chain 0 takes the clk_core tree and chain 1 the clk_video tree. Each chain
+# runs from its north pin down one half of its flip-flops and back up the
+# other half, in stripes running east and west, so that it crosses each bank
+# row once on the way down and once on the way back.
+set scan_chains {0 clk_core 1 clk_video}
+set scan_stripe_axis x
+set scan_stripe_width 20.0
+set asynchronous_inputs {rst_core_n rst_video_n}
+
 # Placement
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -101,3 +112,38 @@ set max_routing_layer Metal5
 # bands take 0.59 more, about 0.65 in all.
 set layer_adjustments {Metal2 0.15 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set cell_band_metal2_adjustment 0.59
+
+# Clock trees
+set cts_root_buffer sg13g2_buf_8
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 100
+set cts_buffer_distance 200
+# The tree builder balances each gate's subtree by delay chains at the
+# root, which cost over 1 ns of insertion here. Without them the early
+# leaves are padded after the tree is built.
+set cts_extra_args {-no_insertion_delay}
+# The memories' input hold time at the slow corner is 1.05 ns on A_DIN and
+# A_BM, so their clock pins lead the registers by about 0.9 ns.
+set memory_clock_lead 0.9
+set memory_root_buffer sg13g2_buf_16
+set memory_leaf_buffer sg13g2_buf_8
+set memory_leaf_offset 8.0
+set memory_delay_cell sg13g2_dlygate4sd1_1
+set memory_delay_step 0.3
+set memory_delay_limit 12
+set hold_margin 0.05
+set balance_rounds 8
+set balance_quantile 0.97
+set balance_step 0.12
+set balance_buffer sg13g2_buf_4
+set antenna_iterations 5
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+set macro_masters [list $line_bank_master $coverage_master]
+set min_clock_routing_layer Metal2
+set clock_wire_layer ""
+# Delay cells for the early leaves, each with the least gap in ns that it
+# fills at the slow corner
+set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

@@ -2,6 +2,12 @@
 
 source $::env(FLOW_SETTINGS)
 set stage_dir $::env(STAGE_DIR)
+
+# Connect the supply pins of every cell. The top replaces this with a
+# version that also reaches its protected cells.
+proc connect_supplies {} {
+  global_connect
+}
 set stage_start [clock seconds]
 
 # Print progress with the stage's elapsed time
@@ -19,11 +25,22 @@ proc read_corners {} {
   }
 }
 
-proc load_stage {name} {
+# Load a stage's database. Once the clock tree exists, the constraints count
+# port budgets from its mean arrival and every clock is propagated.
+proc load_stage {name {clocks ideal}} {
   read_corners
   read_db $::stage_dir/$name.odb
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(SDC_FILE)
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
   source $::platform_dir/setRC.tcl
+  if {$::clock_wire_layer ne ""} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   progress "loaded $name.odb"
 }
 
@@ -146,4 +163,9 @@ proc band_boxes {} {
     channel [list [list $x0 $lower_top $x1 $upper_bottom]] \
     south [list [list $x0 [expr {[microns [$core yMin]] + $strip}] $x1 $coverage_bottom] \
       [list $coverage_right $coverage_bottom $x1 $lower_bottom]]
+}
+
+# Read the level's own shared steps
+foreach library $stage_libraries {
+  source $::env(FLOW_SCRIPTS)/$library
 }

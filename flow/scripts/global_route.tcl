@@ -1,11 +1,19 @@
 # Global route for congestion
 
 source $::env(FLOW_SCRIPTS)/common.tcl
-load_stage place
+load_stage cts propagated
 set_dont_use $dont_use_cells
 
+# Take the clock tree's non-default rules off its nets. With them the
+# incremental router stops on a clock net (GRT-0183, heap underflow).
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Route signals on Metal2 to Metal5, with room left on Metal2 for pin access
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -36,9 +44,13 @@ estimate_parasitics -global_routing
 set report_stage global_route_unrepaired
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 
-# Repair setup on the routed estimate, because nets through the bank-row gaps
-# run longer than placement assumed; legalize and route the changed nets
+# Repair slew and capacitance on the routed estimate, because nets through
+# the bank-row gaps run longer than placement assumed, then setup, then hold
+# at both corners; legalize and route the changed nets
+repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
 global_route -start_incremental
 detailed_placement
@@ -52,6 +64,13 @@ if {[file exists $congestion_file]} {
   close $file
 }
 progress "$overflow congested edges after repair"
+
+# Protect gates on long nets with diodes where the router's estimate breaks
+# the antenna ratio
+repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $stage_dir/reports/global_route_antennas.rpt
 
 estimate_parasitics -global_routing
 set report_stage global_route

@@ -15,14 +15,14 @@ proc stamp_view {file comment} {
   file rename -force $file.partial $file
   progress "wrote $file"
 }
-set estimate "Estimate from the placed, unrouted partition with ideal clocks ([file tail $view_source])"
+set source_note "From the routed partition ([file tail $view_source]), with parasitics extracted by the flow's nominal RC rules"
 
 # Abstract, with the TopMetal1 straps of the partition's grid as supply pins
 if {$view eq "lef"} {
   read_db $view_source
   set lef $view_dir/$partition_master.lef
   write_abstract_lef -bloat_occupied_layers $lef.partial
-  stamp_view $lef "# $estimate"
+  stamp_view $lef "# $source_note"
   exit
 }
 
@@ -38,13 +38,15 @@ read_db $view_source
 
 # Time the functional mode from a copy of the port constraints without
 # set_driving_cell, which would count the port's driver into every arc
+set ::clock_tree_built 1
 foreach sdc $view_sdc_files {
   read_sdc $sdc
 }
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 set lib $view_dir/${partition_master}_$view.lib
 write_timing_model -scene $view -library_name ${partition_master}_$view \
   -cell_name $partition_master $lib.partial
-stamp_view $lib "/* $estimate */"
+stamp_view $lib "/* $source_note */"

@@ -1,0 +1,163 @@
+# Partition clock trees
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+source $::env(FLOW_SCRIPTS)/clock_common.tcl
+load_stage place
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Take the memories off the core tree. They get a branch of their own after
+# the tree is built, scheduled ahead of the registers around them.
+set memory_clock_pins {}
+foreach memory [macro_instances] {
+  set pin [$memory findITerm A_CLK]
+  set memory_clock_net [$pin getNet]
+  lappend memory_clock_pins $pin
+  $pin disconnect
+}
+progress "took [llength $memory_clock_pins] memory clock pins off [$memory_clock_net getName]"
+
+# Build the register trees
+# The kit's Liberty limits every output to a fanout of 8, clock buffers too,
+# so leaf clusters hold 8 sinks at most.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_buffer [lindex $cts_buffers 0] -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -repair_clock_nets {*}$cts_extra_args
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+progress "built the register trees"
+
+# Time from the built tree
+# Port budgets follow the mean register arrival once the tree exists, so the
+# constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the latest clk_core arrival over the memory clock pins at a corner
+proc memory_arrival {corner} {
+  sta::worst_slack_cmd max
+  set latest 0.0
+  foreach pin $::memory_clock_pins {
+    set sta_pin [get_pins "[[$pin getInst] getName]/A_CLK"]
+    set vertex [lindex [$sta_pin vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    set latest [expr {max($latest, [dict get $arrivals clk_core $corner])}]
+  }
+  return $latest
+}
+
+
+# Balance the register trees in functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+foreach clock {clk_core clk_video} {
+  pad_early_leaves $clock [[$block findBTerm $clock] getNet]
+  report_arrivals $clock slow
+}
+lassign [register_arrivals clk_core slow] core_mean
+
+# Drive the memory clocks from the port net through a root buffer in the
+# bank channel and one buffer beside each clock pin
+set core_port_net [[$block findBTerm clk_core] getNet]
+set channel_box [dict get [band_boxes] channel]
+lassign [lindex $channel_box 0] channel_x0 channel_y0 channel_x1 channel_y1
+set root_master [[ord::get_db] findMaster $memory_root_buffer]
+set leaf_master [[ord::get_db] findMaster $memory_leaf_buffer]
+set memory_trunk [odb::dbNet_create $block memory_clock_trunk]
+$memory_trunk setSigType CLOCK
+set memory_root [odb::dbInst_create $block $root_master memory_clock_root]
+[$memory_root findITerm A] connect $core_port_net
+[$memory_root findITerm X] connect $memory_trunk
+$memory_root setLocation [dbu [expr {($channel_x0 + $channel_x1) / 2}]] \
+  [dbu [expr {($channel_y0 + $channel_y1) / 2}]]
+$memory_root setPlacementStatus PLACED
+set index 0
+foreach pin $memory_clock_pins {
+  set leaf_net [odb::dbNet_create $block memory_clock_$index]
+  $leaf_net setSigType CLOCK
+  set leaf [odb::dbInst_create $block $leaf_master memory_clock_leaf_$index]
+  [$leaf findITerm A] connect $memory_trunk
+  [$leaf findITerm X] connect $leaf_net
+  $pin connect $leaf_net
+  set pin_box [$pin getBBox]
+  set memory_box [[$pin getInst] getBBox]
+  set leaf_y [expr {[$pin_box yMin] == [$memory_box yMin]
+    ? [$memory_box yMin] - [dbu $memory_leaf_offset] : [$memory_box yMax] + [dbu $memory_leaf_offset]}]
+  $leaf setLocation [$pin_box xMin] $leaf_y
+  $leaf setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Schedule the memory clocks ahead of the registers. Each delay cell goes in
+# ahead of the memory root, until one more would pass the target.
+set memory_target [expr {$core_mean - 1e-9 * $memory_clock_lead}]
+set delay_master [[ord::get_db] findMaster $memory_delay_cell]
+set delay_count 0
+while {true} {
+  set arrival [memory_arrival slow]
+  progress [format "memory clock arrival %.3f ns against target %.3f ns" \
+    [expr {1e9 * $arrival}] [expr {1e9 * $memory_target}]]
+  if {$arrival >= $memory_target - 0.5e-9 * $memory_delay_step} {
+    break
+  }
+  if {$delay_count >= $memory_delay_limit} {
+    error "memory clock still early after $delay_count delay cells"
+  }
+  set input_net [[$memory_root findITerm A] getNet]
+  set delayed_net [odb::dbNet_create $block memory_clock_delay_$delay_count]
+  $delayed_net setSigType CLOCK
+  set delay [odb::dbInst_create $block $delay_master memory_clock_delay_$delay_count]
+  [$delay findITerm A] connect $input_net
+  [$delay findITerm X] connect $delayed_net
+  [$memory_root findITerm A] disconnect
+  [$memory_root findITerm A] connect $delayed_net
+  $delay setLocation {*}[$memory_root getLocation]
+  $delay setPlacementStatus PLACED
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  incr delay_count
+}
+set memory_fast [memory_arrival fast]
+lassign [register_arrivals clk_core fast] core_fast_mean
+progress [format "memory clocks lead the registers by %.3f ns at slow and %.3f ns at fast, %d delay cells" \
+  [expr {1e9 * ($core_mean - $arrival)}] [expr {1e9 * ($core_fast_mean - $memory_fast)}] $delay_count]
+
+# Record the mean register arrival of each clock at both corners. The top
+# balances its own registers against the partition's pins with them.
+set insertion_file [open $stage_dir/reports/clock_insertion.tcl w]
+foreach clock {clk_core clk_video} {
+  foreach corner {slow fast} {
+    report_arrivals $clock $corner
+    puts $insertion_file [format "dict set partition_insertion %s %s %.4f" \
+      $clock $corner [expr {1e9 * [lindex [register_arrivals $clock $corner] 0]}]]
+  }
+}
+close $insertion_file
+
+# Free the test controls again, so that repair also sees the shift paths
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# Repair hold at both corners, then setup
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+  -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+set report_stage cts
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+report_clock_skew >> $stage_dir/reports/cts.rpt
+
+save_stage cts

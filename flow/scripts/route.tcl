@@ -1,0 +1,52 @@
+# Detailed route
+
+source $::env(FLOW_SCRIPTS)/common.tcl
+load_stage global_route propagated
+set block [ord::get_db_block]
+
+# Fill the rows before routing, so the router sees every cell
+filler_placement $fill_cells
+connect_supplies
+check_placement -verbose
+
+# Route on the global-route guides kept in the database
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
+set route_args [list -output_drc $stage_dir/reports/route_drc.rpt \
+  -droute_end_iter $route_end_iteration -verbose 1]
+detailed_route {*}$route_args
+progress "routed"
+
+# Repair antennas that the routed wires break, and route again, until none
+# are left or the rounds run out
+set round 0
+while {[check_antennas -report_file $stage_dir/reports/route_antennas.rpt] > 0} {
+  if {$round >= $antenna_iterations} {
+    error "antenna violations remain after $round repair rounds"
+  }
+  incr round
+  remove_fillers
+  repair_antennas -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  connect_supplies
+  detailed_route {*}$route_args
+  progress "antenna repair round $round routed"
+}
+
+# Stop on an unrouted net or a router violation
+set violations 0
+set file [open $stage_dir/reports/route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+progress "$violations router violations"
+if {$violations > 0} {
+  save_stage route_violations
+  error "detailed route left $violations violations"
+}
+
+# Time on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report_stage route
+source $::env(FLOW_SCRIPTS)/timing_report.tcl
+
+save_stage route
