@@ -533,11 +533,16 @@ module depkt_tb;
   // Shift with both test controls high, then reset both domains
   // The test multiplexers clock every video tree from clk_core in scan shift, so each
   // vidN_clk must follow it. The output checks stay off until the reset has settled.
+  // Both resets are held through the shift, because on a gate netlist the partitions'
+  // chains really shift and would pulse credit_return into the top's counters.
   task automatic scan_shift(input int cycles);
     if (cycles < 1)
       fail("case asks for a scan shift of no cycles");
     judge = 1'b0;
     next_cycle();
+    rst_core_n = 1'b0;
+    rst_video_n = 1'b0;
+    clear_settings();
     test_mode = 1'b1;
     scan_en = 1'b1;
     $display("shift: test_mode and scan_en high for %0d clk_core cycles, %0.3f ns", cycles, $realtime);
@@ -551,6 +556,9 @@ module depkt_tb;
     shift_counting = 1'b0;
     test_mode = 1'b0;
     scan_en = 1'b0;
+    next_cycle();
+    rst_core_n = 1'b1;
+    rst_video_n = 1'b1;
 
     // dr7_shift_clock: every forwarded clock runs on clk_core in scan shift
     for (int channel = 0; channel < 4; channel++)
