@@ -48,11 +48,11 @@ power-sources: $(TOP_DIR)/pdn.odb
 
 # Collect the hand-off views of both levels
 VIEWS = build/views
-views: $(CHANNEL_GDS) $(TOP_GDS) $(CHANNEL_VIEWS)
+views: $(CHANNEL_GDS) $(TOP_GDS) $(CHANNEL_VIEWS) $(TOP_VIEWS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/depkt_channel $(VIEWS)/depkt
 	cp $(CHANNEL_GDS) $(CHANNEL_VIEWS) $(CHANNEL_DIR)/final/depkt_channel.v \
 	  $(CHANNEL_DIR)/final/depkt_channel.spef $(VIEWS)/depkt_channel/
-	cp $(TOP_GDS) $(TOP_DIR)/final/depkt.v $(TOP_DIR)/final/depkt.spef $(VIEWS)/depkt/
+	cp $(TOP_GDS) $(TOP_VIEWS) $(TOP_DIR)/final/depkt.v $(TOP_DIR)/final/depkt.spef $(VIEWS)/depkt/
 	cp constraints/depkt_channel*.sdc $(VIEWS)/depkt_channel/
 	cp constraints/depkt*.sdc $(VIEWS)/depkt/
 	rm -f $(VIEWS)/depkt/depkt_channel*.sdc

@@ -19,6 +19,7 @@ set_false_path -hold -from [get_ports {test_mode scan_en}]
 # clk_core. Without the cut, the core to video bound would leave them 0.33 ns here.
 set_false_path -from [get_clocks clk_core] -to [get_ports {pix_data* scan_out[1]}]
 
-# Cut clk_core launches into the video chain's input. In shift mode the chain is clocked by clk_core
-# through the test multiplexer, and the shift constraints time scan_in[1] there.
-set_false_path -from [get_ports {scan_in[1]}] -to [get_clocks clk_core]
+# Cut the setup check of the video chain's input on clk_core. In shift mode the chain is clocked by
+# clk_core through the test multiplexer, and the shift constraints time scan_in[1] there at 40 ns.
+# The hold check stays, so that the flow repairs it.
+set_false_path -setup -from [get_ports {scan_in[1]}] -to [get_clocks clk_core]

@@ -802,7 +802,8 @@ and all of them carry the credit counter overflow assertion.
 
 The bench cannot play a whole 1080i field within its time budget. The step
 from one field to the next, and the second field's lead, are covered by the
-reference model and by a long simulation of two fields that runs outside CI.
+reference model and by a long simulation into the second field
+(``scripts/long_sim.sh``, case ``field2``), which runs outside CI.
 
 ``signoff`` is the sign-off. You run it on ``signoff/depkt_channel.toml``
 first and then on ``signoff/depkt.toml``, because the top needs the
@@ -836,13 +837,18 @@ measure.
      - utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers on the placed design
 
-CI runs ``signoff run --only lock,design,bench`` on every landing, with
-mutants once the testbench passes and coverage from RTL freeze on. It also
-runs the flow through placement of the partition and of the top,
-``signoff run --early`` on both levels and the floorplan and scan check.
-``make signoff``, which does not exist yet, will rebuild both levels from a
-clean checkout and run ``signoff`` and the scripts above. Until both levels give SIGNOFF PASS, each
-miss stands in ``signoff/pending`` with its figure.
+CI runs ``signoff run --only lock,design,bench,mutants`` on the top and
+``--only lock,design,bench`` on the partition on every landing. It also takes
+the partition through placement, holds it to the floorplan and scan rules,
+runs ``signoff run --early`` on the placed partition and on the top's
+synthesized netlist, and runs the four-state reset simulation. The top is not
+placed in CI, because it is placed on the routed partition's views.
+
+``make signoff`` rebuilds both levels from a clean checkout to GDS, collects
+the hand-off views (``make views``), runs ``signoff`` on the partition and
+then on the top, and runs the scripts above (``scripts/signoff.sh``). Until
+both levels give SIGNOFF PASS, each miss stands in ``signoff/pending`` with
+its figure.
 
 RTL freeze
 ----------

@@ -96,7 +96,6 @@ channel_output_synth = $(CHANNEL_NETLIST)
 channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl
 channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
-channel_extra_route = $(FLOW_DIR)/scripts/timing_report.tcl
 $(foreach stage,$(CHANNEL_STAGES),$(eval channel_output_$(stage) = $(CHANNEL_DIR)/$(stage).odb))
 
 define channel_stage
@@ -119,11 +118,11 @@ $(foreach stage,$(CHANNEL_STAGES),$(eval $(call channel_stage,$(stage))))
 .PHONY: depkt_channel-synth
 depkt_channel-synth: $(CHANNEL_NETLIST)
 
-# Layout picture of the placed partition
+# Layout picture of the routed partition
 .PHONY: depkt_channel-picture
-depkt_channel-picture: $(CHANNEL_DIR)/place.odb
-	$(CHANNEL_STAGE_ENV) PICTURE_STAGE=place PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
-	  PICTURE_FILE=$(PROJECT_DIR)/runs/depkt_channel_place.png \
+depkt_channel-picture: $(CHANNEL_DIR)/final.odb
+	$(CHANNEL_STAGE_ENV) PICTURE_STAGE=final PICTURE_WIDTH=480 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_FILE=$(PROJECT_DIR)/runs/depkt_channel_final.png \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl
 
 # Floorplan and scan check of the placed partition
@@ -206,12 +205,12 @@ depkt-$(1): $(TOP_DIR)/$(1).odb
 endef
 $(foreach stage,$(TOP_STAGES),$(eval $(call top_stage,$(stage))))
 
-# Layout picture of the placed top, wide enough that the renderer draws
+# Layout picture of the routed top, wide enough that the renderer draws
 # standard cells (about 3.5 um a pixel)
 .PHONY: depkt-picture
-depkt-picture: $(TOP_DIR)/place.odb
-	$(TOP_STAGE_ENV) PICTURE_STAGE=place PICTURE_WIDTH=1920 QT_QPA_PLATFORM=offscreen \
-	  PICTURE_FILE=$(PROJECT_DIR)/runs/depkt_place.png \
+depkt-picture: $(TOP_DIR)/final.odb
+	$(TOP_STAGE_ENV) PICTURE_STAGE=final PICTURE_WIDTH=1920 QT_QPA_PLATFORM=offscreen \
+	  PICTURE_FILE=$(PROJECT_DIR)/runs/depkt_final.png \
 	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_DIR)/scripts/picture.tcl
 
 # Layout of a routed level: its DEF merged with the layouts of the cells,
@@ -221,6 +220,8 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 MEMORY_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 MEMORY_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+# The kit draws these memory leaf cells empty, and its flow settings allow it
+MEMORY_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 CHANNEL_GDS = $(CHANNEL_DIR)/final/depkt_channel.gds
 TOP_GDS = $(TOP_DIR)/final/depkt.gds
 
@@ -228,12 +229,14 @@ TOP_GDS = $(TOP_DIR)/final/depkt.gds
 # $(4) layouts to merge
 define merge_layout
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	  --output $(1)/final/klayout.lyt --lef-files $(3) --reference-dir $(1)/final
-	cd $(1)/final && QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(2) -rd in_def=$(2).def \
-	  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$(2).gds.partial \
-	  -rd tech_file=klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee merge.log
+	  --output $(1)/final/klayout.lyt --lef-files $(3) --reference-dir $(1)/final \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	cd $(1)/final && GDS_ALLOW_EMPTY='$(MEMORY_EMPTY_CELLS)' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=$(2) -rd in_def=$(2).def -rd in_files="$(4)" -rd seal_file="" \
+	  -rd out_file=$(2).partial.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee merge.log
 	! grep -q ERROR $(1)/final/merge.log
-	mv $(1)/final/$(2).gds.partial $(1)/final/$(2).gds
+	mv $(1)/final/$(2).partial.gds $(1)/final/$(2).gds
 endef
 
 $(CHANNEL_GDS): $(CHANNEL_DIR)/final.odb
@@ -247,3 +250,30 @@ $(TOP_GDS): $(TOP_DIR)/final.odb $(CHANNEL_GDS)
 .PHONY: depkt_channel-gds depkt-gds
 depkt_channel-gds: $(CHANNEL_GDS)
 depkt-gds: $(TOP_GDS)
+
+# Block top views: abstract and a Liberty view per corner, each in a
+# session of its own
+TOP_VIEW_DIR = $(TOP_DIR)/abstract
+TOP_VIEWS = $(TOP_VIEW_DIR)/depkt.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEW_DIR)/depkt_$(corner).lib)
+TOP_VIEW_SDC = $(TOP_VIEW_DIR)/sdc/depkt_ports.sdc
+
+$(TOP_VIEW_SDC): $(PROJECT_DIR)/constraints/depkt_ports.sdc
+	@mkdir -p $(dir $@)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@.partial
+	! grep -q 'set_driving_cell' $@.partial
+	mv $@.partial $@
+
+$(TOP_VIEW_DIR)/views.sha256: $(TOP_DIR)/final.sha256 $(CHANNEL_VIEWS) $(TOP_VIEW_SDC) FORCE
+	$(call input_hash,$@,$< $(FLOW_DIR)/scripts/block_views.tcl $(FLOW_DIR)/scripts/common.tcl \
+	  $(FLOW_DIR)/depkt/settings.tcl $(TOP_SDC_FILES) $(CHANNEL_VIEWS) $(TOP_VIEW_SDC))
+
+top_view_of = $(if $(filter %.lef,$(1)),lef,$(patsubst depkt_%.lib,%,$(notdir $(1))))
+$(TOP_VIEWS): VIEW = $(call top_view_of,$@)
+$(TOP_VIEWS): $(TOP_VIEW_DIR)/views.sha256 | $(TOP_DIR)/final.odb
+	@echo "flow: depkt $(VIEW) view"
+	$(TOP_STAGE_ENV) VIEW=$(VIEW) bash -o pipefail -c '$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	  -exit $(FLOW_DIR)/scripts/block_views.tcl 2>&1 | tee $(TOP_DIR)/logs/block_view_$(VIEW).log'
+
+.PHONY: depkt-views
+depkt-views: $(TOP_VIEWS)

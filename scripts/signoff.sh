@@ -49,6 +49,13 @@ step long_sim bash scripts/long_sim.sh
 step scan_shift_depkt_channel bash scripts/scan_shift.sh build/depkt_channel/final.odb depkt_channel \
   build/depkt_channel/reports/scan_chains.rpt
 step scan_shift_depkt bash scripts/scan_shift.sh build/depkt/final.odb depkt build/depkt/reports/scan_chains.rpt
+# Time the flat block on both levels' sign-off netlists and parasitics
+flat=(--top-netlist build/signoff/depkt/layout/final.v --partition-netlist build/signoff/depkt_channel/layout/final.v
+  --top-parasitics build/signoff/depkt/parasitics --partition-parasitics build/signoff/depkt_channel/parasitics)
+step flat_timing tclsh scripts/flat_timing.tcl "${flat[@]}" --out build/own/flat_timing --threads "$jobs"
+step forwarded_clock tclsh scripts/forwarded_clock.tcl "${flat[@]}" --out build/own/forwarded_clock --threads "$jobs"
+step idle_power bash scripts/idle_power.sh "${flat[@]}" --out build/own/idle_power --threads "$jobs"
+
 step partition_report openroad -no_init -no_splash -exit scripts/partition_report.tcl
 step tm2_spacing "$PYTHON_EXE" scripts/tm2_spacing.py build/depkt/final/depkt.gds depkt
 for level in depkt_channel depkt; do

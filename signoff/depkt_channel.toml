@@ -43,6 +43,12 @@ name = "pix_data*"
 output_ns = [0.0, 8.0]
 load_ff = 20
 
+# Name the input that the partition never reads
+[[allow]]
+what = "unread_input"
+names = ["disp_offset[0]"]
+reason = "the top drops a segment with an odd pixel offset as malformed, so the partition reads the offset in pixel groups from bit 1 up"
+
 # Hold scan off for equivalence
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

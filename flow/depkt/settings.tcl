@@ -181,3 +181,6 @@ set clock_wire_layer Metal5
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}
+set clock_fanout_limit 8
+set cts_split_buffer sg13g2_buf_8
+set eco_setup_margin 0.2

@@ -19,6 +19,50 @@ proc report_arrivals {clock corner} {
     $clock $count $corner [expr {1e9 * $mean}] [expr {1e9 * $earliest}] [expr {1e9 * $latest}]]
 }
 
+# Split each clock net whose driver has more loads than the limit. The
+# loads are sorted by position and taken in groups, each behind a buffer at
+# the group's centre, so that the driver keeps one load a group.
+proc split_wide_clock_nets {limit buffer_cell} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y name
+        lappend pins [get_pins $name]
+        incr sum_x $x
+        incr sum_y $y
+      }
+      insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $buffer_cell \
+        -location [list [microns [expr {$sum_x / [llength $group]}]] [microns [expr {$sum_y / [llength $group]}]]] \
+        -buffer_name clock_split_[incr split]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  progress "split wide clock nets with $split buffers"
+}
+
 # Tell flip-flops and latches from the cells that pass a clock on: buffers,
 # delay cells, multiplexers and clock gates, whose latch the database also
 # calls sequential
@@ -76,7 +120,7 @@ proc pad_cell_for {gap} {
 # highest point of the tree where that holds, so that one cell serves the
 # whole branch. The cell goes ahead of the branch's buffer or gate, and
 # drives only that input. Early registers hanging on the net itself get a
-# buffer ahead of them together.
+# buffer ahead of them together, placed at their centre.
 proc pad_branches {net target clock round} {
   set early_registers {}
   foreach iterm [$net getITerms] {
@@ -121,14 +165,17 @@ proc pad_branches {net target clock round} {
     }
   }
   if {[llength $early_registers] > 0} {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lassign [[$driver getInst] getLocation] x y
-    } else {
-      lassign [[[lindex [$net getITerms] 0] getInst] getLocation] x y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $early_registers {
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
     }
+    set count [llength $early_registers]
     insert_buffer -net [get_nets -of_objects [lindex $early_registers 0]] -load_pins $early_registers \
-      -buffer_cell $::balance_buffer -location [list [microns $x] [microns $y]] \
+      -buffer_cell $::balance_buffer \
+      -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
       -buffer_name ${clock}_pad_${round}_[incr ::pad_count]
   }
 }

@@ -52,6 +52,16 @@ proc save_stage {name} {
   progress "wrote $name.odb"
 }
 
+# Extract the routed wires with the flow's nominal rules and annotate every
+# corner with them. Extraction drops the router's patches, so a database
+# must be saved before it.
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
 # Convert between microns and database units
 proc dbu {microns} {
   expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}

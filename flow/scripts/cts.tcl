@@ -17,6 +17,18 @@ foreach memory [macro_instances] {
 }
 progress "took [llength $memory_clock_pins] memory clock pins off [$memory_clock_net getName]"
 
+# Take the video multiplexer's test input off the core tree. In shift mode
+# it takes clk_core straight from the port, so that the video registers
+# shift near the core registers' arrival instead of one core tree later.
+set test_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[string match *u_video_mux* [$inst getName]] && [[$inst getMaster] getName] eq $clock_mux_master} {
+    set pin [$inst findITerm $clock_mux_test_pin]
+    lappend test_clock_pins $pin
+    $pin disconnect
+  }
+}
+
 # Build the register trees
 # The kit's Liberty limits every output to a fanout of 8, clock buffers too,
 # so leaf clusters hold 8 sinks at most.
@@ -28,6 +40,27 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 progress "built the register trees"
+
+# Split every clock net with more loads than the fanout limit
+split_wide_clock_nets $clock_fanout_limit $cts_split_buffer
+
+# Drive each test input from the clk_core port through a buffer beside it
+set core_port_net [[$block findBTerm clk_core] getNet]
+set split_master [[ord::get_db] findMaster $cts_split_buffer]
+foreach pin $test_clock_pins {
+  set inst [$pin getInst]
+  set buffer [odb::dbInst_create $block $split_master [$inst getName]_test_clock]
+  set net [odb::dbNet_create $block [$inst getName]_test_clock_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $core_port_net
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+}
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
 
 # Time from the built tree
 # Port budgets follow the mean register arrival once the tree exists, so the

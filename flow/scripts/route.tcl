@@ -43,10 +43,4 @@ if {$violations > 0} {
   error "detailed route left $violations violations"
 }
 
-# Time on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set report_stage route
-source $::env(FLOW_SCRIPTS)/timing_report.tcl
-
 save_stage route

@@ -60,6 +60,9 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
+# Split every clock net with more loads than the fanout limit
+split_wide_clock_nets $clock_fanout_limit $cts_split_buffer
+
 # Time from the built tree, with port budgets from its mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
