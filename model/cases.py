@@ -525,6 +525,9 @@ def window():
     packets.append(senders[0].copy(sent[2], reader_row2, 'late, row 0'))
     packets.append(senders[0].packet(reader_row2 + 200, [(7, 6, 0, 1200)], 'early, row 6, another picture'))
 
+    # Send the last row of field 1 right after the lock, while the reader stands on it
+    packets.append(senders[0].packet(900, [(1, 1079, 0, 1200)], 'row F1 R539 after the lock, in the window'))
+
     # Header faults on channel 0 carry another picture, so a wrong write shows
     for index, kind in enumerate(('length_short', 'odd_offset', 'third_continuation')):
         wrong = Segment(0, 3, 0, model.row_payload(0, 8, 0, 3)[:1200])
@@ -573,7 +576,8 @@ def gaps():
         count = (packet.sender.video.line_bytes + 100) // 8
         packet.gaps = [generator.randint(1, 20) if index == 0 or generator.random() < 0.1 else 0 for index in range(count)]
 
-    # Unlock channel 2 with out-of-window segments once its row 2 has been shown
+    # Unlock channel 2 with out-of-window segments once its row 2 has been shown. Its
+    # UNLOCK_LIMIT of 3 must take the third of the 18 segments, not the sixteenth.
     unlock_time = row_end(FORMAT_720P, 700, model.LEAD_RESET, 2) + 600
     for index in range(6):
         chunks = [(5, 300 + 3 * index + part, 100 * part, 10) for part in range(3)]
@@ -582,6 +586,7 @@ def gaps():
 
     for sender in senders:
         enable(run, sender.channel, sender.video)
+    write(run, model.register_address('UNLOCK_LIMIT', 2), 3)
     run.command('wait', 600)
     run.command('stream')
     run.command('wait_rows', 1, 3)

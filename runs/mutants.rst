@@ -176,3 +176,188 @@ The bar of 26 of 30 over all modules is not met, so the row in
 ``signoff/pending`` stays, now at 23 of 30 with the seven reasons above. No
 proof of the equivalent survivors was attempted outside ``signoff``. The
 long run is not part of CI and was not run on a netlist.
+
+Mutants of the channel partition
+================================
+
+The mutant check of ``signoff`` draws 30 mutants over all modules of
+``depkt_channel`` and 20 more in control logic, and the bench must catch 26
+and 14 of them. The partition has no bench of its own. It is tested where it
+stands in the top-level testbench, and the draw mutates the module, so all
+four instances ``u_channel0`` to ``u_channel3`` carry the same mutant. Both
+runs were made from the project's root with the command below, the first
+into ``build/mutants_channel/run1`` and the second, after the case changes,
+into ``build/mutants_channel/run2``.
+
+.. code-block:: text
+
+   signoff run signoff/depkt_channel.toml --only lock,design,bench,mutants --out build/mutants_channel/run2 -j 4
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+     - Bar
+   * - all modules
+     - 21 of 30 (1 proved equivalent and 1 set aside, both replaced)
+     - 23 of 30 (1 proved equivalent and 1 set aside, both replaced)
+     - 26
+   * - control logic
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 178 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+   17,all,caught,test=window,rtl/channel/pgroup_aligner.sv:206: bit 9 of a constant inverted in 'current_row < 10'd540' ...
+   26,all,caught,test=gaps,rtl/channel/channel_control.sv:60: u_control.unlock_limit[4] stuck at 1 ...
+
+Two of the nine survivors are now caught, and the bar over all modules is
+still missed. Of the seven left, two act only with ``test_mode`` high in a
+state that the specification does not define, one is a race whose outcome
+the specification leaves free, two change no output, and two need inputs
+that the ports cannot make. The RTL was not changed.
+
+The top's draw was run again after the case changes, into
+``build/mutants_channel/top_run``. It gave 23 of 30 and 17 of 20 with the
+same survivors as in the top's section above, so no catch was lost.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 17
+     - bit 9 of the constant 540 inverted in the aligner's row range test,
+       so rows 28 to 539 of either field count as beyond the format in 1080i
+     - caught by ``window``. Row 539 of field 1 is sent to channel 0 right
+       after it locks in 1080i, while its reader waits for the field signal.
+       At the lock the reader stands on the row before stream row 0, which
+       is that row, so its 151 entries are written and not counted. The
+       mutant drops and counts them, and ``WINDOW_DROPS`` of channel 0 reads
+       0x1C5 against 0x12E.
+   * - 26
+     - bit 4 of the channel's registered ``UNLOCK_LIMIT`` stuck at 1
+     - caught by ``gaps``. Channel 2 now has ``UNLOCK_LIMIT`` at 3 and
+       unlocks on the third of its 18 out-of-window segments. The mutant
+       reads the limit as 19, stays locked, and ``LOCKED`` reads 7 against 3.
+       The reset value 16 already has bit 4 set, which is why the default
+       limit could not catch it.
+   * - 1
+     - the coverage store writes its merged bits whenever the port is free,
+       instead of waiting while the next queued set is for the same
+       coverage word
+     - left free by the specification. Coverage bits reach the SRAM
+       earlier, never later, and clears and reads keep their priority. The
+       reader reads each coverage word once, before the first of its 64
+       line words, so a word completed after that read is concealed in both
+       designs. The mutant only moves some words from concealed to played
+       when their data arrives within one run of back-to-back sets of that
+       read, and the specification lets a write that meets the reader be
+       played or concealed (section Requests that meet).
+   * - 7
+     - the partition's core reset no longer bypasses its synchronizer when
+       ``test_mode`` is high
+     - left free by the specification. The partition's core domain leaves
+       reset two ``clk_core`` cycles after ``rst_core_n`` rises instead of at
+       once, which shows only when a reset is released with ``test_mode``
+       high. In scan shift the bench must hold both resets, because on a
+       gate netlist the chains really shift and would pulse
+       ``credit_return`` into the top's counters. With ``scan_en`` low the
+       specification defines no behaviour, and even there the only effect
+       at the ports is ``s_axis_tready`` rising two cycles later, inside the
+       100 cycles allowed.
+   * - 15
+     - the test input of the partition's video clock multiplexer stuck at 1
+     - left free by the specification. With ``test_mode`` high the
+       partition's video registers get no clock, but no top port carries
+       that clock. Each ``vidN_clk`` comes from the top's own tree (mutant 21
+       of the top is caught there), and ``pix_data`` reaches ``vidN_data``
+       only through launch registers that hold blanking while both resets
+       are held through the shift. Only a channel that runs with
+       ``test_mode`` high and its resets released would show it, and the
+       specification defines no such mode.
+   * - 18
+     - the aligner's ``part_valid`` register never reset
+     - changes no output. The write gate stays open while ``part_valid`` is
+       1, and every other input of that register is held in reset, so it
+       clears at the first ``clk_core`` edge inside the reset. Every register
+       that reads it is in reset until then. The specification requires
+       both clocks to run through the minimum reset of 16 ``clk_video``
+       cycles, which holds at least 25 ``clk_core`` edges at 120 MHz and 5 at
+       25 MHz.
+   * - 24
+     - bank 1's read capture register loads whenever the reader has no
+       write-back pending, not only three cycles after a read of bank 1
+     - changes no output. The reader takes the register only in that third
+       cycle, when both designs hold the same macro output. ``signoff`` left
+       it a survivor without a proof.
+   * - 30
+     - the reader's urgent request never raised, so it wins a contested bank
+       only when the queue head does not want it
+     - not reachable at the ports. The mutant shows only as an underrun, if
+       the queue head held the reader's bank for about 50 ``clk_core``
+       cycles, the time the 8-group FIFO and four prefetched words last. The
+       head holds a bank for one cycle per entry, and entries arrive at most
+       one per bus word. A contiguous segment moves one line word per bus
+       word, so its entries touch a given bank in two cycles of four. A
+       datagram whose segments are short enough to stay on one bank spends
+       about a third of its bus words or more on headers. The reader needs
+       one line word every 5.2 cycles, with at most two bank accesses for a
+       concealed word. This rests on that count and was not simulated.
+   * - 31
+     - the aligner's chain register set by a part that comes before any
+       segment start since the core reset
+     - no such part at the ports. The top discards the first datagram after
+       a core reset and opens every segment with ``disp_start``, so every
+       part after a reset follows a segment start. Coverage reports the same
+       lines (``pgroup_aligner.sv`` 383 and 384) as never reached.
+
+The control draw keeps four survivors inside its bar, which were not worked
+further: 91 in the reader's ``row_after_q``, 103 in the hold counter of the
+partition's video gate, 105 in the aligner's ``chain_byte`` and 108 in its
+``segment_byte``.
+
+Case changes
+------------
+
+Both changes are made in ``model/cases.py``, which rewrote the cases of the
+two runs. No bench source changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``window`` sends a datagram of row 539 of field 1 to channel 0 right
+       after its lock
+     - catches mutant 17, and checks the write window at the lock
+   * - ``gaps`` sets ``UNLOCK_LIMIT`` of channel 2 to 3 before its 18
+       out-of-window segments
+     - catches mutant 26, and checks a limit other than the reset value
+
+The window check was seen to fail on mutant 17 (``register_read: 120 read
+000001c5, expected 0000012e``) and the limit check on mutant 26
+(``register_read: 004 read 00000007, expected 00000003``). Every run still
+ends with ``BENCH PASS`` at both levels, in 3.4 s of CPU time for the twelve
+runs together. Coverage is 99.4% of lines and 98.6% of branches at the
+partition and 99.6% and 98.7% at the top.
+
+Not done
+--------
+
+The bar of 26 of 30 over all modules is not met, and ``signoff/pending``
+has no row for the partition's mutants yet, so its run fails on this check
+instead of staying open. No proof of mutants 18, 24 and 31 was attempted
+outside ``signoff``. The changed cases were not run on a gate netlist.
