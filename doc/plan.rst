@@ -410,6 +410,11 @@ The register block acknowledges no request while it is in reset. The outcome
 and minimum length of each reset are given in the interface specification
 (section Clocks and resets).
 
+While ``test_mode`` is 1, every level takes ``rst_core_n`` and ``rst_video_n``
+straight from its ports and bypasses the synchronizers, so that data shifted
+through a synchronizer never resets a chain. The tester holds both resets
+inactive while the chains shift.
+
 Floorplan
 ---------
 
