@@ -80,6 +80,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace plain ones and the chains are stitched in the physical flow, after synthesis"
 
+# Name the inputs that the top never reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers, and the interface specification ignores bits 1 and 0"
+
 # List the crossings
 [[crossing]]
 scheme = "other"
@@ -103,3 +109,8 @@ reason = "in test mode both resets bypass their synchronizers so that the tester
 scheme = "synchroniser"
 from = ["u_video_output*.enable"]
 reason = "each channel's ENABLE enters the video domain through a two-stage synchronizer ahead of the output gate"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_route[*].gen_config_far.u_config_pipe.q", "u_config.ctrl_enable[0]"]
+reason = "the ENABLE bits leave the register block, or its delivery registers for the far channels, and enter each output stage's two-stage synchronizer"

@@ -46,9 +46,14 @@ source $::env(FLOW_SCRIPTS)/timing_report.tcl
 
 # Repair slew and capacitance on the routed estimate, because nets through
 # the bank-row gaps run longer than placement assumed, then setup, then hold
-# at both corners; legalize and route the changed nets
-repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+# at both corners; legalize and route the changed nets. The margins are
+# wide because the first routed partition showed 40% more capacitance on
+# these nets than this estimate, and 2.4 ns less setup slack at sign-off.
+set route_slew_margin 40
+set route_cap_margin 40
+set route_setup_margin 0.5
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent \
   -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose

@@ -118,10 +118,10 @@ module video_fifo (
     return binary;
   endfunction
 
-  assert property (@(posedge clk_write) disable iff (write_clear)
+  assert property (@(posedge clk_write) disable iff (write_clear || !write_rst_n)
     !write_valid || ((write_pointer - to_binary(read_gray_synced)) <= 4'(DEPTH)));
 
-  assert property (@(posedge clk_read)
+  assert property (@(posedge clk_read) disable iff (read_clear || !read_rst_n)
     !(read_pop & read_empty));
 
 endmodule

@@ -1,0 +1,110 @@
+Partition first full sign-off
+=============================
+
+This record covers the first full ``signoff`` runs of ``depkt_channel`` on a
+routed layout and GDS: run ``first_pass`` (commit ``cd3daa4`` with the
+working-tree fixes of ``8bae338`` for the stages that had run) and the run
+before it, which found three faults of the flow. Both ran
+``signoff run signoff/depkt_channel.toml -j 6`` into
+``build/signoff/depkt_channel``.
+
+Flow faults found by the earlier run
+------------------------------------
+
+The earlier run stopped in ``power`` and ``ir``, because Yosys could not read
+the final netlist:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\memory_clock_delay_0' because a signal with the
+   same name was already created
+
+The clock tree steps named a buffer and its output net alike. The final stage
+now renames every net that shares a cell's name. The same run also showed
+7,522 ``Min_Area`` markers on Metal2, 1,724 on Metal3 and 639 on Metal4: the
+route and final stages ran ``extract_parasitics`` before saving, which drops
+the router's patches. Both stages now save first. Its ``clocks`` check gave a
+port skew in shift mode of 1.48 ns against 1.2 ns, because the video
+multiplexer's test input hung on a leaf of the core tree; it now takes
+``clk_core`` from the port through a buffer beside the multiplexer.
+
+Results of run ``first_pass``
+-----------------------------
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 984 s
+   PASS  ir           2 of 2 items passed
+   FAIL  slack        35 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -3.3764 ns (at least 0), u_coverage/set_count[1]$_DFF_PN0_/Q
+                to u_scheduler/g_bank[3].port_data[12]$_DFF_P_/D; 568 of 9983 endpoints miss, by 615.8 ns in all
+           fail hold/func/fast_1p32V_m40C: -0.025103 ns; 2 of 9965 endpoints miss
+           fail recovery/shift/slow_1p08V_125C: -0.10481 ns, rst_core_n to u_reader/address_previous[2]/RESET_B
+   FAIL  electrical   11 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 122 pins over; worst u_scheduler/_1263_/A 3.604 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 61 pins over; worst u_coverage/read_data[25]/Q 526.7 fF (at most 300)
+   FAIL  clocks       11 of 13 items passed
+           fail slew/func/typ_1p20V_25C: 265 ps (at most 150), u_video_reset_sync.stage1$_DFF_PN0_/CLK; 11 of 4622 pins over
+   FAIL  gatesim      23 of 24 items passed
+           fail final/test=registers: ... Assertion failed in depkt_tb.dut.u_dispatch.credit_limit
+   FAIL  mutants      1 of 2 items passed
+           fail all: 70 % (at least 85), 21 of 30 caught
+   SIGNOFF FAIL depkt_channel (not signed off): 23 passed; failed: mutants, gatesim, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, slow / typical / fast
+     - -3.376 / +1.141 / +1.932 ns
+   * - hold slack, fast
+     - -0.025 ns
+   * - clk_core mean register arrival, slow
+     - 2.582 ns
+   * - clock skew over registers (sign-off's measure)
+     - 0.533 ns
+   * - cell area, utilization
+     - 493,136 um2, 53.7%
+   * - static IR drop
+     - 0.087% (1.04 mV), limit 2%
+   * - power of the workload, typical
+     - 14.46 mW (4.46 mW clock)
+   * - DRC, router violations
+     - 0, 0
+
+Diagnosis
+---------
+
+Every setup miss is at the slow corner; the same paths pass by 1.1 ns at the
+typical corner. They run between the coverage store below the lower bank row
+and the scheduler and reader in the bank channel, or across the coverage
+store's own 900 um band, and each has one or two weak cells (``nand3_1``,
+``a21oi_1``, ``buf_1`` fanout buffers) driving 120 to 530 fF of routed wire.
+At the slow corner their slews reach 3 to 3.6 ns, which is also the slew and
+capacitance failure. Repair at global route saw these wires shorter than
+routed (worst slack -1.0 ns there), and the route stage does no repair.
+
+The gate simulation failure is a bench fault: the registers run shifts the
+chains for 64 cycles, which on the partition's gate netlist really shifts and
+pulses ``credit_return`` into the top's RTL credit counters. The bench now
+holds both resets through the shift (commit ``d5f8f03``).
+
+The clock slew failure is a padding buffer placed at its driver, 270 um from
+the registers it clocks; padding buffers now go to the centre of their
+registers. The shift-mode recovery miss is the reset bypass fanning out to
+every flip-flop in 4.0 ns.
+
+Next
+----
+
+A repair stage on the routed database with extracted parasitics, followed by
+a fresh route, is being tried (``flow/scripts/eco.tcl``); the incremental
+router stalled on these databases, so the stage routes every signal again.
+The partition's mutants are answered separately.
