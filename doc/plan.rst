@@ -858,5 +858,9 @@ its figure.
 RTL freeze
 ----------
 
-The RTL is not frozen yet. At the freeze, coverage joins the CI checks and
-the partition outline joins the sign-off limits.
+The RTL is frozen at commit ``5d43719``, after the first full pass of both
+levels through sign-off. Its last changes were the top's reset bypass in test
+mode, which the scan shift simulation called for, and the FIFO assertions'
+reset condition, which the top's gate simulation called for. From the freeze
+on, coverage is part of the CI checks, and an RTL change needs a reason from
+a report, a review finding or a failing test, recorded under ``runs/``.

@@ -37,7 +37,7 @@ signoff_function() {
   signoff run "signoff/$1.toml" --only "$2" --out "build/ci/signoff_$1" -j "$3"
 }
 ( step_log="$log_dir/function_depkt.log"
-  signoff_function depkt lock,design,bench,mutants 6 >"$step_log" 2>&1
+  signoff_function depkt lock,design,bench,mutants,coverage 6 >"$step_log" 2>&1
   echo $? >"$log_dir/function_depkt.rc" ) &
 function_pid=$!
 
