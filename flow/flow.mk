@@ -65,7 +65,13 @@ $(TOP_NETLIST): $(TOP_DIR)/synth.sha256
 	  WORK_HOME=$(TOP_DIR)/orfs NUM_CORES=$(FLOW_THREADS) SDC_FILE=$(TOP_SDC) \
 	  $(TOP_ORFS)/1_2_yosys.v
 	cp $(TOP_DIR)/orfs/reports/ihp-sg13g2/depkt/base/synth_stat.txt $(TOP_DIR)/synth/
-	cp $(TOP_ORFS)/1_2_yosys.v $@
+	# Yosys writes the partition's default WQ_DEPTH (12) on each black box
+	# instance, which OpenSTA's reader cannot parse; drop it, and stop on any
+	# other value
+	perl -0pe "s/depkt_channel #\(\s*\.WQ_DEPTH\(32'b0*1100\)\s*\)/depkt_channel/g" \
+	  $(TOP_ORFS)/1_2_yosys.v > $@.partial
+	! grep -q 'depkt_channel #' $@.partial
+	mv $@.partial $@
 
 .PHONY: depkt-synth
 depkt-synth: $(TOP_NETLIST)
