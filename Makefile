@@ -32,9 +32,9 @@ function:
 	signoff run signoff/depkt.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_depkt -j $(SIGNOFF_THREADS)
 
 # Hold both levels' constraints to the limits before routing
-early: $(CHANNEL_DIR)/place.odb depkt-place
+early: $(CHANNEL_DIR)/place.odb $(TOP_NETLIST)
 	signoff run signoff/depkt_channel.toml --early $(CHANNEL_DIR)/place.odb --out build/signoff/early_depkt_channel
-	signoff run signoff/depkt.toml --early build/depkt/place.odb --out build/signoff/early_depkt
+	signoff run signoff/depkt.toml --early $(TOP_NETLIST) --out build/signoff/early_depkt
 
 # Shift patterns through every chain of both levels' final netlists
 scan-shift: $(CHANNEL_DIR)/final.odb $(TOP_DIR)/final.odb

@@ -5,7 +5,7 @@ Cornflower-DEPKT is delivered as one hard block, ``depkt``, that sits along
 the chip's south pad ring. It holds four copies of the hardened channel
 partition ``depkt_channel`` in a row, with the shared logic in a strip above
 them and the video output stages in a margin below them. The planned outline
-is 6,800 x 1,700 um (an estimate until the first layout). These notes give
+is 6,800 x 1,700 um. These notes give
 what you need to place the block, connect it and close the chip around it.
 Port functions, registers and protocols are in the Cornflower-DEPKT interface
 specification.
@@ -13,10 +13,13 @@ specification.
 Hand-off views
 --------------
 
-The views will be built from a clean checkout by ``make views``, which will
-write them under ``build/views/``, one folder for each level. That target
-does not exist yet, because neither level is routed. Netlists, parasitics and
-GDS are built files and are not committed.
+You build the views from a clean checkout with ``make views``, which writes
+them under ``build/views/``, one folder for each level. Netlists, parasitics
+and GDS are built files and are not committed. The Liberty views and the
+SPEF come from the flow's nominal RC extraction, one corner a session;
+sign-off extracts its own parasitics at each corner. The block is not signed
+off yet (see the README), so the views describe a layout with open timing
+misses.
 
 .. list-table::
    :header-rows: 1
@@ -133,29 +136,35 @@ the same clocks.
 Scan chains
 -----------
 
-The block has eleven chains, each on one clock tree. In shift mode all chains
-are clocked from ``clk_core``, because the test multiplexer at the root of
-each video tree selects it. ``scan_out`` is held at 0 until the chains are
-stitched, and the assignment of chains to bits of ``scan_in`` and ``scan_out``
-is fixed at that step.
+The block has eleven chains, each on one clock tree, stitched by location in
+each level's placement stage. In shift mode all chains are clocked from
+``clk_core``, because the test multiplexer at the root of each video tree
+selects it, and both resets bypass their synchronizers. Hold both resets
+inactive while the chains shift. The lengths below are those of the first
+full pass.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chains
+   * - Bits of ``scan_in`` and ``scan_out``
      - Registers
+     - Flip-flops
      - Functional clock
-   * - 4, one per partition
+   * - 0, 2, 4, 6
      - core registers of ``u_channel0`` to ``u_channel3``
+     - 4,435 each
      - ``clk_core``
-   * - 4, one per partition
+   * - 1, 3, 5, 7
      - video registers of ``u_channel0`` to ``u_channel3``
+     - 187 each
      - ``clk_video``
-   * - 2
+   * - 8, 9
      - core registers of the top
+     - 1,408 and 1,407
      - ``clk_core``
-   * - 1
+   * - 10
      - video registers of the top, including the launch registers
+     - 102
      - ``clk_video``
 
 Power

@@ -102,7 +102,7 @@ Top ``depkt`` ports
      - in, out
      - 11
      - west
-     - scan chains 0 to 10; ``scan_out`` is 0 until chains are stitched
+     - scan chains 0 to 10, assigned in the integration notes
    * - ``s_axis_tvalid``, ``s_axis_tready``
      - in, out
      - 1

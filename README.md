@@ -14,96 +14,126 @@ It instantiates four copies of the hardened partition `depkt_channel`
 (`u_channel0` to `u_channel3`), each with four 512x64 line banks and a 64x64
 coverage SRAM.
 
-![Placed channel partition](runs/depkt_channel_place.png)
+![Routed block top](runs/depkt_final.png)
 
-The picture shows the placed partition (1,650 x 1,315 um): two bank rows
-with the bank users between them, the coverage SRAM at the south-west and the
-video band at the south edge.
+The picture shows the routed block top (6,800 x 1,700 um): the four
+partitions in a row, the shared logic in the north strip under the
+AXI4-Stream pins, and the output stages in the south margin over the 84
+video pins. The routed partition is in `runs/depkt_channel_final.png`.
 
 ## Status
 
-The block is not signed off. RTL, testbench, reference model and constraints
-exist for both levels, and both levels are placed and globally routed with
-ideal clocks. Scan stitching, clock trees, hold repair, detailed routing, GDS
-and a full `signoff` run have not been done yet, and the RTL is not frozen.
+Both levels have been taken once from RTL through scan stitching, clock
+trees, detailed routing and GDS, and `signoff` has run in full on each. The
+block is **not signed off**: timing at the slow corner, slew and capacitance
+on long nets, clock slew on a few pins, mutants over all modules and the
+idle power ratio miss their targets, and every miss stands in
+`signoff/pending` or in the open items below. DRC, LVS, antennas, routing,
+the power grid, static IR drop, equivalence, crossings and the bench pass at
+both levels. The RTL is frozen at commit `5d43719` (`doc/plan.rst`, section
+RTL freeze).
+
+The figures below come from the first full pass (run `first_pass`): the
+partition's flow at commit `cd3daa4` with the stage fixes of `8bae338`, its
+`signoff` run, and the top built on that partition's layout. The run
+records are `runs/depkt_channel_signoff.rst` and `runs/depkt_signoff.rst`,
+and the run table is `runs/runs.csv`. Figures marked as estimates rest on
+the flow's nominal RC extraction or on ideal clocks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition cells at first synthesis | about 17,000 | 15,829 at `WQ_DEPTH` 12 (14,186 at 8) | `queue_depth_12`, runs/runs.csv |
-| top cells at first synthesis | about 13,000 | 13,314 (partitions as black boxes) | runs/cell_counts.rst |
-| top placed core WNS, slow corner | no worse than -0.42 ns for this stage | -0.402 ns (-0.074 ns after global route and repair) | runs/depkt_place.rst |
-| top placed video WNS, slow corner | no worse than -0.67 ns for this stage | +10.607 ns | runs/depkt_place.rst |
-| forwarded clock window, placed | ±250 ps at the pins | -0.33 to -0.36 ns with ideal clocks (delay cell not yet counted) | runs/depkt_place.rst |
-| top global-route overflow | 0 | 0 | runs/depkt_place.rst |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | bench run `burst` |
-| partition placed core WNS, slow corner | no worse than -0.42 ns for this stage | -0.240 ns | `queue_depth_12` |
-| partition placed video WNS, slow corner | no worse than -0.67 ns for this stage | +3.589 ns | `queue_depth_12` |
-| partition utilization | 52% | 51.8% | `queue_depth_12` |
-| partition global-route overflow | 0 | 0 | `queue_depth_12` |
-| partition core WNS after global route and repair | no worse than -0.42 ns for this stage | -0.009 ns | runs/depkt_channel_place.rst |
-| bench runs | 12 passing, under 40 s | 12 passing, 11 s | `signoff run --only bench` |
-| coverage of lines and branches | 90% | 99.3% lines, 98.1% branches | `signoff run --only coverage` |
-| mutants caught, control logic | 70% of 20 | 18 of 20 | `signoff run --only mutants` |
-| mutants caught, all modules | 85% of 30 | 22 of 30 (open, signoff/pending) | `signoff run --only mutants` |
-| forwarded clock window | ±250 ps | not measured | open |
-| clock insertion and skew | core 5.1 / 0.7 ns, video 4.6 / 0.5 ns | not measured | open |
-| idle power ratio | at most 15% | not measured | open |
-| static IR drop | top 1%, partition 2% | not measured | open |
-
-Figures come from the commit that carries this README and the run records
-under runs/ (run table runs/runs.csv).
-Timing before the clock tree uses ideal clocks and estimated parasitics, and
-the SRAMs are timed by the kit's Liberty views.
+| partition setup slack, slow corner | 0 or more | -3.376 ns (568 endpoints); typical +1.141 ns, fast +1.932 ns | `first_pass`, signoff |
+| partition hold slack, fast corner | 0 or more | -0.025 ns (2 endpoints) | `first_pass`, signoff |
+| top setup slack, slow corner | 0 or more | TOP_SETUP | `first_pass`, signoff |
+| top hold slack | 0 or more | TOP_HOLD | `first_pass`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | FWD_WINDOW | `first_pass`, scripts/forwarded_clock.tcl |
+| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 5.300 ns max, 1.508 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
+| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.563 ns max, 1.143 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
+| SRAM clock lead over the flip-flops | about 0.9 ns | 0.94 ns at slow, 0.35 ns at fast (partition clock tree stage) | `first_pass`, cts report |
+| partition utilization | 52% | 53.7% | `first_pass`, signoff |
+| channels between partitions | at most 40 um | 39.60 um | `first_pass`, scripts/partition_report.tcl |
+| static IR drop | top 1%, partition 2% | top TOP_IR, partition 0.087% | `first_pass`, signoff |
+| current density | within the LEF's DC limits | worst 0.33 of the limit (top), 0.20 (partition) | `first_pass`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `first_pass`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | IDLE_RATIO | IDLE_RUN |
+| ingress ready after a partition fills | within 4 core cycles | bench `backpressure` passes its four-cycle check | signoff bench |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
+| DRC and LVS | no marker | partition 0 and pass; top TOP_DRC | `first_pass`, signoff |
+| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `first_pass`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | scripts/reset_sim.sh |
+| coverage of lines and branches | 90% | top 99.6% and 98.7%, partition 99.4% and 98.6% | signoff coverage |
+| mutants, all modules | 26 of 30 | top 23, partition 23 (open) | signoff mutants |
+| mutants, control logic | 14 of 20 | top 17, partition 16 | signoff mutants |
+| cells | top about 13,000, partition about 17,000 | top 13,314 at synthesis, partition 16,980 | synthesis |
 
 ## Open items
 
-- Mutants over all modules: 22 of 30 caught against 26. The eight survivors
-  are listed in signoff/pending with their reasons; none has a proof yet.
-- The second field of 1080i (finding DR-15 of the design review) is covered
-  only by the reference model, because the bench cannot reach it within its
-  time budget. A longer simulation of two fields does not exist yet.
-- After global route and its repair the partition's core WNS is -0.009 ns
-  and the top's -0.074 ns. Neither level has been timed on extracted
-  parasitics or with a clock tree yet.
-- `scan_en` has a functional-period budget in the flow SDC and makes most of
-  the top's failing core endpoints. Scan chains are not stitched.
+- Setup at the slow corner. In the partition every miss runs through one
+  or two weak cells driving 120 to 530 fF of routed wire between the
+  coverage store, below the lower bank row, and the scheduler and reader in
+  the bank channel. Global route now repairs with wider margins (worst
+  slack there -1.025 to -0.780 ns), which has not been routed and signed off
+  yet. A repair stage on the routed database was tried: rerouting every
+  signal after the repair left the worst slack at -3.1 ns, so it is not in
+  the flow. The top's misses are described in `runs/depkt_signoff.rst`.
+- Slew and capacitance on the same long nets (signoff electrical), and
+  clock-pin slew at the typical corner on 11 partition pins, whose padding
+  buffer sat at its driver; padding buffers now go to their registers'
+  centre, not yet routed.
+- Idle power. The idle run keeps `clk_core` running into every
+  partition's ungated registers and clock gates, which give most of the idle
+  power. Meeting 15% needs a root gate over the rest of the partition's core
+  domain, which is an RTL change after the freeze and has not been made.
+- Clock insertion and skew over the whole block, measured flat, miss the
+  specification; see `runs/depkt_signoff.rst`.
+- Mutants: 23 of 30 at each level against 26. Each survivor's reason is in
+  `signoff/pending` and `runs/mutants.rst`; none has a proof.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
-  kit's files and will need the pins listed.
-- Clock trees, hold repair, detailed routing, GDS, the project's own
-  sign-off scripts (flat timing, forwarded-clock report, idle power, IR drop
-  and current density, TopMetal2 spacing, scan shift and four-state
-  simulation) and a full `signoff` run at either level are not done.
+  kit's files and reports those pins among the capacitance misses.
+- `signoff`'s `record` check needs `runs/signoff.csv`, written by a run
+  with `--record`, which has not been made for a design that is still
+  changing.
+- The partition views that the top's sign-off read were rewritten during
+  that run from the partition rebuilt with the wider global-route margins
+  (same floorplan and pins); the top's GDS holds the `first_pass`
+  partition.
 
 ## Using the repository
 
 You need the tools installed on the project's machines: `signoff` (the
 project's sign-off command), OpenROAD with OpenROAD-flow-scripts in
-`$FLOW_HOME`, Yosys with `read_slang`, Verilator, and Python 3. The IHP SG13G2
-kit is read from `$PDK_ROOT`.
+`$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout
+with its Python module in `$PYTHON_EXE`, and Python 3. The IHP SG13G2 kit is
+read from `$PDK_ROOT`.
 
 The test command is
 
     make ci
 
 which `.ci/run` calls. It runs the reference model's self-test and checks
-that the committed cases are current, runs `signoff` on the bench and mutants
-of the top and on the bench of the partition, takes the partition through
-global placement, holds the placed partition to the floorplan and scan rules
-(`scripts/check_floorplan.tcl`), synthesizes the top, and runs
-`signoff run --early` at both levels. It ends with a line `N passed, M
+that the committed cases are current, runs `signoff` on the bench, mutants
+and coverage of the top and on the bench of the partition, takes the
+partition through placement, holds it to the floorplan and scan rules
+(`scripts/check_floorplan.tcl`), synthesizes the top, runs
+`signoff run --early` on the placed partition and on the top's netlist, and
+runs the four-state reset simulation. It ends with a line `N passed, M
 failed`.
 
 Other targets:
 
 | Target | What it does |
 | --- | --- |
+| `make signoff` | rebuilds both levels to GDS, collects the views, runs `signoff` on the partition and the top and the project's own checks (`scripts/signoff.sh`); takes hours |
+| `make views` | the hand-off views of both levels under `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make depkt_channel-gds`, `make depkt-gds` | one level to GDS |
+| `make depkt_channel-STAGE`, `make depkt-STAGE` | one level up to a stage: floorplan, macros, pins, scan, pdn, place, cts, global_route, route, final |
+| `make scan-shift` | the scan shift simulation of both levels' final netlists |
 | `make bench`, `make bench-channel` | the twelve bench runs at either level |
 | `make function` | bench, coverage and mutants at the top |
 | `make cases` | rewrites tests/cases from the reference model |
-| `make depkt_channel-place`, `make depkt_channel-global_route` | the partition flow up to that stage |
-| `make depkt-synth` | synthesis of the top |
 | `make early` | `signoff --early` at both levels |
+| `scripts/long_sim.sh` | the long simulation into the second 1080i field (case `field2`) |
 
 Build results go to `build/`, which is never committed. Each flow stage saves
 a database and is redone only when the content of its inputs changes.
