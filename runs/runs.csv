@@ -1,13 +1,15 @@
-run,level,stage_reached,place_wns_core_ns,place_wns_video_ns,place_tns_ns,place_hold_ns,groute_overflow,drc,cell_area_um2,utilization_pct
-plan_bands,depkt_channel,global_route,0.369,4.462,-2.970,-0.303,8631,not run,389387,50.9
-regions_without_groups,depkt_channel,global_route,0.553,4.471,-3.126,-0.304,5265,not run,389744,50.9
-fenced_bands,depkt_channel,global_route,0.133,2.065,0.000,-0.294,0,not run,409514,51.9
-scan_enables_joined,depkt_channel,global_route,0.077,2.568,0.000,-0.297,0,not run,416938,52.2
-fences_end_at_global_placement,depkt_channel,global_route,-0.115,3.553,-7.696,-0.300,0,not run,396113,51.2
-queue_depth_12,depkt_channel,global_route,-0.240,3.589,-29.216,-0.305,0,not run,454005,51.8
-majority_clusters,depkt,place,-0.684,10.567,-76.461,0.042,not run,not run,318483,13.1
-unanimous_clusters,depkt,place,-0.614,11.013,-104.032,0.042,not run,not run,316782,13.0
-timing_driven_placement,depkt,place,-1.169,11.015,-798.328,0.042,not run,not run,317789,13.0
-loss_region_scan_en_south,depkt,place,-0.442,11.026,-113.712,0.053,not run,not run,321318,13.2
-edge_margin_rows,depkt,place,-0.530,10.585,-525.150,0.051,not run,not run,320541,12.7
-dense_regions,depkt,global_route,-0.402,10.607,-110.081,0.051,0,not run,321319,12.7
+run,level,stage_reached,timed_at,wns_core_ns,wns_video_ns,tns_ns,hold_ns,groute_overflow,drc,cell_area_um2,utilization_pct
+plan_bands,depkt_channel,global_route,place,0.369,4.462,-2.970,-0.303,8631,not run,389387,50.9
+regions_without_groups,depkt_channel,global_route,place,0.553,4.471,-3.126,-0.304,5265,not run,389744,50.9
+fenced_bands,depkt_channel,global_route,place,0.133,2.065,0.000,-0.294,0,not run,409514,51.9
+scan_enables_joined,depkt_channel,global_route,place,0.077,2.568,0.000,-0.297,0,not run,416938,52.2
+fences_end_at_global_placement,depkt_channel,global_route,place,-0.115,3.553,-7.696,-0.300,0,not run,396113,51.2
+queue_depth_12,depkt_channel,global_route,place,-0.240,3.589,-29.216,-0.305,0,not run,454005,51.8
+majority_clusters,depkt,place,place,-0.684,10.567,-76.461,0.042,not run,not run,318483,13.1
+unanimous_clusters,depkt,place,place,-0.614,11.013,-104.032,0.042,not run,not run,316782,13.0
+timing_driven_placement,depkt,place,place,-1.169,11.015,-798.328,0.042,not run,not run,317789,13.0
+loss_region_scan_en_south,depkt,place,place,-0.442,11.026,-113.712,0.053,not run,not run,321318,13.2
+edge_margin_rows,depkt,place,place,-0.530,10.585,-525.150,0.051,not run,not run,320541,12.7
+dense_regions,depkt,global_route,place,-0.402,10.607,-110.081,0.051,0,not run,321319,12.7
+first_pass,depkt_channel,signoff,signoff,-3.376,not split,-615.8,-0.025,0,0,493136,53.7
+gr_margins,depkt_channel,route,global_route,-0.780,3.689,-20.311,-0.104,0,not run,496287,53.8

@@ -1,0 +1,112 @@
+Block top first full sign-off
+=============================
+
+This record covers run ``first_pass`` of the block top ``depkt``: the top
+placed, clocked and routed on the views of the routed partition of
+``runs/depkt_channel_signoff.rst``, merged with that partition's GDS, and
+``signoff run signoff/depkt.toml -j 6`` into ``build/signoff/depkt``. The
+project's own scripts then ran on both levels' sign-off netlists and
+parasitics.
+
+The partition's Liberty and LEF views were rewritten while this run was in
+its layout checks, from the partition rebuilt with the wider global-route
+margins (same floorplan and pins), because a picture target started that
+rebuild. The timing checks had finished before then; the GDS that DRC and
+LVS read holds the ``first_pass`` partition.
+
+Sign-off results
+----------------
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 2 unread inputs not listed under [[allow]] what = "unread_input": reg_addr[0], reg_addr[1]
+   FAIL  crossings    5 of 6 items passed
+           fail unlisted/func: 3 crossings with no [[crossing]] entry: gen_route[3].gen_config_far.u_config_pipe.q[26]
+                (clk_core) to u_video_output3.u_enable_sync.stage1 (clk_video), u_config.ctrl_enable[0] (clk_core)
+                to u_video_output0.u_enable_sync.stage1 (clk_video)
+   FAIL  slack        26 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -2.8745 ns (at least 0), u_parser.seq_hit[3]$_DFF_PN0_/Q to
+                u_ingress_gate.u_cell/GATE; 312 of 6356 endpoints miss, by 211.3 ns in all
+           fail output_setup/func/slow_1p08V_125C: -0.74251 ns (at least 0), u_video_output3.vid_data[7]$_DFF_PN0_/Q
+                to vid3_data[7]; 80 of 125 endpoints miss
+           fail hold/func/slow_1p08V_125C: -0.11369 ns (at least 0), u_channel0/pix_data[14] to
+                u_video_output0.vid_data[14]$_DFF_PN0_/D; 7 of 6342 endpoints miss
+           fail output_hold/func/typ_1p20V_25C: -0.53537 ns (at least 0), u_channel0/scan_out[1] to scan_out[1]
+   FAIL  electrical   5 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 14 pins over; worst _14993_/A2 3.486 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 16 pins over; worst
+                u_dispatch.u_repeater_west.partition_ready[1]$_DFF_PN0_/Q 469.6 fF (at most 300)
+           fail fanout/func/slow_1p08V_125C: 2 pins over; worst wire2456/X 17 (at most 8)
+   FAIL  clocks       8 of 13 items passed
+           fail port_skew/func/slow_1p08V_125C/clk_video: 0.5066 ns (at most 0.5)
+           fail slew/func/typ_1p20V_25C: 522.36 ps (at most 150), u_video_reset.stage1$_DFF_PN0_/CLK; 9 of 2917 pins over
+           fail port_skew/shift/slow_1p08V_125C/clk_core: 1.8821 ns (at most 1.2),
+                u_video_output3.vid_data[2]$_DFF_PN0_/CLK at 6.952, mean 5.07; 81 of 239 port registers over
+   FAIL  gatesim      0 of 24 items passed
+           fail synth/test=workload: fails from seed1: %Error: video_fifo.sv:121: Assertion failed in
+                depkt_tb.dut.u_u_channel0.u_fifo
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+
+The structure, crossings and gate simulation failures were answered before
+the freeze (commit ``5d43719``): the two address bits and the ENABLE
+crossings are listed in the configuration, and the FIFO assertions, which
+fired at 4 ns because the top's gate simulation starts its RTL partitions
+from random values, are now disabled while their side is in reset. A quick
+run of structure and crossings on this layout passes with them.
+
+Project scripts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/scan_shift.sh``, both levels
+     - pass: partition chains 0 and 1 (4,435 and 187 flip-flops), top chains
+       8, 9 and 10 (1,408, 1,407 and 102)
+   * - ``scripts/flat_timing.tcl``
+     - fail: setup -3.376 ns and hold -0.250 ns at slow (func); clk_core
+       insertion 3.792 to 5.300 ns, skew 1.508 ns; clk_video 3.419 to
+       4.563 ns, skew 1.143 ns; SRAM clocks 0.94 to 1.67 ns ahead of the
+       flip-flops' mean; 636 drivers without parasitics
+   * - ``scripts/forwarded_clock.tcl``
+     - fail at slow: data 0.156 to 0.983 ns after the forwarded clock edge
+       (vid3 worst), against ±0.25 ns
+   * - ``scripts/tm2_spacing.py``
+     - pass: worst 10.0 um between wide TopMetal2 lines
+   * - ``scripts/partition_report.tcl``
+     - pass: channels 39.60 um; edge margins 40.32 and 40.88 um, reported
+   * - ``scripts/current_density.py``
+     - pass: worst 0.33 of the DC limit (TopMetal2 at a feed point)
+
+Diagnosis
+---------
+
+The worst setup path is the ingress gate's enable. The gate sits ahead of
+2,119 registers, so its clock pin arrives about 1.8 ns before the registers
+that compute its enable, and the enable's OR of six busy terms crosses the
+ingress cluster through weak cells (``a21oi_1`` and ``nand4_1`` driving
+130 to 140 fF). The forwarded clock window misses because the data run from
+the launch registers through port buffers to pins up to 800 um apart while
+the clock takes one delay cell at the middle pin: the launch registers are
+not beside their pins. The flat skew has not been split between the
+levels yet: the script reports block-wide figures (17,740 of the 20,555 core
+flip-flops are in the partitions), and paths across the partition boundary
+miss setup by up to 1.12 ns at slow. The top aligned its registers to the
+partition's mean insertion at its clock tree stage, before either level was
+routed. Shift-mode port skew at the top looks like the partition's did
+before its fix, with the top's video multiplexer on a leaf of the core tree;
+the top has not had that fix.
+
+Each of these is open; see the README.
