@@ -44,19 +44,19 @@ the flow's nominal RC extraction or on ideal clocks.
 | --- | --- | --- | --- |
 | partition setup slack, slow corner | 0 or more | -3.376 ns (568 endpoints); typical +1.141 ns, fast +1.932 ns | `first_pass`, signoff |
 | partition hold slack, fast corner | 0 or more | -0.025 ns (2 endpoints) | `first_pass`, signoff |
-| top setup slack, slow corner | 0 or more | TOP_SETUP | `first_pass`, signoff |
-| top hold slack | 0 or more | TOP_HOLD | `first_pass`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | FWD_WINDOW | `first_pass`, scripts/forwarded_clock.tcl |
+| top setup slack, slow corner | 0 or more | -2.875 ns (312 endpoints); at the video pins -0.743 ns | `first_pass`, signoff |
+| top hold slack | 0 or more | -0.114 ns at slow (7 endpoints, partition `pix_data` to launch registers); -0.535 ns at typical on `scan_out[1]` | `first_pass`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | data +0.156 to +0.983 ns after the clock at slow, +0.058 to +0.356 ns at fast | `first_pass`, scripts/forwarded_clock.tcl |
 | core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 5.300 ns max, 1.508 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
 | video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.563 ns max, 1.143 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
 | SRAM clock lead over the flip-flops | about 0.9 ns | 0.94 ns at slow, 0.35 ns at fast (partition clock tree stage) | `first_pass`, cts report |
 | partition utilization | 52% | 53.7% | `first_pass`, signoff |
 | channels between partitions | at most 40 um | 39.60 um | `first_pass`, scripts/partition_report.tcl |
-| static IR drop | top 1%, partition 2% | top TOP_IR, partition 0.087% | `first_pass`, signoff |
+| static IR drop | top 1%, partition 2% | top 0.34% (VDD) and 0.36% (VSS), partition 0.087% | `first_pass`, signoff |
 | current density | within the LEF's DC limits | worst 0.33 of the limit (top), 0.20 (partition) | `first_pass`, scripts/current_density.py |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `first_pass`, scripts/tm2_spacing.py |
 | idle standard-cell power | at most 15% of full load | IDLE_RATIO | IDLE_RUN |
-| ingress ready after a partition fills | within 4 core cycles | bench `backpressure` passes its four-cycle check | signoff bench |
+| ingress ready after a partition fills | within 4 core cycles | not measured at the ports; the `backpressure` run loses no word and the credit counters' overflow assertion holds in every run | signoff bench |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
 | DRC and LVS | no marker | partition 0 and pass; top TOP_DRC | `first_pass`, signoff |
 | scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `first_pass`, scripts/scan_shift.sh |
@@ -91,6 +91,9 @@ the flow's nominal RC extraction or on ideal clocks.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files and reports those pins among the capacitance misses.
+- The four-cycle bound on `s_axis_tready` after a partition fills is not
+  measured: the bench cannot see a partition's queue, and relies on the
+  credit counters' overflow assertion and on losing no word.
 - `signoff`'s `record` check needs `runs/signoff.csv`, written by a run
   with `--record`, which has not been made for a design that is still
   changing.
