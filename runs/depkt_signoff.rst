@@ -76,10 +76,13 @@ Project scripts
      - pass: partition chains 0 and 1 (4,435 and 187 flip-flops), top chains
        8, 9 and 10 (1,408, 1,407 and 102)
    * - ``scripts/flat_timing.tcl``
-     - fail: setup -3.376 ns and hold -0.250 ns at slow (func); clk_core
-       insertion 3.792 to 5.300 ns, skew 1.508 ns; clk_video 3.419 to
-       4.563 ns, skew 1.143 ns; SRAM clocks 0.94 to 1.67 ns ahead of the
-       flip-flops' mean; 636 drivers without parasitics
+     - fail: setup -3.376 ns and hold -0.250 ns at slow (func), hold
+       -1.474 ns at slow (shift); clk_core insertion 3.792 to 5.300 ns, skew
+       1.508 ns; clk_video 3.419 to 4.563 ns, skew 1.143 ns; SRAM clocks
+       0.94 to 1.67 ns ahead of the flip-flops' mean. Its first run also
+       counted 638 pins that reach no net (the tree builder's dummy clock
+       loads and the two unread address bits) as drivers without
+       parasitics; the script now skips a pin or port with no net.
    * - ``scripts/forwarded_clock.tcl``
      - fail at slow: data 0.156 to 0.983 ns after the forwarded clock edge
        (vid3 worst), against ±0.25 ns

@@ -280,7 +280,8 @@ proc report_text {body} {
 }
 
 # Count the drivers with loads that the parasitics leave out, and list every
-# driver left out. An input port that reaches no cell has no net to extract.
+# driver left out. A pin or port that reaches no net has no wire to extract,
+# and a name that matches nothing counts as left out.
 proc unannotated_drivers {} {
   set text [report_text { report_parasitic_annotation -report_unannotated }]
   set lines [split $text \n]
@@ -296,12 +297,19 @@ proc unannotated_drivers {} {
       continue
     }
     set pin [sta::find_pin $name]
+    set port [get_ports -quiet $name]
     set net NULL
     if {$pin ne "NULL"} {
       set net [$pin net]
     }
     if {$net eq "NULL"} {
       set net [sta::find_net $name]
+    }
+
+    # Skip an output or input port that connects to no net at all, such as
+    # the tree builder's dummy clock loads, since it has no wire to extract
+    if {$net eq "NULL" && ($pin ne "NULL" || [llength $port] > 0)} {
+      continue
     }
     set loads 0
     if {$net ne "NULL"} {
