@@ -55,7 +55,7 @@ the flow's nominal RC extraction or on ideal clocks.
 | static IR drop | top 1%, partition 2% | top 0.34% (VDD) and 0.36% (VSS), partition 0.087% | `first_pass`, signoff |
 | current density | within the LEF's DC limits | worst 0.33 of the limit (top), 0.20 (partition) | `first_pass`, scripts/current_density.py |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `first_pass`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | IDLE_RATIO | IDLE_RUN |
+| idle standard-cell power | at most 15% of full load | 36.6% (idle 26.0 mW against 71.0 mW, typical corner, extracted parasitics) | `first_pass`, scripts/idle_power.sh |
 | ingress ready after a partition fills | within 4 core cycles | not measured at the ports; the `backpressure` run loses no word and the credit counters' overflow assertion holds in every run | signoff bench |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
 | DRC and LVS | no marker | partition 0 and pass; top TOP_DRC | `first_pass`, signoff |
