@@ -2,10 +2,14 @@
 include = "signoff/depkt_channel.limits.toml"
 design = "designs/depkt_channel.json"
 
+# Read a build from another folder with -D build_dir=FOLDER
+[vars]
+build_dir = "build"
+
 [files]
-synth = "build/depkt_channel/synth/depkt_channel.v"
-odb = "build/depkt_channel/final.odb"
-gds = "build/depkt_channel/final/depkt_channel.gds"
+synth = "${build_dir}/depkt_channel/synth/depkt_channel.v"
+odb = "${build_dir}/depkt_channel/final.odb"
+gds = "${build_dir}/depkt_channel/final/depkt_channel.gds"
 
 # Time both modes
 [[mode]]
