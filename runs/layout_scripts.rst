@@ -305,8 +305,11 @@ gives 39.60 um channels, and with 1,650 um partitions the row then leaves
 81.20 um for the two margins, so one of them is over 40 um however the row is
 centred. With the same rounding, a partition die 1,650.48 um wide (a whole
 number of 0.48 um sites) gives 39.60 um channels and margins of 39.36 and
-39.92 um. The alternative is to hold only the channels between partitions to
-40 um and to state the measured edge margins in the plan.
+39.92 um. The alternative, which was taken, holds only the channels between
+partitions to 40 um, as the specification states the limit, and reports the
+edge margins, which hold repeaters. On the routed top of the first full pass
+the script passes: channels 39.60 um, margins 40.32 and 40.88 um reported.
+The failing examples below were run before that change.
 
 To see the script fail on the channels and the utilization, copies of both
 databases were changed in ``build/layout_scripts/partition`` by an OpenROAD
