@@ -61,8 +61,10 @@ The structure, crossings and gate simulation failures were answered before
 the freeze (commit ``5d43719``): the two address bits and the ENABLE
 crossings are listed in the configuration, and the FIFO assertions, which
 fired at 4 ns because the top's gate simulation starts its RTL partitions
-from random values, are now disabled while their side is in reset. A quick
-run of structure and crossings on this layout passes with them.
+from random values, are now disabled while their side is in reset. Runs of
+structure and crossings (``--only structure,crossings``) and of the gate
+simulation (``--only gatesim``, 24 runs on the synthesized and final
+netlists) on this layout pass with them.
 
 Project scripts
 ---------------
