@@ -101,10 +101,71 @@ the registers it clocks; padding buffers now go to the centre of their
 registers. The shift-mode recovery miss is the reset bypass fanning out to
 every flip-flop in 4.0 ns.
 
-Next
-----
+Repair on the routed database
+-----------------------------
 
-A repair stage on the routed database with extracted parasitics, followed by
-a fresh route, is being tried (``flow/scripts/eco.tcl``); the incremental
-router stalled on these databases, so the stage routes every signal again.
-The partition's mutants are answered separately.
+A repair stage on the routed database was tried outside the flow. With
+parasitics extracted from the routed wires, ``repair_design`` and
+``repair_timing`` took the worst slack from -2.496 to -0.919 ns, but the
+incremental global route that should have followed stalled for over ten
+minutes on one thread, at both levels. Routing every signal again from a
+fresh global route instead changed the wires enough that the result was
+worse than before the repair:
+
+.. code-block:: text
+
+   flow: 43 s: repaired on extracted wires, worst slack -0.919 ns
+   flow: 926 s: 0 router violations
+   flow: 939 s: clk_core: setup WNS -3.136 ns, hold WNS -0.015 ns
+
+The stage is not in the flow.
+
+Run ``gr_margins``
+------------------
+
+Global route now repairs slew and capacitance with 40% margins and setup
+with 0.5 ns (commit ``5d43719``), and padding buffers sit at the centre of
+their registers (commit ``8bae338``). The partition was rebuilt from
+synthesis at the landing commit in a folder of its own and signed off with
+``signoff run signoff/depkt_channel.toml -D build_dir=build/lead/p3 --out
+build/signoff/depkt_channel_p3 -j 6``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``first_pass``
+     - ``gr_margins``
+   * - global-route worst slack (flow estimate)
+     - -1.025 ns
+     - -0.780 ns
+   * - setup at slow (sign-off)
+     - -3.376 ns, 568 endpoints, -615.8 ns in all
+     - -3.460 ns, 209 endpoints, -277.3 ns in all
+   * - hold at fast
+     - -0.025 ns, 2 endpoints
+     - -0.077 ns, 9 endpoints (scan data pins of the coverage store)
+   * - recovery in shift
+     - -0.105 ns, 24 endpoints
+     - passes
+   * - slew over the limit at slow
+     - 122 pins, worst 3.60 ns
+     - 29 pins, worst 3.08 ns
+   * - capacitance over the limit at slow
+     - 61 pins, worst 527 fF
+     - 17 pins, worst 425 fF
+   * - clock-pin slew at typical
+     - 11 pins, worst 265 ps
+     - 8 pins, worst 174 ps
+   * - gate simulation
+     - registers run fails
+     - passes
+   * - mutants over all modules
+     - 21 of 30
+     - 23 of 30
+
+The margins cut the number of failing endpoints and pins by about two
+thirds, but not the worst path, ``u_coverage/set_read_index[0]`` to
+``u_coverage/merge_parity``, which still crosses the coverage store's 900 um
+band through a chain of fanout buffers. That path needs the coverage store's
+merge logic placed tighter or pipelined, which is open.

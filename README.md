@@ -36,15 +36,17 @@ assertion fixes that the first runs called for. The RTL is frozen at commit
 
 The figures below come from the first full pass (run `first_pass`): the
 partition's flow at commit `cd3daa4` with the stage fixes of `8bae338`, its
-`signoff` run, and the top built on that partition's layout. The run
+`signoff` run, and the top built on that partition's layout. The partition
+was then rebuilt from synthesis with the landing commit's flow and signed
+off again (run `gr_margins`); the top was not rebuilt on it. The run
 records are `runs/depkt_channel_signoff.rst` and `runs/depkt_signoff.rst`,
 and the run table is `runs/runs.csv`. Figures marked as estimates rest on
 the flow's nominal RC extraction or on ideal clocks.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack, slow corner | 0 or more | -3.376 ns (568 endpoints); typical +1.141 ns, fast +1.932 ns | `first_pass`, signoff |
-| partition hold slack, fast corner | 0 or more | -0.025 ns (2 endpoints) | `first_pass`, signoff |
+| partition setup slack, slow corner | 0 or more | -3.460 ns (209 endpoints) with the landing commit's flow; -3.376 ns (568 endpoints) in `first_pass`, whose typical and fast corners pass (+1.141 and +1.932 ns) | `gr_margins`, `first_pass`, signoff |
+| partition hold slack, fast corner | 0 or more | -0.077 ns (9 endpoints); -0.025 ns (2) in `first_pass` | `gr_margins`, `first_pass`, signoff |
 | top setup slack, slow corner | 0 or more | -2.875 ns (312 endpoints); at the video pins -0.743 ns | `first_pass`, signoff |
 | top hold slack | 0 or more | -0.114 ns at slow (7 endpoints, partition `pix_data` to launch registers); -0.535 ns at typical on `scan_out[1]` | `first_pass`, signoff |
 | forwarded clock window, each channel | ±250 ps at both corners | data +0.156 to +0.983 ns after the clock at slow, +0.058 to +0.356 ns at fast | `first_pass`, scripts/forwarded_clock.tcl |
