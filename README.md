@@ -26,12 +26,14 @@ video pins. The routed partition is in `runs/depkt_channel_final.png`.
 Both levels have been taken once from RTL through scan stitching, clock
 trees, detailed routing and GDS, and `signoff` has run in full on each. The
 block is **not signed off**: timing at the slow corner, slew and capacitance
-on long nets, clock slew on a few pins, mutants over all modules and the
-idle power ratio miss their targets, and every miss stands in
-`signoff/pending` or in the open items below. DRC, LVS, antennas, routing,
-the power grid, static IR drop, equivalence, crossings and the bench pass at
-both levels, and the gate simulation passes at both after the bench and
-assertion fixes that the first runs called for. The RTL is frozen at commit
+on long nets, clock slew on a few pins, the forwarded-clock window, clock
+insertion and skew over the block, mutants over all modules and the idle
+power ratio miss their targets, and every miss stands in `signoff/pending`
+or in the open items below. LVS, antennas, routing, the power grid, static
+IR drop, equivalence, crossings and the bench pass at both levels, DRC
+passes at the partition, and the gate simulation passes at both after the
+bench and assertion fixes that the first runs called for. The top's DRC was
+still running at the landing; the parts that had finished found nothing. The RTL is frozen at commit
 `5d43719` (`doc/plan.rst`, section RTL freeze).
 
 The figures below come from the first full pass (run `first_pass`): the
@@ -71,18 +73,21 @@ the flow's nominal RC extraction or on ideal clocks.
 
 ## Open items
 
-- Setup at the slow corner. In the partition every miss runs through one
-  or two weak cells driving 120 to 530 fF of routed wire between the
-  coverage store, below the lower bank row, and the scheduler and reader in
-  the bank channel. Global route now repairs with wider margins (worst
-  slack there -1.025 to -0.780 ns), which has not been routed and signed off
-  yet. A repair stage on the routed database was tried: rerouting every
-  signal after the repair left the worst slack at -3.1 ns, so it is not in
-  the flow. The top's misses are described in `runs/depkt_signoff.rst`.
+- Setup at the slow corner. In the partition the misses run through weak
+  cells driving 120 to 530 fF of routed wire between the coverage store,
+  below the lower bank row, and the scheduler and reader in the bank
+  channel, and the worst path crosses the coverage store's own 900 um band
+  through a chain of fanout buffers. Wider repair margins at global route
+  cut the failing endpoints from 568 to 209 but not the worst path (run
+  `gr_margins`), which needs the coverage store's merge logic placed tighter
+  or pipelined. A repair stage on the routed database was tried: rerouting
+  every signal after the repair left the worst slack at -3.1 ns, so it is
+  not in the flow. The top's misses are in `runs/depkt_signoff.rst`.
 - Slew and capacitance on the same long nets (signoff electrical), and
-  clock-pin slew at the typical corner on 11 partition pins, whose padding
-  buffer sat at its driver; padding buffers now go to their registers'
-  centre, not yet routed.
+  clock-pin slew at the typical corner on 8 partition pins (174 ps against
+  150 ps) and 9 top pins.
+- Partition utilization is 53.7% against 52% once the clock trees and
+  repair buffers are in; the die was sized on the placed cell area.
 - Idle power. The idle run keeps `clk_core` running into every
   partition's ungated registers and clock gates, which give most of the idle
   power. Meeting 15% needs a root gate over the rest of the partition's core
@@ -93,7 +98,8 @@ the flow's nominal RC extraction or on ideal clocks.
   `signoff/pending` and `runs/mutants.rst`; none has a proof.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
-  kit's files and reports those pins among the capacitance misses.
+  kit's files, and its capacitance reports of both partition runs list none
+  of those pins.
 - The four-cycle bound on `s_axis_tready` after a partition fills is not
   measured: the bench cannot see a partition's queue, and relies on the
   credit counters' overflow assertion and on losing no word.
