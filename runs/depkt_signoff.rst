@@ -56,6 +56,15 @@ Sign-off results
                 depkt_tb.dut.u_u_channel0.u_fifo
    OPEN  mutants      1 of 2 items passed
            fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 5245 s (862 KLayout rules, 0 markers)
+   FAIL  levels       depkt_channel: build/signoff/depkt_channel/report.json says FAIL, but changed since:
+                      rtl/channel/video_fifo.sv
+   ERROR record       runs/signoff.csv has no row for depkt
+   SIGNOFF FAIL depkt (not signed off)
+
+The shift-mode hold misses (-0.857 ns at slow) are on ``scan_in[10]`` into
+the first flip-flop of the top's video chain, whose clock in shift arrives
+through the core tree and the video tree in turn.
 
 The structure, crossings and gate simulation failures were answered before
 the freeze (commit ``5d43719``): the two address bits and the ENABLE

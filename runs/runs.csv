@@ -12,5 +12,5 @@ loss_region_scan_en_south,depkt,place,place,-0.442,11.026,-113.712,0.053,not run
 edge_margin_rows,depkt,place,place,-0.530,10.585,-525.150,0.051,not run,not run,320541,12.7
 dense_regions,depkt,global_route,place,-0.402,10.607,-110.081,0.051,0,not run,321319,12.7
 first_pass,depkt_channel,signoff,signoff,-3.376,not split,-615.8,-0.025,0,0,493136,53.7
-gr_margins,depkt_channel,signoff,signoff,-3.460,not split,-277.3,-0.077,0,DRC_P3,CELL_P3,UTIL_P3
-first_pass,depkt,signoff,signoff,-2.875,not split,-211.3,-0.114,0,running,348726,13.8
+gr_margins,depkt_channel,signoff,signoff,-3.460,not split,-277.3,-0.077,0,0,496364,53.8
+first_pass,depkt,signoff,signoff,-2.875,not split,-211.3,-0.857,0,0,352052,13.9

@@ -29,11 +29,10 @@ block is **not signed off**: timing at the slow corner, slew and capacitance
 on long nets, clock slew on a few pins, the forwarded-clock window, clock
 insertion and skew over the block, mutants over all modules and the idle
 power ratio miss their targets, and every miss stands in `signoff/pending`
-or in the open items below. LVS, antennas, routing, the power grid, static
-IR drop, equivalence, crossings and the bench pass at both levels, DRC
-passes at the partition, and the gate simulation passes at both after the
-bench and assertion fixes that the first runs called for. The top's DRC was
-still running at the landing; the parts that had finished found nothing. The RTL is frozen at commit
+or in the open items below. Antennas, routing, the power grid, static
+IR drop, DRC, LVS, equivalence and the bench pass at both levels, and
+crossings, structure and the gate simulation pass at both after the
+configuration, bench and assertion fixes that the first runs called for. The RTL is frozen at commit
 `5d43719` (`doc/plan.rst`, section RTL freeze).
 
 The figures below come from the first full pass (run `first_pass`): the
@@ -50,7 +49,7 @@ the flow's nominal RC extraction or on ideal clocks.
 | partition setup slack, slow corner | 0 or more | -3.460 ns (209 endpoints) with the landing commit's flow; -3.376 ns (568 endpoints) in `first_pass`, whose typical and fast corners pass (+1.141 and +1.932 ns) | `gr_margins`, `first_pass`, signoff |
 | partition hold slack, fast corner | 0 or more | -0.077 ns (9 endpoints); -0.025 ns (2) in `first_pass` | `gr_margins`, `first_pass`, signoff |
 | top setup slack, slow corner | 0 or more | -2.875 ns (312 endpoints); at the video pins -0.743 ns | `first_pass`, signoff |
-| top hold slack | 0 or more | -0.114 ns at slow (7 endpoints, partition `pix_data` to launch registers); -0.535 ns at typical on `scan_out[1]` | `first_pass`, signoff |
+| top hold slack | 0 or more | -0.857 ns in shift at slow (`scan_in[10]` to its chain's first flip-flop); in func -0.191 ns (partition `pix_data` to launch registers) and -0.535 ns on `scan_out[1]`, at typical | `first_pass`, signoff |
 | forwarded clock window, each channel | ±250 ps at both corners | data +0.156 to +0.983 ns after the clock at slow, +0.058 to +0.356 ns at fast | `first_pass`, scripts/forwarded_clock.tcl |
 | core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 5.300 ns max, 1.508 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
 | video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.563 ns max, 1.143 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
@@ -63,7 +62,7 @@ the flow's nominal RC extraction or on ideal clocks.
 | idle standard-cell power | at most 15% of full load | 36.6% (idle 26.0 mW against 71.0 mW, typical corner, extracted parasitics) | `first_pass`, scripts/idle_power.sh |
 | ingress ready after a partition fills | within 4 core cycles | not measured at the ports; the `backpressure` run loses no word and the credit counters' overflow assertion holds in every run | signoff bench |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
-| DRC and LVS | no marker | partition 0 markers and LVS pass; top LVS pass, DRC 0 markers in the front, back and well rules and four of six extra-rule tiles, the other two still running after an hour at the landing | `first_pass`, signoff |
+| DRC and LVS | no marker | 0 markers and LVS pass at both levels (top DRC: 862 rules in 87 minutes) | `first_pass`, `gr_margins`, signoff |
 | scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `first_pass`, scripts/scan_shift.sh |
 | four-state reset simulation | no control output unknown | pass | scripts/reset_sim.sh |
 | coverage of lines and branches | 90% | top 99.6% and 98.7%, partition 99.4% and 98.6% | signoff coverage |
