@@ -105,6 +105,9 @@ the flow's nominal RC extraction or on ideal clocks.
 - `signoff`'s `record` check needs `runs/signoff.csv`, written by a run
   with `--record`, which has not been made for a design that is still
   changing.
+- `make signoff` and `make views` have not yet run end to end as single
+  commands; each of their steps has run on its own (both levels to GDS,
+  both levels' views, both sign-off runs and every own script).
 - The partition views that the top's sign-off read were rewritten during
   that run from the partition rebuilt with the wider global-route margins
   (same floorplan and pins); the top's GDS holds the `first_pass`
