@@ -4,7 +4,8 @@ include flow/flow.mk
 
 SIGNOFF_THREADS ?= 6
 
-.PHONY: ci cases check-cases model-test bench bench-channel function early views signoff scan-shift power-sources
+.PHONY: ci cases check-cases model-test bench bench-channel function early views signoff scan-shift power-sources \
+  skew-report strict-antenna
 
 # Run everything that continuous integration runs
 ci:
@@ -41,10 +42,37 @@ scan-shift: $(CHANNEL_DIR)/final.odb $(TOP_DIR)/final.odb
 	bash scripts/scan_shift.sh $(CHANNEL_DIR)/final.odb depkt_channel $(CHANNEL_DIR)/reports/scan_chains.rpt
 	bash scripts/scan_shift.sh $(TOP_DIR)/final.odb depkt $(TOP_DIR)/reports/scan_chains.rpt
 
+# Time s_axis_tready against every write queue filling, on the RTL
+.PHONY: ready-bound
+ready-bound:
+	bash scripts/ready_bound.sh
+
 # Rewrite the top's supply feed points for sign-off from its grid
 power-sources: $(TOP_DIR)/pdn.odb
 	POWER_DATABASE=$< POWER_OUTPUT=signoff/depkt_power.toml openroad -no_init -no_splash \
 	  -exit scripts/power_sources.tcl
+
+# Write the per-channel skew report from both levels' sign-off runs, as in
+# make skew-report RUN=first_pass COMMIT=8bae338. It reads the sign-off
+# folders as they stand and builds nothing.
+TOP_SIGNOFF ?= build/signoff/depkt
+CHANNEL_SIGNOFF ?= build/signoff/depkt_channel
+SKEW_REPORT ?= runs/skew_report.rst
+SKEW_OUT ?= build/own/skew_report
+COMMIT ?= $(shell git rev-parse --short HEAD)
+skew-report:
+	$(if $(RUN),,$(error name the layout's run, as in make skew-report RUN=first_pass))
+	tclsh scripts/forwarded_clock.tcl --top-netlist $(TOP_SIGNOFF)/layout/final.v \
+	  --partition-netlist $(CHANNEL_SIGNOFF)/layout/final.v --top-parasitics $(TOP_SIGNOFF)/parasitics \
+	  --partition-parasitics $(CHANNEL_SIGNOFF)/parasitics --out $(SKEW_OUT) \
+	  --report $(SKEW_REPORT) --run $(RUN) --commit $(COMMIT) --threads 2
+
+# Check the top's GDS with the strict copy of the kit's antenna deck. It
+# reads the GDS as it stands and builds nothing.
+ANTENNA_GDS ?= $(TOP_GDS)
+ANTENNA_OUT ?= build/own/strict_antenna
+strict-antenna:
+	bash scripts/strict_antenna.sh $(ANTENNA_GDS) depkt --out $(ANTENNA_OUT) --threads 2
 
 # Collect the hand-off views of both levels
 VIEWS = build/views
