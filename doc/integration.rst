@@ -1,59 +1,26 @@
 Cornflower-DEPKT integration notes
 ==================================
 
-Cornflower-DEPKT is delivered as one hard block, ``depkt``, that sits along
-the chip's south pad ring. It holds four copies of the hardened channel
-partition ``depkt_channel`` in a row, with the shared logic in a strip above
-them and the video output stages in a margin below them. The planned outline
-is 6,800 x 1,700 um. These notes give
-what you need to place the block, connect it and close the chip around it.
-Port functions, registers and protocols are in the Cornflower-DEPKT interface
-specification.
+Cornflower-DEPKT is delivered as one hard block, ``depkt``, of 6,800 x
+1,700 um that sits along the chip's south pad ring. It holds four copies of
+the hardened channel partition ``depkt_channel`` in a row, the shared logic
+(ingress, parser, loss counters, dispatch and the register block) in a strip
+above them, and the four video output stages in a margin below them, beside
+the video pins. Port functions, registers and protocols are given in the
+Cornflower-DEPKT interface specification, and the floorplan and clocking in
+the Cornflower-DEPKT design plan.
 
-Hand-off views
---------------
+The block is not signed off. Figures below come from the first full pass of
+both levels (run ``first_pass``) unless another run is named, and the final
+figures will come from a later layout run. Where a figure misses its target,
+the text says so.
 
-You build the views from a clean checkout with ``make views``, which writes
-them under ``build/views/``, one folder for each level. Netlists, parasitics
-and GDS are built files and are not committed. The Liberty views and the
-SPEF come from the flow's nominal RC extraction, one corner a session;
-sign-off extracts its own parasitics at each corner. The block is not signed
-off yet (see the README), so the views describe a layout with open timing
-misses.
+Placing the block
+-----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Levels
-     - Variants
-   * - GDS
-     - ``depkt``, ``depkt_channel``
-     - one
-   * - LEF abstract
-     - ``depkt``, ``depkt_channel``
-     - one
-   * - Liberty
-     - ``depkt``, ``depkt_channel``
-     - slow (1.08 V, 125 °C), fast (1.32 V, −40 °C), typical (1.2 V, 25 °C)
-   * - Verilog netlist
-     - ``depkt``, ``depkt_channel``
-     - final, after routing
-   * - SPEF
-     - ``depkt``, ``depkt_channel``
-     - slow with maximum RC, fast with minimum RC, typical
-   * - SDC
-     - ``depkt``
-     - ``func`` and ``shift``
-
-Note that the fast views combine the standard cells at −40 °C with the SRAMs
-at −55 °C, because that is the nearest fast corner the kit ships for the
-SRAMs. The ``func`` mode reads ``constraints/depkt_clocks.sdc``,
-``constraints/depkt_ports.sdc`` and ``constraints/depkt_func.sdc``, and the
-``shift`` mode reads ``constraints/depkt_shift.sdc``.
-
-Pins
-----
+Place the block unrotated (R0) with its south edge facing the pad ring. Every
+layer from Metal1 to TopMetal2 is obstructed over the whole outline in the
+abstract, so no chip wiring may cross the block.
 
 .. list-table::
    :header-rows: 1
@@ -61,92 +28,296 @@ Pins
    * - Edge
      - Ports
      - Pins
-   * - north, centre
+     - Layer and position
+   * - south
+     - ``vid0_data``, ``vid0_clk`` to ``vid3_data``, ``vid3_clk``,
+       ``clk_video``
+     - 85
+     - Metal4, one pin over each pad slot (below)
+   * - north
      - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``,
        ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tdest``
      - 77
+     - Metal4, 5 um pitch, x = 3,210.24 to 3,589.92 um
    * - west
-     - ``clk_core``, ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``,
-       ``reg_ack``, ``reg_rdata``
-     - 80
-   * - west
-     - ``rst_core_n``, ``rst_video_n``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
-     - 26
-   * - south
-     - ``vid0_data`` and ``vid0_clk`` to ``vid3_data`` and ``vid3_clk``, and
-       ``clk_video`` at the centre
-     - 85
+     - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``, ``clk_core``, ``rst_core_n``, ``rst_video_n``,
+       ``test_mode``, ``scan_in``, ``scan_out``
+     - 105
+     - Metal3, 3 um pitch, y = 1,684.62 down to 1,372.56 um, beside the north
+       strip
+   * - west, south end
+     - ``scan_en``
+     - 1
+     - Metal3, y = 21.0 um
+   * - west and east
+     - ``VDD``, ``VSS``
+     -
+     - TopMetal2 straps (see Power)
 
-The south pins are placed at the 80 um pad pitch, one over each pad, with
-channels 0 and 1 west of ``clk_video`` and channels 2 and 3 east of it. Each
-channel's forwarded clock takes the middle pin of its 21. All inputs except
-the clocks, resets, ``test_mode`` and ``scan_en`` are captured in registers at
-their pins, and all outputs except ``vidN_clk`` come from registers.
+The south pad slots are counted from the west, with slot ``k`` centred at
+x = 40 + 80 k um. Each channel's 21 pins sit at an 80 um pitch centred under
+its partition, so a pin lies up to 36 um from the centre of its slot, and the
+chip routes it to its pad. Within a channel, bits 0 to 9 lie west of the
+forwarded clock and bits 10 to 19 east of it, in ascending order. The
+positions below are those of run ``first_pass``.
 
-The port budgets below are counted at the block pins from the mean clock
-arrival at the block's registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Pad slots
+     - Pin centres (um)
+     - Forwarded clock
+   * - ``vid0_data[0]`` to ``vid0_data[19]``, ``vid0_clk``
+     - 0 to 20
+     - 65.28 to 1,665.12
+     - slot 10, 865.44 um
+   * - ``vid1_data[0]`` to ``vid1_data[19]``, ``vid1_clk``
+     - 21 to 41
+     - 1,754.88 to 3,354.72
+     - slot 31, 2,555.04 um
+   * - ``clk_video``
+     - 42
+     - 3,399.84
+     -
+   * - ``vid2_data[0]`` to ``vid2_data[19]``, ``vid2_clk``
+     - 43 to 63
+     - 3,444.48 to 5,044.32
+     - slot 53, 4,244.64 um
+   * - ``vid3_data[0]`` to ``vid3_data[19]``, ``vid3_clk``
+     - 64 to 84
+     - 5,134.08 to 6,733.92
+     - slot 74, 5,934.24 um
+
+Every input except the clocks, resets, ``test_mode`` and ``scan_en`` is
+captured in a register beside its pin, and every output except ``vidN_clk``
+comes from a register.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Source
+     - Period
+     - Uncertainty, setup and hold
+   * - ``clk_core``
+     - west
+     - the chip clock pad
+     - 8.333 ns (120 MHz), 40 ns (25 MHz) in scan shift
+     - 250 and 50 ps
+   * - ``clk_video``
+     - south, slot 42
+     - the card's genlocked clock cleaner, 74.25/1.001 MHz
+     - 13.4815 ns
+     - 400 and 50 ps
+   * - ``vid0_clk`` to ``vid3_clk``
+     - south, middle of each channel
+     - generated in the block from ``clk_video``
+     - as ``clk_video``
+     - 10 ps, the part of the ±250 ps window that the data's own 240 ps
+       budget leaves over
+
+``clk_core`` and ``clk_video`` are asynchronous, and every crossing between
+them is synchronized inside the block. Each forwarded clock is taken from the
+leaf of its channel's output clock tree nearest the middle pin, the tree that
+also clocks the 20 launch registers, and passes a delay cell
+(``clock_delay``) that matches their clock-to-output and drives the pin. In
+the functional mode ``vidN_clk`` runs while the channel's
+``ENABLE`` is 1 and no reset is asserted, and it stops low otherwise.
+
+The specification limits insertion delay over the block's flip-flops to
+5.1 ns for ``clk_core`` and 4.6 ns for ``clk_video`` at the slow corner, with
+skews of 0.7 and 0.5 ns. Measured flat over both levels in run ``first_pass``,
+``clk_core`` arrives 3.792 to 5.300 ns after its pin (skew 1.508 ns) and
+``clk_video`` 3.419 to 4.563 ns (skew 1.143 ns), so both skews and the core
+insertion miss. Balance the chip's registers that talk to the block against
+the mean arrival given under Port budgets, not against these extremes.
+
+Port budgets
+------------
+
+Each budget is the time outside the block, input and output alike, counted
+at the pin from the clock edge as it reaches the block's registers on
+average. The SDC takes that reference from ``at_mean_arrival`` of the
+sign-off command's ``sdc.tcl``, which sets the mean register arrival of the
+clock as the delay's reference once the clock tree is built. The minimum
+delay of every port is 0, so an input may change at the pin no earlier than
+that mean edge, and an output may change at the pin as soon as that edge
+has passed.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block, input and output
+     - Outside the block
+     - Pin load, input driver
    * - ``s_axis_*``
      - ``clk_core``
      - 3.75 ns
-   * - ``reg_*``, ``scan_in``, ``scan_out``
+     - 20 fF, ``sg13g2_buf_4``
+   * - ``reg_*``
      - ``clk_core``
      - 4.2 ns
+     - 20 fF, ``sg13g2_buf_4``
+   * - ``scan_in``, ``scan_out`` bits 0, 2, 4, 6, 8, 9
+     - ``clk_core``
+     - 4.2 ns
+     - 20 fF, ``sg13g2_buf_4``
+   * - ``scan_in``, ``scan_out`` bits 1, 3, 5, 7, 10
+     - ``clk_video`` (``clk_core`` in shift)
+     - 4.2 ns
+     - 20 fF, ``sg13g2_buf_4``
    * - ``vidN_data``
      - ``vidN_clk``
-     - data within ±250 ps of the forwarded clock's rising edge at the pin
-
-The ±250 ps window is held at the block pins at both corners. The pads, the
-board and the serializer's sampling on the falling edge must fit in the
-remaining half period.
-
-Clocks, resets and test controls
---------------------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - What you provide
-   * - ``clk_core``
-     - 120 MHz from the chip clock pad, within 250 ps setup and 50 ps hold
-       uncertainty, and 25 MHz in scan shift
-   * - ``clk_video``
-     - 74.25/1.001 MHz from the genlocked clock cleaner, within 400 ps setup
-       and 50 ps hold uncertainty, asynchronous to ``clk_core``
+     - within ±250 ps of the forwarded clock at the pin
+     - 50 fF
+   * - ``vidN_clk``
+     -
+     -
+     - 50 fF
    * - ``rst_core_n``, ``rst_video_n``
-     - active low, asserted asynchronously, held for at least the minimum
-       length that the interface specification gives, with both clocks
-       running
-   * - ``test_mode``, ``scan_en``
-     - 0 in functional mode, both 1 in scan shift
+     - none
+     - assertion reaches every synchronizer within 8.333 ns of the pin
+     - ``sg13g2_buf_4``
 
-The block's clock trees start at ``clk_core`` on the west edge and at
-``clk_video`` at the south centre. Their insertion delay is at most 5.1 ns and
-4.6 ns at the slow corner, which you balance against the chip's registers on
-the same clocks.
-
-Scan chains
------------
-
-The block has eleven chains, each on one clock tree, stitched by location in
-each level's placement stage. In shift mode all chains are clocked from
-``clk_core``, because the test multiplexer at the root of each video tree
-selects it, and both resets bypass their synchronizers. Hold both resets
-inactive while the chains shift. The lengths below are those of the first
-full pass.
+In run ``first_pass`` the mean arrival at the top's registers was as below.
+Your chip's registers at the other end of a port path should see their clock
+at about the same time after the block's clock pin, or you must count the
+difference into the 3.75 and 4.2 ns.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bits of ``scan_in`` and ``scan_out``
+   * - Clock
+     - Slow (1.08 V, 125 °C)
+     - Typical (1.2 V, 25 °C)
+     - Fast (1.32 V, −40 °C)
+   * - ``clk_core``
+     - 5.018 ns
+     - 3.164 ns
+     - 2.119 ns
+   * - ``clk_video``
+     - 4.056 ns
+     - 2.617 ns
+     - 1.788 ns
+
+Sign-off also holds the registers on port paths close to that mean, within
+0.5 ns in the functional mode and 1.2 ns in shift. In run ``first_pass`` the
+video port registers were 0.507 ns from it, and in shift mode the video
+launch registers arrived 1.88 ns after the core mean. Both are open misses.
+
+Forwarded clocks
+----------------
+
+Each channel's 20 data bits change on the rising edge of its ``vidN_clk``,
+and at the block's pins every bit must lie within ±250 ps of that edge at
+both the slow and the fast corner. The SDC holds this with output delays of
+-0.25 ns (maximum) and +0.25 ns (minimum) against ``vidN_clk``, and a
+multicycle of 0 for setup and -1 for hold, so both checks fall on the edge
+that launches the data.
+
+The serializer samples on the falling edge. At a 50% duty cycle the data at
+the pin is then valid from 6.49 ns before to 6.49 ns after that edge (half of
+13.4815 ns less 250 ps), and the pads, the board and the serializer's own
+setup, hold and clock-to-data skew must fit in that. The duty cycle of
+``vidN_clk`` at the pin is not measured by any run.
+
+In run ``first_pass`` the window is missed. At the slow corner the data comes
+0.156 to 0.983 ns after the clock edge, and at the fast corner 0.058 to
+0.356 ns, where ``vid0`` and ``vid2`` pass. The launch registers' data runs
+up to 800 um to its pins through port buffers, while the clock takes one
+delay cell at the middle pin. The forwarded clock skew report gives every
+bit's offset and margin for each channel and corner, and you write it for a
+layout with ``make skew-report RUN=NAME COMMIT=HASH`` once both levels'
+sign-off runs exist. The report of run ``first_pass`` is the format example. The clock
+edge at ``vidN_clk`` comes 3.87 to 5.11 ns after the edge at ``clk_video``
+at the slow corner and 1.66 to 2.26 ns at the fast corner in that run.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers in each clock domain. Hold either reset for at least 16
+periods of ``clk_video`` (216 ns) with both clocks running. That length
+covers the two-stage synchronizer of the slower clock, the clear into the
+other domain and the FIFO flush handshake. You may assert either reset alone
+at any time, and the interface specification gives what each clears.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What you see at the ports
+   * - ``rst_core_n`` low
+     - ``s_axis_tready`` and ``reg_ack`` low. From the eighth rising edge of
+       ``clk_video``, every ``vidN_clk`` is stopped low and every
+       ``vidN_data`` is at blanking level until release
+   * - ``rst_video_n`` low
+     - from the first rising edge of ``clk_video``, every ``vidN_clk`` is
+       stopped low and every ``vidN_data`` is at blanking level until
+       release. Ingress and the register port go on working, and every
+       channel unlocks
+   * - ``rst_core_n`` released
+     - ``s_axis_tready`` stays low for at most 100 ``clk_core`` cycles while
+       the coverage stores are cleared. Every word up to and including the
+       first ``s_axis_tlast`` is discarded. A pending register request is
+       answered at the earliest three ``clk_core`` cycles after release
+   * - either reset released
+     - each channel restarts in blanking and locks at the next segment of row
+       0 of the first field once its ``ENABLE`` is 1. After ``rst_core_n``
+       every ``CTRL`` register is 0 again, so you must set ``ENABLE`` anew
+
+While ``test_mode`` is 1, both resets bypass their synchronizers, so the
+tester must hold them inactive while the chains shift.
+
+Scan and test mode
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Effect
+   * - functional
+     - 0
+     - 0
+     - clock gates follow their enables, every video tree runs on
+       ``clk_video``
+   * - scan shift
+     - 1
+     - 1
+     - the test multiplexer at the root of each video tree selects
+       ``clk_core``, every clock gate is open, both resets bypass their
+       synchronizers, and every chain shifts on ``clk_core`` at 25 MHz
+
+The interface specification (section Test mode) gives what you see at the
+ports in each mode, capture among them, and how to enter and leave test mode
+with both resets asserted.
+
+Sign-off holds ``test_mode`` and ``scan_en`` constant in each mode, and times
+no capture mode (``test_mode`` 1 and ``scan_en`` 0), so capture is not
+signed off. In shift mode ``clk_video`` is held low. The flow gives each test
+control 20 ns from its pin, half the shift period, so let one shift period
+pass after you change ``scan_en`` before the next clock edge.
+
+The block has eleven chains, each on one clock tree, with the chain's bit in
+both ``scan_in`` and ``scan_out``. The lengths are those of run
+``first_pass``, where the scan shift simulation passed through all eleven.
+The longest chain takes 177.4 us to load at 25 MHz. No test patterns come
+with the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
      - Registers
      - Flip-flops
      - Functional clock
@@ -159,31 +330,363 @@ full pass.
      - 187 each
      - ``clk_video``
    * - 8, 9
-     - core registers of the top
+     - core registers of the top, south and north halves
      - 1,408 and 1,407
      - ``clk_core``
    * - 10
-     - video registers of the top, including the launch registers
+     - video registers of the top, the launch registers among them
      - 102
      - ``clk_video``
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its top-level grid is a set of
-east-west TopMetal2 straps over the whole outline, and the supply is fed at
-their west and east ends, where the chip grid must continue them on TopMetal2.
-The static drop inside the block is held to 3% per rail from those ends (1% in
-the top and 2% in a partition), so the chip grid's drop up to the ends is
-outside that figure. Where the chip's straps join the block's, lines wider
-than 5 um must keep 5 um from a parallel neighbour that runs beside them for
-more than 50 um (the kit's rule TM2.bR). The block uses every layer up to
-TopMetal2, so no chip wiring may cross it.
+The block has one supply pair, VDD and VSS. Its grid ends in 42 VDD and 42
+VSS straps on TopMetal2, 10 um wide and 6,800 um long, running east and west
+over the whole outline. Each net's straps repeat every 40 um, with VDD and
+VSS alternating 20 um apart (10 um gaps), from VSS at y = 17.56 um to VDD at
+y = 1,677.56 um (strap centres). They are the block's supply pins, and the
+chip grid must continue every strap on TopMetal2 at both the west and the
+east edge. Sign-off feeds the grid at both ends of each strap, 2 um inside
+the edge, so those points are the block's boundary for IR drop.
+
+Where the chip's straps join the block's, a TopMetal2 line wider than 5 um
+must keep 5 um from any neighbour that runs beside it for more than 50 um
+(the kit's rule TM2.bR). In run ``first_pass`` the nearest such neighbour in
+the block was 10.0 um away.
+
+The specification allows 3% static drop per rail inside the block, from the
+feed points. It is shared as 1% for the top (12 mV at the typical 1.2 V) and
+2% for a partition (24 mV), because the drops of the two levels add. The
+chip's own drop up to the feed points is outside that figure and must be
+budgeted by the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run ``first_pass``
+     - Top
+     - Partition
+   * - static IR drop, worst rail
+     - 0.36% (4.34 mV)
+     - 0.087% (1.04 mV)
+   * - current density, worst against the LEF's DC limit
+     - 0.33, TopMetal2 at a feed point
+     - 0.20
+   * - power of the workload at the typical corner
+     - 79.1 mW, the four partitions included
+     - 14.46 mW
+
+Hand-off views
+--------------
+
+You build the views from a clean checkout with ``make views``, which writes
+them under ``build/views/``, one folder for each level. Netlists, parasitics
+and GDS are built files and are never committed. ``make views`` has not yet
+run end to end as one command. In the ``first_pass`` build the views do not
+all come from one layout, because the partition's LEF and Liberty were
+rewritten from a later rebuild of the partition (run ``gr_margins``) while
+the top's GDS holds the ``first_pass`` partition. Take every view from one
+``make views`` run of the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Models
+     - Does not model
+   * - GDS (``depkt.gds``, ``depkt_channel.gds``)
+     - the routed layout, merged with the partition's GDS and the kit's cell
+       and SRAM layouts, with filler and antenna diode cells
+     - a seal ring or pads
+   * - LEF abstract (``depkt.lef``, ``depkt_channel.lef``)
+     - outline, signal pins, the TopMetal2 (top) or TopMetal1 (partition)
+       straps as supply pins, obstructions over every layer the level uses
+     - antenna gate or diffusion areas, so a chip antenna check at the block's
+       pins cannot see the gates behind them
+   * - Liberty, slow, typical and fast (``depkt_CORNER.lib``,
+       ``depkt_channel_CORNER.lib``)
+     - port timing in the functional mode, written one corner per session
+       from the routed layout with the flow's nominal RC extraction, the
+       partitions at the top by their own Liberty views
+     - parasitics at the corner's RC extremes, power, shift mode, and
+       common-path credit inside the level. In the top's slow view of the
+       ``first_pass`` layout, the arcs of ``vidN_clk`` refer to the pin
+       itself, so the forwarded clock's delay from ``clk_video`` is not in
+       the model
+   * - Verilog netlist (``depkt.v``, ``depkt_channel.v``)
+     - the final routed netlist, with each partition as an instance of
+       ``depkt_channel``
+     - filler and antenna diode cells, and supply connections
+   * - SPEF (``depkt.spef``, ``depkt_channel.spef``)
+     - one extraction of each level with the flow's nominal RC rules, the
+       partition's read once for each instance
+     - the slow (maximum RC) and fast (minimum RC) extractions, which
+       sign-off makes for itself
+   * - SDC, ``func`` and ``shift``
+     - ``func`` reads ``depkt_clocks.sdc``, ``depkt_ports.sdc`` and
+       ``depkt_func.sdc``, ``shift`` reads ``depkt_shift.sdc``. ``depkt.sdc``
+       is the flow's own set, and ``depkt_flat.sdc`` adds the partitions'
+       crossing bounds for flat timing
+     - the chip's clocks. The SDC sources the sign-off command's
+       ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), which your timer must reach,
+       and takes the port references from the clock tree only once
+       ``::clock_tree_built`` is set
+
+Note that the fast views combine the standard cells at −40 °C with the SRAMs
+at −55 °C, the nearest fast corner the kit ships for its SRAMs. The SRAMs'
+Liberty states ``A_DOUT``'s capacitance limit in the wrong unit, so the views
+are written with the partition's corrected run-time copies
+(``build/depkt_channel/lib``), and sign-off reads the kit's files.
+
+Figures that rest on a Liberty view rather than the layout inside it are
+estimates. The top's sign-off times each partition by its Liberty view, which
+has no common-path credit and was written with nominal RC, so its slack on
+paths into and out of the partitions is an estimate. Flat timing of both
+netlists with each level's sign-off parasitics is what the insertion, skew
+and forwarded-clock figures above come from.
+
+The kit's antenna deck passes most nets that cross a partition's edge,
+because neither abstract holds antenna values. ``make strict-antenna`` runs a
+stricter copy of the deck on the top's GDS, in which a diode protects a gate
+only on the layers that already join them, and prints the worst metal ratio
+against the limit of 200. A ratio up to 220 may stand. The top's GDS of run
+``first_pass`` fails this check: 9 inputs are over 220, each the first cell
+behind a partition input pin, and the worst ratio is 1012 (``disp_keep[6]``
+of ``u_channel1``). The strict antenna record gives the full result.
+
+Constraint exceptions
+---------------------
+
+Every exception in the hand-off SDC is listed below with its written reason,
+as it stands above the command in the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Exception
+     - Written reason
+   * - ``depkt_clocks.sdc``
+     - ``set_max_delay 8.333 -ignore_clock_latency`` and
+       ``set_false_path -hold``, ``clk_core`` to ``clk_video``
+     - The two clocks are asynchronous. Every path from core to video is
+       bounded to one core period without clock latency, so that enable bits
+       reach their synchronizers within one sample. A hold check across the
+       crossing has no meaning and is dropped. Nothing crosses from video to
+       core here.
+   * - ``depkt_ports.sdc``
+     - ``set_multicycle_path 0 -setup`` and ``-1 -hold``, ``clk_video`` to
+       ``vid*_clk``
+     - Compare the data with the forwarded edge that launches it rather than
+       the next one. With setup at 0 and hold at -1, both checks fall on the
+       same edge and hold the data within 250 ps either way.
+   * - ``depkt_ports.sdc``
+     - ``set_max_delay 8.333 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_core_n``, ``rst_video_n``
+     - Both resets are asserted asynchronously and released through
+       synchronizers in each domain. Assertion must reach every synchronizer
+       within one core period, and the removal check is dropped because
+       release is retimed by the synchronizers.
+   * - ``depkt_func.sdc``
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - Hold the test controls off. The test multiplexers then pass
+       clk_video to every video tree, and the clock gates follow their
+       functional enables.
+   * - ``depkt_shift.sdc``
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - Hold both test controls on. The test multiplexers then clock every
+       video tree from clk_core, every clock gate is open, and the scan
+       flip-flops shift.
+   * - ``depkt_shift.sdc``
+     - ``set_case_analysis 0`` on ``clk_video``
+     - Hold clk_video low. No register of either level runs on it in this
+       mode, and the partitions' timing views, which are written in
+       functional mode, would otherwise time their video pins here.
+   * - ``depkt_shift.sdc``
+     - ``set_max_delay 8.333 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_core_n``, ``rst_video_n``
+     - Both resets are asserted asynchronously and released through
+       synchronizers. Assertion must reach every synchronizer within one
+       functional core period, and the removal check is dropped because
+       release is retimed by the synchronizers.
+   * - ``depkt.sdc``, flow only
+     - ``set_max_delay 20.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``test_mode``, ``scan_en``
+     - test_mode and scan_en are left free here, unlike in the sign-off
+       modes, so that clk_core also reaches the video trees through the test
+       multiplexers and the flow repairs shift paths too. Both are held
+       constant in every sign-off mode and change only between shift and
+       capture, which the tester spaces by a 40 ns shift period, so the flow
+       bounds them to half of it and drops their hold check. The input delay
+       only ties them to clk_core, and the bound replaces it.
+   * - ``depkt.sdc``, flow only
+     - ``set_false_path`` from ``clk_video`` to ``clk_core`` and from
+       ``clk_core`` to ``vid*_clk``
+     - With test_mode free, clk_core and clk_video both reach the video
+       registers through the test multiplexers, but in either mode only one
+       of them does. A path launched by one and captured by the other there
+       cannot occur, nor can a clk_core launch at a forwarded clock. The core
+       to video crossings keep their bound.
+   * - ``depkt.sdc``, flow only
+     - ``set_false_path -to`` ``vid*_data*``
+     - With both corners loaded, the generated clocks take their latency from
+       the fast corner against slow data, so the flow would chase windows
+       that do not exist. The window is matched by construction in the clock
+       tree step and judged with one corner loaded, at both corners, by
+       sign-off and by the forwarded clock report.
+   * - ``depkt.sdc``, flow only
+     - ``set_max_delay 20.0`` from ``scan_in*`` and to ``scan_out*``
+     - The chains shift only in test mode, at the 40 ns shift period, where
+       the shift constraints give the ports their 4.2 ns budgets. The
+       functional period would otherwise hold scan_in[6] to 4.2 ns across
+       5.5 mm to u_channel3, and the flow bounds the scan ports to half the
+       shift period instead.
+   * - ``depkt_flat.sdc``, flat timing only
+     - ``set_max_delay 8.333 -ignore_clock_latency`` and
+       ``set_false_path -hold``, ``clk_video`` to ``clk_core``
+     - The flat design holds each partition's own video to core crossings,
+       which the top's constraints never see. They keep the partition's
+       bound of one core period without clock latency, and no hold check.
+
+Using a partition alone
+-----------------------
+
+``depkt_channel`` is hardened and signed off on its own configuration
+(``signoff/depkt_channel.toml``), so you can place it in another top. Its
+ports and the dispatch and credit protocol are in the interface
+specification (section Channel partition ``depkt_channel``), and its views
+are the partition's files of the table above. Everything below comes from
+the partition's own constraints and run ``first_pass``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the partition gives or needs
+   * - outline
+     - 1,650.00 x 1,315.44 um, placed R0
+   * - north pins
+     - clock, resets, test controls, scan, dispatch, configuration and status
+       on Metal4 at 0.96 um pitch, over the gap between the upper banks
+   * - south pins
+     - ``pix_data[0]`` to ``pix_data[19]`` on Metal4 at 80 um pitch, west to
+       east and centred on the partition, with ``clk_video`` in the middle
+       slot
+   * - routing
+     - signals on Metal2 to Metal5, with TopMetal1 left for its supply straps.
+       The abstract obstructs Metal1 to TopMetal1 over the whole outline
+   * - supply
+     - TopMetal1 straps of 2.2 um at a 75.6 um pitch as supply pins, which
+       your grid joins from TopMetal2 by vias. The partition's share of the
+       drop is 2% per rail (0.087% in run ``first_pass``)
+   * - north budgets
+     - ``disp_*`` and ``cfg_*`` inputs and ``credit_return``, ``stat_*``
+       outputs get 5.0 ns outside the partition on ``clk_core``, with a
+       minimum of 0
+   * - south budget
+     - ``pix_data`` gets 8.0 ns outside on ``clk_video``, with a minimum of 0
+   * - scan
+     - chain 0 on ``clk_core`` (4,435 flip-flops) and chain 1 on
+       ``clk_video`` (187), with 5.0 and 8.0 ns outside. In shift mode every
+       port keeps its budget on the shift clock
+   * - resets
+     - assertion must reach the farthest synchronizer within 4.0 ns of the
+       pin
+   * - clock insertion
+     - mean register arrival at the slow corner 2.582 ns for ``clk_core`` and
+       2.727 ns for ``clk_video`` in run ``first_pass``. The partition's clock
+       tree stage writes its insertion to ``reports/clock_insertion.tcl``,
+       and the top's tree adds it when it balances the partition's clock pins
+       against the top's registers
+
+The top's side of the 5.0 ns north budget was planned as about 0.45 ns
+clock-to-output, 1.0 ns of buffered route, 0.1 ns of derate and up to 0.7 ns
+of skew between the trees (2.3 ns), and of the 8.0 ns ``pix_data`` budget as
+1.4 ns, with the top's launch registers at most 800 um along the pin row.
+
+The partition's abstract has no antenna values. Before global routing, put an
+``sg13g2_antennanp`` beside each of the partition's inputs and beside each gate
+that it drives, and run ``scripts/strict_antenna.sh`` on the merged GDS. The
+top here relies on the router's antenna repair, which cannot see into the
+partition.
+
+The partition's SDC holds the exceptions below, each with its written reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Exception
+     - Written reason
+   * - ``depkt_channel_clocks.sdc``
+     - ``set_max_delay 8.333 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between ``clk_core`` and ``clk_video``, both
+       ways
+     - The two clocks are asynchronous. Every path between them is bounded to
+       one core period without clock latency, so that Gray pointer bits and
+       the FIFO words they qualify reach the far side within one sample of
+       each other. A hold check across the crossing has no meaning and is
+       dropped.
+   * - ``depkt_channel_func.sdc``
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - Hold the test controls off. The test multiplexer then passes clk_video
+       to the video tree, and the clock gates follow their functional
+       enables.
+   * - ``depkt_channel_ports.sdc``
+     - ``set_max_delay 4.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_core_n``, ``rst_video_n``
+     - Both resets are asserted asynchronously and released through
+       synchronizers in each domain. Assertion must reach the farthest
+       synchronizer, about 1.2 mm south of the pin, within 4.0 ns. The rest
+       of the top's one-period bound covers its route from the west pins. The
+       removal check is dropped because release is retimed by the
+       synchronizers.
+   * - ``depkt_channel_shift.sdc``
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - Hold both test controls on. The test multiplexer then clocks the video
+       tree from clk_core, every clock gate is open, and the scan flip-flops
+       shift.
+   * - ``depkt_channel_shift.sdc``
+     - ``set_max_delay 4.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``rst_core_n``, ``rst_video_n``
+     - Both resets are asserted asynchronously and released through
+       synchronizers. Assertion must reach the farthest synchronizer within
+       4.0 ns, and the removal check is dropped because release is retimed by
+       the synchronizers.
+   * - ``depkt_channel.sdc``, flow only
+     - ``set_max_delay 20.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` from ``test_mode``, ``scan_en``
+     - test_mode and scan_en are left free here, unlike in the sign-off
+       modes, so that clk_core also reaches the video tree through the test
+       multiplexer and the flow repairs shift paths too. Both are held
+       constant in every sign-off mode and change only between shift and
+       capture, which the tester spaces by a 40 ns shift period, so the flow
+       bounds them to half of it and drops their hold check. The input delay
+       only ties them to clk_core, and the bound replaces it.
+   * - ``depkt_channel.sdc``, flow only
+     - ``set_false_path`` from ``clk_core`` to ``pix_data*`` and
+       ``scan_out[1]``
+     - Cut clk_core launches at the video outputs. The test multiplexer
+       passes clk_core to the pix_data and video chain registers only in
+       shift mode, where the shift constraints time these outputs on
+       clk_core. Without the cut, the core to video bound would leave them
+       0.33 ns here.
+   * - ``depkt_channel.sdc``, flow only
+     - ``set_false_path -setup`` from ``scan_in[1]`` to ``clk_core``
+     - Cut the setup check of the video chain's input on clk_core. In shift
+       mode the chain is clocked by clk_core through the test multiplexer,
+       and the shift constraints time scan_in[1] there at 40 ns. The hold
+       check stays, so that the flow repairs it.
 
 Sign-off status
 ---------------
 
-Sign-off has not been run yet at either level, so none of the views above is
-signed off. Finding DR-15 of the design review, the position of the second
-1080i field in the write window, also stays open until the long simulation
-outside CI has been run.
+Neither level is signed off. In run ``first_pass`` the top misses setup at the
+slow corner (-2.875 ns), the forwarded-clock window, port skew, clock-pin
+slew and the idle power ratio, and the partition misses setup at the slow
+corner (-3.376 ns, and -3.460 ns in run ``gr_margins``). Antennas (by the
+kit's deck), routing, the power grid, static IR drop, DRC, LVS and
+equivalence pass at both levels, and the strict antenna check fails at the
+top. Every open miss of ``signoff`` stands in ``signoff/pending`` with its figure, and the block
+top's first full sign-off record gives the causes.

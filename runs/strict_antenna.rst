@@ -1,0 +1,191 @@
+Strict antenna check of the block top
+=====================================
+
+``signoff``'s antenna check passed at both levels in run ``first_pass``, but it
+reads the kit's antenna deck, which judges a gate with the strict limit of
+200 only when no diode is anywhere on its net. A diode that only a higher
+metal joins counts from Metal1 up, although the lower metals were etched
+before it was connected. The partition's abstract also holds no antenna
+values, so the top's antenna repair cannot see the gates behind the
+partition's pins. ``scripts/strict_antenna.sh`` checks the merged GDS with a
+stricter copy of the deck.
+
+The script writes a run-time copy of the kit's ``antenna.drc`` into its
+output folder with three edits: the diode flag is always 0, every layer's
+ratio is evaluated together with the diode layer, and a net's ratio on a
+layer counts as 0 once a diode of over 0.16 um² is joined at that layer or
+below. It also points the deck's rule folder at the kit. It refuses a kit
+deck that one of the edits no longer matches, runs KLayout in batch, and
+reads the report database. It prints the markers of each rule, the number of
+gates with a cumulative metal ratio of 200 or more, the number over the
+allowance of 220, the worst ratio and the ten worst gates. It fails on a gate
+over 220, on any marker of another rule, and when it cannot run (a missing
+GDS, top cell, tool or deck, a KLayout error, a time-out after 3 hours, a
+missing report, a report without the rules' categories or a marker it cannot
+read). A ratio from 200 to 220 is reported and passes, as the sign-off
+command's note for this kit allows.
+
+Run on ``first_pass``
+---------------------
+
+The GDS is the top of run ``first_pass`` (``build/depkt/final/depkt.gds``,
+the file that sign-off's DRC and LVS read), on one thread:
+
+.. code-block:: text
+
+   $ scripts/strict_antenna.sh build/depkt/final/depkt.gds depkt --out OUT --threads 1
+   strict_antenna: klayout finished in 958 s
+   Ant.b_Metal3       2
+   Ant.b_Metal4       36
+   Ant.b_Metal5       36
+   Ant.b_TopMetal1    36
+   Ant.b_TopMetal2    36
+   gates with a metal ratio of 200 or more: 36
+   gates over the allowance of 220: 18
+   worst metal ratio: 1012.0
+   miss: 18 gates over a metal ratio of 220
+   STRICT ANTENNA FAIL
+
+``make strict-antenna`` runs the same command on ``build/depkt/final/depkt.gds``
+into ``build/own/strict_antenna`` with two threads.
+
+Every marker is on a gate pair (the two transistors of one input), so the 36
+gates are 18 inputs and the 18 over the allowance are 9. The gates were
+traced to their cells in the ``first_pass`` databases of both levels. All 9
+inputs over 220 are the first cell behind a partition input pin, an input
+buffer or a hold delay cell in the partition's north band, on a net that the
+top routes from the north strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ratio
+     - Partition
+     - Cell
+     - Input pin
+   * - 1012.0
+     - ``u_channel1``
+     - ``input16384`` (``sg13g2_buf_1``)
+     - ``disp_keep[6]``
+   * - 458.3
+     - ``u_channel2``
+     - ``hold19845`` (``sg13g2_dlygate4sd3_1``)
+     - ``scan_in[1]``
+   * - 338.1
+     - ``u_channel3``
+     - ``hold19845`` (``sg13g2_dlygate4sd3_1``)
+     - ``scan_in[1]``
+   * - 278.1
+     - ``u_channel2``
+     - ``hold20050`` (``sg13g2_dlygate4sd3_1``)
+     - ``scan_in[0]``
+   * - 275.9
+     - ``u_channel1``
+     - ``input16378`` (``sg13g2_buf_1``)
+     - ``disp_keep[0]``
+   * - 256.5
+     - ``u_channel3``
+     - ``hold20050`` (``sg13g2_dlygate4sd3_1``)
+     - ``scan_in[0]``
+   * - 235.8
+     - ``u_channel3``
+     - ``hold20077`` (``sg13g2_dlygate4sd3_1``)
+     - ``cfg_lead[12]``
+   * - 223.6
+     - ``u_channel1``
+     - ``input16353`` (``sg13g2_buf_1``)
+     - ``disp_data[46]``
+   * - 221.0
+     - ``u_channel1``
+     - ``input16351`` (``sg13g2_buf_1``)
+     - ``disp_data[44]``
+
+The worst net gathers a ratio of 271 on Metal4 and 738 on Metal5 before any
+diode joins it. Of the 9 inputs from 200 to 220, five are further partition
+inputs (``cfg_unlock_limit[4]``, ``cfg_clear`` and ``cfg_lead[5]`` in
+``u_channel3``, ``disp_data[50]`` in ``u_channel1`` and ``scan_in[0]`` in
+``u_channel0``), two are in the top's north strip (``hold5142`` at 202.5 and
+``fanout2924`` at 200.5), and two are inside ``u_channel0``: the scan input of
+``u_coverage/set_entry[1][4]`` (204.6) and a gate at (192.69, 913.32) um in
+the partition whose cell the trace did not find (200.8, the only marker that
+starts on Metal3).
+
+The top misses the strict check. The fix is the one that the sign-off
+command's notes give for a hardened block on this kit: an ``sg13g2_antennanp`` beside each of the
+partition's inputs and beside each gate that it drives, placed before global
+routing, then a new route and a new GDS of both levels. Neither flow places
+these diodes today, and no layout has been rebuilt with them.
+
+Failing on bad inputs
+---------------------
+
+Small layouts were drawn with KLayout's Python module in a build folder. Each holds a gate of 0.13 um² (GatPoly
+0.13 um wide over an Activ box 1 um tall) whose poly is contacted to a square
+Metal1 plate. The plate's side sets the ratio: 10 um gives 769, 5.225 um
+gives 210, and 4.416 um gives 150, which stays under every limit.
+
+.. code-block:: python
+
+   import klayout.db as db
+   layout = db.Layout()
+   layout.dbu = 0.001
+   top = layout.create_cell("probe")
+   def box(l, d, x1, y1, x2, y2):
+       top.shapes(layout.layer(l, d)).insert(db.Box(int(x1*1000), int(y1*1000), int(x2*1000), int(y2*1000)))
+   for index, plate in enumerate([10.0, 4.416]):
+       x = index * 30
+       box(1, 0, x, 0, x + 1, 1)
+       box(5, 0, x + 0.435, -0.5, x + 0.565, 2)
+       box(6, 0, x + 0.41, 1.6, x + 0.59, 1.78)
+       box(8, 0, x, 1.5, x + plate, 1.5 + plate)
+   layout.write("probe.gds")
+
+In the diode case the 10 um plate is joined through Via1 and Metal2 to an
+Activ diode of 1 um² with its own contact and Metal1 pad. The kit's deck
+passes it, and the strict copy does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Lines printed
+     - Exit
+   * - plates of 10 and 4.416 um
+     - ``worst metal ratio: 769.2``, ``miss: 1 gates over a metal ratio of
+       220``, ``STRICT ANTENNA FAIL``
+     - 1
+   * - plate of 10 um joined to a diode only on Metal2
+     - kit's deck: no marker. Strict copy: ``worst metal ratio: 769.2``,
+       ``STRICT ANTENNA FAIL``
+     - 1
+   * - plates of 5.225 and 4.416 um
+     - ``gates with a metal ratio of 200 or more: 1``, ``gates over the
+       allowance of 220: 0``, ``worst metal ratio: 210.0``,
+       ``STRICT ANTENNA PASS``
+     - 0
+   * - a GDS that does not exist
+     - ``strict_antenna: error: GDS not found: ...``, ``STRICT ANTENNA FAIL``
+     - 1
+   * - top cell ``nosuchcell``
+     - ``'source': Cell name nosuchcell not found in input layout``,
+       ``strict_antenna: error: klayout stopped with status 1``,
+       ``STRICT ANTENNA FAIL``
+     - 1
+
+Note that KLayout exits with 0 when the deck cannot write its report (seen
+with a relative report path, which the deck takes from the input's folder).
+The script therefore passes absolute paths and fails when the report is
+missing or lacks the last rule's category.
+
+Open points
+-----------
+
+- The top's GDS fails, with 9 partition inputs over 220 and a worst ratio of
+  1012. The diodes beside the partition's inputs are not in either flow.
+- The check runs outside ``signoff`` and is not yet called by
+  ``scripts/signoff.sh``.
+- A gate pair counts as two gates, and a net with several gates counts each
+  of them. The figures are gates, not nets.
+- The refusal of a changed kit deck was not seen to fail, because no changed
+  deck was at hand.
+- The run took 16 minutes on one thread for 190 million polygons.
