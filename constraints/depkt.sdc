@@ -35,3 +35,18 @@ set_false_path -to [get_ports vid*_data*]
 # 5.5 mm to u_channel3, and the flow bounds the scan ports to half the shift period instead.
 set_max_delay 20.0 -from [get_ports scan_in*]
 set_max_delay 20.0 -to [get_ports scan_out*]
+
+# Time the video chains' scan inputs on clk_core too
+# In shift mode the video chains run on clk_core through the test multiplexers, but the functional budgets above
+# give their scan inputs only clk_video, which the cut from clk_video to clk_core hides from the shift clock. A
+# second minimum input delay on clk_core lets the flow see and repair their shift-mode hold.
+set_input_delay {*}$core_outside -min 0.0 -add_delay [get_ports {scan_in[1] scan_in[3] scan_in[5] scan_in[7] scan_in[10]}]
+
+# Set the flow's own electrical targets
+# Repair met the Liberty's 300 fF on the placement estimate, and the dispatch repeaters' outputs still read
+# 470 fF on the extracted layout, so the flow holds capacitance to two thirds of it. Slew is held to 1 ns, well
+# inside the Liberty's 2.51 ns and small beside the 8.333 ns period at the slow corner, and fanout to the kit's
+# 8, which two repair buffers exceeded with 16 and 17 loads.
+set_max_transition 1.0 [current_design]
+set_max_capacitance 0.2 [current_design]
+set_max_fanout 8 [current_design]

@@ -189,9 +189,9 @@ top_script_scan = $(FLOW_DIR)/scripts/scan.tcl
 top_script_route = $(FLOW_DIR)/scripts/route.tcl
 top_script_final = $(FLOW_DIR)/scripts/final.tcl
 top_extra_place = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
-  $(FLOW_DIR)/scripts/top_checks.tcl $(FLOW_DIR)/scripts/stitch.tcl
+  $(FLOW_DIR)/scripts/top_checks.tcl $(FLOW_DIR)/scripts/stitch.tcl $(FLOW_DIR)/scripts/gate_split.tcl
 top_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
-  $(FLOW_DIR)/scripts/clock_common.tcl $(CHANNEL_DIR)/reports/clock_insertion.tcl
+  $(FLOW_DIR)/scripts/clock_common.tcl
 top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
 $(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))
 

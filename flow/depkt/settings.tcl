@@ -110,6 +110,29 @@ set repeater_height 100.0
 set video_stage_overhang 10.0
 set dispatch_limit 1700.0
 
+# Root clock gates
+# The ingress gate is split into copies of at most 8 loads beside its
+# registers, so that each copy's clock pin arrives with its registers'
+# clock. The output gates stay whole, because their enables come from
+# ungated video registers with most of a 13.5 ns period to spare, and one
+# gate per channel keeps the forwarded clock and its data on one branch.
+set clock_gate_master sg13g2_slgcp_1
+set gate_splits {*u_ingress_gate.u_cell* 8}
+
+# Output stages
+# Every video pin, the forwarded clock's too, is driven by the same buffer
+# placed under it, with the launch register or clock delay beside it.
+set video_port_buffer sg13g2_buf_4
+set launch_register_master sg13g2_sdfrbpq_1
+set launch_inverted_master sg13g2_sdfrbp_1
+set launch_branch_buffer sg13g2_buf_1
+# At the slow corner a launch register's clock-to-output exceeds the clock
+# delay cell's by about 0.15 ns on Q and falls short by about 0.1 ns on the
+# inverted output of the bits that reset to 1. One small buffer after the
+# delay cell centres the clock between them.
+set forward_trim_cell sg13g2_buf_1
+set launch_pin_reach 20.0
+
 # Scan chains
 # Chains 0 to 7 pass through the partitions. The top's clk_core flip-flops
 # are split south and north into chains 8 and 9, so that both run the length
@@ -159,14 +182,39 @@ set balance_quantile 0.97
 set balance_step 0.12
 set balance_buffer sg13g2_buf_4
 set clock_mux_master sg13g2_mux2_2
+set clock_mux_test_pin A1
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
 set trunk_spacing 1000.0
 set core_trunk_offset 2.0
 set video_trunk_y 30.24
-set tap_delay_cell sg13g2_dlygate4sd1_1
-set tap_delay_step 0.3
-set tap_delay_limit 12
+# Trunk taps are padded to the latest within 0.06 ns, each delay cell
+# chosen by the least gap in ns that it fills at the slow corner
+set tap_pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.06 sg13g2_buf_2}
+set tap_delay_limit 16
+# Share of each clock's flat skew limit (0.7 and 0.5 ns) that the partition
+# keeps for its own registers, below the latest one that its view gives
+set partition_skew_share {clk_core 0.35 clk_video 0.25}
+# The video multiplexer's test clock runs from the clk_core pin down the
+# west margin and along the south margin
+set test_clock_margin_x 20.0
+set test_clock_y 26.46
+# In shift mode the video registers take clk_core through the 4.8 mm test
+# line and the video tree, so they may lag the core registers' mean by at
+# most this many ns, against the 1.2 ns that port registers may stray from
+# it at the 40 ns shift period
+set shift_video_lag 0.5
+# Each output gate drives its 20 launch registers and forwarded clock delay
+# through three levels of buffers along the fourth row of the south margin
+set output_line_root_buffer sg13g2_buf_8
+set output_line_buffer sg13g2_buf_4
+set output_line_depth 3
+set output_line_row 3
+# Leaf clock buffers whose registers see more slew than this at the slow
+# corner are upsized one step, for the 150 ps that sign-off allows at the
+# typical corner
+set clock_slew_target 0.2
+set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set root_delay_limit 12
 set hold_margin 0.05
 set antenna_iterations 5
@@ -174,9 +222,11 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set macro_masters [list $partition_master]
-# The trunks run 6 mm and more, so clocks route on Metal3 and above, and
-# are estimated on Metal5.
-set min_clock_routing_layer Metal3
+# The trunks run 6 mm and more, so clocks route on Metal5 and above, as
+# they are estimated. On Metal3 and Metal4, with about four times Metal5's
+# resistance and capacitance per um, the global router's clock wires made
+# the partitions' taps spread by 0.33 ns after they were matched to 0.06 ns.
+set min_clock_routing_layer Metal5
 set clock_wire_layer Metal5
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner

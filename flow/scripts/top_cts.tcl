@@ -8,10 +8,30 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Read the partition's mean register arrival of each clock
+# Read the partition's clock insertion from its routed timing views: the
+# latest register arrival behind each clock pin (max_clock_tree_path, rising)
+proc view_insertion {corner pin kind} {
+  set file [open $::view_dir/${::partition_master}_$corner.lib]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+  if {$start < 0 || ![regexp $pattern [string range $text $start $end] -> value]} {
+    error "the $corner view of $::partition_master has no $kind clock tree path on $pin"
+  }
+  return $value
+}
 set partition_insertion {}
-source $channel_dir/reports/clock_insertion.tcl
-progress "partition register insertion at slow: clk_core [dict get $partition_insertion clk_core slow] ns, clk_video [dict get $partition_insertion clk_video slow] ns"
+foreach clock {clk_core clk_video} {
+  foreach corner {slow fast} {
+    foreach kind {min max} {
+      dict set partition_insertion $clock $corner $kind [view_insertion $corner $clock $kind]
+    }
+  }
+  progress [format "partition %s clock tree at slow from its view: %.3f to %.3f ns" $clock \
+    [dict get $partition_insertion $clock slow min] [dict get $partition_insertion $clock slow max]]
+}
 
 # Move the video root multiplexer beside the clk_video pin, where the
 # trunk starts
@@ -24,6 +44,20 @@ foreach inst [$block getInsts] {
     progress "placed [$inst getName] at the clk_video pin"
   }
 }
+
+# Take the video multiplexer's test input off the core tree. In shift mode
+# it takes clk_core from a line of its own from the port, which is timed
+# against the core registers once the trees are aligned.
+set video_mux ""
+foreach inst [$block getInsts] {
+  if {[string match *u_video_mux* [$inst getName]] && [[$inst getMaster] getName] eq $clock_mux_master} {
+    set video_mux $inst
+  }
+}
+if {$video_mux eq ""} {
+  error "no video clock multiplexer found"
+}
+[$video_mux findITerm $clock_mux_test_pin] disconnect
 
 # Take the partitions' clock pins off the trees. They get trunks of their
 # own after the register trees are built.
@@ -69,73 +103,211 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Return the nets below a clock gate that drive registers, following the
-# tree's buffers
-proc gated_leaves {gate} {
-  set leaves {}
+# Return the loads below a clock net, through the buffers that the tree
+# builder put in, and those buffers
+proc tree_below {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lassign [tree_below [[$inst findITerm X] getNet]] more_loads more_buffers
+      lappend buffers $inst {*}$more_buffers
+      lappend loads {*}$more_loads
+    } else {
+      lappend loads $iterm
+    }
+  }
+  list $loads $buffers
+}
+
+# Build a balanced line of buffers along a row for loads sorted by x. Each
+# level halves the loads and puts a buffer at the centre of each half, so
+# that every load sits the same number of buffers and about the same wire
+# below the source.
+proc build_line {name source_net loads depth y} {
+  if {$depth == 0} {
+    foreach iterm $loads {
+      $iterm connect $source_net
+    }
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::output_line_buffer]
+  set half [expr {([llength $loads] + 1) / 2}]
+  set index 0
+  foreach part [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    if {[llength $part] == 0} {
+      continue
+    }
+    set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
+    set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    build_line ${name}_$index $net $part [expr {$depth - 1}] $y
+    incr index
+  }
+}
+
+# Return the arrival at a corner of a clock at an instance's pin
+proc pin_arrival {clock iterm corner} {
+  sta::worst_slack_cmd max
+  set sta_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] $clock $corner
+}
+
+# Return the mean, earliest and latest slow arrival of the registers under
+# an output gate
+proc line_arrivals {gate} {
+  set times {}
   set pending [list [[$gate findITerm GCLK] getNet]]
   while {[llength $pending] > 0} {
     set pending [lassign $pending net]
-    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend pending [[[$iterm getInst] findITerm X] getNet]
-      } elseif {[is_register $master]} {
-        incr registers
+      set inst [$iterm getInst]
+      if {[is_register [$inst getMaster]]} {
+        lappend times [pin_arrival clk_video $iterm slow]
+      } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+        lappend pending [[$inst findITerm X] getNet]
       }
     }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
   }
-  return $leaves
+  list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
+    [tcl::mathfunc::max {*}$times]
 }
 
-# Put each forwarded clock's delay on the leaf of its own output gate's
-# tree nearest to it, so that it follows the launch registers' clock
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# Replace the tree under each output gate by a balanced line along its pin
+# row, with the forwarded clock's delay among its loads
+set line_rows {}
+foreach row [$block getRows] {
+  lappend line_rows [[$row getBBox] yMin]
+}
+set line_y [lindex [lsort -integer -unique $line_rows] $output_line_row]
 dict for {name launch_net_name} $forward_delays {
-  set delay [$block findInst $name]
   set stage [lindex [split $name .] 0]
-  set gate ""
-  foreach inst [$block getInsts] {
-    if {[string match ${stage}.u_output_gate* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      set gate $inst
-    }
-  }
-  if {$gate eq ""} {
+  set gate [$block findInst ${stage}.u_output_gate.u_cell]
+  if {$gate eq "NULL"} {
     error "no output gate found for $name"
   }
-  lassign [$delay getLocation] delay_x delay_y
-  set best ""
-  set best_distance 1e12
-  foreach net [gated_leaves $gate] {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set distance [expr {abs($x - $delay_x) + abs($y - $delay_y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set gate_net [[$gate findITerm GCLK] getNet]
+  lassign [tree_below $gate_net] tree_loads buffers
+  set loads {}
+  set dummies 0
+  foreach iterm $tree_loads {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[is_register [$inst getMaster]]} {
+      # Undo any resizing by repair, so that every launch register keeps the
+      # clock-to-output that the clock delay matches
+      set master_name [[$inst getMaster] getName]
+      if {[regsub {_[0-9]+$} $master_name _1 original] && $original ne $master_name} {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+      }
+      lappend loads $iterm
+    } else {
+      # Drop the tree builder's dummy loads, which only balanced its own tree
+      odb::dbInst_destroy $inst
+      incr dummies
     }
   }
-  if {$best eq ""} {
-    error "no launch leaf found for $name"
+  foreach buffer $buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
   }
-  [$delay findITerm A] connect $best
+  set delay [$block findInst $name]
+  lappend loads [$delay findITerm A]
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $output_line_root_buffer] ${stage}_line]
+  set root_net [odb::dbNet_create $block ${stage}_line]
+  $root_net setSigType CLOCK
+  [$root findITerm A] connect $gate_net
+  [$root findITerm X] connect $root_net
+  $root setLocation {*}[$gate getLocation]
+  $root setPlacementStatus PLACED
+  build_line ${stage}_line $root_net $loads $output_line_depth $line_y
   $delay setDoNotTouch 1
-  progress [format "%s on leaf %s, %.0f um from its driver" $name [$best getName] [microns $best_distance]]
+  progress "replaced [llength $buffers] tree buffers and $dummies dummy loads under [$gate getName] by a line of depth $output_line_depth to [llength $loads] loads"
 }
+detailed_placement
+connect_supplies
 estimate_parasitics -placement
 
-# Balance the top's register trees
+# Balance the top's register trees in functional mode
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 foreach clock {clk_core clk_video} {
   pad_early_leaves $clock [[$block findBTerm $clock] getNet]
   report_arrivals $clock slow
 }
+
+# Take out any padding that went inside an output line, which would break
+# its balance, and delay the line at its gate instead where its registers
+# are early against the other video registers
+lassign [register_arrivals clk_video slow] video_mean
+dict for {name launch_net_name} $forward_delays {
+  set stage [lindex [split $name .] 0]
+  set gate [$block findInst ${stage}.u_output_gate.u_cell]
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  set stripped 0
+  set line_times {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match *_pad_* [$inst getName]]} {
+        set output_net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach load [$output_net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        odb::dbInst_destroy $inst
+        foreach load $loads {
+          $load connect $net
+        }
+        odb::dbNet_destroy $output_net
+        incr stripped
+        lappend pending $net
+        break
+      }
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && ![is_register [$inst getMaster]]} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+  estimate_parasitics -placement
+  set gap [expr {1e9 * ($video_mean - [lindex [line_arrivals $gate] 0])}]
+  set cell [pad_cell_for $gap]
+  if {$cell ne ""} {
+    set pin [get_pins [$gate getName]/CLK]
+    lassign [$gate getLocation] x y
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell $cell \
+      -location [list [microns $x] [microns $y]] -buffer_name ${stage}_line_delay
+  }
+  progress [format "%s: %d pads taken out of its line, %s ahead of its gate for a gap of %.3f ns" \
+    $stage $stripped [expr {$cell eq "" ? "none" : $cell}] $gap]
+}
+detailed_placement
+estimate_parasitics -placement
 
 # Build a buffered trunk from a source net along a row at height y, with a
 # tap buffer beside each partition pin. Return the tap buffers.
@@ -188,31 +360,32 @@ proc build_trunk {name source_net start_x y pins} {
   return $taps
 }
 
-# Return the arrival at a corner of a clock at an instance's pin
-proc pin_arrival {clock iterm corner} {
-  sta::worst_slack_cmd max
-  set sta_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] $clock $corner
-}
-
-# Delay the early taps of a trunk until each is within half a delay cell of
-# the latest one
-proc balance_taps {clock pins} {
+# Delay the early taps of a trunk until each is within the tolerance of the
+# latest one, or of a floor where that is later, with the delay cell chosen
+# by the gap
+proc balance_taps {clock pins tag {floor 0.0}} {
   set block [ord::get_db_block]
-  set delay_master [[ord::get_db] findMaster $::tap_delay_cell]
   for {set round 0} {$round < $::tap_delay_limit} {incr round} {
     set arrivals {}
     foreach pin $pins {
       dict set arrivals $pin [pin_arrival $clock $pin slow]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set latest [tcl::mathfunc::max $floor {*}[dict values $arrivals]]
     set delayed 0
     dict for {pin arrival} $arrivals {
-      if {$arrival < $latest - 0.5e-9 * $::tap_delay_step} {
+      set gap [expr {1e9 * ($latest - $arrival)}]
+      set delay_master ""
+      foreach {least cell} $::tap_pad_cells {
+        if {$gap >= $least} {
+          set delay_master [[ord::get_db] findMaster $cell]
+          break
+        }
+      }
+      if {$delay_master ne ""} {
         set tap [[$pin getNet] getFirstOutput]
         set tap_input [[$tap getInst] findITerm A]
         set input_net [$tap_input getNet]
-        set name [[$tap getInst] getName]_delay_$round
+        set name [[$tap getInst] getName]_${tag}_$round
         set delay [odb::dbInst_create $block $delay_master $name]
         set delayed_net [odb::dbNet_create $block $name]
         $delayed_net setSigType CLOCK
@@ -226,7 +399,7 @@ proc balance_taps {clock pins} {
       }
     }
     if {$delayed == 0} {
-      return $latest
+      return [tcl::mathfunc::max {*}[dict values $arrivals]]
     }
     detailed_placement
     estimate_parasitics -placement
@@ -262,15 +435,16 @@ connect_supplies
 estimate_parasitics -placement
 
 # Equalize the partitions' taps of each trunk
-set core_tap_arrival [balance_taps clk_core [dict get $partition_pins clk_core]]
-set video_tap_arrival [balance_taps clk_video [dict get $partition_pins clk_video]]
+set core_tap_arrival [balance_taps clk_core [dict get $partition_pins clk_core] delay]
+set video_tap_arrival [balance_taps clk_video [dict get $partition_pins clk_video] delay]
 progress [format "partition clock pins at slow: clk_core %.3f ns, clk_video %.3f ns" \
   [expr {1e9 * $core_tap_arrival}] [expr {1e9 * $video_tap_arrival}]]
 
 # Delay the root of a register tree until its registers' mean arrival is
 # within a buffer's delay of the partitions' registers. Each load of the
-# root net that is not a trunk buffer gets its own delay cell beside it,
-# chosen by the gap, so the long root wire keeps its strong driver.
+# root net that is not a trunk or test line buffer gets its own delay cell
+# beside it, chosen by the gap, so the long root wire keeps its strong
+# driver.
 proc align_tree {clock root_net target} {
   set block [ord::get_db_block]
   for {set round 0} {$round < $::root_delay_limit} {incr round} {
@@ -289,7 +463,8 @@ proc align_tree {clock root_net target} {
     }
     set index 0
     foreach iterm [$root_net getITerms] {
-      if {![$iterm isInputSignal] || [string match *_trunk_* [[$iterm getInst] getName]]} {
+      if {![$iterm isInputSignal] || [string match *_trunk_* [[$iterm getInst] getName]]
+          || [string match test_clock_* [[$iterm getInst] getName]]} {
         continue
       }
       set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -304,17 +479,127 @@ proc align_tree {clock root_net target} {
   error "$clock register tree still early after $::root_delay_limit rounds"
 }
 
-# Align the top's registers with the partitions' registers
-set core_target [expr {$core_tap_arrival + 1e-9 * [dict get $partition_insertion clk_core slow]}]
-align_tree clk_core $core_port_net $core_target
-set video_root_net ""
-foreach inst [$block getInsts] {
-  if {[string match *u_video_mux* [$inst getName]] && [[$inst getMaster] getName] eq $clock_mux_master} {
-    set video_root_net [[$inst findITerm X] getNet]
-  }
+# Return the arrival at a partition's pin that puts its registers' mean
+# level with a target. The views give the latest register behind each pin,
+# and the partition keeps its registers within its share of the skew below
+# that, so the top's mean goes to the middle of the share.
+proc partition_offset {clock} {
+  expr {1e-9 * ([dict get $::partition_insertion $clock slow max] - [dict get $::partition_skew_share $clock] / 2)}
 }
-set video_target [expr {$video_tap_arrival + 1e-9 * [dict get $partition_insertion clk_video slow]}]
-align_tree clk_video $video_root_net $video_target
+
+# Meet the partitions' and the top's video registers at the later of the
+# two. Where the top's tree is the later, the trunk taps are delayed to it.
+lassign [register_arrivals clk_video slow] video_mean
+set video_target [expr {max($video_tap_arrival + [partition_offset clk_video], $video_mean)}]
+if {$video_target - $video_tap_arrival - [partition_offset clk_video] > 1e-9 * $balance_step} {
+  set video_tap_arrival [balance_taps clk_video [dict get $partition_pins clk_video] align \
+    [expr {$video_target - [partition_offset clk_video]}]]
+}
+align_tree clk_video [[$video_mux findITerm X] getNet] $video_target
+progress [format "clk_video aligned at %.3f ns, partition pins at %.3f ns" [expr {1e9 * $video_target}] \
+  [expr {1e9 * $video_tap_arrival}]]
+
+# Build a line of buffers from a source net through a list of points, one
+# every trunk spacing and one at each corner. Returns the last net.
+proc build_path {name source_net points master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set stops {}
+  set points [lassign $points previous]
+  foreach point $points {
+    lassign $previous x0 y0
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {max(1, int(ceil($length / $::trunk_spacing)))}]
+    for {set i 1} {$i <= $count} {incr i} {
+      lappend stops [list [expr {$x0 + ($x1 - $x0) * $i / $count}] [expr {$y0 + ($y1 - $y0) * $i / $count}]]
+    }
+    set previous $point
+  }
+  set net $source_net
+  set index 0
+  foreach stop $stops {
+    lassign $stop x y
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr index
+  }
+  return $net
+}
+
+# Drive the video multiplexer's test input from the clk_core port by a line
+# down the west margin and along the south margin
+set core_pin_y [microns [expr {([$core_pin_box yMin] + [$core_pin_box yMax]) / 2}]]
+lassign [$video_mux getLocation] mux_x mux_y
+set test_line_net [build_path test_clock $core_port_net [list \
+  [list $test_clock_margin_x $core_pin_y] [list $test_clock_margin_x $test_clock_y] \
+  [list [microns $mux_x] $test_clock_y]] $trunk_buffer]
+[$video_mux findITerm $clock_mux_test_pin] connect $test_line_net
+detailed_placement
+connect_supplies
+estimate_parasitics -placement
+
+# Return how far, in shift mode, the video registers' mean arrival of
+# clk_core lies ahead of the core registers' mean, in ns
+set video_registers {}
+dict for {pin corners} [dict get [::clock_arrival::latencies $macro_masters] clk_video] {
+  dict set video_registers [get_full_name $pin] 1
+}
+proc shift_gap {} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+  set sums {core 0.0 video 0.0}
+  set counts {core 0 video 0}
+  dict for {pin corners} [dict get [::clock_arrival::latencies $::macro_masters] clk_core] {
+    set side [expr {[dict exists $::video_registers [get_full_name $pin]] ? "video" : "core"}]
+    dict set sums $side [expr {[dict get $sums $side] + [dict get $corners slow]}]
+    dict incr counts $side
+  }
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  expr {1e9 * ([dict get $sums core] / [dict get $counts core] - [dict get $sums video] / [dict get $counts video])}
+}
+
+# Meet the partitions' and the top's core registers at the latest of the
+# two, and no earlier than the shift lag allowed before the video registers'
+# shift arrival
+lassign [register_arrivals clk_core slow] core_mean
+set video_shift_mean [expr {$core_mean - 1e-9 * [shift_gap]}]
+set core_target [expr {max($core_tap_arrival + [partition_offset clk_core], $core_mean, \
+  $video_shift_mean - 1e-9 * $shift_video_lag)}]
+if {$core_target - $core_tap_arrival - [partition_offset clk_core] > 1e-9 * $balance_step} {
+  set core_tap_arrival [balance_taps clk_core [dict get $partition_pins clk_core] align \
+    [expr {$core_target - [partition_offset clk_core]}]]
+}
+align_tree clk_core $core_port_net $core_target
+progress [format "clk_core aligned at %.3f ns, partition pins at %.3f ns" [expr {1e9 * $core_target}] \
+  [expr {1e9 * $core_tap_arrival}]]
+
+# Delay the test clock line at its root until the video registers are
+# within a step of the core registers' mean in shift mode
+set first_line_pin [get_pins test_clock_0/A]
+for {set round 0} {true} {incr round} {
+  set gap [shift_gap]
+  progress [format "shift mode: video registers %.3f ns ahead of the core registers' mean" $gap]
+  set cell [pad_cell_for $gap]
+  if {$cell eq ""} {
+    break
+  }
+  if {$round >= $root_delay_limit} {
+    error "test clock line still early after $round delay cells"
+  }
+  lassign [[$block findInst test_clock_0] getLocation] x y
+  insert_buffer -net [get_nets -of_objects $first_line_pin] -load_pins $first_line_pin -buffer_cell $cell \
+    -location [list [microns $x] [microns $y]] -buffer_name test_clock_delay_$round
+  detailed_placement
+  estimate_parasitics -placement
+}
 detailed_placement
 connect_supplies
 estimate_parasitics -placement
@@ -323,6 +608,34 @@ foreach clock {clk_core clk_video} {
     report_arrivals $clock $corner
   }
 }
+
+# Upsize the clock buffers whose registers see too much slew
+sta::worst_slack_cmd max
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![dict exists $clock_upsizes [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_register [[$iterm getInst] getMaster]]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$worst > $clock_slew_target} {
+    set inst [$driver getInst]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes [[$inst getMaster] getName]]]
+    incr upsized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+progress "upsized $upsized clock buffers over $clock_slew_target ns of slew at their registers"
 
 # Free the test controls again, so that repair also sees the shift paths
 unset_case_analysis [get_ports test_mode]

@@ -45,6 +45,25 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
   -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
+
+# Size the launch registers back where repair changed them, so that each
+# keeps the clock-to-output that its forwarded clock's delay matches. They
+# cannot be protected instead, because repair then stops on their nets.
+set restored 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$clock_pin getNet] getFirstOutput]
+  set master_name [[$inst getMaster] getName]
+  if {$driver ne "NULL" && [string match u_video_output*_line_* [[$driver getInst] getName]]
+      && [regsub {_[0-9]+$} $master_name _1 original] && $original ne $master_name} {
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    incr restored
+  }
+}
+progress "sized $restored launch registers back"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file

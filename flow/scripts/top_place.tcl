@@ -265,6 +265,109 @@ if {$place_timing_driven} {
   global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
 }
 progress "global placement done"
+
+# Split the root gates into copies beside their register clusters, so that
+# each copy's clock arrives with its registers' clock rather than ahead of it
+source $::env(FLOW_SCRIPTS)/gate_split.tcl
+foreach {pattern size} $gate_splits {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] eq $clock_gate_master} {
+      lappend gates [$inst getName]
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "no clock gate matches $pattern"
+  }
+  foreach gate $gates {
+    set copies [split_clock_gate $gate $size]
+    progress "split $gate into [llength $copies] copies of at most $size loads"
+  }
+}
+
+# Rows of the south margin, bottom first
+set south_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[microns [$box yMax]] <= $partition_bottom} {
+    lappend south_rows [$box yMin]
+  }
+}
+set south_rows [lsort -integer -unique $south_rows]
+
+# Return the driver of a port's net
+proc port_driver {bterm} {
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$bterm getName] has no driver"
+}
+
+# Drive a video data pin from its launch register. A bit that resets to 1 is
+# stored inverted, and synthesis puts an inverter after the register, which
+# the clock does not have. The register is changed to its twin with an
+# inverted output, which then drives the pin, and the inverter is removed.
+proc launch_register {bterm} {
+  set driver [port_driver $bterm]
+  if {![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+    return
+  }
+  set register [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+  if {[[$register getMaster] getName] ne $::launch_register_master} {
+    error "[$bterm getName] is driven through an inverter from [$register getName], not from a $::launch_register_master"
+  }
+  set port_net [$bterm getNet]
+  odb::dbInst_destroy $driver
+
+  # Rebuild the register under its own name, since the database swaps a
+  # master only for one with the same pins
+  set name [$register getName]
+  set pins {}
+  foreach iterm [$register getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  lassign [$register getLocation] x y
+  odb::dbInst_destroy $register
+  set register [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::launch_inverted_master] $name]
+  dict for {pin net} $pins {
+    [$register findITerm $pin] connect $net
+  }
+  [$register findITerm Q_N] connect $port_net
+  $register setLocation $x $y
+  $register setPlacementStatus PLACED
+}
+
+# Put a cell over a pin's centre in one of the south rows
+proc place_over_pin {inst bterm row} {
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}]
+  $inst setLocation $x [lindex $::south_rows $row]
+  $inst setPlacementStatus PLACED
+}
+
+# Place each output stage over its pins: the launch registers and the
+# forwarded clock delay in the second row over their pins, and the output
+# gate over the clock pin in the third
+set video_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^vid(\d)_(data\[\d+\]|clk)$} [$bterm getName] -> channel]} {
+    dict lappend video_ports $channel $bterm
+  }
+}
+dict for {channel bterms} $video_ports {
+  foreach bterm $bterms {
+    launch_register $bterm
+    place_over_pin [port_driver $bterm] $bterm 1
+    if {[string match *_clk [$bterm getName]]} {
+      place_over_pin [$block findInst u_video_output${channel}.u_output_gate.u_cell] $bterm 2
+    }
+  }
+}
+progress "placed [llength [concat {*}[dict values $video_ports]]] video port drivers over their pins"
 source $::env(FLOW_SCRIPTS)/stitch.tcl
 
 # Drop the fences, which the placement checker cannot read
@@ -289,6 +392,81 @@ foreach inst [$block getInsts] {
   }
 }
 buffer_ports
+
+# Give data and forwarded clock the same output buffer under each video pin.
+# The clock's buffer goes in by hand, since its delay cell's net is
+# protected. The buffers and port nets are then protected from repair, but
+# not the launch registers' outputs, which also carry the scan chain and may
+# need hold buffers there.
+set buffer_master [[ord::get_db] findMaster $video_port_buffer]
+dict for {channel bterms} $video_ports {
+  foreach bterm $bterms {
+    set driver [port_driver $bterm]
+    if {[string match *_clk [$bterm getName]]} {
+      set name [$bterm getName]_buffer
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set inner [odb::dbNet_create $block $name]
+      set port_net [$bterm getNet]
+      set output [$driver findITerm X]
+      $driver setDoNotTouch 0
+      $port_net setDoNotTouch 0
+      $output disconnect
+      $output connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm X] connect $port_net
+      $driver setDoNotTouch 1
+      $inner setDoNotTouch 1
+
+      # Trim the clock against the launch registers' clock-to-output with
+      # one buffer between the delay cell and the output buffer
+      if {$forward_trim_cell ne ""} {
+        set trim [odb::dbInst_create $block [[ord::get_db] findMaster $forward_trim_cell] ${name}_trim]
+        set trimmed [odb::dbNet_create $block ${name}_trim]
+        $inner setDoNotTouch 0
+        [$buffer findITerm A] disconnect
+        [$trim findITerm A] connect $inner
+        [$trim findITerm X] connect $trimmed
+        [$buffer findITerm A] connect $trimmed
+        $inner setDoNotTouch 1
+        $trimmed setDoNotTouch 1
+        place_over_pin $trim $bterm 2
+        $trim setDoNotTouch 1
+      }
+      set driver $buffer
+    } elseif {[[$driver getMaster] getName] ne $video_port_buffer} {
+      $driver swapMaster $buffer_master
+    }
+    place_over_pin $driver $bterm 0
+    $driver setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+
+# Give each launch register's other loads (its scan chain successor) a
+# buffer of their own beside it, so that its output sees the port buffer and
+# one small input, as the clock delay does
+set scan_branches 0
+dict for {channel bterms} $video_ports {
+  foreach bterm $bterms {
+    set buffer [port_driver $bterm]
+    set net [[$buffer findITerm A] getNet]
+    set source [[$net getFirstOutput] getInst]
+    set others {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+        lappend others [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[llength $others] > 0} {
+      lassign [$source getLocation] x y
+      insert_buffer -net [get_nets -of_objects [lindex $others 0]] -load_pins $others \
+        -buffer_cell $launch_branch_buffer -location [list [microns $x] [microns $y]] \
+        -buffer_name [$source getName]_branch
+      incr scan_branches
+    }
+  }
+}
+progress "split off $scan_branches launch register outputs to the scan chain"
 estimate_parasitics -placement
 progress [format "buffered the ports, worst slack %.3f ns" [expr {1e9 * [sta::worst_slack_cmd max]}]]
 
@@ -316,6 +494,35 @@ progress [format "removed %d chained repair buffers, worst slack %.3f ns" [lleng
   [expr {1e9 * [sta::worst_slack_cmd max]}]]
 detailed_placement
 check_placement -verbose
+
+# Stop if a video port's buffer or its launch register or clock delay left
+# its pin after legalization
+set strays {}
+dict for {channel bterms} $video_ports {
+  foreach bterm $bterms {
+    set buffer [port_driver $bterm]
+    set cells [list $buffer]
+    set source $buffer
+    while {[$source getMaster] eq [$buffer getMaster] || [string match *_trim [$source getName]]} {
+      set source [[[[$source findITerm A] getNet] getFirstOutput] getInst]
+      lappend cells $source
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set offset [microns [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x)}]]
+      if {$offset > $launch_pin_reach || [microns [$box yMax]] > $partition_bottom} {
+        lappend strays [format "%s %.1f um from %s" [$inst getName] $offset [$bterm getName]]
+      }
+    }
+  }
+}
+if {[llength $strays] > 0} {
+  puts [join $strays \n]
+  error "[llength $strays] video port cells are not over their pins"
+}
+progress "every video port buffer, launch register and clock delay lies within $launch_pin_reach um of its pin"
 
 # Connect the supply pins of the cells that repair added
 connect_supplies

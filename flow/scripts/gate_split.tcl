@@ -1,0 +1,108 @@
+# Clock gate splitting
+
+# Cut a list of placed loads in two across the longer side of their bounding
+# box, until each part holds at most the cluster size. Each load is
+# {x y iterm}. Returns a list of parts.
+proc bisect_loads {loads size} {
+  if {[llength $loads] <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+
+  # Cut at a multiple of the cluster size, so that only one part comes out short
+  set parts [expr {([llength $loads] + $size - 1) / $size}]
+  set cut [expr {(($parts + 1) / 2) * $size}]
+  if {$cut >= [llength $loads]} {
+    set cut [expr {[llength $loads] / 2}]
+  }
+  concat [bisect_loads [lrange $sorted 0 [expr {$cut - 1}]] $size] \
+    [bisect_loads [lrange $sorted $cut end] $size]
+}
+
+# Replace a placed clock gate by copies at the leaves of its tree. Every copy
+# takes the gate's clock, enable and test enable, drives one cluster of at
+# most cluster_size of the gate's loads and is placed at that cluster's
+# centre, so that the tree built afterwards delivers each copy's clock close
+# to its registers' clock. Call it before clock_tree_synthesis and legalize
+# afterwards. Returns the names of the copies.
+proc split_clock_gate {gate_name cluster_size} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "split_clock_gate: no instance $gate_name"
+  }
+  set master [$gate getMaster]
+
+  # Sort the gate's pins into the clock output and the inputs
+  set output_net ""
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output_net $net
+      set output_pin [[$iterm getMTerm] getName]
+    } else {
+      lappend inputs [[$iterm getMTerm] getName] $net
+    }
+  }
+  if {$output_net eq ""} {
+    error "split_clock_gate: $gate_name drives no net"
+  }
+  if {[llength [$output_net getBTerms]] > 0} {
+    error "split_clock_gate: $gate_name drives a port"
+  }
+
+  # Collect the loads at their cells' centres
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+  }
+  if {[llength $loads] <= $cluster_size} {
+    return [list $gate_name]
+  }
+
+  # Make one copy for each cluster, beside its loads
+  set copies {}
+  set index 0
+  foreach part [bisect_loads $loads $cluster_size] {
+    set name ${gate_name}_split_$index
+    set copy [odb::dbInst_create $block $master $name]
+    dict for {pin net} $inputs {
+      [$copy findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm $output_pin] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $part {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $part]
+    $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+      [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    lappend copies $name
+    incr index
+  }
+
+  # Remove the original gate and its empty net
+  odb::dbInst_destroy $gate
+  odb::dbNet_destroy $output_net
+  return $copies
+}
