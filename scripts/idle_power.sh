@@ -193,15 +193,19 @@ simulate() {
   # $dumpoff, so it writes through a pipe that drops everything later.
   # read_vcd takes an identifier code that begins with '#' after a vector or
   # real value for a time step, so such codes are renamed. The new codes are
-  # longer than any that the simulator gives out.
+  # longer than any that the simulator gives out. Real-valued changes are
+  # dropped, because they annotate no pin and the changes of a bench
+  # monitor's time variable made read_vcd lose every edge of channel 0's
+  # video clock net.
   rm -f "$folder/activity.vcd" "$folder/dump.fifo"
   mkfifo "$folder/dump.fifo" || fail "$run: cannot make $folder/dump.fifo"
   awk -v end_ps="$(awk -v to="$to" 'BEGIN { printf "%d", to * 1000 }')" '
     $1 == "$timescale" && $2 != "1ps" { print "timescale " $2 > "/dev/stderr"; exit 3 }
     /^#[0-9]+$/ { time = substr($0, 2) + 0; if (time > end_ps) { if (!done) print "#" end_ps; done = 1 } }
     done { next }
+    /^[rR]/ { next }
     $1 == "$var" && $4 ~ /^#/ { $4 = "@@@@@" substr($4, 2) }
-    /^[bBrR]/ && $2 ~ /^#/ { $2 = "@@@@@" substr($2, 2) }
+    /^[bB]/ && $2 ~ /^#/ { $2 = "@@@@@" substr($2, 2) }
     /^[01xzXZ]#/ { $0 = substr($0, 1, 1) "@@@@@" substr($0, 3) }
     { print }
   ' < "$folder/dump.fifo" > "$folder/activity.vcd" &
@@ -281,12 +285,54 @@ for run in idle workload; do
 done
 ratio=$(awk -v idle="$idle_mw" -v load="$workload_mw" 'BEGIN { if (load <= 0) exit 1; printf "%.2f", 100 * idle / load }') \
   || fail "workload power is not above zero"
+
+# Collect the split by level and clock domain, and the registers clocked
+split_rows=(
+  "top_clock_trunk_core:top clock trunk, core" "top_clock_trunk_video:top clock trunk, video"
+  "top_clock_tree_core:top clock tree, core" "top_clock_tree_video:top clock tree, video"
+  "partition_clock_tree_core:partition clock trees, core" "partition_clock_tree_video:partition clock trees, video"
+  "top_registers_core:top registers, core" "top_registers_video:top registers, video"
+  "partition_registers_core:partition registers, core" "partition_registers_video:partition registers, video"
+  "top_logic:top logic" "partition_logic:partition logic" "leakage:standard-cell leakage" "memories:memories")
+register_rows=("top_core:top, core" "top_video:top, video" "partition_core:partitions, core" "partition_video:partitions, video")
+declare -A split
+for run in idle workload; do
+  for row in "${split_rows[@]}"; do
+    split[$run,${row%%:*}]=$(result $run split_${row%%:*}_mw) || fail "$run: no split_${row%%:*}_mw in $out/$run/power.log"
+  done
+  for row in "${register_rows[@]}"; do
+    split[$run,clocked_${row%%:*}]=$(result $run clocked_${row%%:*}) || fail "$run: no clocked_${row%%:*} in $out/$run/power.log"
+    split[$run,registers_${row%%:*}]=$(result $run registers_${row%%:*}) || fail "$run: no registers_${row%%:*} in $out/$run/power.log"
+    split[$run,still_${row%%:*}]=$(result $run still_gates_${row%%:*}) || fail "$run: no still_gates_${row%%:*} in $out/$run/power.log"
+    split[$run,gates_${row%%:*}]=$(result $run root_gates_${row%%:*}) || fail "$run: no root_gates_${row%%:*} in $out/$run/power.log"
+  done
+done
 {
   printf "%-10s %12s %12s %12s %12s\n" run "cells mW" "memories mW" "total mW" "activity %"
   for run in idle workload; do
     printf "%-10s %12s %12s %12s %12s\n" $run "$(result $run standard_cell_mw)" "$(result $run macro_mw)" \
       "$(result $run total_mw)" "$(result $run annotated_pct)"
   done
+  echo
+  printf "%-34s %12s %12s\n" "by level and clock domain" "idle mW" "workload mW"
+  for row in "${split_rows[@]}"; do
+    printf "%-34s %12s %12s\n" "${row#*:}" "${split[idle,${row%%:*}]}" "${split[workload,${row%%:*}]}"
+  done
+  echo
+  printf "%-34s %12s %12s\n" "registers clocked in the window" idle workload
+  for row in "${register_rows[@]}"; do
+    key=${row%%:*}
+    printf "%-34s %12s %12s\n" "${row#*:}" "${split[idle,clocked_$key]} of ${split[idle,registers_$key]}" \
+      "${split[workload,clocked_$key]} of ${split[workload,registers_$key]}"
+  done
+  echo
+  printf "%-34s %12s %12s\n" "root gates that passed no edge" idle workload
+  for row in "${register_rows[@]}"; do
+    key=${row%%:*}
+    printf "%-34s %12s %12s\n" "${row#*:}" "${split[idle,still_$key]} of ${split[idle,gates_$key]}" \
+      "${split[workload,still_$key]} of ${split[workload,gates_$key]}"
+  done
+  echo
   echo "idle over full load, standard cells: $ratio% (limit $limit_pct%)"
   [ $estimated = 1 ] && echo "Parasitics are estimated."
 } | tee "$out/summary.txt"

@@ -2,6 +2,7 @@
 
 module channel_control (
   input  logic        clk_core,
+  input  logic        clk_gated,
   input  logic        rst_n,
 
   // configuration ports
@@ -39,6 +40,7 @@ module channel_control (
   output logic        field_start,
   output logic        fifo_write_clear,
   output logic        read_enable,
+  output logic        busy,
 
   // status ports
   output logic        stat_ready,
@@ -53,6 +55,10 @@ module channel_control (
   localparam logic [1:0] CLEAR_DONE = 2'd2;
 
   // Register the configuration ports
+  // ENABLE, FORMAT and CLEAR are taken on the free-running clock, because the
+  // aligner reads the format with the first beat and CLEAR lasts one cycle.
+  // LEAD and UNLOCK_LIMIT are read only from a lock on, which always follows
+  // an open gate edge.
   logic [15:0] lead;
   logic [7:0]  unlock_limit;
   logic        clear_counters;
@@ -61,19 +67,26 @@ module channel_control (
     if (!rst_n) begin
       enable <= 1'b0;
       format_720p <= 1'b0;
-      lead <= '0;
-      unlock_limit <= '0;
       clear_counters <= 1'b0;
     end else begin
       enable <= cfg_enable;
       format_720p <= cfg_format;
-      lead <= cfg_lead;
-      unlock_limit <= cfg_unlock_limit;
       clear_counters <= cfg_clear;
     end
   end
 
-  // Synchronize the video domain toggles
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      lead <= '0;
+      unlock_limit <= '0;
+    end else begin
+      lead <= cfg_lead;
+      unlock_limit <= cfg_unlock_limit;
+    end
+  end
+
+  // Synchronize the video domain toggles on the free-running clock, because a
+  // video reset can move them while the root gate is closed
   logic ack_synced;
   logic field_synced;
   logic underrun_synced;
@@ -108,7 +121,7 @@ module channel_control (
   // the toggle to 0 and would otherwise read as an underrun
   assign underrun_event = locked & !video_reset & (underrun_synced != underrun_seen);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       field_seen <= 1'b0;
       underrun_seen <= 1'b0;
@@ -124,7 +137,7 @@ module channel_control (
 
   assign limit_reached = locked & segment_start & !segment_in_window & (unlock_limit != 8'd0) & (outside_count + 8'd1 == unlock_limit);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       outside_count <= '0;
     end else if (!locked | (segment_start & segment_in_window)) begin
@@ -152,7 +165,7 @@ module channel_control (
   // the read pointer seen from this domain falls to 0 in that same cycle
   assign fifo_write_clear = video_reset | (!locked & flush_done);
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       locked <= 1'b0;
       clear_state <= CLEAR_START;
@@ -208,7 +221,7 @@ module channel_control (
   // Count drops and concealed words, clear winning over an increment
   logic stat_ready_q;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       stat_ready_q <= 1'b0;
       stat_underrun <= 1'b0;
@@ -238,5 +251,8 @@ module channel_control (
 
   assign stat_ready = stat_ready_q;
   assign stat_locked = locked;
+
+  // Report any state that still moves for the root gate
+  assign busy = read_enable | (clear_state != CLEAR_DONE) | !drained | !stat_ready_q;
 
 endmodule

@@ -4,6 +4,7 @@ module coverage_store #(
   parameter int SET_DEPTH = 4
 ) (
   input  logic        clk_core,
+  input  logic        clk_gated,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        locked,
@@ -47,7 +48,7 @@ module coverage_store #(
   logic [5:0] clear_address;
   logic [5:0] clear_stop;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       clear_active <= 1'b0;
       clear_address <= '0;
@@ -84,9 +85,8 @@ module coverage_store #(
   assign set_accept = set_push & locked;
   assign set_nonempty = (set_count != '0);
   assign set_ready = (set_count != COUNT_WIDTH'(SET_DEPTH));
-  assign {next_slot, next_parity, next_group, next_bit} = set_entry[set_read_index];
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       set_read_index <= '0;
       set_write_index <= '0;
@@ -106,9 +106,29 @@ module coverage_store #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_gated) begin
     if (set_accept) begin
       set_entry[set_write_index] <= {set_slot, set_parity, set_word};
+    end
+  end
+
+  // Keep the queue head in a register of its own
+  // The head is chosen for both outcomes of set_take before set_take is
+  // known, so that the entry multiplexer stays out of the merge loop. While
+  // the queue holds an entry, set_head equals set_entry[set_read_index].
+  logic [12:0] set_head;
+  logic [12:0] head_kept;
+  logic [12:0] head_taken;
+
+  assign head_kept = (set_count == '0) ? {set_slot, set_parity, set_word} : set_head;
+  assign head_taken = (set_count == COUNT_WIDTH'(1)) ? {set_slot, set_parity, set_word} : set_entry[set_read_index + 1'b1];
+  assign {next_slot, next_parity, next_group, next_bit} = set_head;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      set_head <= '0;
+    end else begin
+      set_head <= set_take ? head_taken : head_kept;
     end
   end
 
@@ -134,7 +154,7 @@ module coverage_store #(
   assign set_take = set_nonempty & ((head_matches & !merge_stale) | merge_free);
   assign next_bit_mask = 64'd1 << next_bit;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
       merge_slot <= '0;
@@ -153,7 +173,7 @@ module coverage_store #(
   end
 
   clock_gate u_merge_gate (
-    .clk         (clk_core),
+    .clk         (clk_gated),
     .enable      (set_take),
     .test_enable (test_enable),
     .gated_clk   (merge_clock)
@@ -175,7 +195,7 @@ module coverage_store #(
   assign read_grant = read_request & !clear_active;
   assign port_access = clear_active | read_request | flush;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       port_enable <= 1'b0;
     end else begin
@@ -184,7 +204,7 @@ module coverage_store #(
   end
 
   clock_gate u_port_gate (
-    .clk         (clk_core),
+    .clk         (clk_gated),
     .enable      (port_access),
     .test_enable (test_enable),
     .gated_clk   (port_clock)
@@ -215,7 +235,7 @@ module coverage_store #(
   logic capture_clock;
   logic [63:0] macro_data;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       read_issue <= 1'b0;
       read_capture <= 1'b0;
@@ -228,7 +248,7 @@ module coverage_store #(
   end
 
   clock_gate u_capture_gate (
-    .clk         (clk_core),
+    .clk         (clk_gated),
     .enable      (read_capture),
     .test_enable (test_enable),
     .gated_clk   (capture_clock)
@@ -238,6 +258,8 @@ module coverage_store #(
     read_data <= macro_data;
   end
 
+  // Clock the macro from the port. Its enable register is always low while
+  // the root gate is closed.
   sram_coverage u_sram (
     .clk        (clk_core),
     .enable     (port_enable),
@@ -249,7 +271,10 @@ module coverage_store #(
   );
 
   // Check the set queue
-  assert property (@(posedge clk_core)
+  assert property (@(posedge clk_gated)
     !(set_accept & !set_take & (set_count == COUNT_WIDTH'(SET_DEPTH))));
+
+  assert property (@(posedge clk_gated) disable iff (!rst_n)
+    set_nonempty |-> (set_head == set_entry[set_read_index]));
 
 endmodule

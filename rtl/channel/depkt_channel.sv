@@ -131,6 +131,7 @@ module depkt_channel #(
   logic         field_start;
   logic         fifo_write_clear;
   logic         read_enable;
+  logic         control_busy;
 
   logic         aligner_busy;
   logic         entry_push;
@@ -216,11 +217,38 @@ module depkt_channel #(
   logic         fifo_pop;
   logic         fifo_read_clear;
 
+  // Gate the partition's core registers while the channel is idle
+  // A beat or a CLEAR pulse at the ports opens the gate for the edge that
+  // reads its capture register, and any other activity holds it open for one
+  // edge more, so no gated register misses an edge that would change it. The
+  // enable is a register ORed with a synchronizer output, because the gate's
+  // clock pin leads its registers by about 2 ns.
+  logic core_clock;
+  logic core_busy;
+  logic core_active;
+
+  assign core_busy = aligner_busy | !queue_empty | (credit_return != 2'd0) | control_busy | clear_busy | video_reset_in_core;
+
+  always_ff @(posedge clk_core or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      core_active <= 1'b1;
+    end else begin
+      core_active <= disp_valid | cfg_clear | core_busy;
+    end
+  end
+
+  clock_gate u_core_gate (
+    .clk         (clk_core),
+    .enable      (core_active | video_reset_in_core),
+    .test_enable (scan_en),
+    .gated_clk   (core_clock)
+  );
+
   // Gate the write side on dispatch traffic or queued entries
   logic write_clock;
 
   clock_gate u_write_gate (
-    .clk         (clk_core),
+    .clk         (core_clock),
     .enable      (aligner_busy | !queue_empty),
     .test_enable (scan_en),
     .gated_clk   (write_clock)
@@ -230,7 +258,7 @@ module depkt_channel #(
   logic read_clock;
 
   clock_gate u_read_gate (
-    .clk         (clk_core),
+    .clk         (core_clock),
     .enable      (read_enable),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
@@ -286,6 +314,7 @@ module depkt_channel #(
   // Track configuration, lock and status
   channel_control u_control (
     .clk_core          (clk_core),
+    .clk_gated         (core_clock),
     .rst_n             (core_reset_n),
     .cfg_enable        (cfg_enable),
     .cfg_format        (cfg_format),
@@ -315,6 +344,7 @@ module depkt_channel #(
     .field_start       (field_start),
     .fifo_write_clear  (fifo_write_clear),
     .read_enable       (read_enable),
+    .busy              (control_busy),
     .stat_ready        (stat_ready),
     .stat_locked       (stat_locked),
     .stat_underrun     (stat_underrun),
@@ -325,6 +355,7 @@ module depkt_channel #(
   // Align and queue the dispatch beats
   pgroup_aligner u_aligner (
     .clk_core          (clk_core),
+    .clk_gated         (core_clock),
     .clk_write         (write_clock),
     .rst_n             (core_reset_n),
     .test_enable       (scan_en),
@@ -361,7 +392,7 @@ module depkt_channel #(
   write_queue #(
     .WQ_DEPTH (WQ_DEPTH)
   ) u_write_queue (
-    .clk_core      (clk_core),
+    .clk_core      (core_clock),
     .clk_write     (write_clock),
     .rst_n         (core_reset_n),
     .test_enable   (scan_en),
@@ -390,7 +421,7 @@ module depkt_channel #(
 
   // Schedule the banks and keep the coverage bits
   bank_scheduler u_scheduler (
-    .clk_core       (clk_core),
+    .clk_core       (core_clock),
     .rst_n          (core_reset_n),
     .test_enable    (scan_en),
     .head_valid     (head_valid),
@@ -437,6 +468,7 @@ module depkt_channel #(
 
   coverage_store u_coverage (
     .clk_core         (clk_core),
+    .clk_gated        (core_clock),
     .rst_n            (core_reset_n),
     .test_enable      (scan_en),
     .locked           (locked),
@@ -461,7 +493,7 @@ module depkt_channel #(
 
   // Read the raster and convert words to groups
   raster_reader u_reader (
-    .clk_core         (clk_core),
+    .clk_core         (core_clock),
     .clk_read         (read_clock),
     .rst_n            (core_reset_n),
     .test_enable      (scan_en),
@@ -510,7 +542,7 @@ module depkt_channel #(
   );
 
   video_fifo u_fifo (
-    .clk_core    (clk_core),
+    .clk_core    (core_clock),
     .test_enable (scan_en),
     .clk_write   (read_clock),
     .write_rst_n (core_reset_n),

@@ -4,6 +4,7 @@ module pgroup_aligner #(
   parameter int BUFFER_DEPTH = 2
 ) (
   input  logic         clk_core,
+  input  logic         clk_gated,
   input  logic         clk_write,
   input  logic         rst_n,
   input  logic         test_enable,
@@ -67,7 +68,7 @@ module pgroup_aligner #(
     return residue;
   endfunction
 
-  // Register the dispatch port
+  // Register the dispatch port on the free-running clock
   logic        in_valid;
   logic [63:0] in_data;
   logic [7:0]  in_keep;
@@ -178,7 +179,7 @@ module pgroup_aligner #(
     logic entry_clock;
 
     clock_gate u_gate (
-      .clk         (clk_core),
+      .clk         (clk_gated),
       .enable      (buffer_push & (buffer_write_index == INDEX_WIDTH'(entry))),
       .test_enable (test_enable),
       .gated_clk   (entry_clock)

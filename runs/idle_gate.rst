@@ -1,0 +1,177 @@
+Partition core clock gate for idle power
+========================================
+
+Reason
+------
+
+The idle power ratio of the first full pass (run ``first_pass``, typical
+corner, sign-off parasitics of both levels) missed the specification's 15%
+by more than double. ``scripts/idle_power.sh`` printed:
+
+.. code-block:: text
+
+   run            cells mW  memories mW     total mW   activity %
+   idle            25.9841       1.9275      27.9116       100.00
+   workload        70.9985      17.3520      88.3504       100.00
+   idle over full load, standard cells: 36.60% (limit 15%)
+   IDLE POWER FAIL
+
+Its idle power report put 10.14 mW in flip-flops and 15.84 mW in
+combinational cells, which include the clock buffers, because the power
+session defines no clock on the ports. Both come from ``clk_core``, which ran
+into every partition's ungated registers, clock gates and clock tree while no
+stream was playing. Meeting the limit needs a gate at the root of each
+partition's core tree. The RTL was frozen at commit ``5d43719``, and this
+report is the reason for the change (plan, section RTL freeze).
+
+Change
+------
+
+``depkt_channel`` gets a root clock gate (``u_core_gate``) on ``clk_core``.
+The write gate, the read gate and every leaf gate of the core domain now hang
+below it. Its enable is one flip-flop (``core_active``) ORed with the output
+of the video reset synchronizer. The flip-flop takes ``disp_valid``,
+``cfg_clear`` and a busy term from the aligner, the write queue, the
+``credit_return`` register, the coverage store and ``channel_control``, whose
+new ``busy`` output covers the output enable, the lock, the flush handshake
+and its settling, the coverage clear and the drained flag. The gate
+therefore closes one edge after the last busy cycle, and no longer hold-off
+is needed. The rules are in the interface specification (section Partition
+core clock gate), and the plan lists the gate with the other root gates.
+
+Only registers that must see the first cycle of new activity stay on the
+free-running clock: the ``disp_*`` input registers in ``pgroup_aligner``, the
+``ENABLE``, ``FORMAT`` and ``CLEAR`` input registers and the three video
+domain synchronizers in ``channel_control``, the reset synchronizers, the
+register that carries the core reset into the video domain, and
+``core_active``. ``pgroup_aligner``, ``channel_control`` and
+``coverage_store`` take the gated clock on a new input ``clk_gated``. The
+coverage SRAM keeps the port clock, because the clock tree stage gives the
+memories their own branch from the port. No port of ``depkt_channel`` or
+``depkt`` changed, and no constraint.
+
+Yosys (``read_slang``, ``synth -flatten``) on the partition RTL leaves 113 of
+4,623 flip-flops on the free-running clock, 98 of them the dispatch input
+registers. The count leaves out the credit checker's counter, which only an
+assertion reads and the flow's synthesis removes. ORFS synthesis with the
+flow's settings gives 17,126 cells against 16,985 before, with one flip-flop
+and one clock gate more.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/depkt_channel.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items, with no bench change
+   * - ``signoff run signoff/depkt.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items, ``burst`` 4,088 cycles for 4,088 words
+   * - ``signoff run signoff/depkt.toml --only coverage``
+     - PASS, lines 99.65%, branches 98.70%
+   * - ``scripts/reset_sim.sh`` on the new RTL
+     - PASS, no unknown output after reset
+   * - ``scripts/ready_bound.sh`` on the old and the new RTL
+     - the same table from both, and FAIL from both, because no run fills a
+       write queue
+   * - twelve bench runs on the old and the new RTL, every output of each
+       partition and of the top sampled in every cycle of either clock
+     - identical in every run
+
+The last check was a one-off comparison and is not part of the repository.
+In it every partition's gate was closed for most of the cycles in which its
+channel carried no stream, for example 8,191 of 8,357 core cycles of the
+``idle`` run and 19,509 of 22,136 for channel 2 in the ``window`` run. Two
+faulty copies showed what the bench catches. Without ``disp_valid`` in the
+enable, the first beat after an idle gap was lost, ``credit_return``
+differed, and the ``window`` run failed (``BENCH FAIL dr4_ready_stall:
+s_axis_tready low for 256 cycles with a beat offered``). Without
+``cfg_clear`` in the enable, no output differed in any run, because no run
+writes ``CLEAR`` to an idle channel whose counters or ``UNDERRUN`` are not
+0. That case is a gap in the bench.
+
+The idle power ratio was measured with ``scripts/idle_power.sh --estimated``
+on synthesized netlists of both levels from ORFS synthesis, without
+parasitics and without clock trees, at the typical corner. The old
+partition came from the frozen RTL. The two top netlists differ only in their
+source attributes. Every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Before
+     - After
+   * - idle, standard cells
+     - 24.720
+     - 13.289
+   * - workload, standard cells
+     - 70.984
+     - 69.242
+   * - idle over full load
+     - 34.82%
+     - 19.19%
+   * - idle, partition core registers
+     - 15.010 (1,224 of 17,740 clocked)
+     - 5.062 (452 of 17,744 clocked)
+   * - idle, partition core clock gates
+     - 0.768
+     - 0.016
+   * - idle, top core registers
+     - 8.527 (697 of 2,815 clocked)
+     - 7.801 (697 of 2,815 clocked)
+
+The ratio still misses 15%. Of the 13.3 mW left, 7.8 mW come from the top's
+core registers that run on the ungated ``clk_core``, and 5.1 mW from the 452
+free-running partition registers, about 4.4 mW of it from the dispatch input
+registers. Gating those would need the port's ``disp_valid`` on a clock
+gate's enable, which this change does not do.
+
+Without a tree the port drives each clock net alone, so clock-pin slews come
+from Liberty tables outside their range and change with the net's load. The
+memories' idle power moved from 1.09 to 1.93 mW with the same activity on
+their pins, and the top's registers' by about 0.7 mW. The figures with a clock tree and
+parasitics will differ. The top's trunk and the partitions' free-running
+branches then add to the idle power.
+
+Script changes
+--------------
+
+``scripts/idle_power.sh`` now prints, for both runs, the power by level and
+clock domain (top trunk and tree, partition trees, top and partition
+registers, logic, leakage and memories), the registers whose clock moved in
+the window, and the root gates that passed no edge. The power session traces
+each clock from its port through buffers, inverters, clock gates and the
+functional input of each clock multiplexer, and writes each root gate's rate
+to ``root_gates.rpt`` in the run's folder. In the idle run after the change,
+all 4 partition core root gates, the ingress gate and the 8 video root gates
+passed no edge.
+
+The split showed that the first workload dump of the new netlist had every
+edge of channel 0's video clock net missing (616 of 748 partition video
+registers clocked). ``read_vcd`` lost them after the real-valued changes of a
+bench monitor's time variable, and a dump with those changes removed gave all
+134 pins of the net their edges. The pipe that cuts the dump now drops
+real-valued changes, which annotate no pin. The workload figure of the new
+netlist rose from 68.479 to 69.242 mW with it, and the old netlist's figures
+did not move. Runs made before this fix, ``first_pass`` among them, may carry
+the same error.
+
+The power session stops with ``the trace from PORT reaches no register``,
+``no clock port PORT`` or ``N registers are clocked from neither clock
+port``, and the script then fails as before. A hand-written top whose
+register is clocked through an AND gate gave ``Error: ... 1 registers are
+clocked from neither clock port`` and exit 1, and passed with a buffer in
+its place. The script's other failure modes are unchanged.
+
+Not run
+-------
+
+- The physical flow, and every sign-off check that needs its netlists
+  (gate simulation, equivalence, structure, crossings, timing). The timing of
+  the gate's enable against the gate's early clock is not measured.
+- The idle power ratio on a layout with clock trees and sign-off parasitics.
+- Mutants at either level, the scan shift simulation and the flat timing
+  script.
