@@ -226,3 +226,158 @@ Open points
   not hold it to the sign-off budget.
 - Detailed routing, extraction, the views, ``signoff`` and the project's
   flat scripts were not run on these stages.
+
+Second round: leaf reach, video reset placement and partition diodes
+======================================================================
+
+This round changes the block top's placement, clock tree and global route
+stages for four misses of the first round: antennas behind the partition's
+input pins, the flat ``clk_video`` skew, clock-pin slew at the typical corner
+and setup at the slow corner. Every figure is an estimate at the clock tree
+stage or at global route, read one corner at a time with the sign-off
+constraints of the functional mode, on the same partition views as the first
+round (the partition of 1,315.44 um height, not the planned 1,341.90 um). No
+detailed routing, extraction, strict antenna check or ``signoff`` run was made.
+
+The stages now scale the wire capacitance per corner (1.12 at slow, 0.88 at
+fast), and so does the evaluation. The column "before" is therefore the
+first round's global-route database read again with that scaling, which moves
+its setup slack from -0.106 ns to -0.541 ns. The column "after" is the same
+placed and gridded top taken through the new placement, clock tree and
+global route stages.
+
+Causes
+------
+
+The global router applies the clock layers (Metal5 and above) only to clock
+nets that end on no register clock pin. Every leaf net is routed on the
+signal layers, mostly Metal3, while the clock tree stage estimates all clock
+nets on Metal5. Two leaves ran about 1 mm on Metal3: a leaf of the tree
+builder under ``gen_route[1].gen_config_far.u_config_pipe`` (1,092 um) and
+the padding pass's group buffer ``clk_video_pad_1_55421``, placed at the
+centre of six registers from x = 788 to 1,773 um (1,005 um). Their registers
+had the clock-pin slew misses.
+
+The video reset synchronizer (``u_video_reset``) was placed in the north
+strip beside its pin, so a ``clk_video`` branch went up the channel between
+``u_channel1`` and ``u_channel2`` and back. The router put 1,353 um of it on
+Metal4, and those registers and the ``u_video_output1`` enable registers that
+shared the branch came 0.28 ns later at global route than at the clock tree
+stage.
+
+Changes
+-------
+
+- The placement stage fences ``u_video_reset`` into the south margin at the
+  ``clk_video`` pin, and splits the ingress gate so that each copy's loads
+  also lie within 100 um (315 copies, 265 before).
+- The clock tree stage splits every clock leaf whose loads spread over
+  100 um, at its widest gap, with an ``sg13g2_buf_4`` at the centre of each
+  group (``split_spread_leaves``, 284 buffers).
+- The global route stage puts an ``sg13g2_antennanp`` beside every partition
+  input pin and beside every top gate that a partition output drives, before
+  routing, and again after repair where a net lost its diode. Other cells
+  move with them, except those of the south margin. The stage fails where a
+  diode lands farther than the reach from its target.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Before
+     - After
+   * - setup WNS, slow
+     - 0 or more
+     - -0.541 ns (``u_dispatch.credit_one[2]``)
+     - -1.026 ns (``u_parser.seq_hit[3]`` to ``u_loss.compare_distance[17]``)
+   * - hold WNS, fast
+     - 0 or more
+     - +0.030 ns
+     - -0.040 ns (``u_dispatch.u_repeater_east`` to ``u_channel2``)
+   * - clock-pin slew, typical
+     - 150 ps
+     - 183 ps, 5 pins over
+     - 75 ps, none over
+   * - clock-pin slew, slow
+     -
+     - 252 ps, 115 pins over 150 ps
+     - 118 ps, none over 150 ps
+   * - top ``clk_video`` registers, slow, clock tree stage (its log)
+     -
+     - 2.911 to 3.062 ns
+     - 2.640 to 2.753 ns
+   * - top ``clk_video`` registers, slow, global route
+     -
+     - 3.049 to 3.389 ns
+     - 2.817 to 3.283 ns
+   * - ``clk_video`` flat spread, slow
+     - 0.5 ns
+     - 0.679 ns
+     - 0.465 ns at the clock tree stage, 0.893 ns at global route
+   * - top ``clk_core`` registers, slow, global route
+     -
+     - 3.192 to 3.570 ns
+     - 3.351 to 4.011 ns
+   * - forwarded clock window, slow
+     - ±0.25 ns
+     - -0.163 to +0.216 ns
+     - -0.160 to +0.213 ns
+   * - partition antenna diodes
+     -
+     - none
+     - 772 before routing and 16 after repair, farthest 75.5 um from its target
+
+The slew misses are gone, but both clocks now spread more at global route.
+The split moves each long wire one level up the tree: the leaf becomes short,
+and the net above it, from the tree builder's buffer to the new buffers, is
+as long as the leaf was. The latest video register, ``u_video_reset.rst_out_n``
+(3.283 ns), hangs under ``clock_leaf_226``, whose input net runs 1.1 mm from
+``clkbuf_2_3__f_clk_video_trunk`` at x = 4,633 um with a slew of 447 ps. The
+same holds for the late ``clk_core`` registers, and the launch of the worst
+setup path is 0.55 ns after the core registers' mean. The router also put
+the non-leaf branch up the channel on Metal4 in the first round, so the clock
+layers do not hold for those nets either.
+
+The diode reach was first 20 um, and the stage stopped:
+
+.. code-block:: text
+
+   partition_diode_204 23.2 um from its target at (1970.9, 1360.8)
+   Error: top_global_route.tcl, 127 145 partition antenna diodes lie over 20.0 um from their targets
+
+The rows over the partitions' north edges are full of dispatch repeaters,
+repair buffers and trunk buffers. With the other cells free to move, 142
+were still out of reach, and the reach is now 150 um.
+
+Open points
+-----------
+
+- Setup at slow (-1.026 ns) and hold at fast (-0.040 ns) are worse than
+  before. The tree builder places the top's level buffers far from their
+  sinks, and its long nets are estimated on Metal5 but routed lower. The next
+  step is to place each split buffer's parent at the centre of its groups, or
+  to build the top's trees by lines as the output stages are, and to bound
+  the length of every clock net rather than of the leaves.
+- The flat ``clk_video`` spread misses at global route (0.893 ns).
+- The diodes have not been judged by the strict antenna check, which needs
+  a detailed route and a GDS. A diode up to 75.5 um from its pin protects
+  its gate only if it joins the net below the layer of the long run.
+- The dispatch credit path (-0.106 ns in the first round) was not worked on.
+- The stages have not run on the rebuilt partition, whose size and pins the
+  scripts read from its abstract.
+
+Leaf splitting left off
+-----------------------
+
+Because splitting the spread leaves moved the long wire one level up the
+tree and cost 0.5 ns of setup and 0.4 ns of flat ``clk_video`` skew at global
+route, the flow keeps the procedure but sets its reach to 0
+(``clock_leaf_split_reach`` in the top's settings), so no leaf is split. The
+clock-pin slew miss of the first round (183 ps at typical on five pins) is
+therefore expected back, and stays open until the leaf nets are estimated
+on the layers that the global router gives them. The video reset fence and
+the partition antenna diodes stay in the flow.

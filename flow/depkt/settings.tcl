@@ -48,7 +48,9 @@ set clock_delay_pattern *u_forward_delay*
 # top's tracks. The channels come out at 39.6 um, and centring the row on
 # the track grid leaves 40.32 um at the west edge and 40.88 um at the east.
 # The 40 um south margin is rounded up to whole rows (41.58 um). The north
-# strip keeps the rest of the height: 1,700 - 41.58 - 1,315.44 = 342.98 um.
+# strip keeps the rest of the height, 1,700 - 41.58 - 1,341.90 = 316.52 um
+# with the planned partition. The partition's size and pins are read from
+# its abstract.
 # The halo keeps the top's Metal1 rails off the partitions' edges.
 set partition_channel 40.0
 set south_margin 40.0
@@ -105,6 +107,7 @@ set cluster_units {
   output1 {u_video_output1.}
   output2 {u_video_output2.}
   output3 {u_video_output3.}
+  video_reset {u_video_reset.}
 }
 set repeater_height 100.0
 set video_stage_overhang 10.0
@@ -219,6 +222,13 @@ set root_delay_limit 12
 set hold_margin 0.05
 set antenna_iterations 5
 set antenna_margin 30
+# The partition's abstract has no antenna values, so every partition input
+# pin and every top gate that a partition output drives gets a diode of its
+# own within this reach. The rows over the partitions' north edges are full
+# of dispatch repeaters and repair buffers, where a reach of 20 um left 142
+# diodes out of it.
+set antenna_diode_master sg13g2_antennanp
+set antenna_diode_reach 150.0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set macro_masters [list $partition_master]
@@ -233,4 +243,14 @@ set clock_wire_layer Metal5
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}
 set clock_fanout_limit 8
 set cts_split_buffer sg13g2_buf_8
+# Clock leaves, and the ingress gate's copies, keep their registers within
+# a cluster's reach, because the global router puts a net that ends on a
+# register clock pin on the signal layers, and a leaf of 1 mm on Metal3 took
+# its registers' clock slew to 183 ps at the typical corner
+set clock_leaf_reach 100.0
+# Splitting every spread leaf to that reach after the tree fixed the slew,
+# but the long wire moved one level up and setup lost 0.5 ns and the video
+# skew 0.4 ns at global route, so leaves are not split
+set clock_leaf_split_reach 0.0
+set clock_leaf_buffer sg13g2_buf_4
 set eco_setup_margin 0.2

@@ -3,6 +3,7 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/top_common.tcl
 source $::env(FLOW_SCRIPTS)/clock_common.tcl
+source $::env(FLOW_SCRIPTS)/gate_split.tcl
 load_stage place
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -94,8 +95,15 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Split every clock net with more loads than the fanout limit
+# Split every clock net with more loads than the fanout limit, then every
+# leaf whose registers spread wider than the leaf reach, if one is set
 split_wide_clock_nets $clock_fanout_limit $cts_split_buffer
+if {$clock_leaf_split_reach > 0} {
+  set leaf_buffers [split_spread_leaves $clock_leaf_split_reach $clock_leaf_buffer]
+  detailed_placement
+  estimate_parasitics -placement
+  progress "split spread clock leaves with $leaf_buffers buffers"
+}
 
 # Time from the built tree, with port budgets from its mean arrival
 set ::clock_tree_built 1

@@ -14,6 +14,120 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Put an antenna diode beside a gate or pin on a net, unless one of the
+# net's diodes already lies within reach of it. The new diodes are legalized
+# with every other cell held in place, and the stage fails where one lands
+# out of reach. Returns the number of diodes added.
+proc add_partition_diodes {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::antenna_diode_master]
+  set diode_pin ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      set diode_pin [$mterm getName]
+    }
+  }
+  set reach [dbu $::antenna_diode_reach]
+
+  # Collect the targets: each partition input pin, just outside the partition
+  # edge that it lies on, and each top gate that a partition output drives
+  set targets {}
+  foreach partition [instances_of $::partition_master] {
+    set edge [$partition getBBox]
+    foreach iterm [$partition getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y >= [$edge yMax] - $reach} {
+          set y [expr {[$edge yMax] + [$master getHeight]}]
+        } elseif {$y <= [$edge yMin] + $reach} {
+          set y [expr {[$edge yMin] - [$master getHeight]}]
+        }
+        lappend targets [list $net $x $y]
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {[$load isInputSignal] && [[$inst getMaster] getType] ne "BLOCK"
+              && [[$inst getMaster] getName] ne $::antenna_diode_master} {
+            set box [$inst getBBox]
+            lappend targets [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+      }
+    }
+  }
+
+  # Create the missing diodes at their targets
+  set added {}
+  foreach target $targets {
+    lassign $target net x y
+    set covered 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::antenna_diode_master} {
+        lassign [[$iterm getInst] getLocation] diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= 2 * $reach} {
+          set covered 1
+          break
+        }
+      }
+    }
+    if {$covered} {
+      continue
+    }
+    set diode [odb::dbInst_create $block $master partition_diode_[incr ::partition_diode_count]]
+    [$diode findITerm $diode_pin] connect $net
+    $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $diode setPlacementStatus PLACED
+    lappend added [list $diode $x $y]
+  }
+
+  # Legalize the diodes among their neighbours. The output stages in the
+  # south margin are held, because their cells are placed over their pins
+  # and matched to the forwarded clocks.
+  set partition_bottom [[[lindex [instances_of $::partition_master] 0] getBBox] yMin]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getBBox] yMax] <= $partition_bottom
+        && ![string match partition_diode_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  connect_supplies
+
+  # Stop on a diode that legalization moved out of reach
+  set worst 0
+  set strays {}
+  foreach entry $added {
+    lassign $entry diode x y
+    set box [$diode getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $reach} {
+      lappend strays [format "%s %.1f um from its target at (%.1f, %.1f)" [$diode getName] [microns $distance] \
+        [microns $x] [microns $y]]
+    }
+  }
+  if {[llength $strays] > 0} {
+    puts [join $strays \n]
+    error "[llength $strays] partition antenna diodes lie over $::antenna_diode_reach um from their targets"
+  }
+  progress [format "added %d antenna diodes at partition pins and the gates they drive, %d targets, farthest %.1f um" \
+    [llength $added] [llength $targets] [microns $worst]]
+  return [llength $added]
+}
+set partition_diode_count 0
+add_partition_diodes
+
 # Route signals on Metal2 to TopMetal1, leaving TopMetal2 to the supply
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustments {
@@ -64,8 +178,13 @@ foreach inst [$block getInsts] {
   }
 }
 progress "sized $restored launch registers back"
+
 global_route -start_incremental
 detailed_placement
+
+# Give the nets that repair split a diode again where it is no longer on
+# the partition's side
+add_partition_diodes
 global_route -end_incremental -congestion_report_file $congestion_file
 check_placement -verbose
 connect_supplies

@@ -224,6 +224,15 @@ foreach name {output0 output1 output2 output3} {
   dict set boxes $name [list $x0 $south_y0 $x1 $south_y1]
 }
 
+# Video reset synchronizer: the south margin at the clk_video pin, so that
+# no clk_video register of the top lies north of the partitions. A video
+# branch up a channel was routed on Metal4, not on the clock layers, and its
+# registers came 0.3 ns later at global route than at the clock tree stage.
+set video_pin_box [[$block findBTerm clk_video] getBBox]
+set video_pin_x [microns [expr {([$video_pin_box xMin] + [$video_pin_box xMax]) / 2}]]
+set width [region_width video_reset [expr {$south_y1 - $south_y0}]]
+dict set boxes video_reset [list [expr {$video_pin_x - $width / 2}] $south_y0 [expr {$video_pin_x + $width / 2}] $south_y1]
+
 # Fence each cluster with the tie cells of its inputs. The placer treats
 # fences as exclusive, so free cells keep the rest of the rows.
 set groups {}
@@ -280,7 +289,7 @@ foreach {pattern size} $gate_splits {
     error "no clock gate matches $pattern"
   }
   foreach gate $gates {
-    set copies [split_clock_gate $gate $size]
+    set copies [split_clock_gate $gate $size $clock_leaf_reach]
     progress "split $gate into [llength $copies] copies of at most $size loads"
   }
 }
