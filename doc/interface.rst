@@ -527,6 +527,62 @@ Requests that meet
      - channels are independent; a datagram is never interleaved with
        another on the stream
 
+Test mode
+---------
+
+While ``test_mode`` is 1, the multiplexer at the root of every video clock
+tree selects ``clk_core``, so the whole block runs on ``clk_core``. Both
+resets then bypass their synchronizers at every level. A reset takes effect
+as soon as its port falls, with or without a clock edge, and the registers
+that it clears leave reset at the first ``clk_core`` edge after the port
+rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - Mode
+     - Behaviour at the ports
+   * - 0
+     - 0
+     - functional
+     - as in the sections above
+   * - 1
+     - 1
+     - scan shift
+     - every clock gate is open, and each ``vidN_clk`` rises once on every
+       rising edge of ``clk_core`` at any level of the resets. No other
+       output is defined.
+   * - 1
+     - 0
+     - capture
+     - as in functional mode, with ``clk_core`` as the video clock and the
+       resets taken directly from their ports
+   * - 0
+     - 1
+     - not allowed
+     -
+
+In capture the register port, the ingress stream and the lock follow the
+functional rules. The first datagram after a core reset is discarded, and
+``s_axis_tready`` rises within 100 ``clk_core`` cycles of the release. A
+channel's ``vidN_clk`` rises only on rising edges of ``clk_core``, runs while
+its ``ENABLE`` is 1 and stays low while it is 0. The reader is sized for
+``clk_video``, so a locked channel can underrun once its row 0 is due. Check a
+lock in capture through ``LOCKED`` within ``LEAD`` cycles of it.
+
+Holding both resets low in capture clears the block even with every clock
+stopped. ``s_axis_tready`` and ``reg_ack`` fall, each ``vidN_clk`` is low and
+each ``vidN_data`` is at blanking before any clock edge. Once the clocks run
+again after the release, the block behaves as after a functional reset of
+both domains, with no credit returned that was not taken.
+
+You enter test mode and leave it with both resets asserted, because every
+video tree changes its clock. To leave, lower ``test_mode`` and ``scan_en``
+while the resets are held, and hold them for the minimum length given under
+Clocks and resets. Nothing from test mode is seen after that reset.
+
 Channel partition ``depkt_channel``
 -----------------------------------
 
@@ -651,3 +707,167 @@ and sends no beat without enough credits. The channel returns one credit for
 each entry written to the banks or dropped, so the count never exceeds
 ``WQ_DEPTH``. At most two segments start or end in one beat, because a
 segment is at least 10 bytes long.
+
+Partition core clock gate
+-------------------------
+
+Each partition stops its core clock while its channel is idle. A root clock
+gate on ``clk_core`` drives every core register of the partition except those
+in the table below, and the write gate, the read gate and every leaf gate of
+the core domain sit below it. The gate changes nothing at the ports. Every
+beat, credit, configuration change, status value and video sample is taken or
+shown in the same cycle as with ``clk_core`` running into every register, and
+none is lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - On the free-running ``clk_core``
+     - Because
+   * - the input registers of ``disp_*``
+     - a beat is taken in the cycle it arrives
+   * - the input registers of ``cfg_enable``, ``cfg_format`` and
+       ``cfg_clear``
+     - the aligner reads the format with the first beat, and ``cfg_clear``
+       lasts one cycle
+   * - the synchronizers of the flush acknowledge and of the field and
+       underrun toggles from the video domain
+     - a video reset can move them while the gate is closed
+   * - the reset synchronizers and the register that carries the core reset
+       into the video domain
+     - they follow the resets, not the channel
+   * - the gate's enable register
+     - it must see the first beat or ``cfg_clear`` pulse
+   * - the clock pins of the line banks and the coverage SRAM
+     - each macro is enabled only on an edge that the gate passes
+
+The gate passes the ``clk_core`` edge that ends cycle n when any of these
+holds:
+
+* ``disp_valid`` or ``cfg_clear`` was 1 in cycle n-1,
+* the channel was busy in cycle n-1,
+* the core domain sees the video reset in cycle n,
+* the partition is in core reset, or cycle n is the first after its core
+  reset synchronizer releases it,
+* ``scan_en`` is 1.
+
+The channel is busy in a cycle in which any of these holds:
+
+* ``ENABLE`` is 1 or the channel is locked,
+* a flush handshake with the video domain is open, or the seven cycles that
+  settle it after the acknowledge are running,
+* the coverage store is clearing (after ``rst_core_n``, after an unlock, or
+  one slot as the reader enters a row), or ``stat_ready`` has not yet risen,
+* the write side has not drained since the last unlock,
+* the aligner holds a beat, the write queue holds an entry, or
+  ``credit_return`` is not 0,
+* the core domain sees the video reset.
+
+The gate therefore stays open for one edge after the last busy cycle and
+then closes. No longer hold-off is needed, because each pipeline that runs on
+after a busy cycle (bank and coverage SRAM enables, credit return) settles on
+that edge. The gate opens for the edge that first reads the input register of
+a beat or of a ``cfg_clear`` pulse, so the first beat after an idle gap of
+any length is taken in the cycle it arrives.
+
+With ``ENABLE`` at 0, the gate is closed from at most 100 ``clk_core`` cycles
+after the last beat, the last ``cfg_clear`` pulse, the fall of ``ENABLE`` or
+the end of either reset, whichever is latest. The coverage clear after an
+unlock or a reset sets most of that time. A test of a closed gate therefore
+needs an idle gap of at least 100 cycles.
+
+What you see at the ports follows from these rules. Each holds after an idle
+gap of any length, with every partition's gate closed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event on an idle channel
+     - Seen at the ports
+   * - a beat on ``disp_*``
+     - taken in its cycle, and its entries are written or dropped and their
+       credits appear on ``credit_return`` in the same cycles as in a busy
+       channel, so the credit loop stays at seven cycles
+   * - a datagram on ``s_axis_*`` for the channel
+     - accepted and counted as for a busy channel, with ``s_axis_tready``
+       under the same rules and no word or credit lost
+   * - a write of ``CLEAR``
+     - the channel's ``WINDOW_DROPS``, ``CONCEALED`` and ``UNDERRUN`` read 0
+       as after a clear of a busy channel
+   * - a write of ``CTRL``, ``LEAD`` or ``UNLOCK_LIMIT``
+     - takes effect as given in section Register port, so a ``CTRL`` write
+       that sets ``ENABLE`` starts ``vidN_clk`` within 16 cycles, and ``LEAD``
+       and ``UNLOCK_LIMIT`` hold from the next lock
+   * - ``rst_video_n`` asserted and released
+     - as given in section Clocks and resets, and the channel locks at the
+       next row 0 once ``ENABLE`` is set
+   * - a register access or a datagram in the first cycle after a reset
+     - as given in section Clocks and resets
+
+In scan shift (``scan_en`` = 1) the gate is open on every edge.
+
+Top core clock gates
+--------------------
+
+Two more gates on ``clk_core`` stop the top's register block and credit
+counters while they have nothing to do. The skid buffer, parser, loss
+counters and dispatch registers are behind the ingress gate (plan, section
+Clocks and modes). The gates change nothing at the ports. Every request is
+acknowledged in the same cycle with the same ``reg_rdata``, every
+configuration change and ``CLEAR`` pulse reaches each partition in the same
+cycle, every credit is counted in the same cycle, and ``s_axis_tready``
+follows the same rules as with ``clk_core`` running into every register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Passes the ``clk_core`` edge that ends cycle n when
+   * - register gate (``u_register_gate``)
+     - the register block except its port capture registers, the
+       configuration, status, ``CLEAR`` and counter select routes to the
+       partitions and loss counters, and the loss counters' read register
+       and its return route
+     - in cycle n, n-1 or n-2 the captured ``reg_req`` is 1, an access is
+       in progress, or ``reg_ack`` is 1
+   * - credit gate (``u_credit_gate``)
+     - the four credit counters and their flags, and the credit return
+       registers in both repeaters
+     - in cycle n the parser holds a beat for dispatch, or a channel has
+       fewer than ``WQ_DEPTH`` credits
+
+Both gates also pass every edge while the top's core reset is asserted or
+its synchronizer has not yet released it, and every edge in scan shift
+(``scan_en`` = 1). These top registers stay on the free-running
+``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Because
+   * - the capture registers of ``reg_req``, ``reg_write``, ``reg_addr``
+       and ``reg_wdata``
+     - a request is taken on the first edge after it is raised
+   * - the ``stat_ready`` registers in the repeaters, and ``s_axis_tready``
+     - a partition raises ``stat_ready`` at the end of its coverage clear,
+       with no request and no credit out
+   * - the core reset synchronizer
+     - it follows the reset
+
+The register gate opens for the first edge after ``reg_req`` is captured and
+closes in the third cycle after ``reg_ack`` falls. The two cycles after the
+access let a write reach channel 3 over its three route stages when you drop
+``reg_req`` in the cycle in which you see ``reg_ack``. Between requests the
+status routes hold their last sample. The gate runs from the first cycle of
+each request, so a read of ``LOCKED``, ``STATUS``, ``WINDOW_DROPS`` or
+``CONCEALED`` returns the same value as with a free-running clock, as given
+in section Register port.
+
+The credit gate closes in the second cycle after the last credit of every
+channel has returned, unless the parser holds a beat. A partition must return
+a credit only for an entry that it holds (section Channel partition
+``depkt_channel``). A ``credit_return`` that is not 0 while every channel
+holds all ``WQ_DEPTH`` credits would be lost while the gate is closed, and the
+assertion ``credit_return_expected`` flags it in simulation.

@@ -564,14 +564,18 @@ def window():
 
 
 def gaps():
-    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate, unlock on out-of-window segments (DR-2)')
+    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate, unlock on out-of-window segments, then every opening of the partition core clock gate after thousands of idle cycles (DR-2)')
     generator = random.Random(1120)
     senders = [Sender(1, FORMAT_1080I, 0x900), Sender(2, FORMAT_720P, 0xA00), Sender(0, FORMAT_720P, 0xB00)]
+    short = Sender(3, FORMAT_720P, 0xC00)
     packets = [preamble(senders[0])]
     gapped = senders[0].send(1, row_plan(FORMAT_1080I, range(3), 600), 300)
     gapped += senders[1].send(1, block_plan(FORMAT_720P, range(4), 1260), 700)
     packets += gapped
-    packets += senders[2].send(1, row_plan(FORMAT_720P, range(4), 400), 1100)
+    plain = senders[2].send(1, row_plan(FORMAT_720P, range(4), 400), 1100)
+    packets += plain
+    late = row_end(FORMAT_720P, 1100, model.LEAD_RESET, 1) + 900
+    packets.append(senders[2].copy(plain[0], late, 'late, row 0'))
     for packet in gapped:
         count = (packet.sender.video.line_bytes + 100) // 8
         packet.gaps = [generator.randint(1, 20) if index == 0 or generator.random() < 0.1 else 0 for index in range(count)]
@@ -582,23 +586,98 @@ def gaps():
     for index in range(6):
         chunks = [(5, 300 + 3 * index + part, 100 * part, 10) for part in range(3)]
         packets.append(senders[1].packet(unlock_time + 10 * index, chunks, 'out of window'))
+
+    # Lock channel 3 with a LEAD too short for the field signal, so that it underruns
+    packets.append(short.packet(1500, [(1, 0, 0, 400)], 'row 0, LEAD below the field signal'))
+
+    # Wake the idle partition of channel 0, output off, with one datagram every gap.
+    # A first beat lost behind a closed gate keeps its credit, and nine wakes
+    # would then starve the channel's eight credits.
+    idle_start = 17000
+    gap = 2000
+    wakes = [idle_start + 2 * gap + 1000 + gap * index for index in range(9)]
+    for index, cycle in enumerate(wakes):
+        packets.append(senders[2].packet(cycle, [(2, 5 + index, 0, 400)], 'wakes an idle partition'))
+
+    # Enable channel 1 after the gap with LEAD and UNLOCK_LIMIT written while idle
+    lead = 1900
+    enable_one = wakes[2] + gap // 2
+    frame_one = enable_one + model.FLUSH_TIME + 700
+    packets += senders[0].send(2, row_plan(FORMAT_1080I, range(2), 1200), frame_one)
+    unlock_one = row_end(FORMAT_1080I, frame_one, lead, 1) + 600
+    for index in range(2):
+        chunks = [(6, 400 + index, 0, 10)]
+        packets.append(senders[0].packet(unlock_one + 30 * index, chunks, 'out of window, UNLOCK_LIMIT 2'))
+
+    # Reset the video domain after the gap, then enable channel 2 after another
+    video_reset = max(wakes[-1], unlock_one) + 2 * gap
+    enable_two = video_reset + 400 + gap
+    frame_two = enable_two + model.FLUSH_TIME + 700
+    packets += senders[1].send(3, row_plan(FORMAT_720P, range(2), 1100), frame_two)
+
+    # Reset the core domain after the gap, then send to channel 0 right after the coverage clear
+    core_reset = row_end(FORMAT_720P, frame_two, model.LEAD_RESET, 1) + 800 + 2 * gap
+    after_reset = core_reset + 1200
+    packets.append(senders[2].packet(after_reset, [(3, 9, 0, 40)], 'first after a reset, discarded'))
+    packets.append(senders[2].packet(after_reset + 200, [(3, 10, 0, 400)], 'after the core reset'))
     emit(run, packets)
 
     for sender in senders:
         enable(run, sender.channel, sender.video)
     write(run, model.register_address('UNLOCK_LIMIT', 2), 3)
+    enable(run, 3, FORMAT_720P, 600)
     run.command('wait', 600)
     run.command('stream')
-    run.command('wait_rows', 1, 3)
-    run.command('wait_stream')
-    run.command('wait', 300)
-    read(run, model.register_address('LOCKED'), 0x7)
+    run.command('wait', idle_start)
+    read(run, model.register_address('LOCKED'), 0xF)
     for sender in senders:
         read_counters(run, sender.channel)
+
+    # Turn every output off and leave the partitions idle
+    for channel, video in ((0, FORMAT_720P), (1, FORMAT_1080I), (2, FORMAT_720P), (3, FORMAT_720P)):
+        write(run, model.register_address('CTRL', channel), control(video, False))
+    run.command('wait', gap)
+
+    # CLEAR after the gap
+    read_counters(run, 0, ('WINDOW_DROPS',))
+    read_status(run, 3)
+    write(run, model.register_address('CLEAR'), 0x9)
+    read_counters(run, 0, ('WINDOW_DROPS', 'CONCEALED'))
+    read_status(run, 3)
+
+    # LEAD and UNLOCK_LIMIT written while idle, then ENABLE after the gap
+    write(run, model.register_address('LEAD', 1), lead)
+    write(run, model.register_address('UNLOCK_LIMIT', 1), 2)
+    run.command('wait', enable_one - idle_start - gap - 250)
+    write(run, model.register_address('CTRL', 1), control(FORMAT_1080I))
+    run.command('wait', int(unlock_one) + 300 - enable_one)
+    read(run, model.register_address('LOCKED'), 0xF)
+    read_counters(run, 0, ('RX_COUNT', 'LOST', 'EXPECTED'))
+    write(run, model.register_address('CTRL', 1), control(FORMAT_1080I, False))
+
+    # Video reset after the gap
+    run.command('wait', int(video_reset - unlock_one) - 400)
+    run.command('reset', 'video', model.RESET_MIN_VIDEO)
+    run.command('wait', int(enable_two - video_reset) - 60)
+    write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
+    shown = int(row_end(FORMAT_720P, frame_two, model.LEAD_RESET, 1)) + 800
+    run.command('wait', shown - int(enable_two))
+    read(run, model.register_address('LOCKED'), 0xF)
+    write(run, model.register_address('CTRL', 2), control(FORMAT_720P, False))
+
+    # Core reset after the gap, and a datagram right after the coverage clear
+    run.command('wait', int(core_reset) - shown - 30)
+    run.command('reset', 'core', model.RESET_MIN_VIDEO)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    read_counters(run, 0, ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'EXPECTED'))
+    read(run, model.register_address('LOCKED'), 0xF)
     run.command('end')
     run.check(1, 0, range(3))
     run.check(2, 0, range(3))
     run.check(0, 0, range(3))
+    run.check(1, 1, range(2))
+    run.check(2, 1, range(2))
     return run
 
 
@@ -670,7 +749,7 @@ def backpressure():
 
 
 def registers():
-    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, UNDERRUN, a video reset under a relock after an underrun, accesses in the first cycle after each reset (DR-5)')
+    run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, UNDERRUN, a video reset under a relock after an underrun, accesses in the first cycle after each reset, scan shift, and capture with a lock and a stopped-clock reset (DR-5)')
     sender = Sender(1, FORMAT_720P, 0xFFFFFFFE)
     other = Sender(2, FORMAT_720P, 0x6000)
     packets = [preamble(sender)]
@@ -780,9 +859,40 @@ def registers():
     run.command('shift', 64)
     read(run, model.register_address('SCRATCH'))
     read(run, model.register_address('LOCKED'), 0xF)
+
+    # Lock channel 0 in capture, then reset both domains with the clocks stopped inside a datagram
+    tester = Sender(0, FORMAT_1080I, 0x0000CA00)
+    run.command('capture', 1)
+    run.command('wait', 150)
+    write(run, model.register_address('CTRL', 0), control(FORMAT_1080I))
+    run.command('wait', model.FLUSH_TIME)
+    offer(run, tester, [(3, 100, 0, 40)])
+    offer(run, tester, [(3, 0, 0, 400)])
+    run.command('wait_stream')
+    run.command('wait', 200)
+    read(run, model.register_address('LOCKED'), 0xF)
+    read_status(run, 0)
+    offer(run, tester, [(3, 1, 0, 1200)])
+    run.command('wait', 40)
+    run.command('reset_stopped')
+    run.command('wait_stream')
+    run.command('wait', 120)
+    read(run, model.register_address('ID'))
+    read(run, model.register_address('LOCKED'), 0xF)
+    read(run, model.register_address('CTRL', 0))
+    run.command('capture', 0)
+    read(run, model.register_address('SCRATCH'))
+    read(run, model.register_address('LOCKED'), 0xF)
     run.command('end')
     run.check(2, 1, [1])
     return run
+
+
+def offer(run, sender, chunks):
+    # Offer one datagram beat by beat from the script, outside the stream
+    data = sender.datagram(sender.take_sequence(), chunks)
+    for keep, word, last in model.datagram_beats(data):
+        run.command('offer', sender.channel, 1 if last else 0, keep, word)
 
 
 def reset_alone():
@@ -926,6 +1036,8 @@ def script_line(command):
         return 'write %03x %08x' % (command[1], command[2])
     if word == 'read':
         return 'read %03x %08x %08x' % (command[1], command[2], command[3])
+    if word == 'offer':
+        return 'offer %d %d %02x %016x' % command[1:]
     return ' '.join(str(item) for item in command)
 
 

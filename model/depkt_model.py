@@ -665,6 +665,9 @@ def script_events(run, times):
             # A scan shift ends with both resets at their minimum length
             shifted = (start[0] + int(command[1]) + SHIFT_SETTLE, start[1] + int(command[1]) + SHIFT_SETTLE + 2)
             resets.append(('both', shifted, end, position))
+        elif command[0] in ('capture', 'reset_stopped'):
+            # Entering and leaving capture and a stopped-clock reset all reset both domains
+            resets.append(('both', start, end, position))
         elif command[0] == 'stream':
             stream_start = start
     return writes, resets, stream_start
@@ -1083,6 +1086,14 @@ def command_length(command, cursor, prediction):
     if word == 'shift':
         length = int(command[1]) + SHIFT_SETTLE + RESET_MIN_VIDEO * VIDEO_CYCLE
         return (cursor[0] + length + RESET_RELEASE[0], cursor[1] + length + RESET_RELEASE[1] + 4)
+    if word == 'capture':
+        length = SHIFT_SETTLE if int(command[1]) else 1 + RESET_MIN_VIDEO * VIDEO_CYCLE
+        return (cursor[0] + length + RESET_RELEASE[0], cursor[1] + length + RESET_RELEASE[1] + 4)
+    if word == 'reset_stopped':
+        # No clk_core edge passes while the clocks are stopped
+        return (cursor[0] + 1, cursor[1] + 3)
+    if word == 'offer':
+        return cursor
     if word == 'wait_stream':
         last = prediction.accept[-1] if prediction.accept else (0.0, 0.0)
         return (max(cursor[0], last[0]), max(cursor[1], last[1]) + 1)
@@ -1120,12 +1131,122 @@ def schedule_script(run, prediction):
     return times
 
 
+class CaptureChannel:
+    def __init__(self):
+        self.control = 0
+        self.enabled_at = None
+        self.locked_at = None
+
+
+def capture_reads(run, times):
+    # Resolve the reads of LOCKED and STATUS in capture, where every video domain
+    # runs on clk_core and the offered datagrams are not part of the stream
+    values = {}
+    channels = [CaptureChannel() for _ in range(4)]
+    inside = False
+    queued = []
+    beats = []
+    offered_at = None
+    reset_end = None
+    discard = True
+
+    def reset(end):
+        nonlocal channels, discard, reset_end
+        channels = [CaptureChannel() for _ in range(4)]
+        discard = True
+        reset_end = end
+
+    def accept(datagram, accepted):
+        # Take one datagram as the block sees it after its reset
+        nonlocal discard
+        data, offered, dest = datagram
+        if discard:
+            discard = False
+            return
+        if offered[0] < reset_end[0] + READY_CLEAR + MARGIN:
+            raise ModelError('%s: capture datagram offered before the coverage clear ends' % run.name)
+        state = channels[dest]
+        parsed = parse_datagram(data)
+        video = FORMATS[(state.control >> 1) & 1]
+        for field, row, _, _, _ in parsed.segments:
+            number = video.join(field, row)
+            if state.locked_at is None and state.control & 1 and number == 0:
+                if offered[0] < state.enabled_at[0] + FLUSH_TIME:
+                    raise ModelError('%s: capture lock too close to the ENABLE write' % run.name)
+                state.locked_at = accepted
+            elif state.locked_at is not None and number not in (0, 1):
+                raise ModelError('%s: capture predicts rows 0 and 1 only' % run.name)
+
+    for position, (command, (start, end)) in enumerate(zip(run.script, times)):
+        word = command[0]
+        if word == 'capture':
+            inside = bool(int(command[1]))
+            reset(end)
+            if queued or beats:
+                raise ModelError('%s: capture starts or ends with datagrams still offered' % run.name)
+            continue
+        if not inside:
+            continue
+        if word == 'reset_stopped':
+            # The reset must cut the one datagram in flight, whose tail is then discarded
+            if beats or len(queued) != 1 or len(queued[0][0]) < start[1] - queued[0][1][1] + MARGIN:
+                raise ModelError('%s: a stopped-clock reset must fall inside one long datagram' % run.name)
+            queued = []
+            reset(end)
+        elif word == 'offer':
+            if not beats:
+                offered_at = start
+            beats.append((command[3], command[4], command[2]))
+            if command[2]:
+                queued.append((beats, offered_at, command[1]))
+                beats = []
+        elif word == 'wait_stream':
+            for datagram in queued:
+                accept(datagram, end)
+            queued = []
+        elif word == 'write':
+            name, channel = decode_address(command[1])
+            if name == 'CTRL':
+                channels[channel].control = command[2] & 3
+                channels[channel].enabled_at = end
+        elif word == 'read':
+            name, channel = decode_address(command[1])
+            if name not in ('LOCKED', 'STATUS'):
+                continue
+            value = 0
+            for index in ([channel] if name == 'STATUS' else range(4)):
+                state = channels[index]
+                if state.locked_at is None:
+                    continue
+                if start[0] < state.locked_at[0] + LOCK_LATENCY[1] + MARGIN:
+                    raise ModelError('%s: capture read of %s too close to the lock' % (run.name, name))
+                if start[1] > state.locked_at[1] + LEAD_SUPPORTED - MARGIN:
+                    raise ModelError('%s: capture read of %s may meet an underrun' % (run.name, name))
+                value |= 1 if name == 'STATUS' else 1 << index
+            values[position] = value
+    return values
+
+
 def check_script(run, prediction, times):
     # Verify waits and resolve every read
     resolved = []
     prediction.commands = run.script
+    captured = capture_reads(run, times)
+    inside = False
     for position, (command, (start, end)) in enumerate(zip(run.script, times)):
         word = command[0]
+        if word == 'capture':
+            inside = bool(int(command[1]))
+        if inside and word == 'read':
+            name, _ = decode_address(command[1])
+            if position in captured:
+                value = captured[position]
+            elif name in ('ID', 'SCRATCH', 'CTRL', 'LEAD', 'UNLOCK_LIMIT') or command[1] & 0xFFC == 0x008:
+                value, _ = register_value(prediction, command[1], (start[0], end[1]), command[2], position)
+            else:
+                raise ModelError('%s: the model does not predict %s in capture' % (run.name, name))
+            resolved.append(('read', command[1], value & command[2], command[2]))
+            continue
         if word == 'wait_rows':
             channel, count = int(command[1]), int(command[2])
             lines = sorted(prediction.channels[channel].lines, key=lambda item: item[0][0])
@@ -1194,7 +1315,7 @@ def config_value(prediction, channel, name, position):
     for index, command in enumerate(prediction.commands[:position]):
         if command[0] == 'write' and command[1] & 0xFFC == address:
             value = command[2] & CONFIG_MASK[name]
-        elif (command[0] == 'reset' and command[1] in ('core', 'both')) or command[0] == 'shift':
+        elif (command[0] == 'reset' and command[1] in ('core', 'both')) or command[0] in ('shift', 'capture', 'reset_stopped'):
             value = CONFIG_RESET[name]
     return value, True
 

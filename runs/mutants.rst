@@ -361,3 +361,235 @@ The bar of 26 of 30 over all modules is not met, and ``signoff/pending``
 has no row for the partition's mutants yet, so its run fails on this check
 instead of staying open. No proof of mutants 18, 24 and 31 was attempted
 outside ``signoff``. The changed cases were not run on a gate netlist.
+
+Capture, stopped-clock reset and idle gate runs
+===============================================
+
+The interface specification gained a section Test mode, which says what the
+ports show in scan shift and in capture (``test_mode`` high, ``scan_en``
+low), and the bench was given runs that check it. The same round added the
+tests of the section Partition core clock gate. Both levels' mutants were
+then run again on the RTL of commit ``aff6845``, which adds the partition's
+core clock gate, each from the project's root into its own folder under
+``build/``:
+
+.. code-block:: text
+
+   signoff run signoff/depkt.toml --only design,bench,mutants --out OUT -j 4
+   signoff run signoff/depkt_channel.toml --only design,bench,mutants --out OUT -j 4
+
+The check ``lock`` was left out of these two runs. The same runs with
+``lock``, made on the RTL just before the coverage store's registered queue
+head, passed ``lock`` and gave the same draws and verdicts.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Before
+     - After
+     - Bar
+   * - top, all modules
+     - 23 of 30 (3 proved equivalent)
+     - 23 of 30 (3 proved equivalent)
+     - 26
+   * - top, control logic
+     - 17 of 20 (1 proved equivalent)
+     - 17 of 20 (1 proved equivalent)
+     - 14
+   * - partition, all modules
+     - 23 of 30 (1 proved equivalent, 1 set aside)
+     - 25 of 30 (1 proved equivalent, 1 set aside)
+     - 26
+   * - partition, control logic
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 480 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+   OPEN  mutants      1 of 2 items passed, 230 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   15,all,caught,test=registers,rtl/lib/clock_mux.sv:10: ... stuck at 1 at pin A1 of u_video_mux.u_cell
+   18,all,caught,test=registers,rtl/channel/pgroup_aligner.sv:282: u_aligner.part_valid is never reset
+
+The top's draw over all modules is unchanged. The core clock gate changed
+three mutants of the partition's draw: the unlock limit bit, the set queue's
+read index and
+the chain register set before any segment start left it, and the gate's
+enable register stuck at 0 (caught by ``idle``), ``flush_needed`` stuck at 1
+(caught by ``burst``) and the gate's hold on ``stat_ready`` (a survivor)
+came in. The two mutants that the capture runs were written for are caught,
+and both pass with the cases of the previous commit. Mutant 15 leaves the
+partition's video registers without a clock in test mode, so channel 0 never
+locks in capture (``register_read: 004 read 00000000, expected 00000001``).
+Mutant 18 keeps ``part_valid`` through a reset with the clocks stopped, so a
+credit comes back that was never taken, which fails the credit assertion of
+the dispatch (``Assertion failed in depkt_tb.dut.u_dispatch.credit_limit``).
+Both bars over all modules are still missed.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mutant
+     - Change
+     - Answer
+   * - top, 7
+     - channel 2's drained flag set at once on an unlock
+     - changes no output, for the reason given above. No proof.
+   * - top, 10
+     - the clock of one prefetch entry gate in channel 0's reader inverted
+     - changes no output, for the reason given above. No proof.
+   * - top, 11
+     - bit 24 of channel 2's ``RX_COUNT`` lost while no datagram ends
+     - needs 2\ :sup:`24` datagrams, about 140 ms of simulated time. It is
+       not equivalent, so no proof can replace it.
+   * - top, 13
+     - bit 0 of channel 1's enable history left out of its output gate enable
+     - left free by the specification, for the reason given above. A rule
+       that a stopped ``vidN_clk`` starts again only after ``ENABLE`` rises
+       or a reset ends would make it testable.
+   * - top, 14
+     - the west dispatch repeater loads data in cycles without a valid beat
+     - changes no output. Proved for the aligner, the only reader of
+       ``disp_data`` to ``disp_offset`` (``aligner_quiet`` below).
+   * - top, 19
+     - the first stage of channel 3's video reset synchronizer never reset
+     - left free by the specification, for the reason given above. Capture
+       bypasses the synchronizer, so it cannot show it either.
+   * - top, 32
+     - lane 7 left out of the test for a useful beat in channel 0's aligner
+     - no such beat at the ports. Proved for the parser
+       (``parser_lanes`` below), whose beats the dispatch passes on unchanged.
+   * - partition, 1
+     - the coverage store writes its merged bits whenever the port is free
+     - left free by the specification, for the reason given above.
+   * - partition, 23
+     - bank 1's read capture register loads whenever the reader has no
+       write-back pending
+     - changes no output, for the reason given above. No proof.
+   * - partition, 24
+     - the partition's core reset no longer bypasses its synchronizer when
+       ``test_mode`` is high
+     - in capture the partition's core domain leaves reset two ``clk_core``
+       edges after the top. No port shows which edge: ``s_axis_tready``
+       rises two cycles later, inside the 100 cycles allowed, and the
+       capture runs pass with it.
+   * - partition, 30
+     - ``stat_ready`` left out of the channel's busy signal for the core gate
+     - changes no output. The gate is held open for one edge after the last
+       cycle in which the coverage clear runs, and that edge sets
+       ``stat_ready``, so the term only opens one edge on which no register
+       changes. No proof.
+   * - partition, 31
+     - the reader's urgent request never raised
+     - not reachable at the ports, for the reason given above. No proof.
+
+Proofs
+------
+
+The proofs are in ``tb/formal``. Each is run from that folder with SBY, and
+each has a cover task that shows the checked beats are reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Claim
+     - Engine and result
+   * - ``parser_lanes.sby`` task ``prove``
+     - every beat that the parser sends without a segment start holds lane
+       0 or no lane, and no such beat of a channel comes before that
+       channel's first segment start since reset. The word stream starts at
+       a datagram after reset, as the skid buffer's discard makes it, and
+       holds ``tdest`` through each datagram.
+     - ``abc pdr``, PASS in under a second
+   * - ``aligner_quiet.sby`` task ``kind``
+     - two aligners with the same inputs, except that ``disp_data`` to
+       ``disp_offset`` are free in cycles without ``disp_valid``, give the
+       same ``entry_push``, ``entry_drop``, ``window_drop``,
+       ``lock_candidate``, ``segment_start`` and ``busy`` in every cycle,
+       the same entry with each push and the same ``segment_in_window``
+       with each segment start. The root and write gates open at least
+       while the aligner is busy, as the partition opens them, and the
+       aligner's beat buffer assertion is taken as an assumption, since
+       every bench run checks it.
+     - ``smtbmc z3``, k-induction at depth 8 with invariants on the state
+       that the outputs read, PASS in 23 s. The task ``prove`` (``abc
+       pdr``) passed with the same invariants in 8 minutes, and was
+       undecided after 25 minutes without them.
+
+``parser_lanes`` was seen to fail on a scratch parser whose first lane
+follows a data bit (``failed assertion ... step 5``), and ``aligner_quiet``
+on a scratch aligner that takes a beat from ``in_keep`` alone (``failed
+assertion ... step 9``). Neither proof covers a 64-bit sum.
+
+Bench changes
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - script commands ``capture 1``, ``capture 0``, ``reset_stopped`` and
+       ``offer``, and separate enables for the port checks and the video
+       checks
+     - capture with the video checks off and the port checks on, a reset of
+       both domains with every clock stopped, and datagrams offered from the
+       script outside the stream
+   * - ``registers`` ends in capture: channel 0 locks on a datagram of row
+       0, then both resets are pulsed with the clocks stopped inside a
+       datagram of 1,200 bytes
+     - catches mutants 15 and 18, and checks the section Test mode
+   * - ``gaps`` goes on after its traffic with every output off and each
+       partition's core gate closed for 2,000 cycles at a time: ``CLEAR``,
+       ``LEAD`` and ``UNLOCK_LIMIT`` written while idle and then ``ENABLE``,
+       nine datagrams that each wake the partition of an output-off channel,
+       a video reset and a core reset, each followed by traffic and
+       compared with the model
+     - checks every opening condition of the section Partition core clock
+       gate, and that no port behaviour changes
+   * - the model predicts ``LOCKED`` and ``STATUS`` in capture
+     - the lock in capture is read from registers
+
+The capture checks were seen to fail: the lock on mutant 15, the credit
+count on mutant 18, the check that an enabled channel's ``vidN_clk`` runs in
+capture on mutant 21 of the top in a scratch copy of ``registers`` whose
+scan shift was replaced by a reset (``test_mode_clock: vid0_clk never rose
+in capture with ENABLE at 1``), and the stopped-clock output check in a
+scratch copy of the bench that checks before asserting the resets
+(``stopped_reset_outputs: s_axis_tready 1 reg_ack 0 with the clocks
+stopped``). The idle gate runs were seen to fail on scratch copies of the
+partition: without ``disp_valid`` in the gate's enable the first beat after
+each gap is lost with its credit, and the ninth wake starves channel 0
+(``dr4_ready_stall: s_axis_tready low for 256 cycles with a beat offered``).
+Without ``cfg_clear`` in it the clear is lost (``register_read: 120 read
+00000033, expected 00000000``). Both pass with the cases of the previous
+commit.
+
+Every run ends with ``BENCH PASS`` at both levels. The twelve runs take
+5.4 s of CPU time together, against 4.3 s before, and ``gaps`` is the
+longest at 515 us of simulated time. On the RTL of ``aff6845`` coverage is
+99.648% of lines and 98.718% of branches at the top and 99.437% and 98.599%
+at the partition, against 99.643% and 98.689%, and 99.425% and 98.551%,
+before this change.
+
+Not done
+--------
+
+The bars of 26 over all modules are missed at both levels, so both rows in
+``signoff/pending`` stay, with the survivors above. Top mutants 7 and 10 and
+partition mutants 23 and 30 rest on the reasoning in the table, with no
+proof. The idle gate runs do not catch a gate enable without its video reset
+terms, which changes nothing that these runs show, because ``ENABLE`` opens
+the gate before any lock. The capture and stopped-clock sequences were not
+run on a gate netlist, and ``field2`` was not run again.

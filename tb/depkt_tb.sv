@@ -14,6 +14,8 @@ module depkt_tb;
   localparam int ROW_TIMEOUT_LINES = 8;
   localparam int SHIFT_SETTLE_CYCLES = 2;
   localparam real SHIFT_EDGE_TOLERANCE = 1.0;
+  localparam real STOPPED_SETTLE_NS = 20.0;
+  localparam logic [19:0] BLANK = 20'h10200;
   localparam logic [31:0] ID_VALUE = 32'h4450_4B54;
   localparam logic [15:0] LEAD_RESET = 16'd2420;
 
@@ -90,6 +92,7 @@ module depkt_tb;
   int blocks_open [4];
   logic settled;
   logic judge = 1'b0;
+  logic video_judge = 1'b0;
 
   string test_name = "";
   int watchdog_cycles = WATCHDOG_CYCLES;
@@ -97,10 +100,15 @@ module depkt_tb;
   int reset_count = 0;
   logic [15:0] scan_pattern = 16'hACE1;
 
-  // forwarded clock edges counted in scan shift
+  // forwarded clock edges counted in scan shift and capture
   bit shift_counting = 1'b0;
+  bit capture_counting = 1'b0;
   int shift_edges [4] = '{0, 0, 0, 0};
+  bit capture_enabled [4] = '{0, 0, 0, 0};
   real core_edge_time = 0.0;
+
+  // clocks held low for a reset in capture
+  bit clocks_stopped = 1'b0;
 
   depkt dut (
     .clk_core      (clk_core),
@@ -168,7 +176,7 @@ module depkt_tb;
     .format        (format_setting[0]),
     .lead          (lead_setting[0]),
     .core_period   (core_period),
-    .judge         (judge),
+    .judge         (video_judge),
     .rows_played   (rows_played[0]),
     .blocks_open   (blocks_open[0])
   );
@@ -189,7 +197,7 @@ module depkt_tb;
     .format        (format_setting[1]),
     .lead          (lead_setting[1]),
     .core_period   (core_period),
-    .judge         (judge),
+    .judge         (video_judge),
     .rows_played   (rows_played[1]),
     .blocks_open   (blocks_open[1])
   );
@@ -210,7 +218,7 @@ module depkt_tb;
     .format        (format_setting[2]),
     .lead          (lead_setting[2]),
     .core_period   (core_period),
-    .judge         (judge),
+    .judge         (video_judge),
     .rows_played   (rows_played[2]),
     .blocks_open   (blocks_open[2])
   );
@@ -231,7 +239,7 @@ module depkt_tb;
     .format        (format_setting[3]),
     .lead          (lead_setting[3]),
     .core_period   (core_period),
-    .judge         (judge),
+    .judge         (video_judge),
     .rows_played   (rows_played[3]),
     .blocks_open   (blocks_open[3])
   );
@@ -247,30 +255,39 @@ module depkt_tb;
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.333;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (!clocks_stopped || clk_core)
+        clk_core = ~clk_core;
+    end
   end
 
   // Generate the video clock, offset from the core clock
   initial begin : video_clock
     #(2.9);
-    forever #(VIDEO_PERIOD / 2.0) clk_video = ~clk_video;
+    forever begin
+      #(VIDEO_PERIOD / 2.0);
+      if (!clocks_stopped || clk_video)
+        clk_video = ~clk_video;
+    end
   end
 
   // Note the time of each core clock edge
   always @(posedge clk_core)
     core_edge_time = $realtime;
 
-  // Count forwarded clock edges in scan shift, each on a clk_core edge
+  // Count forwarded clock edges in scan shift and capture, each on a clk_core edge
   task automatic shift_edge(input int channel);
     real offset;
-    if (!shift_counting)
+    if (!shift_counting && !capture_counting)
       return;
 
     // Measure from the nearest core edge, since both edges can fall in one time step
     offset = $realtime - core_edge_time;
     offset = offset - core_period * $floor(offset / core_period + 0.5);
     if (offset > SHIFT_EDGE_TOLERANCE || offset < -SHIFT_EDGE_TOLERANCE)
-      fail($sformatf("shift_clock: vid%0d_clk rises %0.3f ns from a clk_core edge in scan shift", channel, offset));
+      fail($sformatf("test_mode_clock: vid%0d_clk rises %0.3f ns from a clk_core edge in %s", channel, offset,
+                     shift_counting ? "scan shift" : "capture"));
     shift_edges[channel]++;
   endtask
 
@@ -323,6 +340,8 @@ module depkt_tb;
     if (address[7:2] == 6'h00) begin
       enable_setting[channel] = data[0];
       format_setting[channel] = data[1];
+      if (capture_counting && data[0])
+        capture_enabled[channel] = 1'b1;
     end else if (address[7:2] == 6'h01) begin
       lead_setting[channel] = data[15:0];
     end
@@ -373,8 +392,9 @@ module depkt_tb;
       "wait": return "d";
       "wait_rows": return "dd";
       "reset": return "wd";
-      "shift": return "d";
-      "stream", "wait_stream", "figures", "end": return "";
+      "shift", "capture": return "d";
+      "offer": return "ddhx";
+      "stream", "wait_stream", "reset_stopped", "figures", "end": return "";
       default: return "?";
     endcase
   endfunction
@@ -387,6 +407,8 @@ module depkt_tb;
       if (shape[index] == "h" && !bench_text::is_hex(words[index + 1], 8))
         return 1'b0;
       if (shape[index] == "d" && !bench_text::is_decimal(words[index + 1]))
+        return 1'b0;
+      if (shape[index] == "x" && !bench_text::is_hex(words[index + 1], 16))
         return 1'b0;
     end
     return 1'b1;
@@ -502,10 +524,13 @@ module depkt_tb;
       rst_video_n = 1'b0;
     $display("reset %s asserted for %0d clk_video cycles, %0.3f ns", which, cycles, $realtime);
 
-    // Resume the output checks that a scan shift stopped, once the reset has settled
-    if (!judge)
+    // Resume the output checks that test mode stopped, once the reset has settled
+    if (!judge || !video_judge)
       fork
-        #(RESET_SETTLE_CYCLES * VIDEO_PERIOD) judge = 1'b1;
+        #(RESET_SETTLE_CYCLES * VIDEO_PERIOD) begin
+          judge = 1'b1;
+          video_judge = 1'b1;
+        end
       join_none
 
     // Raise a read of ID during a core reset and hold it across the release
@@ -538,7 +563,10 @@ module depkt_tb;
   task automatic scan_shift(input int cycles);
     if (cycles < 1)
       fail("case asks for a scan shift of no cycles");
+    if (test_mode)
+      fail("case asks for a scan shift in capture");
     judge = 1'b0;
+    video_judge = 1'b0;
     next_cycle();
     rst_core_n = 1'b0;
     rst_video_n = 1'b0;
@@ -566,6 +594,89 @@ module depkt_tb;
         fail($sformatf("dr7_shift_clock: vid%0d_clk rose %0d times in %0d clk_core cycles of scan shift", channel, shift_edges[channel], cycles));
     $display("shift: every vidN_clk rose %0d times, %0.3f ns", cycles, $realtime);
     apply_reset("both", RESET_MIN_CYCLES);
+  endtask
+
+  // Enter capture with both resets held, because every video tree changes its clock
+  task automatic capture_begin();
+    if (test_mode)
+      fail("case enters capture twice");
+    video_judge = 1'b0;
+    next_cycle();
+    rst_core_n = 1'b0;
+    rst_video_n = 1'b0;
+    clear_settings();
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    for (int channel = 0; channel < 4; channel++) begin
+      shift_edges[channel] = 0;
+      capture_enabled[channel] = 1'b0;
+    end
+    repeat (SHIFT_SETTLE_CYCLES) next_cycle();
+    capture_counting = 1'b1;
+    rst_core_n = 1'b1;
+    rst_video_n = 1'b1;
+    $display("capture: test_mode high, scan_en low, resets released, %0.3f ns", $realtime);
+  endtask
+
+  // Leave capture through a reset of both domains at minimum length
+  task automatic capture_end();
+    if (!test_mode)
+      fail("case leaves capture without entering it");
+    next_cycle();
+    rst_core_n = 1'b0;
+    rst_video_n = 1'b0;
+    capture_counting = 1'b0;
+    test_mode = 1'b0;
+
+    // test_mode_clock: an enabled channel's vidN_clk runs on clk_core, the others stay low
+    for (int channel = 0; channel < 4; channel++) begin
+      if (capture_enabled[channel] && shift_edges[channel] == 0)
+        fail($sformatf("test_mode_clock: vid%0d_clk never rose in capture with ENABLE at 1", channel));
+      if (!capture_enabled[channel] && shift_edges[channel] != 0)
+        fail($sformatf("test_mode_clock: vid%0d_clk rose %0d times in capture with ENABLE at 0", channel, shift_edges[channel]));
+    end
+    $display("capture: vidN_clk rose %0d %0d %0d %0d times, %0.3f ns", shift_edges[0], shift_edges[1], shift_edges[2], shift_edges[3], $realtime);
+    apply_reset("both", RESET_MIN_CYCLES);
+  endtask
+
+  // Pulse both resets in capture with every clock stopped low
+  task automatic reset_stopped();
+    if (!test_mode)
+      fail("case stops the clocks outside capture");
+    next_cycle();
+    clocks_stopped = 1'b1;
+    @(negedge clk_core);
+    #(STOPPED_SETTLE_NS);
+    rst_core_n = 1'b0;
+    rst_video_n = 1'b0;
+    clear_settings();
+    $display("reset_stopped: both resets asserted with the clocks stopped, %0.3f ns", $realtime);
+    #(STOPPED_SETTLE_NS);
+
+    // stopped_reset_outputs: a reset in capture acts without a clock edge
+    if (s_axis_tready !== 1'b0 || reg_ack !== 1'b0)
+      fail($sformatf("stopped_reset_outputs: s_axis_tready %b reg_ack %b with the clocks stopped", s_axis_tready, reg_ack));
+    if ({vid0_clk, vid1_clk, vid2_clk, vid3_clk} !== 4'b0000)
+      fail($sformatf("stopped_reset_outputs: vidN_clk %b%b%b%b with the clocks stopped", vid3_clk, vid2_clk, vid1_clk, vid0_clk));
+    if (vid0_data !== BLANK || vid1_data !== BLANK || vid2_data !== BLANK || vid3_data !== BLANK)
+      fail($sformatf("stopped_reset_outputs: vidN_data %05h %05h %05h %05h with the clocks stopped", vid0_data, vid1_data, vid2_data, vid3_data));
+    rst_core_n = 1'b1;
+    rst_video_n = 1'b1;
+    #(STOPPED_SETTLE_NS);
+    clocks_stopped = 1'b0;
+    $display("reset_stopped: resets released, clocks restarted, %0.3f ns", $realtime);
+  endtask
+
+  // Queue one beat behind any that the stream still holds
+  task automatic offer_beat(input int dest, input int last, input logic [7:0] keep, input logic [63:0] data);
+    if (dest > 3 || last > 1)
+      fail("case offers a beat with a bad tdest or tlast");
+    if (!playing) begin
+      stream_start = core_cycle;
+      playing = 1'b1;
+    end
+    stream_cycle.push_back(core_cycle - stream_start);
+    stream_beat.push_back({dest[1:0], last[0], keep, data});
   endtask
 
   // Print the rate figures of the stream so far
@@ -682,6 +793,7 @@ module depkt_tb;
     rst_video_n = 1'b0;
     #(RESET_SETTLE_CYCLES * VIDEO_PERIOD);
     judge = 1'b1;
+    video_judge = 1'b1;
     #((INITIAL_RESET_CYCLES - RESET_SETTLE_CYCLES) * VIDEO_PERIOD);
     rst_core_n = 1'b1;
     rst_video_n = 1'b1;
@@ -738,6 +850,18 @@ module depkt_tb;
 
       end else if (command == "shift") begin
         scan_shift(words[1].atoi());
+
+      end else if (command == "capture") begin
+        if (words[1].atoi() != 0)
+          capture_begin();
+        else
+          capture_end();
+
+      end else if (command == "reset_stopped") begin
+        reset_stopped();
+
+      end else if (command == "offer") begin
+        offer_beat(words[1].atoi(), words[2].atoi(), hex_value(words[3])[7:0], hex_value(words[4]));
 
       end else if (command == "figures") begin
         print_figures();
