@@ -175,3 +175,161 @@ Not run
 - The idle power ratio on a layout with clock trees and sign-off parasitics.
 - Mutants at either level, the scan shift simulation and the flat timing
   script.
+
+Top core clock gates
+====================
+
+Reason
+------
+
+With the partition's root gate in, the estimate still missed 15%: 13.289 mW
+idle against 69.242 mW, 19.19%. Of the idle power, 7.8 mW came from the
+top's core registers outside the ingress gate, which ran on the ungated
+``clk_core`` (697 of 2,815 clocked in the idle window), and 5.1 mW from the
+partitions' free-running registers. This report is the reason for the
+second change after the freeze (plan, section RTL freeze).
+
+Change
+------
+
+``depkt`` gets two more root gates on ``clk_core``, both through the
+``clock_gate`` wrapper with the test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable
+   * - ``u_register_gate``
+     - ``config_regs`` except the port capture registers, every
+       ``register_pipeline`` (configuration, status, ``CLEAR``, counter
+       select and counter data routes), the loss counters' ``read_data``
+     - captured request, ``busy`` or ``reg_ack``, or either of two history
+       flip-flops of that term, or core reset
+   * - ``u_credit_gate``
+     - the credit counters with ``credit_one``, ``credit_two`` and a new
+       ``credit_spent`` flag per channel, and ``credit_returned`` in both
+       repeaters
+     - the parser's ``beat_valid``, any ``credit_spent``, or core reset
+
+Both enables are ORs of flip-flops and read no port, because a root gate's
+clock pin can lead its registers by 2 ns. The status routes now hold a
+sample between requests. A read still returns the same value, because the
+register gate runs from the first cycle of each request and a route of N
+stages needs only the N edges before the read. The history keeps the gate
+open until a write has crossed the three stages to channel 3 when the master
+drops ``reg_req`` in the cycle in which it sees ``reg_ack``. The
+``stat_ready`` registers and ``s_axis_tready`` stay on ``clk_core``, because
+a partition raises ``stat_ready`` after its coverage clear with no request
+or credit out. A new assertion, ``credit_return_expected``, flags a credit
+that returns while every channel holds all its credits, which the closed
+gate would lose. The rules are in the interface specification (section Top
+core clock gates).
+
+Yosys (``read_slang``, ``proc``, ``flatten``) on the top RTL counts the core
+flip-flops by clock net. Before the change 702 were on ``clk_core`` and 1,534
+on the ingress gate. After it, 51 are on ``clk_core`` (the 44 port capture
+registers, the 4 ``stat_ready`` registers, ``s_axis_tready`` and the 2 reset
+synchronizer stages), 621 on the register gate and 36 on the credit gate.
+ORFS synthesis gives 14,477 cells against 14,505 before, with 2,923
+flip-flops against 2,917 and 7 clock gates against 5. The partition is
+unchanged.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``signoff run signoff/depkt.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items, ``burst`` 4,088 cycles for 4,088 words
+   * - ``signoff run signoff/depkt_channel.toml --only lock,design,bench``
+     - PASS, 16 of 16 bench items
+   * - ``signoff run signoff/depkt.toml --only coverage``
+     - PASS, lines 99.65%, branches 98.73%
+   * - ``scripts/reset_sim.sh`` on the new RTL
+     - FAIL before simulating, on the old RTL too: Icarus cannot parse the
+       ``|->`` property at line 278 of ``coverage_store.sv``. With that one
+       property written as ``!a || b`` in a copy, PASS on both
+   * - twelve bench runs on the old and the new RTL, the top's outputs and
+       every partition port sampled in every cycle of either clock
+     - identical in every run
+
+The last two comparisons were one-off runs and are not part of the
+repository. In the ``idle`` run the register gate was closed in 8,057 of
+8,357 core cycles and the credit gate in 8,290. In the ``workload`` run the
+figures were 17,476 and 8,623 of 17,875. Two faulty copies showed what the
+comparison catches. With the credit gate's enable left without
+``credit_spent``, returned credits were lost, 11 of the 12 runs differed and
+stopped on ``credit_return_expected`` (``Assertion failed in
+...u_dispatch.credit_return_expected``), and only ``idle`` matched. With the
+history taken out of the register gate's enable, all 12 runs were identical,
+because the bench drops ``reg_req`` one cycle after it samples ``reg_ack``.
+That case is a gap in the bench. A short directed simulation with a master
+that drops ``reg_req`` in the cycle in which it sees ``reg_ack`` (writes of
+``LEAD``, ``UNLOCK_LIMIT``, ``CTRL`` and ``CLEAR`` to every channel, and reads
+of ``STATUS``, ``LOCKED`` and ``WINDOW_DROPS``) gave the same 1,267 cycles on
+the old and the new RTL, and the copy without the history held channel 3's
+``cfg_lead`` at its old value (2,420 for 1,003) for 22 cycles, until the
+next request.
+
+The idle power ratio was measured as for the partition's gate, with
+``scripts/idle_power.sh --estimated`` on ORFS netlists of both levels without
+parasitics or clock trees, at the typical corner. Both runs used the same
+partition netlist and the same bench. The bench had changed since the
+partition's runs above, so the workload figure before this change is
+70.004 mW, not 69.242 mW. Every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Before
+     - After
+   * - idle, standard cells
+     - 13.289
+     - 4.548
+   * - workload, standard cells
+     - 70.004
+     - 61.508
+   * - idle over full load
+     - 18.98%
+     - 7.39%
+   * - idle, top core registers
+     - 7.801 (697 of 2,815 clocked)
+     - 0.444 (51 of 2,821 clocked)
+   * - idle, partition core registers
+     - 5.062 (452 of 17,796 clocked)
+     - 3.681 (452 of 17,796 clocked)
+   * - workload, top core registers
+     - 28.150
+     - 20.945
+
+.. code-block:: text
+
+   root gates that passed no edge             idle     workload
+   top, core                                3 of 3       1 of 3
+   idle over full load, standard cells: 7.39% (limit 15%)
+   IDLE POWER PASS
+
+In the workload window the register gate passed no edge, because no request
+falls in it, and the credit gate passed 67.28% of the edges. The workload
+power therefore also fell, by 8.5 mW. The partition registers' idle figure
+moved from 5.06 to 3.68 mW with the same 452 registers clocked and the same
+partition netlist. That comes from the top's clock net, whose load and thus
+slew changed without a tree, and shows how loosely these estimates hold.
+
+Not run
+-------
+
+- The physical flow and every sign-off check that needs its netlists. The
+  flow's settings split only the ingress gate, so the two new gates stay
+  whole, and the timing of their enables against a 2 ns lead is not
+  measured.
+- The idle power ratio on a layout with clock trees and sign-off
+  parasitics.
+- Mutants, the scan shift simulation and the crossings check. The register
+  gate's history is not covered by the bench, so a mutant there can survive.

@@ -2,6 +2,7 @@
 
 module config_regs (
   input  logic             clk,
+  input  logic             clk_gated,
   input  logic             rst_n,
 
   input  logic             reg_req,
@@ -23,7 +24,9 @@ module config_regs (
   input  logic [3:0]       stat_locked,
   input  logic [3:0]       stat_underrun,
   input  logic [3:0][15:0] stat_window_drops,
-  input  logic [3:0][15:0] stat_concealed
+  input  logic [3:0][15:0] stat_concealed,
+
+  output logic             access_active
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h4450_4B54;
@@ -43,6 +46,7 @@ module config_regs (
   logic [1:0]  wait_count;
   logic        start;
   logic        finish;
+  logic [1:0]  access_history;
 
   logic        global_page;
   logic        channel_page;
@@ -78,7 +82,7 @@ module config_regs (
   assign start = request & ~busy & ~reg_ack;
   assign finish = busy & (wait_count == 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       busy       <= 1'b0;
       wait_count <= '0;
@@ -102,7 +106,7 @@ module config_regs (
   end
 
   // Launch CLEAR early so that it reaches the loss counters on the acknowledge edge
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       clear <= '0;
     end else if (start && write && global_page && offset == 6'd2) begin
@@ -113,7 +117,7 @@ module config_regs (
   end
 
   // Writable registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       scratch <= '0;
       for (int index = 0; index < 4; index++) begin
@@ -166,12 +170,25 @@ module config_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else if (finish) begin
       reg_rdata <= read_value;
     end
   end
+
+  // Hold the gate open for two cycles after a request, so that a write
+  // reaches the far end of the three-stage configuration routes. The history
+  // is behind the gate itself, because it only changes while the gate is open.
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      access_history <= '0;
+    end else begin
+      access_history <= {access_history[0], request | busy | reg_ack};
+    end
+  end
+
+  assign access_active = request | busy | reg_ack | (access_history != 2'd0);
 
 endmodule

@@ -43,8 +43,12 @@ module depkt (
   logic        core_rst_n;
   logic        video_rst_n;
   logic        clk_ingress;
+  logic        clk_register;
+  logic        clk_credit;
   logic        clk_video_trunk;
   logic        ingress_enable;
+  logic        register_enable;
+  logic        credit_enable;
 
   logic        skid_valid;
   logic        skid_ready;
@@ -98,11 +102,13 @@ module depkt (
   logic [3:0][1:0] credit_return;
   logic [3:0]  stat_ready;
   logic        dispatch_busy;
+  logic        credits_pending;
 
   logic [3:0]  ctrl_enable;
   logic [3:0]  ctrl_format;
   logic [3:0][15:0] lead;
   logic [3:0][7:0] unlock_limit;
+  logic        access_active;
 
   logic [26:0] config_near [4];
   logic [26:0] config_far [4];
@@ -157,6 +163,27 @@ module depkt (
     .enable      (ingress_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_ingress)
+  );
+
+  // Clock the register block, its routes and the counter read only around a
+  // request. The port's capture registers stay on clk_core to see reg_req.
+  assign register_enable = access_active | ~core_rst_n;
+
+  clock_gate u_register_gate (
+    .clk         (clk_core),
+    .enable      (register_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_register)
+  );
+
+  // Clock the credit counters only while a beat waits or a credit is out
+  assign credit_enable = beat_valid | credits_pending | ~core_rst_n;
+
+  clock_gate u_credit_gate (
+    .clk         (clk_core),
+    .enable      (credit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_credit)
   );
 
   clock_mux u_video_mux (
@@ -215,7 +242,7 @@ module depkt (
 
   loss_counter u_loss (
     .clk           (clk_ingress),
-    .clk_core      (clk_core),
+    .clk_read      (clk_register),
     .rst_n         (core_rst_n),
     .seq_hit       (seq_hit),
     .seq_number    (seq_number),
@@ -228,45 +255,48 @@ module depkt (
   );
 
   payload_dispatch u_dispatch (
-    .clk           (clk_ingress),
-    .clk_core      (clk_core),
-    .rst_n         (core_rst_n),
-    .beat_valid    (beat_valid),
-    .beat_ready    (beat_ready),
-    .beat_data     (beat_data),
-    .beat_keep     (beat_keep),
-    .beat_start    (beat_start),
-    .beat_lane     (beat_lane),
-    .beat_row      (beat_row),
-    .beat_field    (beat_field),
-    .beat_offset   (beat_offset),
-    .beat_tag      (beat_tag),
-    .beat_double   (beat_double),
-    .disp_valid    (disp_valid),
-    .west_data     (west_data),
-    .west_keep     (west_keep),
-    .west_start    (west_start),
-    .west_lane     (west_lane),
-    .west_row      (west_row),
-    .west_field    (west_field),
-    .west_offset   (west_offset),
-    .east_data     (east_data),
-    .east_keep     (east_keep),
-    .east_start    (east_start),
-    .east_lane     (east_lane),
-    .east_row      (east_row),
-    .east_field    (east_field),
-    .east_offset   (east_offset),
-    .credit_return (credit_return),
-    .stat_ready    (stat_ready),
-    .skid_room     (skid_room),
-    .s_axis_tready (s_axis_tready),
-    .busy          (dispatch_busy)
+    .clk             (clk_ingress),
+    .clk_credit      (clk_credit),
+    .clk_core        (clk_core),
+    .rst_n           (core_rst_n),
+    .beat_valid      (beat_valid),
+    .beat_ready      (beat_ready),
+    .beat_data       (beat_data),
+    .beat_keep       (beat_keep),
+    .beat_start      (beat_start),
+    .beat_lane       (beat_lane),
+    .beat_row        (beat_row),
+    .beat_field      (beat_field),
+    .beat_offset     (beat_offset),
+    .beat_tag        (beat_tag),
+    .beat_double     (beat_double),
+    .disp_valid      (disp_valid),
+    .west_data       (west_data),
+    .west_keep       (west_keep),
+    .west_start      (west_start),
+    .west_lane       (west_lane),
+    .west_row        (west_row),
+    .west_field      (west_field),
+    .west_offset     (west_offset),
+    .east_data       (east_data),
+    .east_keep       (east_keep),
+    .east_start      (east_start),
+    .east_lane       (east_lane),
+    .east_row        (east_row),
+    .east_field      (east_field),
+    .east_offset     (east_offset),
+    .credit_return   (credit_return),
+    .stat_ready      (stat_ready),
+    .skid_room       (skid_room),
+    .s_axis_tready   (s_axis_tready),
+    .busy            (dispatch_busy),
+    .credits_pending (credits_pending)
   );
 
   // Register block at the west end
   config_regs u_config (
     .clk               (clk_core),
+    .clk_gated         (clk_register),
     .rst_n             (core_rst_n),
     .reg_req           (reg_req),
     .reg_write         (reg_write),
@@ -284,7 +314,8 @@ module depkt (
     .stat_locked       (stat_locked_far),
     .stat_underrun     (stat_underrun_far),
     .stat_window_drops (stat_window_drops_far),
-    .stat_concealed    (stat_concealed_far)
+    .stat_concealed    (stat_concealed_far),
+    .access_active     (access_active)
   );
 
   // Routes between the register block and the ingress cluster
@@ -292,7 +323,7 @@ module depkt (
     .WIDTH  (5),
     .STAGES (1)
   ) u_select_pipe (
-    .clk   (clk_core),
+    .clk   (clk_register),
     .rst_n (core_rst_n),
     .d     (count_select),
     .q     (count_select_far)
@@ -302,7 +333,7 @@ module depkt (
     .WIDTH  (32),
     .STAGES (1)
   ) u_count_pipe (
-    .clk   (clk_core),
+    .clk   (clk_register),
     .rst_n (core_rst_n),
     .d     (count_data_far),
     .q     (count_data)
@@ -312,13 +343,16 @@ module depkt (
     .WIDTH  (4),
     .STAGES (2)
   ) u_clear_pipe (
-    .clk   (clk_core),
+    .clk   (clk_register),
     .rst_n (core_rst_n),
     .d     (clear),
     .q     (clear_far)
   );
 
-  // Add one stage per partition pitch between the register block and each partition
+  // Add one stage per partition pitch between the register block and each partition.
+  // The status routes run on the register clock too, so they hold a sample
+  // between requests. The clock runs from the first cycle of a request, so a
+  // read still returns the value from as many cycles before the acknowledge.
   for (genvar channel = 0; channel < 4; channel++) begin : gen_route
     assign config_near[channel] = {ctrl_enable[channel], ctrl_format[channel], lead[channel],
                                    unlock_limit[channel], clear[channel]};
@@ -331,7 +365,7 @@ module depkt (
         .STAGES      (channel),
         .RESET_VALUE (CONFIG_RESET)
       ) u_config_pipe (
-        .clk   (clk_core),
+        .clk   (clk_register),
         .rst_n (core_rst_n),
         .d     (config_near[channel]),
         .q     (config_far[channel])
@@ -354,7 +388,7 @@ module depkt (
         .WIDTH  (34),
         .STAGES (channel)
       ) u_status_pipe (
-        .clk   (clk_core),
+        .clk   (clk_register),
         .rst_n (core_rst_n),
         .d     (status_near[channel]),
         .q     (status_far[channel])

@@ -2,6 +2,7 @@
 
 module dispatch_repeater (
   input  logic        clk,
+  input  logic        clk_credit,
   input  logic        clk_core,
   input  logic        rst_n,
 
@@ -54,14 +55,22 @@ module dispatch_repeater (
     end
   end
 
-  // Credit returns and ready flags, clocked ahead of the ingress gate
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Credit returns
+  always_ff @(posedge clk_credit or negedge rst_n) begin
     if (!rst_n) begin
       credit_returned <= '0;
-      partition_ready    <= '0;
     end else begin
       credit_returned <= credit_return;
-      partition_ready    <= stat_ready;
+    end
+  end
+
+  // Ready flags on the free-running clock, because a partition raises its
+  // flag at the end of its own clear with no credit outstanding
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      partition_ready <= '0;
+    end else begin
+      partition_ready <= stat_ready;
     end
   end
 

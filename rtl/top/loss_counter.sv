@@ -2,7 +2,7 @@
 
 module loss_counter (
   input  logic        clk,
-  input  logic        clk_core,
+  input  logic        clk_read,
   input  logic        rst_n,
 
   input  logic [3:0]  seq_hit,
@@ -141,7 +141,7 @@ module loss_counter (
     end
   end
 
-  // Register the read data ahead of the ingress gate
+  // Register the read data on the register block's clock
   always_comb begin
     case (read_select[2:0])
       3'd0:    read_value = received_count[read_select[4:3]];
@@ -152,7 +152,7 @@ module loss_counter (
     endcase
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else begin

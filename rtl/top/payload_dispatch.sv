@@ -4,6 +4,7 @@ module payload_dispatch #(
   parameter int WQ_DEPTH = depkt_pkg::WQ_DEPTH
 ) (
   input  logic        clk,
+  input  logic        clk_credit,
   input  logic        clk_core,
   input  logic        rst_n,
 
@@ -40,7 +41,8 @@ module payload_dispatch #(
   input  logic        skid_room,
 
   output logic        s_axis_tready,
-  output logic        busy
+  output logic        busy,
+  output logic        credits_pending
 );
 
   localparam int COUNT_WIDTH = $clog2(WQ_DEPTH + 1);
@@ -49,6 +51,7 @@ module payload_dispatch #(
   logic [COUNT_WIDTH-1:0] credits [4];
   logic [3:0]             credit_one;
   logic [3:0]             credit_two;
+  logic [3:0]             credit_spent;
   logic [3:0][1:0]        credit_returned;
   logic [3:0]             partition_ready;
 
@@ -115,6 +118,7 @@ module payload_dispatch #(
   // Repeaters over each half
   dispatch_repeater u_repeater_west (
     .clk             (clk),
+    .clk_credit      (clk_credit),
     .clk_core        (clk_core),
     .rst_n           (rst_n),
     .beat_valid      (sent_valid[1:0]),
@@ -141,6 +145,7 @@ module payload_dispatch #(
 
   dispatch_repeater u_repeater_east (
     .clk             (clk),
+    .clk_credit      (clk_credit),
     .clk_core        (clk_core),
     .rst_n           (rst_n),
     .beat_valid      (sent_valid[3:2]),
@@ -179,18 +184,24 @@ module payload_dispatch #(
     assign credit_overflow[channel] = total > SUM_WIDTH'(WQ_DEPTH);
     assign credits_next = credit_overflow[channel] ? COUNT_WIDTH'(WQ_DEPTH) : total[COUNT_WIDTH-1:0];
 
-    always_ff @(posedge clk_core or negedge rst_n) begin
+    always_ff @(posedge clk_credit or negedge rst_n) begin
       if (!rst_n) begin
-        credits[channel]    <= COUNT_WIDTH'(WQ_DEPTH);
-        credit_one[channel] <= 1'b1;
-        credit_two[channel] <= 1'b1;
+        credits[channel]      <= COUNT_WIDTH'(WQ_DEPTH);
+        credit_one[channel]   <= 1'b1;
+        credit_two[channel]   <= 1'b1;
+        credit_spent[channel] <= 1'b0;
       end else begin
-        credits[channel]    <= credits_next;
-        credit_one[channel] <= credits_next != '0;
-        credit_two[channel] <= credits_next >= COUNT_WIDTH'(2);
+        credits[channel]      <= credits_next;
+        credit_one[channel]   <= credits_next != '0;
+        credit_two[channel]   <= credits_next >= COUNT_WIDTH'(2);
+        credit_spent[channel] <= credits_next != COUNT_WIDTH'(WQ_DEPTH);
       end
     end
   end
+
+  // Keep the credit gate open while any credit is out. A partition returns
+  // credits only for entries it holds, so no return arrives with all credits in.
+  assign credits_pending = credit_spent != 4'd0;
 
   // Raise ready once the partitions are cleared, with room in the skid buffer
   // and no channel starved
@@ -209,6 +220,7 @@ module payload_dispatch #(
 
   always_ff @(posedge clk_core) begin
     credit_limit: assert (credit_overflow == 4'd0);
+    credit_return_expected: assert (credit_return == '0 || credits_pending);
     ready_bound: assert (!(s_axis_tready && starved_last));
     starved_last <= credit_starved != 4'd0;
   end
