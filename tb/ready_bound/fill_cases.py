@@ -74,6 +74,12 @@ def fill_runs():
     runs.append(fill_run('fill_all',
                          'Row tails in bursts at the reader turns of all four channels in one run',
                          [(channel, formats[channel], 300 + 600 * channel) for channel in range(4)]))
+
+    # Lock all four streams in the same cycle, so that the bursts of channels
+    # 0 and 2, and of channels 1 and 3, share the bus
+    runs.append(fill_run('fill_together',
+                         'Row tails in bursts at the reader turns of all four channels, locked together',
+                         [(channel, formats[channel], 300) for channel in range(4)]))
     return runs
 
 

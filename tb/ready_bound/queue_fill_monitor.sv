@@ -11,7 +11,9 @@ module queue_fill_monitor #(
   input logic [7:0] stored,
   input logic       push,
   input logic       pop,
-  input logic       head_pop
+  input logic       head_pop,
+  input logic       stalled,
+  output bit        full
 );
 
   int  entries;
@@ -35,6 +37,7 @@ module queue_fill_monitor #(
     cycle++;
     if (!rst_core_n) begin
       full_last = 1'b0;
+      full = 1'b0;
       waiting = 1'b0;
       ready_low_cycles = 0;
       held = 0;
@@ -81,12 +84,13 @@ module queue_fill_monitor #(
           $display("READY_OVERFLOW channel %0d cycle %0d push into %0d of %0d entries", CHANNEL, cycle, entries, DEPTH);
       end
 
-      // Time the longest stop of the queue head
-      held = (head_valid && !head_pop) ? held + 1 : 0;
+      // Time the longest stop of the queue head outside injected stalls
+      held = (head_valid && !head_pop && !stalled) ? held + 1 : 0;
       if (held > longest_hold)
         longest_hold = held;
 
       full_last = entries >= DEPTH;
+      full = full_last;
       ready_low_cycles = ready ? 0 : ready_low_cycles + 1;
     end
   end
