@@ -23,3 +23,10 @@ set_false_path -from [get_clocks clk_core] -to [get_ports {pix_data* scan_out[1]
 # clk_core through the test multiplexer, and the shift constraints time scan_in[1] there at 40 ns.
 # The hold check stays, so that the flow repairs it.
 set_false_path -setup -from [get_ports {scan_in[1]}] -to [get_clocks clk_core]
+
+# Set the flow's own electrical targets
+# At the slow corner a weak cell driving 150 to 250 fF of routed wire has a slew of 2 to 3.6 ns,
+# inside the Liberty limits but 2 ns too slow for the clock. Repair works to these tighter targets,
+# which sign-off does not read.
+set_max_transition 0.9 [current_design]
+set_max_capacitance 0.15 [current_design]

@@ -9,8 +9,11 @@ by step, recomputed the budgets and reported only faults that it could show
 with a failing case. Fifteen faults were reported, and two pairs of them were
 the same fault, which leaves DR-1 to DR-13. A later review of the revised plan
 found DR-14 to DR-18, and the first placement of the partition found DR-19.
-Each fault was fixed in the plan, and in the interface
-specification where it is seen at the ports.
+The partition floorplan was revised to place the coverage SRAM beside its
+users. A reviewer with only the requirements and the plan found DR-21 to
+DR-28 in it, and its first global route found DR-20. Each fault was fixed in
+the plan, and in the interface specification where it is seen at the ports,
+or answered in the table with the check that covers it.
 
 The first review found these sound: the bank and coverage address maps, slot
 rotation across fields, the SRAM read slack, the port budgets, the dispatch
@@ -198,3 +201,76 @@ clock periods and forwarded-clock window of the limits.
        (170).
      - global routing of the placed partition with no overflow,
        ``check_floorplan`` in CI
+   * - DR-20
+     - high
+     - With the coverage SRAM moved into the centre of the bank channel and
+       no fence around it, the reader and scheduler were placed on both
+       sides of the SRAM, which no vertical track crosses. The global route
+       ran their one-cycle loop around it, and setup missed by 5.96 ns
+       before repair and 2.05 ns after it.
+     - The units of the read loop (scheduler, reader, coverage store, word
+       converter) are fenced into a read band between the lower banks and
+       the SRAM, which faces them, and the aligner and write queue into the
+       channel above it.
+     - global route of the placed partition (runs ``p4`` and ``p6``),
+       ``check_floorplan`` in CI
+   * - DR-21
+     - high
+     - The plan's table said that Metal5 straps joined the Metal1 rails. Both
+       run east and west, so a Metal5 strap meets only the rail under it, and
+       most rails would float.
+     - The plan now states the grid as built: TopMetal1 straps joined to
+       every rail by via stacks, and Metal5 straps at a 15 um pitch over each
+       SRAM only, joining its Metal4 supply stripes to TopMetal1.
+     - ``check_power_grid`` in the grid stage, sign-off grid and IR drop
+   * - DR-22
+     - high
+     - The plan's TopMetal2 straps at an 85 um pitch left at most one strap
+       over the top's 40 um south margin, so the output stages there would
+       reach one supply only.
+     - The plan now states the straps as built: 10 um at a 40 um pitch, VDD
+       and VSS alternating, with a pair over the south margin.
+     - sign-off grid and IR drop at the top, TopMetal2 spacing script
+   * - DR-23
+     - high
+     - Counted from the ``clk_core`` pin, a register-port output launched
+       at 3.5 ns of insertion misses the 4.2 ns output budget by 0.31 ns.
+     - No change to the design. Sign-off counts every port budget from the
+       mean clock arrival at the level's registers, and the plan's budget
+       table now says so.
+     - sign-off port timing at both levels
+   * - DR-24
+     - medium
+     - Under 5% OCV, with no common clock path between the SRAM branch and
+       the register tree, a lead of 0.8 ns misses the SRAM's 1.05 ns input
+       hold by up to 0.08 ns.
+     - No change to the lead. It is built by measurement (0.95 ns at slow in
+       run ``p6``), and sign-off checks the SRAM pins' hold with OCV at every
+       corner.
+     - sign-off hold at both corners
+   * - DR-25
+     - medium
+     - The forwarded-clock budget gives derate 50 ps, but 5% of the launch
+       and matching delays after the split, with a leaf stage on each side,
+       comes to about 60 ps, which leaves no margin in ±250 ps.
+     - The output branch is built as one balanced line along the pin row,
+       and the window is measured at both corners rather than budgeted.
+     - ``scripts/forwarded_clock.tcl`` at slow and fast
+   * - DR-26
+     - low
+     - The lower row's crossing count was 73 in the floorplan text and 170
+       in the budget table.
+     - Both now give the count of the revised floorplan, 73.
+     - crossing count in the placement stage
+   * - DR-27
+     - low
+     - The north pin cluster ran from 757.5 to 921.7 um, centred 15 um east
+       of the upper row's gap.
+     - The cluster is centred on the gap (742.6 to 906.8 um).
+     - placement stage log
+   * - DR-28
+     - low
+     - The IR-drop shares were quoted at 1.2 V, while the target is at the
+       slow corner's 1.08 V.
+     - The shares are 10.8 mV for the top and 21.6 mV for a partition.
+     - sign-off IR drop

@@ -277,8 +277,9 @@ counter reaches zero. The counter reaches zero before the queue fills, because
 each credit stands for an entry that is already in flight, so ready falls 1 to
 2 cycles after a partition fills against the 4 cycles allowed. The skid buffer
 absorbs the words accepted before ready falls. The ``credit_return`` register
-is clocked ahead of the partition write gate, because a closed gate would hold
-a pending credit for the whole idle time.
+is clocked ahead of the partition write gate, because a closed write gate
+would hold a pending credit for the whole idle time. It sits below the core
+root gate, which a pending credit holds open.
 
 Clocks and modes
 ----------------
@@ -331,24 +332,96 @@ in shift mode. The root gates are listed below.
      - Enabled when
    * - ingress gate
      - top
-     - skid buffer, parser, loss counters
+     - skid buffer, parser, loss counters, dispatch and repeater beat
+       registers
      - ``s_axis_tvalid`` or a datagram in flight
+   * - register gate
+     - top
+     - register block except its port capture registers, configuration,
+       status, ``CLEAR`` and counter select routes, the loss counters' read
+       register and its return route
+     - a captured request, an access in progress or ``reg_ack``, in the
+       cycle or either of the two before
+   * - credit gate
+     - top
+     - credit counters and the repeaters' credit return registers
+     - a beat waiting for dispatch, or a credit out
    * - output gate, one per channel
      - top
      - launch registers and forwarded clock of that channel
      - output enable, synchronized on the ungated video clock
-   * - write gate
+   * - core root gate
      - partition
+     - every core register except the few named below, and the write, read
+       and leaf gates of the core domain
+     - a beat or a ``cfg_clear`` pulse in the cycle before, the channel busy
+       in the cycle before, or the video reset seen in the core domain
+   * - write gate
+     - partition, below the core root gate
      - aligner, write queue, write side of the scheduler
      - dispatch traffic or a queue that is not empty
    * - read gate
-     - partition
+     - partition, below the core root gate
      - raster reader and FIFO write side
      - output enable of the channel
    * - video root gate
      - partition
      - all video registers, after the test multiplexer
      - output enable, synchronized on the ungated video clock
+
+The core root gate stops a partition's core registers while its channel is
+idle, which the idle power target needs. The registers that must see the
+first cycle of new activity stay on the free-running ``clk_core``: the
+``disp_*`` input registers, the ``cfg_enable``, ``cfg_format`` and
+``cfg_clear`` input registers, the synchronizers from the video domain, the
+reset logic and the gate's own enable register. These are 113 of the
+partition's 4,623 flip-flops (Yosys on the RTL, run ``idle_gate``). The SRAM
+clock pins stay on the port clock too, because the clock tree stage gives
+them a branch of their own from the port, and their enables are low whenever
+the gate is closed.
+
+The gate's clock pin sits at the root of the core tree and leads its
+registers by about 2 ns at the slow corner, so its enable is one flip-flop
+ORed with the video reset synchronizer's output. The flip-flop takes
+``disp_valid``, ``cfg_clear`` and the channel's busy state (enabled output,
+lock, flush handshake and its settling, coverage clear, undrained write side,
+queued entries or a pending credit). The gate therefore closes one edge after
+the last busy cycle and opens for the edge that reads the first beat's input
+register. The rules, and what they mean at the ports, are in the interface
+specification (section Partition core clock gate).
+
+The register gate and the credit gate stop the top's core registers that
+the ingress gate leaves running. Of those 708 flip-flops, 51 stay on the
+free-running ``clk_core`` (Yosys on the RTL, run ``idle_gate``): the register
+port's capture registers, which must see a request in its first cycle, the
+``stat_ready`` registers and ``s_axis_tready``, which follow a partition's
+coverage clear with no request or credit out, and the reset synchronizer.
+Both enables are ORs of flip-flops and read no port. The register gate's
+enable takes the captured request, the access state, ``reg_ack`` and two
+history flip-flops behind the gate, which hold it open until a write has
+passed the three route stages to channel 3. The status routes hold a sample
+between requests, which no read sees, because the gate runs from the first
+cycle of each request. The credit gate's enable takes the parser's beat
+valid and one flag per channel that is set while credits are out. With the
+gate's clock pin 2 ns ahead of its registers, each enable still has about
+5 ns of the cycle for its route, so neither gate is split. The rules are in
+the interface specification (section Top core clock gates).
+
+The ingress gate clocks 2,119 registers, and its enable is computed by those
+registers. A single gate at the root of their tree would see its clock about
+1.8 ns before them, and the enable would lose that much of its cycle. The
+placement stage therefore replaces the gate by copies, each with the same
+enable, test enable and clock, each driving a cluster of at most eight of its
+registers and placed at that cluster's centre, before the tree is built. Each
+copy's clock then arrives one gate delay ahead of its own registers. The
+output gates stay whole, because their enables come from ungated video
+registers with most of a 13.5 ns period to spare, and a single gate per
+channel keeps the forwarded clock and its data on one branch. In the
+partition every clock gate with more than eight loads is split the same way
+in the placement stage, outer gates first, so the core root gate and the
+write, read and queue entry gates below it all sit beside their registers
+(45 gates became 580 copies in run ``p7``). The enable nets of the copies are
+then buffered by the repair that follows.
 
 Leaf gates come from wrappers on enabled register groups (queue entries,
 register file, FIFO array). Any gate that synthesis adds has its test enable
@@ -441,14 +514,14 @@ holds the rest of the top.
      - (6,800 - 3 x 40 - 2 x 40) / 4
      - 1,650 um
    * - partition die height
-     - core area / core width + 2 x 5 um margin
-     - 1,315.44 um (cells measured after placement, run fenced_bands)
+     - core area / core width + 2 x 7.56 um margin (two rows)
+     - 1,341.90 um (cells after repair in the first routed partition)
    * - south margin
      - video trunk and output stages
      - 40 um
    * - north strip
-     - 1,700 - 1,315.44 - 40
-     - 344.56 um
+     - 1,700 - 1,341.90 - 40
+     - 318.10 um
 
 The partition area follows from its SRAMs, the cell estimate and the
 utilization target of 52% (cells and macros over the core).
@@ -463,14 +536,15 @@ utilization target of 52% (cells and macros over the core).
      - 4 x 784.48 x 191.34 + 784.48 x 64.36
      - 650,899 um²
    * - cell area after scan and repair
-     - estimate from 17,000 cells
-     - 410,000 um² (estimate)
+     - first routed partition (496,000 um²), less the repair buffers that
+       the coverage SRAM's move removes
+     - 480,000 um² (estimate)
    * - core area at 52%
-     - (650,899 + 410,000) / 0.52
-     - 2.04 mm²
+     - (650,899 + 480,000) / 0.52
+     - 2.17 mm²
    * - core
-     - 1,640 x 1,240 um
-     - 2.03 mm², 52.2% at the estimate
+     - 1,639.2 x 1,326.78 um (351 rows)
+     - 2.17 mm², 52.0% at the estimate
 
 The width is fixed by the row, so when you measure the cell area only the
 height moves. The north strip absorbs the change and keeps the outline at 4:1.
@@ -516,10 +590,12 @@ hop within about 1,700 um, and all four partitions see the same dispatch
 latency.
 
 Inside a partition the data flows from north to south, and every unit that
-reads or writes the banks sits in the bank channel between the two bank rows.
-The die is 1,650.00 x 1,315.44 um. Its height comes from 650,899 um2 of
-memories and 455,000 um2 of cells measured after placement, at 52%
-utilization.
+reads or writes the banks or the coverage SRAM sits in the bank channel
+between the two bank rows. The die is 1,650.00 x 1,341.90 um. Its height
+comes from 650,899 um2 of memories and 480,000 um2 of cells after repair (the
+first routed partition ended at 496,000 um2), at 52% utilization. The video
+and write bands get what their logic needs, and the channel takes the rest
+of the height.
 
 .. list-table::
    :header-rows: 1
@@ -528,25 +604,46 @@ utilization.
      - Height (um)
      - Contents
    * - write band
-     - 167.8
-     - configuration and status logic beside the north pins
+     - 65.7
+     - configuration and status logic beside the north pins (about 10,000 um2
+       of cells)
    * - upper bank row
      - 191.34
      - banks 0 and 1, orientation R0, pins facing south
-   * - bank channel
-     - 432.4
-     - aligner, write queue, scheduler, reader, word converter, SRAM input
-       and read-data registers under the pins
+   * - bank channel, write side
+     - 436.1
+     - aligner, write queue, and the channel beside the coverage SRAM
+   * - coverage SRAM
+     - 64.36
+     - R0, pins facing south, centred (432.48 to 1,216.96 um across), with
+       about 420 um of channel on either side
+   * - bank channel, read band
+     - 263.8
+     - scheduler, reader, coverage store and word converter, with the bank
+       input and read-data registers under the lower banks' pins
    * - lower bank row
      - 191.34
      - banks 2 and 3, orientation MX, pins facing north
-   * - coverage row
-     - 64.36
-     - coverage SRAM, R0, at the west edge
    * - video band
-     - 241.9
-     - coverage port logic, FIFO, BT.1120 output, ``pix_data`` registers
-       under the south pins
+     - 113.4
+     - FIFO, BT.1120 output, ``pix_data`` registers under the south pins
+       (about 38,000 um2 of cells before scan and repair)
+
+The coverage SRAM sits inside the channel because its users, the scheduler
+that sets coverage bits and the reader that tests them, are there. Below the
+lower bank row, as first planned, every coverage access crossed the row
+through its 70 um gap, and the routed coverage read data ran up to 2,400 um
+for a 360 um span. No vertical track crosses the coverage SRAM either, so
+the units of the one-cycle read loop keep to the read band below it, where
+its pins face them, and the aligner and write queue keep to the write side
+above it. The read band takes 42% of the channel height left free by the
+SRAM and its keep-outs, in proportion to its units' cell area. Only
+registered buses pass around the SRAM: queue entries to the scheduler's
+bank ports, and the upper banks' read data to the reader. With the SRAM at
+the channel's centre and no fence below it, the reader and scheduler were
+placed on both sides of it and the global route ran their loop around it
+(-5.96 ns before repair, run ``p4``); with the SRAM under the lower row's gap
+the global route did not converge (run ``p5``).
 
 No vertical track crosses a bank, because the macro's supply stripes and
 obstructions cover Metal2 and Metal4 over its whole width and Metal1 and
@@ -555,12 +652,15 @@ Metal3 are obstructed too. A signal that crosses a bank row runs in the
 edges, 334 tracks on Metal2 and Metal4 together. The global router keeps part
 of Metal2 for pin access, which leaves about 284 tracks per row. With the
 units in the bank channel, 148 signals cross the upper row (the dispatch bus
-and a few controls) and 170 the lower row (the coverage port, the pixel
-groups and a few controls). These counts are taken from the synthesized
-netlist before placement, and the placed partition routes globally with no
-overflow. Metal5 runs east and west over the banks. Floorplan, macro
-placement, pins and grid are written as Tcl that finds objects by query and
-derives positions from these rules.
+and a few controls) and 73 the lower row (the pixel groups and a few
+controls). These counts are taken from the synthesized netlist before
+placement. The 172 north pins are packed at 0.96 um over the upper row's gap
+(742.6 to 906.8 um, centred on the gap), so that their nets run straight
+down through it; spread
+along the edge, as first placed, they ran up to 1,500 um for a 400 um span.
+Metal5 runs east and west over the banks. Floorplan, macro placement, pins
+and grid are written as Tcl that finds objects by query and derives
+positions from these rules.
 
 Clock trees
 -----------
@@ -622,24 +722,79 @@ The trees are built in the clock tree stage of each level
    ``clk_core`` trunk has a buffer every 1,000 um along the lowest row of the
    north strip and a tap over each partition's pin; the ``clk_video`` trunk
    runs the same way east and west in the south margin. Near taps get delay
-   cells until they match the farthest. Each of the top's register trees is
-   then delayed at its root, with a delay cell beside each load of the root
-   net, until its mean arrival matches the partitions' pins plus the
-   partition's own mean register insertion, which the partition's clock tree
-   stage records.
+   cells until they are within 0.06 ns of the farthest.
+5. Each of the top's register trees and each trunk are then brought to one
+   target. The partition's timing views give the latest register arrival
+   behind each clock pin (its ``max_clock_tree_path``), and the partition
+   keeps its registers within its share of the skew below that, so the
+   target for the top's mean is the tap arrival plus that latest arrival,
+   less half the share. A top tree that is early is delayed at its root,
+   with a delay cell beside each load of the root net. Where the top's tree
+   is already later than the target, the taps are delayed instead.
+6. In shift mode the video multiplexers select ``clk_core``. The top's
+   multiplexer takes it from the ``clk_core`` pin by a line of its own, a
+   buffer every 1,000 um down the west margin and along the south margin,
+   rather than from a leaf of the core tree. The core target is raised where
+   needed so that the video registers, which take this line and then the
+   video tree, arrive at most 0.5 ns after the core registers' mean in
+   shift mode, and the line is delayed at its root where they would arrive
+   early.
 
-Each output stage hangs on a separate branch. The output gate drives a
-balanced tree along the 1,600 um pin row to the 20 launch registers, each
-beside its pin. The forwarded clock path at the middle pin is taken off the
-tree while it is built and then joins the leaf of that tree nearest to it. The
-forwarded clock passes ``clock_delay``, which matches the launch register's
-clock-to-output (0.40 to 0.45 ns at the slow corner, 0.17 to 0.22 ns at the
-fast corner). Note that by the Liberty tables the wrapper's
-``sg13g2_dlygate4sd1_1`` rises about 0.07 to 0.10 ns ahead of a
-``sg13g2_dfrbp_1`` output at the slow corner and 0.03 to 0.04 ns at the fast
-corner under the same load. The remainder is trimmed by its load or one buffer
-after it, set from the forwarded-clock report. Both corners scale alike for
-these cells, so one trim serves both.
+Clock nets of the top route on Metal5 and above, the layer on which the
+flow estimates them. Metal3 and Metal4 have about four times its resistance
+and capacitance per um, and taps matched on the estimate spread again once
+the router put the trunks there. The router keeps a net that ends on a
+register clock pin on the signal layers, so the top's leaves must stay
+short. The ingress gate's copies and every leaf of the top's trees keep
+their loads within 100 um, and a leaf that the tree builder spreads wider is
+split at its widest gap, with a buffer at the centre of each group. Every
+``clk_video`` register of the top sits in the south margin, the video reset
+synchronizer beside the ``clk_video`` pin, so that no video branch crosses
+the partition row.
+
+The flat skew limits are shared between the levels as below. The top's
+registers are centred in the partition's share, so the block's skew is the
+partition's share and the tap mismatch as long as the top's own spread stays
+within the share. The rest is left for routing and extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ``clk_core``
+     - ``clk_video``
+   * - partition registers, below the latest one in its view
+     - 0.35 ns
+     - 0.25 ns
+   * - trunk taps, between the partitions' pins
+     - 0.06 ns
+     - 0.06 ns
+   * - top registers, spread about their mean
+     - within the partition's share
+     - within the partition's share
+   * - routing and extraction
+     - 0.29 ns
+     - 0.19 ns
+   * - flat limit
+     - 0.7 ns
+     - 0.5 ns
+
+Each output stage hangs on a separate branch. The placement stage puts each
+launch register over its pin, with the pin's output buffer below it, and the
+forwarded clock's delay cell and its own output buffer of the same kind over
+the clock pin, then fails if any of them ends more than 20 um from its pin.
+The output gate sits over the clock pin and drives a balanced line along the
+pin row: a root buffer beside the gate and three levels of buffers, each
+level halving the 21 loads and placing a buffer at the centre of each half.
+Every launch register and the delay cell sit three buffers and about the
+same wire below the gate. The padding pass is kept out of the line, and the
+line is delayed as a whole at its gate where it is early. Each launch
+register's scan output takes a buffer of its own, so that its output sees
+the same load as the delay cell's. The forwarded clock passes
+``clock_delay``, which matches the launch register's clock-to-output. The
+remainder is trimmed by its load or one buffer after it, set from the
+forwarded-clock report. Both corners scale alike for these cells, so one
+trim serves both.
 
 The branch splits as close to the pins as it can, because the 5% derate acts
 only on the paths after the split and the partitions' Liberty views give no
@@ -676,38 +831,43 @@ Power
      - east and west
      - standard-cell rails
    * - partition
-     - Metal5
-     - east and west
-     - straps joining the rails and the SRAMs' Metal4 supply stripes
-   * - partition
      - TopMetal1
      - north and south
-     - straps, which are the partition's supply pins
+     - straps of 2.2 um at a 75.6 um pitch, joined to every rail by via
+       stacks, which are the partition's supply pins
+   * - partition
+     - Metal5
+     - east and west
+     - straps of 2.0 um at a 15 um pitch over each SRAM only, joining its
+       Metal4 supply stripes to the TopMetal1 straps
    * - top
-     - Metal1, Metal5, TopMetal1
+     - Metal1, TopMetal1
      - as in a partition
      - rails and straps in the north strip and the south margin only
    * - top
      - TopMetal2
      - east and west
-     - straps over the whole block, joined to the TopMetal1 straps below
+     - straps of 10 um at a 40 um pitch, VDD and VSS alternating, over the
+       whole block and joined to the TopMetal1 straps below
 
 The SRAMs' ``VDDARRAY!`` pins are connected to VDD. The supply enters at the
 west and east ends of the TopMetal2 straps, where the chip grid continues, and
 these points are the sources given to sign-off. The static drop of 3% per rail
-is shared as 1% for the top (12 mV at the typical 1.2 V) and 2% for a
-partition (24 mV), because the drops of the two levels add.
+is shared as 1% for the top (10.8 mV at the slow corner's 1.08 V) and 2%
+for a partition (21.6 mV), because the drops of the two levels add.
 
 A strap set fed at both ends and loaded evenly drops I R L / (8 W) at its
 middle, with R the sheet resistance (0.0145 Ω per square for TopMetal2), L its
 length of 6,800 um and W the total width of one net's straps. At an estimated
 80 mA per net (about 100 mW, replaced by the first power run), the 1% share
-needs W of at least 82 um. Ten straps of 10 um per net are planned,
-interleaved VDD and VSS at an 85 um pitch, for about 10 mV.
+needs W of at least 82 um. The top has about 42 straps of 10 um per net,
+alternating VDD and VSS at a 40 um pitch with 10 um between neighbours, and
+one pair lies over the south margin, so the output stages there reach both
+supplies. Sign-off measured 0.36% at the top (run first_pass).
 
 A TopMetal2 line wider than 5 um must keep 5 um from any neighbour that runs
 beside it for more than 50 um (the kit's rule TM2.bR), in straps and rings
-alike. The planned straps leave 75 um between neighbours. Current density must
+alike. The straps leave 10 um between neighbours. Current density must
 stay within the technology LEF's DC limits.
 
 Budgets
@@ -735,6 +895,10 @@ Budgets
    * - register port
      - 8.333 - 4.2 - 0.25 = 3.88 ns inside the block
      - derived
+   * - reference of the port budgets
+     - sign-off counts every port budget from the mean clock arrival at the
+       level's registers, so the budgets above exclude the clock insertion
+     - sign-off's port timing
    * - dispatch hop
      - at most 1,700 um between registers
      - floorplan
@@ -748,7 +912,7 @@ Budgets
      - 240 ps against ±250 ps
      - estimate
    * - crossings of a bank row
-     - 148 (upper) and 170 (lower) signals against about 284 tracks
+     - 148 (upper) and 73 (lower) signals against about 284 tracks
      - counted on the synthesized netlist
    * - idle standard-cell power
      - at most 15% of full load

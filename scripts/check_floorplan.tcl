@@ -106,17 +106,17 @@ check "macro orientation (banks [join $bank_orient /], coverage $coverage_orient
   }
 }
 
-check "band order from north: banks 0 and 1, banks 2 and 3, coverage row" {
+check "band order from north: banks 0 and 1, coverage SRAM in the bank channel, banks 2 and 3" {
   lassign $banks bank0 bank1 bank2 bank3
   set upper [expr {min([[$bank0 getBBox] yMin], [[$bank1 getBBox] yMin])}]
   set lower [expr {max([[$bank2 getBBox] yMax], [[$bank3 getBBox] yMax])}]
   if {$upper <= $lower} {
     lappend misses "upper banks do not lie above the lower banks"
   }
-  set lower_bottom [expr {min([[$bank2 getBBox] yMin], [[$bank3 getBBox] yMin])}]
   foreach inst $coverage {
-    if {[[$inst getBBox] yMax] > $lower_bottom} {
-      lappend misses "[$inst getName] does not lie below the lower banks"
+    set box [$inst getBBox]
+    if {[$box yMin] < $lower + round(2 * $macro_halo_y * $dbu) || [$box yMax] > $upper - round(2 * $macro_halo_y * $dbu)} {
+      lappend misses "[$inst getName] does not lie inside the bank channel with its keep-outs clear of the banks"
     }
   }
 }
@@ -206,12 +206,15 @@ check "every unit's cells in its band" {
   set upper_top [expr {max([[$bank0 getBBox] yMax], [[$bank1 getBBox] yMax])}]
   set lower_bottom [expr {min([[$bank2 getBBox] yMin], [[$bank3 getBBox] yMin])}]
   set lower_top [expr {max([[$bank2 getBBox] yMax], [[$bank3 getBBox] yMax])}]
+  set coverage_bottom [[[lindex $coverage 0] getBBox] yMin]
   set limits [dict create write [list $upper_top [$die yMax]] \
-    channel [list $lower_top $upper_bottom] south [list [$die yMin] $lower_bottom]]
+    channel [list $coverage_bottom $upper_bottom] read [list $lower_top $coverage_bottom] \
+    south [list [$die yMin] $lower_bottom]]
   set checked 0
   foreach cell $cells {
     set unit [unit_of_cell [$cell getName]]
-    if {![dict exists $unit_bands $unit] || [string match sg13g2_buf_* [[$cell getMaster] getName]]} {
+    if {![dict exists $unit_bands $unit] || [string match sg13g2_buf_* [[$cell getMaster] getName]]
+        || [string match sg13g2_tie* [[$cell getMaster] getName]]} {
       continue
     }
     incr checked

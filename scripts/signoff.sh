@@ -53,9 +53,13 @@ step scan_shift_depkt bash scripts/scan_shift.sh build/depkt/final.odb depkt bui
 flat=(--top-netlist build/signoff/depkt/layout/final.v --partition-netlist build/signoff/depkt_channel/layout/final.v
   --top-parasitics build/signoff/depkt/parasitics --partition-parasitics build/signoff/depkt_channel/parasitics)
 step flat_timing tclsh scripts/flat_timing.tcl "${flat[@]}" --out build/own/flat_timing --threads "$jobs"
-step forwarded_clock tclsh scripts/forwarded_clock.tcl "${flat[@]}" --out build/own/forwarded_clock --threads "$jobs"
+step forwarded_clock tclsh scripts/forwarded_clock.tcl "${flat[@]}" --out build/own/forwarded_clock --threads "$jobs" \
+  --report build/own/skew_report.rst --run "make signoff" --commit "$(git rev-parse --short HEAD)"
 step idle_power bash scripts/idle_power.sh "${flat[@]}" --out build/own/idle_power --threads "$jobs"
 
+step ready_bound bash scripts/ready_bound.sh
+step strict_antenna bash scripts/strict_antenna.sh build/depkt/final/depkt.gds depkt --out build/own/strict_antenna \
+  --threads "$jobs"
 step partition_report openroad -no_init -no_splash -exit scripts/partition_report.tcl
 step tm2_spacing "$PYTHON_EXE" scripts/tm2_spacing.py build/depkt/final/depkt.gds depkt
 for level in depkt_channel depkt; do

@@ -30,17 +30,21 @@ set die_width 1650.0
 set core_margin 5.0
 set target_utilization 0.52
 set utilization_tolerance 0.04
-set cell_area_estimate 455000.0
+set cell_area_estimate 480000.0
 set remove_abc_buffers 1
 
 # Macros
-# Bands from south to north: video band, coverage row, lower banks (MX),
-# bank channel, upper banks (R0), write band. Each band gets its minimum and
-# an equal share of the height left over.
-set video_band_min 150.0
+# Bands from south to north: video band, lower banks (MX), bank channel,
+# upper banks (R0), write band. The coverage SRAM sits inside the bank
+# channel, centred on the die with its pins facing south, and divides the
+# channel into a read band below it and a write side above it. The video and
+# write bands get what their logic needs, and the channel takes the rest of
+# the height. The read band takes its share of the channel by the cell area
+# of its units.
+set video_band_min 110.0
 set bank_channel_min 340.0
-set write_band_min 80.0
-set coverage_gap 10.0
+set write_band_min 70.0
+set read_band_share 0.42
 set macro_halo_x 10.0
 set macro_halo_y 20.0
 set bank_orient {R0 R0 MX MX}
@@ -48,28 +52,34 @@ set coverage_orient R0
 set min_macro_channel 40.0
 
 # Pins
+# The north pins sit over the centre gap of the upper bank row, through
+# which their nets reach the bank channel, at two Metal4 tracks apiece
 set pin_layer Metal4
+set north_pin_pitch 0.96
 set north_pins {clk_core rst_core_n rst_video_n test_mode scan_en scan_in* scan_out*
   disp_* credit_return* cfg_* stat_*}
 set south_pins {clk_video pix_data*}
 set pix_pin_pitch 80.0
 
-# Units by band: write band, bank channel, or south of the lower banks
-# (coverage row and video band). A bank row passes vertical wires only in the
-# gap between its banks, about 280 routable tracks, so every unit that reads
-# or writes the banks sits in the bank channel. The write band keeps the
-# configuration and status logic beside its pins. Each unit is fenced into
-# its band during global placement.
+# Units by band: write band, bank channel, read band or video band. A bank
+# row passes vertical wires only in the gap between its banks, about 280
+# routable tracks, so every unit that reads or writes the banks or the
+# coverage SRAM sits between the bank rows. No vertical track crosses the
+# coverage SRAM either, so the units of the one-cycle read loop (scheduler,
+# reader, coverage store) and the word converter keep to the read band below
+# it, and the aligner and write queue to the channel above it. The write band
+# keeps the configuration and status logic beside its pins. Each unit is
+# fenced into its band during global placement.
 set unit_bands {
   channel_control write
   pgroup_aligner channel
   write_queue channel
-  bank_scheduler channel
-  raster_reader channel
-  word_converter channel
   sram_line_bank channel
-  coverage_store south
-  sram_coverage south
+  bank_scheduler read
+  raster_reader read
+  word_converter read
+  coverage_store read
+  sram_coverage read
   video_fifo south
   bt1120_output south
 }
@@ -148,6 +158,7 @@ set clock_wire_layer ""
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}
 set clock_mux_master sg13g2_mux2_2
+set clock_gate_master sg13g2_slgcp_1
 set clock_mux_test_pin A1
 set clock_fanout_limit 8
 set cts_split_buffer sg13g2_buf_8

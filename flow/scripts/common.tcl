@@ -41,7 +41,36 @@ proc load_stage {name {clocks ideal}} {
   if {$::clock_wire_layer ne ""} {
     set_wire_rc -clock -layer $::clock_wire_layer
   }
+  scale_corner_rc
   progress "loaded $name.odb"
+}
+
+# Scale the platform's wire capacitance for each corner as sign-off scales
+# its extraction (1.12 at slow, 0.88 at fast). Without it every estimate at
+# the slow corner read about 10% less wire load than sign-off.
+set corner_cap_scale {slow 1.12 fast 0.88}
+proc scale_corner_rc {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  dict for {corner scale} $::corner_cap_scale {
+    if {![dict exists $::corner_libs $corner]} {
+      continue
+    }
+    foreach {line layer resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $text] {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {line kind resistance capacitance} [regexp -all -inline -line \
+        {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $text] {
+      if {$kind eq "clock" && $::clock_wire_layer ne ""} {
+        continue
+      }
+      set_wire_rc -corner $corner -$kind -resistance $resistance \
+        -capacitance [expr {$capacitance * $scale}]
+    }
+  }
 }
 
 # Write through a temporary name, so that a crash never leaves a partial
@@ -52,14 +81,68 @@ proc save_stage {name} {
   progress "wrote $name.odb"
 }
 
-# Extract the routed wires with the flow's nominal rules and annotate every
-# corner with them. Extraction drops the router's patches, so a database
-# must be saved before it.
+# Extract the routed wires with the flow's nominal rules and annotate each
+# corner with them, scaled as sign-off scales them. Extraction drops the
+# router's patches, so a database must be saved before it.
 proc extract_routed {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
-  read_spef $spef
+  dict for {corner scale} $::corner_cap_scale {
+    set scaled [file rootname $spef]_$corner.spef
+    set in [open $spef]
+    set out [open $scaled w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+        set line "*C_UNIT $scale PF"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $scaled
+  }
+}
+
+# Remove the chains of single-fanout buffers that setup repair strings on a
+# side path. repair_timing put up to 23 rebuffer cells in a row there, 2.6 ns
+# of delay, and then stopped on that path.
+proc remove_buffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *rebuffer* [$inst getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach load [[$iterm getNet] getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads [$load getInst]
+          }
+        }
+      }
+    }
+    if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+      dict set chained [$inst getName] 1
+      dict set chained [[lindex $loads 0] getName] 1
+    }
+  }
+  set names [dict keys $chained]
+  if {[llength $names] > 0} {
+    remove_buffers {*}[get_cells $names]
+  }
+  progress "removed [llength $names] chained repair buffers"
+}
+
+# Repair setup, then take out the buffer chains that the repair strung and
+# repair again by sizing alone
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin -repair_tns $::tns_end_percent \
+    -match_cell_footprint -verbose
+  remove_buffer_chains
+  repair_timing -setup -setup_margin $margin -repair_tns $::tns_end_percent \
+    -match_cell_footprint -skip_buffering
 }
 
 # Convert between microns and database units
@@ -138,7 +221,7 @@ proc band_of {inst} {
     return channel
   }
   if {$master_name eq $::coverage_master} {
-    return south
+    return read
   }
   set unit [unit_of_cell [$inst getName]]
   if {[dict exists $::unit_bands $unit]} {
@@ -149,8 +232,9 @@ proc band_of {inst} {
 
 # Return the cell area of each band as boxes in microns, from the placed
 # memories. A few rows along the north and south edges are left out, because
-# the global placer fails on a design whose fences cover every row. The south
-# band is drawn around the coverage SRAM.
+# the global placer fails on a design whose fences cover every row. The read
+# band lies between the lower banks and the coverage SRAM, and the channel
+# band above the SRAM and beside it.
 proc band_boxes {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -167,12 +251,16 @@ proc band_boxes {} {
   set lower_bottom [expr {[microns [$lower yMin]] - $::macro_halo_y}]
   set lower_top [expr {[microns [$lower yMax]] + $::macro_halo_y}]
   set coverage_bottom [expr {[microns [$coverage yMin]] - $::macro_halo_y}]
+  set coverage_top [expr {[microns [$coverage yMax]] + $::macro_halo_y}]
+  set coverage_left [expr {[microns [$coverage xMin]] - $::macro_halo_x}]
   set coverage_right [expr {[microns [$coverage xMax]] + $::macro_halo_x}]
   dict create \
     write [list [list $x0 $upper_top $x1 [expr {[microns [$core yMax]] - $strip}]]] \
-    channel [list [list $x0 $lower_top $x1 $upper_bottom]] \
-    south [list [list $x0 [expr {[microns [$core yMin]] + $strip}] $x1 $coverage_bottom] \
-      [list $coverage_right $coverage_bottom $x1 $lower_bottom]]
+    channel [list [list $x0 $coverage_top $x1 $upper_bottom] \
+      [list $x0 $coverage_bottom $coverage_left $coverage_top] \
+      [list $coverage_right $coverage_bottom $x1 $coverage_top]] \
+    read [list [list $x0 $lower_top $x1 $coverage_bottom]] \
+    south [list [list $x0 [expr {[microns [$core yMin]] + $strip}] $x1 $lower_bottom]]
 }
 
 # Read the level's own shared steps

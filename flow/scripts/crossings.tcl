@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 read_hierarchy
 
 # Order the bands from north to south, with the bank rows between them
-set band_level {write 0 channel 2 south 4}
+set band_level {write 0 channel 2 read 2 south 4}
 set upper_row 1
 set lower_row 3
 

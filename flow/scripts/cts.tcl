@@ -94,10 +94,10 @@ foreach clock {clk_core clk_video} {
 lassign [register_arrivals clk_core slow] core_mean
 
 # Drive the memory clocks from the port net through a root buffer in the
-# bank channel and one buffer beside each clock pin
+# read band at the channel's centre and one buffer beside each clock pin
 set core_port_net [[$block findBTerm clk_core] getNet]
-set channel_box [dict get [band_boxes] channel]
-lassign [lindex $channel_box 0] channel_x0 channel_y0 channel_x1 channel_y1
+set read_box [dict get [band_boxes] read]
+lassign [lindex $read_box 0] channel_x0 channel_y0 channel_x1 channel_y1
 set root_master [[ord::get_db] findMaster $memory_root_buffer]
 set leaf_master [[ord::get_db] findMaster $memory_leaf_buffer]
 set memory_trunk [odb::dbNet_create $block memory_clock_trunk]
@@ -182,8 +182,7 @@ unset_case_analysis [get_ports scan_en]
 # Repair hold at both corners, then setup
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
-  -match_cell_footprint -verbose
+repair_setup $setup_margin
 detailed_placement
 check_placement -verbose
 global_connect

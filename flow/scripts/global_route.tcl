@@ -47,19 +47,19 @@ source $::env(FLOW_SCRIPTS)/timing_report.tcl
 # Repair slew and capacitance on the routed estimate, because nets through
 # the bank-row gaps run longer than placement assumed, then setup, then hold
 # at both corners; legalize and route the changed nets. The margins are
-# wide because the first routed partition showed 40% more capacitance on
-# these nets than this estimate, and 2.4 ns less setup slack at sign-off.
-set route_slew_margin 40
-set route_cap_margin 40
+# kept for nets that the detailed router lengthens further.
+set route_slew_margin 20
+set route_cap_margin 20
 set route_setup_margin 0.5
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent \
-  -match_cell_footprint -verbose
+repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
-global_route -start_incremental
+# Legalize and route every net again. The incremental router stalled for
+# over ten minutes on one thread after a repair of this size.
 detailed_placement
-global_route -end_incremental -congestion_report_file $congestion_file
+file delete -force $congestion_file
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion_file
 check_placement -verbose
 global_connect
 set overflow 0

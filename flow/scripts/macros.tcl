@@ -25,11 +25,13 @@ set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 set coverage_height [microns [[[lindex $coverage 0] getMaster] getHeight]]
 
-# Share the height left over between the three cell bands
-set stack_height [expr {$coverage_height + $coverage_gap + 2 * $bank_height}]
-set spare [expr {$core_uy - $core_ly - $stack_height - $video_band_min - $bank_channel_min - $write_band_min}]
-if {$spare < 0} {
-  error [format "core is %.1f um short for the band table" [expr {-$spare}]]
+# Give the bank channel all the height that the video and write bands do
+# not need
+set coverage_width [microns [[[lindex $coverage 0] getMaster] getWidth]]
+set stack_height [expr {2 * $bank_height}]
+set channel_height [expr {$core_uy - $core_ly - $stack_height - $video_band_min - $write_band_min}]
+if {$channel_height < $bank_channel_min + $coverage_height + 2 * $macro_halo_y} {
+  error [format "bank channel of %.1f um is too low for the coverage SRAM" $channel_height]
 }
 
 # Snap lower-left corners to the site and row grid, which lies on the
@@ -41,10 +43,13 @@ proc snap_y {y} {
   expr {$::core_ly + ceil(($y - $::core_ly) / $::row_height - 1e-6) * $::row_height}
 }
 
-# Stack the rows from the south
-set coverage_y [snap_y [expr {$core_ly + $video_band_min + $spare / 3}]]
-set lower_y [snap_y [expr {$coverage_y + $coverage_height + $coverage_gap}]]
-set upper_y [snap_y [expr {$lower_y + $bank_height + $bank_channel_min + $spare / 3}]]
+# Stack the rows from the south, and put the coverage SRAM across the
+# channel's centre above the read band
+set lower_y [snap_y [expr {$core_ly + $video_band_min}]]
+set upper_y [snap_y [expr {$lower_y + $bank_height + $channel_height}]]
+set free_height [expr {$channel_height - $coverage_height - 4 * $macro_halo_y}]
+set coverage_y [snap_y [expr {$lower_y + $bank_height + 2 * $macro_halo_y + $read_band_share * $free_height}]]
+set coverage_x [snap_x [expr {($core_lx + $core_ux - $coverage_width) / 2}]]
 
 # Put banks 0 and 2 on the west edge and banks 1 and 3 on the east edge,
 # so that the only gap in a bank row is the centre channel
@@ -55,7 +60,7 @@ set places [list \
   [list [lindex $banks 1] $east_x $upper_y [lindex $bank_orient 1]] \
   [list [lindex $banks 2] $west_x $lower_y [lindex $bank_orient 2]] \
   [list [lindex $banks 3] $east_x $lower_y [lindex $bank_orient 3]] \
-  [list [lindex $coverage 0] $west_x $coverage_y $coverage_orient]]
+  [list [lindex $coverage 0] $coverage_x $coverage_y $coverage_orient]]
 
 foreach place $places {
   lassign $place inst x y orient
@@ -66,9 +71,9 @@ foreach place $places {
   progress [format "%s %s at (%.2f, %.2f) to (%.2f, %.2f)" [$inst getName] $orient \
     [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
-progress [format "write band %.1f um, bank channel %.1f um, video band %.1f um, centre gap %.2f um" \
+progress [format "write band %.1f um, bank channel %.1f um, read band %.1f um, video band %.1f um, centre gap %.2f um" \
   [expr {$core_uy - $upper_y - $bank_height}] [expr {$upper_y - $lower_y - $bank_height}] \
-  [expr {$coverage_y - $core_ly}] [expr {$east_x - $west_x - $bank_width}]]
+  [expr {$coverage_y - $lower_y - $bank_height - 2 * $macro_halo_y}] [expr {$lower_y - $core_ly}] [expr {$east_x - $west_x - $bank_width}]]
 
 # Cut the rows under the memories and their halos
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y

@@ -31,16 +31,6 @@ proc place_at {port x y} {
     -pin_size {0.2 1.0} -force_to_die_boundary
 }
 
-# Spread a list of ports evenly over one stretch of an edge
-proc spread {ports x0 x1 y} {
-  set step [expr {($x1 - $x0) / [llength $ports]}]
-  set index 0
-  foreach port $ports {
-    place_at $port [expr {$x0 + ($index + 0.5) * $step}] $y
-    incr index
-  }
-}
-
 # Check that every port has a side
 set sided [ports_matching [concat $north_pins $south_pins]]
 foreach port [ports_matching *] {
@@ -49,14 +39,22 @@ foreach port [ports_matching *] {
   }
 }
 
-# North edge: the core clock at the centre, configuration, status, test and
-# resets to the west, and the dispatch bus with its credit return to the east
-set control [ports_matching {cfg_* stat_* scan_in* scan_out* test_mode scan_en rst_video_n rst_core_n}]
-set dispatch [ports_matching {credit_return* disp_*}]
-place_at clk_core $centre_x $die_uy
-spread $control [expr {$core_lx + 40}] [expr {$centre_x - 40}] $die_uy
-spread $dispatch [expr {$centre_x + 40}] [expr {$core_ux - 40}] $die_uy
-progress "placed [expr {[llength $control] + [llength $dispatch] + 1}] pins on the north edge"
+# North edge: configuration, status, test and resets, the core clock, and
+# the dispatch bus with its credit return, in that order from the west,
+# packed at the pin pitch and centred over the upper bank row's gap, so that
+# every net runs straight down through it
+set banks [instances_of $line_bank_master]
+set gap_x [microns [expr {([[[lindex $banks 0] getBBox] xMax] + [[[lindex $banks 1] getBBox] xMin]) / 2}]]
+set north [concat [ports_matching {cfg_* stat_* scan_in* scan_out* test_mode scan_en rst_video_n rst_core_n}] \
+  clk_core [ports_matching {credit_return* disp_*}]]
+set west_end [expr {$gap_x - ([llength $north] - 1) * $north_pin_pitch / 2}]
+set index 0
+foreach port $north {
+  place_at $port [expr {$west_end + $index * $north_pin_pitch}] $die_uy
+  incr index
+}
+progress [format "placed %d pins on the north edge from %.1f to %.1f um" \
+  $index $west_end [expr {$west_end + ($index - 1) * $north_pin_pitch}]]
 
 # South edge: pix_data above the top's 80 um pad pitch, with clk_video in
 # the middle slot where the top's forwarded clock pin is

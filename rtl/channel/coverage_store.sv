@@ -275,6 +275,6 @@ module coverage_store #(
     !(set_accept & !set_take & (set_count == COUNT_WIDTH'(SET_DEPTH))));
 
   assert property (@(posedge clk_gated) disable iff (!rst_n)
-    set_nonempty |-> (set_head == set_entry[set_read_index]));
+    !set_nonempty || (set_head == set_entry[set_read_index]));
 
 endmodule
