@@ -416,12 +416,13 @@ registers and placed at that cluster's centre, before the tree is built. Each
 copy's clock then arrives one gate delay ahead of its own registers. The
 output gates stay whole, because their enables come from ungated video
 registers with most of a 13.5 ns period to spare, and a single gate per
-channel keeps the forwarded clock and its data on one branch. In the
-partition every clock gate with more than eight loads is split the same way
-in the placement stage, outer gates first, so the core root gate and the
-write, read and queue entry gates below it all sit beside their registers
-(45 gates became 580 copies in run ``p7``). The enable nets of the copies are
-then buffered by the repair that follows.
+channel keeps the forwarded clock and its data on one branch. The
+partition's gates are not split. Their enables are registered a cycle
+earlier (the core root gate) or come from a few gates of logic, so they keep
+about 5 ns of the cycle after the gate's early clock. Splitting all 45 of
+them into 580 leaf copies was tried (run ``p7``): the clock tree stage grew by
+58,000 um2, the global route overflowed on 199 edges, and setup at global
+route was worse.
 
 Leaf gates come from wrappers on enabled register groups (queue entries,
 register file, FIFO array). Any gate that synthesis adds has its test enable

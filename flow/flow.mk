@@ -99,8 +99,7 @@ channel_previous_global_route = cts
 channel_previous_route = global_route
 channel_previous_final = route
 channel_output_synth = $(CHANNEL_NETLIST)
-channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl \
-  $(FLOW_DIR)/scripts/gate_split.tcl
+channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl
 channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
 $(foreach stage,$(CHANNEL_STAGES),$(eval channel_output_$(stage) = $(CHANNEL_DIR)/$(stage).odb))

@@ -129,10 +129,11 @@ Changes
        incrementally
      - the incremental router stalled for over ten minutes on one thread
        after the larger repair
-   * - Every clock gate with more than eight loads is split into copies at
-       its registers in the placement stage, before repair
-     - finding of the first pass: gate clock pins led the registers that
-       compute their enables; see below
+   * - Setup repair is followed by the removal of buffer chains and a
+       second repair by sizing alone
+     - repair strung up to 23 ``rebuffer`` cells in a row on a side path
+       (2.6 ns); removing them and sizing again took placement from -0.419
+       to +0.010 ns in a trial on the ``p7`` placement
    * - RTL: a registered head of the coverage set queue
      - the worst path of every placement, ``set_read_index`` through the
        4:1 entry multiplexer, the head compare and the take decision, is
@@ -175,4 +176,28 @@ flow's own estimates at the slow corner, with the per-corner capacitance.
      - coverage SRAM in the channel with a read band below it
      - -0.048 ns
      - -0.066 ns
-     - -3.782 ns before repair
+     - -3.782 ns before repair, 0 congested edges; after repair the stage
+       stopped (see below)
+   * - ``p7``
+     - as ``p6``, with the RTL changes and every clock gate split into leaf
+       copies (45 gates into 580)
+     - -0.059 ns
+     - -0.174 ns
+     - -8.640 ns before repair, 199 congested edges; stopped
+
+In ``p6`` the first try of the stage stalled for over ten minutes in the
+incremental route after repair (``global_route -end_incremental``) and was
+stopped. The second try routed every net again after repair (2 congested
+edges), but the estimate then stopped with ``EST-0005 Run global_route
+before estimating parasitics for global routing``, because the diode repair
+had left no routes behind. The stage now routes every net again after the
+diode repair as well.
+
+In ``p7`` the gate copies added 58,000 um2 in the clock tree stage (491,594
+to 549,498 um2 of cells), and the global route overflowed on 199 edges,
+against none in ``p6``. The worst path was the write queue's head
+multiplexer, whose select fanout ran on ``buf_1`` and ``buf_2`` cells driving
+230 to 360 fF. The partition's gates were therefore left whole; the core
+root gate's enable is a register, which keeps about 5 ns of the cycle after
+the gate's early clock.
+

@@ -14,3 +14,7 @@ dense_regions,depkt,global_route,place,-0.402,10.607,-110.081,0.051,0,not run,32
 first_pass,depkt_channel,signoff,signoff,-3.376,not split,-615.8,-0.025,0,0,493136,53.7
 gr_margins,depkt_channel,signoff,signoff,-3.460,not split,-277.3,-0.077,0,0,496364,53.8
 first_pass,depkt,signoff,signoff,-2.875,not split,-211.3,-0.857,0,0,352052,13.9
+p4,depkt_channel,global_route,global_route,-2.045,3.327,-36.429,0.019,0,not run,536605,54.6
+p5,depkt_channel,global_route,global_route,not finished,-1.997,-2156.303,-2.395,not converged,not run,not measured,not measured
+p6,depkt_channel,global_route,cts,-0.066,3.555,-0.072,0.046,0,not run,510523,53.4
+p7,depkt_channel,global_route,global_route unrepaired,-8.640,3.282,-2150.781,-0.323,199,not run,549498,55.2

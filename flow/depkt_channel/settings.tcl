@@ -158,7 +158,6 @@ set clock_wire_layer ""
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}
 set clock_mux_master sg13g2_mux2_2
-set clock_gate_master sg13g2_slgcp_1
 set clock_mux_test_pin A1
 set clock_fanout_limit 8
 set cts_split_buffer sg13g2_buf_8

@@ -24,40 +24,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Split every clock gate with more loads than a leaf cluster into copies
-# beside its registers, outer gates first, ahead of the repair that buffers
-# their enables. A gate at the root of its tree took its clock up to 1 ns
-# before the registers that compute its enable.
-source $::env(FLOW_SCRIPTS)/gate_split.tcl
-proc gate_depth {inst} {
-  set depth 0
-  while 1 {
-    set clock_net [[$inst findITerm CLK] getNet]
-    set driver ""
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [[$driver getMaster] getName] ne $::clock_gate_master} {
-      return $depth
-    }
-    incr depth
-    set inst $driver
-  }
-}
-set gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
-    lappend gates [list [gate_depth $inst] [$inst getName]]
-  }
-}
-set copies 0
-foreach gate [lsort -integer -index 0 $gates] {
-  incr copies [llength [split_clock_gate [lindex $gate 1] $cts_cluster_size]]
-}
-progress "split [llength $gates] clock gates into $copies"
-
 # Buffer the ports
 buffer_ports
 estimate_parasitics -placement
