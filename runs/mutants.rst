@@ -593,3 +593,23 @@ proof. The idle gate runs do not catch a gate enable without its video reset
 terms, which changes nothing that these runs show, because ``ENABLE`` opens
 the gate before any lock. The capture and stopped-clock sequences were not
 run on a gate netlist, and ``field2`` was not run again.
+
+Top draw after the top's root gates
+-----------------------------------
+
+The register and credit gates of the top changed the text of its
+expressions, so the draw over all modules changed. It was run once more with
+``signoff run signoff/depkt.toml --only lock,design,bench,mutants -j 3`` into
+``build/lead/mut_top``:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 616 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (3 others proved equivalent)
+   note: survivor 17 (all): rtl/top/depkt.sv:180: '~core_rst_n' inverted, in the logic of credit_enable
+
+The new survivor 17 holds the credit gate open whenever the core domain is
+out of reset, which changes the power of an idle block and nothing at the
+ports, so no bench run can catch it. No proof of it was run. The other
+seven survivors are those of the table above.
+
