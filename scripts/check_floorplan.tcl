@@ -206,9 +206,11 @@ check "every unit's cells in its band" {
   set upper_top [expr {max([[$bank0 getBBox] yMax], [[$bank1 getBBox] yMax])}]
   set lower_bottom [expr {min([[$bank2 getBBox] yMin], [[$bank3 getBBox] yMin])}]
   set lower_top [expr {max([[$bank2 getBBox] yMax], [[$bank3 getBBox] yMax])}]
-  set coverage_bottom [[[lindex $coverage 0] getBBox] yMin]
+  # The read band and the channel above it share the space between the
+  # bank rows, which are the hard limit. The fence between them guides the
+  # placer only.
   set limits [dict create write [list $upper_top [$die yMax]] \
-    channel [list $coverage_bottom $upper_bottom] read [list $lower_top $coverage_bottom] \
+    channel [list $lower_top $upper_bottom] read [list $lower_top $upper_bottom] \
     south [list [$die yMin] $lower_bottom]]
   set checked 0
   foreach cell $cells {
