@@ -190,8 +190,11 @@ incremental route after repair (``global_route -end_incremental``) and was
 stopped. The second try routed every net again after repair (2 congested
 edges), but the estimate then stopped with ``EST-0005 Run global_route
 before estimating parasitics for global routing``, because the diode repair
-had left no routes behind. The stage now routes every net again after the
-diode repair as well.
+had left no routes behind. In the first full run (``closure``) the stage
+then routed every net again after the diode repair, but that third route had
+not ended after 30 minutes on one thread and was stopped. The stage now
+routes every net once after repair and leaves the antennas to the route
+stage, which repairs them after detailed routing.
 
 In ``p7`` the gate copies added 58,000 um2 in the clock tree stage (491,594
 to 549,498 um2 of cells), and the global route overflowed on 199 edges,

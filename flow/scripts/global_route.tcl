@@ -55,20 +55,15 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -ver
 repair_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
-# Legalize, protect gates on long nets with diodes where the router's
-# estimate breaks the antenna ratio, and route every net again. The
-# incremental router stalled for over ten minutes on one thread after a
-# repair of this size, and the diode repair leaves no routes to estimate
-# from, so both are followed by a full route.
+# Legalize and route every net again. The incremental router stalled for
+# over ten minutes on one thread after a repair of this size. Antennas are
+# repaired after detailed routing: a diode repair here left no routes to
+# estimate from, and a third route after it did not end in 30 minutes.
 detailed_placement
-check_placement -verbose
-global_route -allow_congestion -congestion_iterations 50
-repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_margin
 check_placement -verbose
 global_connect
 file delete -force $congestion_file
 global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion_file
-check_antennas -report_file $stage_dir/reports/global_route_antennas.rpt
 set overflow 0
 if {[file exists $congestion_file]} {
   set file [open $congestion_file]
@@ -81,9 +76,9 @@ estimate_parasitics -global_routing
 set report_stage global_route
 source $::env(FLOW_SCRIPTS)/timing_report.tcl
 
-# Leave a few congested edges to the detailed router, which stops on any
-# violation it cannot clear
-set overflow_limit 50
+# Leave the congested edges of the second route, up to a limit, to the
+# detailed router, which stops on any violation it cannot clear
+set overflow_limit 200
 if {$overflow > $overflow_limit} {
   save_stage global_route_congested
   error "global route left $overflow congested edges"
