@@ -652,8 +652,7 @@ unset_case_analysis [get_ports scan_en]
 # Repair hold at both corners, then setup
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
-  -match_cell_footprint -verbose
+repair_setup $setup_margin
 detailed_placement
 check_placement -verbose
 connect_supplies

@@ -10,20 +10,7 @@ foreach lef $macro_lefs {
 }
 read_corners
 
-# Drop the partitions' parameter values, which synthesis writes out as their
-# defaults and which the netlist reader cannot parse
-set file [open $netlist]
-set text [read $file]
-close $file
-set dropped [regsub -all "($partition_master) #\\(\\s*\\.\\w+\\(\[^()\]*\\)\\s*\\)" $text {\1} text]
-if {$dropped != 4} {
-  error "expected four partition parameter lists in $netlist, found $dropped"
-}
-set flow_netlist $stage_dir/synth/depkt_flow.v
-set file [open $flow_netlist w]
-puts -nonewline $file $text
-close $file
-read_verilog $flow_netlist
+read_verilog $netlist
 link_design $design
 read_sdc $::env(SDC_FILE)
 progress "linked $design with [llength [get_cells -hierarchical *]] instances"

@@ -155,8 +155,7 @@ source $::env(FLOW_SCRIPTS)/top_report.tcl
 # Repair slew and capacitance, setup and then hold on the routed estimate,
 # legalize, and route the changed nets
 repair_design -verbose
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
-  -match_cell_footprint -verbose
+repair_setup $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
 

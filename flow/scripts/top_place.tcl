@@ -489,8 +489,7 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # Repair setup, which binds at the slow corner
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
-  -match_cell_footprint -verbose
+repair_setup $setup_margin
 
 # Remove the chains of single-load buffers that repair strings along some
 # short paths, where each adds about 0.1 ns
