@@ -204,3 +204,101 @@ multiplexer, whose select fanout ran on ``buf_1`` and ``buf_2`` cells driving
 root gate's enable is a register, which keeps about 5 ns of the cycle after
 the gate's early clock.
 
+Run ``closure``
+---------------
+
+The partition was built from synthesis with the commit that carries the
+changes above (``make FLOW_THREADS=8 depkt_channel-final``, global route
+stage as in commit ``6031ac2``), and signed off with
+``signoff run signoff/depkt_channel.toml -j 6 --record``.
+
+.. code-block:: text
+
+   flow: 145 s: clk_core: setup WNS -5.097 ns, hold WNS -0.168 ns      (global route, before repair)
+   flow: 1329 s: 50 congested edges after repair
+   flow: 1331 s: cells 28182, cell area 536845 um2, memory area 650899 um2, utilization 54.6%
+   flow: 1332 s: clk_core: setup WNS -0.348 ns, hold WNS -0.434 ns     (global route, after repair)
+   flow: 498 s: antenna repair round 1 routed
+
+Flow estimate against sign-off, after
+-------------------------------------
+
+The ten worst endpoints of sign-off on the ``closure`` layout, timed as in
+the first table. Here "global route" is a global route of the flow's
+database in the scratch session without the flow's per-band Metal2
+reduction and without the per-corner capacitance; the flow's own estimate
+after repair, with both, was -0.348 ns on the worst endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Placement
+     - Global route
+     - Routed, flow (nominal)
+     - Sign-off
+   * - ``u_write_queue/head_pending0``
+     - +0.219
+     - +0.613
+     - -0.721
+     - -1.312
+   * - ``u_write_queue/head_entry[38]``
+     - +0.779
+     - +0.983
+     - -0.402
+     - -0.917
+   * - ``u_write_queue/head_entry[130]``
+     - +1.263
+     - +1.455
+     - -0.324
+     - -0.902
+   * - ``u_write_queue/head_entry[20]``
+     - +0.944
+     - +1.370
+     - -0.196
+     - -0.749
+   * - ``u_write_queue/head_entry[99]``
+     - +0.652
+     - +1.303
+     - -0.215
+     - -0.709
+   * - ``u_write_queue/head_entry[94]``
+     - +1.175
+     - +1.249
+     - -0.142
+     - -0.620
+   * - ``u_scheduler/g_bank[1].port_data[14]``
+     - +0.420
+     - +1.016
+     - -0.123
+     - -0.530
+   * - ``u_write_queue/head_entry[35]``
+     - +0.800
+     - +1.012
+     - -0.083
+     - -0.529
+   * - ``u_scheduler/g_bank[1].port_data[47]``
+     - +1.108
+     - +1.586
+     - -0.028
+     - -0.497
+   * - ``u_write_queue/g_store[4].u_gate.u_cell/GATE``
+     - +0.684
+     - +0.016
+     - +0.004
+     - -0.456
+
+The worst slack moved from -3.460 ns to -1.312 ns at sign-off, and the gap
+between the flow's last estimate and sign-off from about 2.7 ns
+(``gr_margins``: -0.780 against -3.460) to 0.96 ns (-0.348 against -1.312).
+The aim of about 0.3 ns is not met. About 0.6 ns of what is left lies
+between the flow's nominal extraction of the routed layout and sign-off's
+slow-corner extraction, which the flow's estimates now carry but its
+routed extraction for the views does not, and the rest comes from detailed
+routing. Every path in the table is the write queue's head multiplexer
+(twelve entries of about 150 bits across the channel above the coverage
+SRAM) or the scheduler's bank ports fed from it. No repair runs after
+detailed routing; a stage that repairs on the extracted wires (ECO) was not
+run this time, because the incremental router stalled after large repairs
+and a full reroute after repair made the first pass worse.
+

@@ -169,3 +169,80 @@ thirds, but not the worst path, ``u_coverage/set_read_index[0]`` to
 ``u_coverage/merge_parity``, which still crosses the coverage store's 900 um
 band through a chain of fanout buffers. That path needs the coverage store's
 merge logic placed tighter or pipelined, which is open.
+
+Run ``closure``
+===============
+
+The partition was rebuilt from synthesis with the coverage SRAM inside the
+bank channel, the root clock gate, the registered coverage set-queue head and
+the flow changes of ``runs/depkt_channel_closure.rst`` (commit ``6031ac2``),
+and signed off with ``signoff run signoff/depkt_channel.toml -j 6 --record``,
+which also wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed, 868 s
+   OPEN  electrical   13 of 19 items passed
+   OPEN  slack        29 of 39 items passed
+   OPEN  clocks       10 of 13 items passed
+   OPEN  mutants      1 of 2 items passed
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row depkt_channel:record: remove the row
+   SIGNOFF FAIL depkt_channel (not signed off): 24 passed; failed: record; open: mutants, slack, clocks, electrical
+
+The ``record`` failure is the pending row written before ``runs/signoff.csv``
+existed; the row is removed, so the next run compares against the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gr_margins``
+     - ``closure``
+   * - setup slack, slow / typical / fast
+     - -3.460 / +1.237 / +1.989 ns
+     - -1.312 / +1.343 / +1.962 ns
+   * - failing setup endpoints, slow
+     - 209
+     - 49
+   * - hold slack, fast
+     - -0.077 ns (9 endpoints)
+     - -0.181 ns (102 endpoints)
+   * - slew and capacitance over the Liberty limits, slow
+     - 29 and 17 pins
+     - 0 and 3 pins
+   * - clock-pin slew at typical, worst
+     - 174 ps (8 pins)
+     - 722 ps (114 pins)
+   * - cell area, utilization
+     - 496,364 um2, 53.8%
+     - 537,667 um2, 54.65%
+   * - static IR drop
+     - 0.084%
+     - 0.105%
+   * - power of the workload, typical
+     - 14.42 mW
+     - 15.51 mW (5.04 mW clock)
+   * - mutants, all modules / control
+     - 23 / 16
+     - 25 / 16
+   * - DRC markers, router violations
+     - 0, 0
+     - 0, 0
+
+Every setup miss is on the write queue's head multiplexer or the
+scheduler's bank ports that it feeds. The hold misses are mostly scan data
+pins in the write queue and coverage store, which the hold repair at global
+route had met before the nets were routed again. The clock-pin slew miss is
+on the gated clocks of the write queue's entries, and the port skew comes
+from the dispatch input registers, which stay on the free-running clock
+ahead of the root gate's tree. None of these was repaired on the routed
+layout.

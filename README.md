@@ -23,95 +23,103 @@ video pins. The routed partition is in `runs/depkt_channel_final.png`.
 
 ## Status
 
-Both levels have been taken once from RTL through scan stitching, clock
-trees, detailed routing and GDS, and `signoff` has run in full on each. The
-block is **not signed off**: timing at the slow corner, slew and capacitance
-on long nets, clock slew on a few pins, the forwarded-clock window, clock
-insertion and skew over the block, mutants over all modules and the idle
-power ratio miss their targets, and every miss stands in `signoff/pending`
-or in the open items below. Antennas, routing, the power grid, static
-IR drop, DRC, LVS, equivalence and the bench pass at both levels, and
-crossings, structure and the gate simulation pass at both after the
-configuration, bench and assertion fixes that the first runs called for. The RTL is frozen at commit
-`5d43719` (`doc/plan.rst`, section RTL freeze).
+The block is **not signed off**. Both levels have been taken from RTL to
+GDS and through `signoff`; the partition was rebuilt this round with a new
+floorplan, a root clock gate and flow changes (run `closure`, commit
+`6031ac2`), and its sign-off now misses setup by 1.312 ns on 49 endpoints
+(-3.460 ns on 209 before), hold on scan and read-data paths, capacitance on
+3 pins, clock-pin slew and the port-register skew. Antennas, routing, the
+power grid, static IR drop, LVS, equivalence, structure, crossings, the
+bench and the gate simulation pass. The top was last signed off on the
+first partition (run `first_pass`); its figures below are from that run
+unless a row says otherwise. Every miss stands in `signoff/pending` or in
+the open items below. The RTL was frozen at commit `5d43719`
+(`doc/plan.rst`, section RTL freeze); the three RTL changes since then
+(partition and top root clock gates, the registered coverage set-queue head)
+each record the report that called for them in `runs/idle_gate.rst` and
+`runs/depkt_channel_closure.rst`.
 
-The figures below come from the first full pass (run `first_pass`): the
-partition's flow at commit `cd3daa4` with the stage fixes of `8bae338`, its
-`signoff` run, and the top built on that partition's layout. The partition
-was then rebuilt from synthesis with the landing commit's flow and signed
-off again (run `gr_margins`); the top was not rebuilt on it. The run
-records are `runs/depkt_channel_signoff.rst` and `runs/depkt_signoff.rst`,
-and the run table is `runs/runs.csv`. Figures marked as estimates rest on
-the flow's nominal RC extraction or on ideal clocks.
+The partition's runs of this round are recorded in
+`runs/depkt_channel_closure.rst` (flow estimates against sign-off, floorplan
+trials `p4` to `p7`, run `closure`), the top's flow changes in
+`runs/top_clocks.rst` (estimates at global route on the first partition's
+views), and the run table is `runs/runs.csv`. Figures marked as estimates
+rest on the flow's own RC estimates, on ideal clocks or on synthesized
+netlists.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack, slow corner | 0 or more | -3.460 ns (209 endpoints) with the landing commit's flow; -3.376 ns (568 endpoints) in `first_pass`, whose typical and fast corners pass (+1.141 and +1.932 ns) | `gr_margins`, `first_pass`, signoff |
-| partition hold slack, fast corner | 0 or more | -0.077 ns (9 endpoints); -0.025 ns (2) in `first_pass` | `gr_margins`, `first_pass`, signoff |
+| partition setup slack, slow corner | 0 or more | -1.312 ns (49 endpoints, write queue head multiplexer); typical +1.343 ns, fast +1.962 ns. Before: -3.460 ns (209 endpoints) in `gr_margins` | `closure`, signoff |
+| partition hold slack, fast corner | 0 or more | -0.181 ns (102 endpoints, mostly scan data pins); -0.077 ns (9) in `gr_margins` | `closure`, signoff |
 | top setup slack, slow corner | 0 or more | -2.875 ns (312 endpoints); at the video pins -0.743 ns | `first_pass`, signoff |
 | top hold slack | 0 or more | -0.857 ns in shift at slow (`scan_in[10]` to its chain's first flip-flop); in func -0.191 ns (partition `pix_data` to launch registers) and -0.535 ns on `scan_out[1]`, at typical | `first_pass`, signoff |
 | forwarded clock window, each channel | ±250 ps at both corners | data +0.156 to +0.983 ns after the clock at slow, +0.058 to +0.356 ns at fast | `first_pass`, scripts/forwarded_clock.tcl |
 | core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 5.300 ns max, 1.508 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
 | video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.563 ns max, 1.143 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
-| SRAM clock lead over the flip-flops | about 0.9 ns | 0.94 ns at slow, 0.35 ns at fast (partition clock tree stage) | `first_pass`, cts report |
-| partition utilization | 52% | 53.7% | `first_pass`, signoff |
+| SRAM clock lead over the flip-flops | about 0.9 ns | 0.925 ns at slow, 0.330 ns at fast (partition clock tree stage) | `closure`, cts log |
+| partition utilization | 52% | 54.65% (open) | `closure`, signoff |
 | channels between partitions | at most 40 um | 39.60 um | `first_pass`, scripts/partition_report.tcl |
-| static IR drop | top 1%, partition 2% | top 0.34% (VDD) and 0.36% (VSS), partition 0.087% | `first_pass`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.105%; top 0.34% (VDD) and 0.36% (VSS) | `closure` (partition), `first_pass` (top), signoff |
 | current density | within the LEF's DC limits | worst 0.33 of the limit (top), 0.20 (partition) | `first_pass`, scripts/current_density.py |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `first_pass`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 36.6% (idle 26.0 mW against 71.0 mW, typical corner, extracted parasitics) | `first_pass`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | not measured at the ports; the `backpressure` run loses no word and the credit counters' overflow assertion holds in every run | signoff bench |
+| idle standard-cell power | at most 15% of full load | 7.39% estimated (idle 4.55 mW against 61.51 mW, typical corner, synthesized netlists, no parasitics or clock trees); 36.6% on the `first_pass` layout before the root gates | scripts/idle_power.sh --estimated, `runs/idle_gate.rst` |
+| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls; no queue fills with the bench's own traffic | scripts/ready_bound.sh, `runs/ready_bound.rst` |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
-| DRC and LVS | no marker | 0 markers and LVS pass at both levels (top DRC: 862 rules in 87 minutes) | `first_pass`, `gr_margins`, signoff |
+| DRC and LVS | no marker | partition: 0 markers, LVS pass (`closure`); top: 0 markers, LVS pass (`first_pass`, 862 rules in 87 minutes) | signoff |
 | scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `first_pass`, scripts/scan_shift.sh |
 | four-state reset simulation | no control output unknown | pass | scripts/reset_sim.sh |
 | coverage of lines and branches | 90% | top 99.6% and 98.7%, partition 99.4% and 98.6% | signoff coverage |
-| mutants, all modules | 26 of 30 | top 23, partition 23 (open) | signoff mutants |
-| mutants, control logic | 14 of 20 | top 17, partition 16 | signoff mutants |
-| cells | top about 13,000, partition about 17,000 | top 13,314 at synthesis, partition 16,980 | synthesis |
+| mutants, all modules | 26 of 30 | top 22, partition 25 (open) | signoff mutants, `mut_top` and `closure` |
+| mutants, control logic | 14 of 20 | top 17, partition 16 | signoff mutants, `mut_top` and `closure` |
+| cells | top about 13,000, partition about 17,000 | top 13,318 at synthesis, partition 17,165 | synthesis |
 
 ## Open items
 
-- Setup at the slow corner. In the partition the misses run through weak
-  cells driving 120 to 530 fF of routed wire between the coverage store,
-  below the lower bank row, and the scheduler and reader in the bank
-  channel, and the worst path crosses the coverage store's own 900 um band
-  through a chain of fanout buffers. Wider repair margins at global route
-  cut the failing endpoints from 568 to 209 but not the worst path (run
-  `gr_margins`), which needs the coverage store's merge logic placed tighter
-  or pipelined. A repair stage on the routed database was tried: rerouting
-  every signal after the repair left the worst slack at -3.1 ns, so it is
-  not in the flow. The top's misses are in `runs/depkt_signoff.rst`.
-- Slew and capacitance on the same long nets (signoff electrical), and
-  clock-pin slew at the typical corner on 8 partition pins (174 ps against
-  150 ps) and 9 top pins.
-- Partition utilization is 53.7% against 52% once the clock trees and
-  repair buffers are in; the die was sized on the placed cell area.
-- Idle power. The idle run keeps `clk_core` running into every
-  partition's ungated registers and clock gates, which give most of the idle
-  power. Meeting 15% needs a root gate over the rest of the partition's core
-  domain, which is an RTL change after the freeze and has not been made.
-- Clock insertion and skew over the whole block, measured flat, miss the
-  specification; see `runs/depkt_signoff.rst`.
-- Mutants: 23 of 30 at each level against 26. Each survivor's reason is in
-  `signoff/pending` and `runs/mutants.rst`; none has a proof.
+- Partition setup at the slow corner, -1.312 ns on 49 endpoints (run
+  `closure`): the write queue's head multiplexer (twelve entries of about
+  150 bits across the channel above the coverage SRAM) and the scheduler's
+  bank ports fed from it. The flow's estimate after global-route repair was
+  -0.348 ns; about 0.6 ns of the gap is sign-off's slow-corner capacitance
+  on the routed wires and the rest detailed routing. No repair runs after
+  detailed routing yet; an ECO stage on the routed database is still to be
+  built, because the incremental router stalled after large repairs.
+- Partition hold: -0.181 ns at fast on 102 endpoints (scan data pins in the
+  write queue and coverage store) and a few functional paths, most of them
+  opened when the global route was redone after hold repair.
+- Partition capacitance on 3 pins (worst 392 fF against 300 fF) and
+  clock-pin slew at the typical corner on 114 write-queue pins (worst 722
+  ps against 150 ps), behind the queue entries' clock gates; the
+  port-register skew of `clk_core` is 0.662 ns against 0.5 ns, because the
+  dispatch input registers stay on the free-running clock ahead of the root
+  gate's tree.
+- Partition utilization is above 52% once repair and the clock trees are in
+  (536,845 um2 of cells at global route, 54.6%); the die was sized on an
+  estimate of 480,000 um2.
+- The top has not been signed off on the new partition. Its flow changes
+  (leaf copies of the ingress gate, output stages over their pins with a
+  balanced forwarded-clock line, alignment to the partition views, the
+  video test clock from the `clk_core` pin, antenna diodes at partition
+  inputs, register and credit root gates) were judged at global route on
+  the first partition's views only (`runs/top_clocks.rst`). Its sign-off
+  figures in the table are from `first_pass`.
+- Idle power is estimated at 7.39% of full load on synthesized netlists
+  without parasitics or clock trees (`runs/idle_gate.rst`); the script has
+  not run on a layout with the root gates.
+- Clock insertion and skew over the whole block, measured flat, and the
+  forwarded-clock window were last measured on `first_pass`, before the
+  top's changes.
+- Mutants: top 22 of 30, partition 25 of 30, against 26. Each survivor's
+  reason is in `signoff/pending` and `runs/mutants.rst`; two have proofs.
+- The ingress ready bound passes only under injected queue stalls: with the
+  bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
+- The kit's strict antenna deck found 9 partition inputs over a ratio of 220
+  on the `first_pass` top; the top flow now places diodes there, but the
+  deck has not run on a top GDS with them.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
-  kit's files, and its capacitance reports of both partition runs list none
-  of those pins.
-- The four-cycle bound on `s_axis_tready` after a partition fills is not
-  measured: the bench cannot see a partition's queue, and relies on the
-  credit counters' overflow assertion and on losing no word.
-- `signoff`'s `record` check needs `runs/signoff.csv`, written by a run
-  with `--record`, which has not been made for a design that is still
-  changing.
+  kit's files.
 - `make signoff` and `make views` have not yet run end to end as single
-  commands; each of their steps has run on its own (both levels to GDS,
-  both levels' views, both sign-off runs and every own script).
-- The partition views that the top's sign-off read were rewritten during
-  that run from the partition rebuilt with the wider global-route margins
-  (same floorplan and pins); the top's GDS holds the `first_pass`
-  partition.
+  commands from a clean checkout; each of their steps has run on its own.
 
 ## Using the repository
 
@@ -147,6 +155,9 @@ Other targets:
 | `make function` | bench, coverage and mutants at the top |
 | `make cases` | rewrites tests/cases from the reference model |
 | `make early` | `signoff --early` at both levels |
+| `make ready-bound` | the ingress ready bound: fills every write queue in the RTL bench by an injected head stall and times `s_axis_tready` (`scripts/ready_bound.sh`) |
+| `make skew-report RUN=NAME` | the per-channel skew report of the forwarded clocks from both levels' sign-off folders |
+| `make strict-antenna` | the kit's antenna deck in its strict form on the top's GDS |
 | `scripts/long_sim.sh` | the long simulation into the second 1080i field (case `field2`) |
 
 Build results go to `build/`, which is never committed. Each flow stage saves
