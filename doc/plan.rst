@@ -274,8 +274,10 @@ entry.
 
 ``s_axis_tready`` is a register that falls in the cycle after any credit
 counter reaches zero. The counter reaches zero before the queue fills, because
-each credit stands for an entry that is already in flight, so ready falls 1 to
-2 cycles after a partition fills against the 4 cycles allowed. The skid buffer
+each credit stands for an entry that is already in flight, so ready falls at
+or before the cycle in which a partition fills, against the 4 cycles
+allowed. The ready-bound script measured it low 3 cycles before every fill,
+under stalls injected to fill the queues (``runs/ready_bound.rst``). The skid buffer
 absorbs the words accepted before ready falls. The ``credit_return`` register
 is clocked ahead of the partition write gate, because a closed write gate
 would hold a pending credit for the whole idle time. It sits below the core
@@ -907,7 +909,7 @@ Budgets
      - 7 cycles, below ``WQ_DEPTH``
      - counted
    * - ready after a partition fills
-     - 1 to 2 cycles, against 4
+     - at or before the fill (measured 3 cycles before), against 4
      - counted
    * - forwarded clock window
      - 240 ps against ±250 ps

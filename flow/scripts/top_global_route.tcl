@@ -155,7 +155,10 @@ source $::env(FLOW_SCRIPTS)/top_report.tcl
 # Repair slew and capacitance, setup and then hold on the routed estimate,
 # legalize, and route the changed nets
 repair_design -verbose
-repair_setup $setup_margin
+# Buffer chains are not removed here, because remove_buffers stopped this
+# stage with a segmentation fault in rsz::UnbufferMove::removeBuffer
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
 
