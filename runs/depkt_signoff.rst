@@ -124,3 +124,74 @@ before its fix, with the top's video multiplexer on a leaf of the core tree;
 the top has not had that fix.
 
 Each of these is open; see the README.
+
+Run ``closure`` of the top
+==========================
+
+The top was rebuilt on the partition of run ``closure`` with the flow of
+commit ``6031ac2`` (the top's changes of ``runs/top_clocks.rst``) and the
+netlist-read fix of ``437b752``, and signed off without DRC
+(``signoff run signoff/depkt.toml --only`` every check but ``drc``, ``-j 8``);
+the DRC run (``--only drc``) had not finished when this record was written.
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed
+           fail undriven: 1 undriven nets and pins not listed under [[allow]] what = "undriven": clone_1_u_video_mux.u_cell.A1
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row depkt:electrical: remove the row
+   OPEN  slack        28 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -1.6546 ns (at least 0), u_dispatch.credit_one[2]$_DFF_PN1_/Q to u_dispatch.credit_two[0]$_DFF_PN1_/D; 538 of 6710 endpoints miss
+   FAIL  constrained  18 of 19 items passed
+           fail clock/shift: 25 register clock pins have no clock
+   FAIL  gatesim      23 of 24 items passed
+           fail final/test=registers: BENCH FAIL dr7_shift_clock: vid0_clk rose 0 times in 64 clk_core cycles of scan shift
+   PASS  equiv, crossings, routing, antenna, grid, ir, lvs, power, placement, goals
+   SIGNOFF FAIL depkt (not signed off): 21 passed; failed: gatesim, structure, electrical, constrained; open: mutants, slack, clocks, levels, record; not run: drc
+
+Three of the failures have one cause: setup repair cloned the video clock
+multiplexer (``clone_1_u_video_mux``), and the clone's test input was left
+undriven, so in shift mode the output stages behind it get no clock. The
+top's repairs now run with ``-skip_gate_cloning``; the top has not been
+rebuilt with it. The electrical check passes: the row for the dispatch
+repeaters' capacitance and the repair buffers' fanout is removed.
+
+The worst setup paths carry chains of up to 25 single-fanout repair buffers
+(about 3 ns), which the top's placement and clock tree stages now remove
+after repair. The same removal in the top's global route stage stopped with
+a segmentation fault in ``rsz::UnbufferMove::removeBuffer`` and is left out
+there.
+
+The project's own scripts on this layout (sign-off netlists and parasitics
+of both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - ``first_pass``
+     - ``closure``
+   * - forwarded clock, slow (data from the clock edge)
+     - +0.156 to +0.983 ns, 4 channels fail
+     - -0.214 to +0.255 ns, ``vid1`` fails by 5 ps
+   * - forwarded clock, fast
+     - +0.058 to +0.356 ns, 3 channels fail
+     - -0.087 to +0.098 ns, all pass
+   * - flat ``clk_core`` insertion and skew, slow
+     - 3.792 to 5.300 ns, 1.508 ns
+     - 4.454 to 6.867 ns, 2.413 ns
+   * - flat ``clk_video`` insertion and skew, slow
+     - 3.419 to 4.563 ns, 1.143 ns
+     - 3.109 to 4.130 ns, 1.021 ns
+   * - flat hold, slow, func and shift
+     - -0.250 ns, -1.474 ns
+     - -0.538 ns, -1.060 ns
+
+The forwarded-clock window is met at the fast corner and missed by 5 ps on
+one channel at the slow corner (``runs/skew_report.rst``). The flat
+``clk_core`` insertion and skew got worse: the partition's root gate and
+the gates below it deepen its tree, and its dispatch input registers stay
+ahead of it on the free-running clock (the partition's own port skew is
+0.662 ns). Balancing the partition's free-running registers against its
+gated tree, and the top against the partition's views, is the next step.
+Idle power was not measured on this layout.

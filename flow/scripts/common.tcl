@@ -136,13 +136,13 @@ proc remove_buffer_chains {} {
 }
 
 # Repair setup, then take out the buffer chains that the repair strung and
-# repair again by sizing alone
-proc repair_setup {margin} {
+# repair again by sizing alone. Further arguments go to both repairs.
+proc repair_setup {margin args} {
   repair_timing -setup -setup_margin $margin -repair_tns $::tns_end_percent \
-    -match_cell_footprint -verbose
+    -match_cell_footprint -verbose {*}$args
   remove_buffer_chains
   repair_timing -setup -setup_margin $margin -repair_tns $::tns_end_percent \
-    -match_cell_footprint -skip_buffering
+    -match_cell_footprint -skip_buffering {*}$args
 }
 
 # Convert between microns and database units

@@ -652,7 +652,9 @@ unset_case_analysis [get_ports scan_en]
 # Repair hold at both corners, then setup
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
-repair_setup $setup_margin
+# Clone no gate: a clone of the video clock multiplexer was left without its
+# test input, which stopped every video clock in shift mode
+repair_setup $setup_margin -skip_gate_cloning
 detailed_placement
 check_placement -verbose
 connect_supplies

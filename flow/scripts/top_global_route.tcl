@@ -157,8 +157,9 @@ source $::env(FLOW_SCRIPTS)/top_report.tcl
 repair_design -verbose
 # Buffer chains are not removed here, because remove_buffers stopped this
 # stage with a segmentation fault in rsz::UnbufferMove::removeBuffer
+# Clone no gate, as in the earlier stages
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
-  -match_cell_footprint -verbose
+  -match_cell_footprint -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
 

@@ -489,7 +489,9 @@ optimize_mirroring
 estimate_parasitics -placement
 
 # Repair setup, which binds at the slow corner
-repair_setup $setup_margin
+# Clone no gate: a clone of the video clock multiplexer was left without its
+# test input, which stopped every video clock in shift mode
+repair_setup $setup_margin -skip_gate_cloning
 
 # Remove the chains of single-load buffers that repair strings along some
 # short paths, where each adds about 0.1 ns

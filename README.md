@@ -30,9 +30,13 @@ floorplan, a root clock gate and flow changes (run `closure`, commit
 (-3.460 ns on 209 before), hold on scan and read-data paths, capacitance on
 3 pins, clock-pin slew and the port-register skew. Antennas, routing, the
 power grid, static IR drop, LVS, equivalence, structure, crossings, the
-bench and the gate simulation pass. The top was last signed off on the
-first partition (run `first_pass`); its figures below are from that run
-unless a row says otherwise. Every miss stands in `signoff/pending` or in
+bench and the gate simulation pass. The top was rebuilt on that partition
+(run `closure` of the top) and signed off without DRC, whose run had not
+finished: setup misses by 1.655 ns, an undriven clone of the video clock
+multiplexer fails structure, the shift clocks and the gate simulation (the
+flow no longer clones gates, not yet rerun), the forwarded-clock window is
+met but for 5 ps on one channel at slow, and the flat clock insertion and
+skew got worse. Rows that name `first_pass` were not measured again. Every miss stands in `signoff/pending` or in
 the open items below. The RTL was frozen at commit `5d43719`
 (`doc/plan.rst`, section RTL freeze); the three RTL changes since then
 (partition and top root clock gates, the registered coverage set-queue head)
@@ -51,11 +55,11 @@ netlists.
 | --- | --- | --- | --- |
 | partition setup slack, slow corner | 0 or more | -1.312 ns (49 endpoints, write queue head multiplexer); typical +1.343 ns, fast +1.962 ns. Before: -3.460 ns (209 endpoints) in `gr_margins` | `closure`, signoff |
 | partition hold slack, fast corner | 0 or more | -0.181 ns (102 endpoints, mostly scan data pins); -0.077 ns (9) in `gr_margins` | `closure`, signoff |
-| top setup slack, slow corner | 0 or more | -2.875 ns (312 endpoints); at the video pins -0.743 ns | `first_pass`, signoff |
-| top hold slack | 0 or more | -0.857 ns in shift at slow (`scan_in[10]` to its chain's first flip-flop); in func -0.191 ns (partition `pix_data` to launch registers) and -0.535 ns on `scan_out[1]`, at typical | `first_pass`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | data +0.156 to +0.983 ns after the clock at slow, +0.058 to +0.356 ns at fast | `first_pass`, scripts/forwarded_clock.tcl |
-| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 5.300 ns max, 1.508 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
-| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.563 ns max, 1.143 ns skew (slow) | `first_pass`, scripts/flat_timing.tcl |
+| top setup slack, slow corner | 0 or more | -1.655 ns (538 endpoints, dispatch credit counters, through chains of repair buffers the flow now removes); -2.875 ns in `first_pass` | `closure` top, signoff without DRC |
+| top hold slack | 0 or more | -0.325 ns at slow in func (repeater scan data pins), output hold -0.216 ns in shift on `vid1_data[9]`; `first_pass`: -0.857 ns in shift | `closure` top, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.214 to +0.255 ns, `vid1` 5 ps outside; fast: -0.087 to +0.098 ns, all pass | `closure`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 6.867 ns max, 2.413 ns skew (slow); `first_pass`: 5.300 and 1.508 ns | `closure`, scripts/flat_timing.tcl |
+| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.130 ns max, 1.021 ns skew (slow) | `closure`, scripts/flat_timing.tcl |
 | SRAM clock lead over the flip-flops | about 0.9 ns | 0.925 ns at slow, 0.330 ns at fast (partition clock tree stage) | `closure`, cts log |
 | partition utilization | 52% | 54.65% (open) | `closure`, signoff |
 | channels between partitions | at most 40 um | 39.60 um | `first_pass`, scripts/partition_report.tcl |
@@ -95,19 +99,21 @@ netlists.
 - Partition utilization is above 52% once repair and the clock trees are in
   (536,845 um2 of cells at global route, 54.6%); the die was sized on an
   estimate of 480,000 um2.
-- The top has not been signed off on the new partition. Its flow changes
-  (leaf copies of the ingress gate, output stages over their pins with a
-  balanced forwarded-clock line, alignment to the partition views, the
-  video test clock from the `clk_core` pin, antenna diodes at partition
-  inputs, register and credit root gates) were judged at global route on
-  the first partition's views only (`runs/top_clocks.rst`). Its sign-off
-  figures in the table are from `first_pass`.
+- The top's run `closure` (`runs/depkt_signoff.rst`): setup -1.655 ns on
+  paths through repair-buffer chains, which the flow now removes in its
+  placement and clock tree stages; an undriven clone of the video clock
+  multiplexer, which fails structure, the shift clocks and the gate
+  simulation, now prevented by `-skip_gate_cloning`; hold misses on the
+  repeaters' scan data pins and the video data outputs in shift. Neither fix
+  has been rerun. Its DRC run had not finished.
 - Idle power is estimated at 7.39% of full load on synthesized netlists
   without parasitics or clock trees (`runs/idle_gate.rst`); the script has
   not run on a layout with the root gates.
-- Clock insertion and skew over the whole block, measured flat, and the
-  forwarded-clock window were last measured on `first_pass`, before the
-  top's changes.
+- Clock insertion and skew over the whole block, measured flat, got worse
+  (6.867 ns and 2.413 ns on `clk_core`): the partition's root gate and the
+  gates below it deepen its tree while its dispatch input registers stay on
+  the free-running clock. The forwarded-clock window misses by 5 ps on
+  `vid1` at the slow corner.
 - Mutants: top 22 of 30, partition 25 of 30, against 26. Each survivor's
   reason is in `signoff/pending` and `runs/mutants.rst`; two have proofs.
 - The ingress ready bound passes only under injected queue stalls: with the
