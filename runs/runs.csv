@@ -19,4 +19,4 @@ p5,depkt_channel,global_route,global_route,not finished,-1.997,-2156.303,-2.395,
 p6,depkt_channel,global_route,cts,-0.066,3.555,-0.072,0.046,0,not run,510523,53.4
 p7,depkt_channel,global_route,global_route unrepaired,-8.640,3.282,-2150.781,-0.323,199,not run,549498,55.2
 closure,depkt_channel,signoff,signoff,-1.312,not split,-15.01,-0.181,50,0,537667,54.7
-closure,depkt,global_route,global_route,-0.871,8.684,-13.655,0.040,not measured,not run,412183,17.5
+closure,depkt,signoff without drc,signoff,-1.655,not split,-214.9,-0.325,not measured,not finished,412183,17.5

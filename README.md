@@ -29,15 +29,15 @@ floorplan, a root clock gate and flow changes (run `closure`, commit
 `6031ac2`), and its sign-off now misses setup by 1.312 ns on 49 endpoints
 (-3.460 ns on 209 before), hold on scan and read-data paths, capacitance on
 3 pins, clock-pin slew and the port-register skew. Antennas, routing, the
-power grid, static IR drop, LVS, equivalence, structure, crossings, the
-bench and the gate simulation pass. The top was rebuilt on that partition
+power grid, static IR drop, DRC (0 markers), LVS, equivalence, structure,
+crossings, the bench and the gate simulation pass at the partition. The top was rebuilt on that partition
 (run `closure` of the top) and signed off without DRC, whose run had not
 finished: setup misses by 1.655 ns, an undriven clone of the video clock
 multiplexer fails structure, the shift clocks and the gate simulation (the
 flow no longer clones gates, not yet rerun), the forwarded-clock window is
 met but for 5 ps on one channel at slow, and the flat clock insertion and
-skew got worse. Rows that name `first_pass` were not measured again. Every miss stands in `signoff/pending` or in
-the open items below. The RTL was frozen at commit `5d43719`
+skew got worse. Rows that name `first_pass` were not measured again.
+Every miss stands in `signoff/pending` or in the open items below. The RTL was frozen at commit `5d43719`
 (`doc/plan.rst`, section RTL freeze); the three RTL changes since then
 (partition and top root clock gates, the registered coverage set-queue head)
 each record the report that called for them in `runs/idle_gate.rst` and
