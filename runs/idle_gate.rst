@@ -333,3 +333,30 @@ Not run
   parasitics.
 - Mutants, the scan shift simulation and the crossings check. The register
   gate's history is not covered by the bench, so a mutant there can survive.
+
+On the routed layout (run ``closure``)
+--------------------------------------
+
+``scripts/idle_power.sh`` ran on the sign-off netlists and typical-corner
+parasitics of both levels of run ``closure`` (792 s, 4 threads). Every root
+gate passed no edge in the idle window.
+
+.. code-block:: text
+
+   run            cells mW  memories mW     total mW   activity %
+   idle            14.1679       1.9275      16.0954       100.00
+   workload        77.9116      17.3520      95.2635       100.00
+   top clock tree, core                     3.9720      12.8119
+   partition clock trees, core              5.1583      17.7140
+   partition registers, core                2.3428      19.2003
+   idle over full load, standard cells: 18.18% (limit 15%)
+   IDLE POWER FAIL
+
+The ratio fell from 36.6% (``first_pass``) to 18.18% but misses 15%. Most of
+the idle power is now in clock trees that run up to the gates: 5.16 mW in
+the partitions' core trees (the branches to the free-running dispatch input
+registers, the memories' branch and the root gate) and 3.97 mW in the top's
+core tree, which reaches the 315 leaf copies of the ingress gate. Leaf copies
+keep the gate's enable timing but leave the tree above them running while
+the block is idle; a root gate ahead of the copies, or fewer copies, is the
+next step.

@@ -66,7 +66,7 @@ netlists.
 | static IR drop | top 1%, partition 2% | partition 0.105%; top 0.34% (VDD) and 0.36% (VSS) | `closure` (partition), `first_pass` (top), signoff |
 | current density | within the LEF's DC limits | worst 0.33 of the limit (top), 0.20 (partition) | `first_pass`, scripts/current_density.py |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `first_pass`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 7.39% estimated (idle 4.55 mW against 61.51 mW, typical corner, synthesized netlists, no parasitics or clock trees); 36.6% on the `first_pass` layout before the root gates | scripts/idle_power.sh --estimated, `runs/idle_gate.rst` |
+| idle standard-cell power | at most 15% of full load | 18.18% (idle 14.17 mW against 77.91 mW, typical corner, extracted parasitics; every root gate closed while idle); 36.6% in `first_pass` | `closure`, scripts/idle_power.sh |
 | ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls; no queue fills with the bench's own traffic | scripts/ready_bound.sh, `runs/ready_bound.rst` |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
 | DRC and LVS | no marker | partition: 0 markers, LVS pass (`closure`); top: 0 markers, LVS pass (`first_pass`, 862 rules in 87 minutes) | signoff |
@@ -106,9 +106,10 @@ netlists.
   simulation, now prevented by `-skip_gate_cloning`; hold misses on the
   repeaters' scan data pins and the video data outputs in shift. Neither fix
   has been rerun. Its DRC run had not finished.
-- Idle power is estimated at 7.39% of full load on synthesized netlists
-  without parasitics or clock trees (`runs/idle_gate.rst`); the script has
-  not run on a layout with the root gates.
+- Idle power is 18.18% of full load on the `closure` layout against 15%
+  (36.6% before the root gates). Most of what is left is clock tree up to
+  the gates, in the partitions and in the top's tree to the 315 leaf copies
+  of the ingress gate (`runs/idle_gate.rst`).
 - Clock insertion and skew over the whole block, measured flat, got worse
   (6.867 ns and 2.413 ns on `clk_core`): the partition's root gate and the
   gates below it deepen its tree while its dispatch input registers stay on
