@@ -127,7 +127,7 @@ Global route now repairs slew and capacitance with 40% margins and setup
 with 0.5 ns (commit ``5d43719``), and padding buffers sit at the centre of
 their registers (commit ``8bae338``). The partition was rebuilt from
 synthesis at the landing commit in a folder of its own and signed off with
-``signoff run signoff/depkt_channel.toml -D build_dir=build/lead/p3 --out
+``signoff run signoff/depkt_channel.toml -D build_dir=build/p3 --out
 build/signoff/depkt_channel_p3 -j 6``.
 
 .. list-table::

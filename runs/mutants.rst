@@ -600,7 +600,7 @@ Top draw after the top's root gates
 The register and credit gates of the top changed the text of its
 expressions, so the draw over all modules changed. It was run once more with
 ``signoff run signoff/depkt.toml --only lock,design,bench,mutants -j 3`` into
-``build/lead/mut_top``:
+a scratch folder (``mut_top``):
 
 .. code-block:: text
 
