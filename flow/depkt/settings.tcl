@@ -109,6 +109,12 @@ set cluster_units {
   output3 {u_video_output3.}
   video_reset {u_video_reset.}
 }
+# A cell joins a repeater's cluster only when it feeds the repeater's
+# registers. Logic behind the repeaters' credit return registers belongs to
+# the credit counters that read it: when it joined the repeaters, the
+# dispatch credit path crossed from the ingress cluster to both repeaters
+# and back (4.5 mm of wire, -1.273 ns in run eco).
+set reader_side_clusters {repeater_west repeater_east}
 set repeater_height 100.0
 set video_stage_overhang 10.0
 set dispatch_limit 1700.0
@@ -254,3 +260,10 @@ set clock_leaf_reach 100.0
 set clock_leaf_split_reach 0.0
 set clock_leaf_buffer sg13g2_buf_4
 set eco_setup_margin 0.2
+# Repair setup on the routed top by sizing alone. With buffering, the first
+# pass strung single-load buffers along the loss counter's compare path and
+# lost 1.2 ns; sizing alone on the same database (scratch run top_eco) took
+# setup from -1.273 to -1.145 ns and met hold. Two passes bound the stage's
+# time, since each one routes the top again.
+set eco_setup_args {-skip_buffering}
+set eco_passes 2

@@ -4,8 +4,14 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 
 # Repair passes, each on a new extraction of the best pass so far, and the
 # margins on slew and capacitance for the wire that a changed net gains
-# when it is routed again
-set eco_passes 3
+# when it is routed again. A level's settings may give fewer passes, and
+# extra options for setup repair.
+if {![info exists eco_passes]} {
+  set eco_passes 3
+}
+if {![info exists eco_setup_args]} {
+  set eco_setup_args {}
+}
 set eco_slew_margin 10
 set eco_cap_margin 10
 
@@ -65,7 +71,7 @@ proc repair_step {input extraction output} {
   global_route -start_incremental
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns $::tns_end_percent \
-    -match_cell_footprint -skip_gate_cloning -skip_buffer_removal -verbose
+    -match_cell_footprint -skip_gate_cloning -skip_buffer_removal {*}$::eco_setup_args -verbose
   repair_timing -hold -hold_margin $::hold_margin -setup_margin $::eco_setup_margin \
     -match_cell_footprint -skip_gate_cloning -skip_buffer_removal -verbose
   report_worst_slack -max -digits 3

@@ -45,6 +45,8 @@ progress "[dict size $cluster] cells named by module, [llength $unnamed] to plac
 # stays free, so that the placer can weigh both sides. Free registers (the
 # pipelines between clusters) count only where no cluster is in reach,
 # because logic behind a pipeline register belongs beside its reader.
+# Each neighbour is {inst reader}, where reader is 1 for a cell that reads
+# one of the cell's outputs.
 proc neighbours {inst} {
   set found {}
   foreach iterm [$inst getITerms] {
@@ -56,9 +58,10 @@ proc neighbours {inst} {
     if {[llength $iterms] > $::region_fanout_limit} {
       continue
     }
+    set reader [$iterm isOutputSignal]
     foreach other $iterms {
       if {[$other getInst] ne $inst} {
-        lappend found [$other getInst]
+        lappend found [list [$other getInst] $reader]
       }
     }
   }
@@ -77,9 +80,15 @@ while {[llength $unnamed] > 0} {
   set left {}
   foreach inst $unnamed {
     set names {}
-    foreach other [dict get $neighbour_list $inst] {
+    foreach neighbour [dict get $neighbour_list $inst] {
+      lassign $neighbour other reader
       if {[dict exists $cluster $other]} {
-        dict set names [dict get $cluster $other] 1
+        set name [dict get $cluster $other]
+        # Skip a reader-side cluster that only drives this cell
+        if {!$reader && $name in $::reader_side_clusters} {
+          continue
+        }
+        dict set names $name 1
       }
     }
     if {[dict size $names] > 1} {
