@@ -4,7 +4,7 @@ include flow/flow.mk
 
 SIGNOFF_THREADS ?= 6
 
-.PHONY: ci cases check-cases model-test bench bench-channel function early views signoff release scan-shift power-sources \
+.PHONY: own-checks ci cases check-cases model-test bench bench-channel function early views signoff release scan-shift power-sources \
   skew-report strict-antenna
 
 # Run everything that continuous integration runs
@@ -90,6 +90,11 @@ views: $(CHANNEL_GDS) $(TOP_GDS) $(CHANNEL_VIEWS) $(TOP_VIEWS)
 # figures in runs/signoff.csv, and the project's own checks
 signoff: views
 	bash scripts/signoff.sh
+
+# Run only the project's own checks, on the layouts and sign-off runs as they
+# stand. It builds nothing.
+own-checks:
+	bash scripts/signoff.sh own
 
 # Run signoff with the release bars on both levels, against the figures
 # that make signoff recorded. It builds nothing.

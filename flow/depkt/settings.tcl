@@ -263,7 +263,7 @@ set eco_setup_margin 0.2
 # Repair setup on the routed top by sizing alone. With buffering, the first
 # pass strung single-load buffers along the loss counter's compare path and
 # lost 1.2 ns; sizing alone on the same database (scratch run top_eco) took
-# setup from -1.273 to -1.145 ns and met hold. Two passes bound the stage's
-# time, since each one routes the top again.
+# setup from -1.273 to -1.145 ns and met hold. One pass bounds the stage's
+# time, since each pass routes the top again (about 30 minutes).
 set eco_setup_args {-skip_buffering}
-set eco_passes 2
+set eco_passes 1
