@@ -57,6 +57,28 @@ then stopped at once, because `signoff` refuses the release bars and
 applies the release bars afterwards. Neither has yet run as one command
 from a clean checkout with the present flow.
 
+**`make views` at the present commit stops at the partition's route
+stage.** Rebuilt with the flow constraints that time its shift-mode output
+hold (run `rebuild`), the partition reached global route with setup -0.545
+ns on the flow's estimate, and its route stage then ended its five antenna
+repair rounds with one gate still over the Metal2 ratio: a long vertical
+run through the gap between two line banks, whose diode the router joins
+on Metal3 (`runs/depkt_channel_antennas.rst`). Two fixes in the route stage
+failed and are not in the flow. The databases of run `eco` are the latest
+complete layouts, and every sign-off figure below comes from them.
+
+The top's placement regions changed this round: the logic behind the
+dispatch repeaters' credit return registers now joins the credit counters'
+region, where it had followed the repeaters and sent the worst path out to
+both of them and back (`runs/dispatch_credit_placement.rst`). A trial to
+global route on the partition of run `eco` took that path from -0.24 to
+-0.04 ns on the flow's estimate; its worst path is now the loss counter's
+compare (-0.623 ns). The top's `eco` stage now repairs setup by sizing
+alone, in one pass. Neither change has been routed or signed off. A trial
+that keeps each partition clock leaf on one side of a memory removed every
+register clock pin over 150 ps at global route
+(`runs/partition_clock_sides.rst`); it is not in the flow.
+
 Records of this round: `runs/depkt_channel_eco.rst` (the eco stage, its
 trials and the partition's sign-off), `runs/depkt_signoff.rst` (the top),
 `runs/skew_report.rst`, `runs/strict_antenna.rst`, `runs/mutants.rst`, and
@@ -92,12 +114,16 @@ flow's own RC estimates, on ideal clocks or on synthesized netlists.
 
 ## Open items
 
+- The partition's route stage fails on antennas with the present flow, so
+  `make views` stops there (`runs/depkt_channel_antennas.rst`). Antenna
+  repair with jumpers on the global routes, or Metal4 for the vertical
+  runs through the bank gaps, is the next step; neither was tried.
 - Partition output hold in shift on `scan_out[1]` and `pix_data` (-0.169
   ns at slow): the flow constraints cut every `clk_core` launch at these
   outputs, so no repair saw the shift-mode check. The constraints now cut
   only setup and give these outputs a minimum output delay on `clk_core`;
   a trial pass on the `eco` database passed every slack item, but the
-  partition has not been rebuilt from the start with them.
+  rebuild with them stopped at the route stage (above).
 - Partition clock-pin slew at the typical corner, 692 ps against 150 ps on
   117 pins: the write queue entries' gated leaf nets reach registers on both
   sides of the coverage SRAM, and the router takes them round its ends (52
@@ -111,11 +137,18 @@ flow's own RC estimates, on ideal clocks or on synthesized netlists.
 - Top setup, -1.273 ns on 440 endpoints: the dispatch credit counters'
   logic drives routed wires of 150 to 280 fF from weak cells (slews up to
   1.05 ns). The top's eco stage strung single-load repair buffers along the
-  loss counter's compare path and lost 1.2 ns in its first pass; the stage
-  now keeps its best pass and stops when a pass is worse. A trial pass that
-  repairs setup by sizing alone (scratch run `top_eco`) gave -1.145 ns and
-  met hold (+0.010 ns) on the flow's extraction; it is not in the flow yet.
-  Output setup on `scan_out[6]` is -1.163 ns.
+  loss counter's compare path and lost 1.2 ns in its first pass. A trial
+  pass that repairs setup by sizing alone (scratch run `top_eco`) gave
+  -1.145 ns and met hold (+0.010 ns) on the flow's extraction, and the
+  stage now does that, in one pass. The placement change of this round
+  takes the credit path's long wires away; it has not been routed. At
+  global route the loss counter's 32-bit compare and count paths remain
+  (-0.62 and -0.57 ns), and about 0.4 ns of that is clock derate on the
+  branches below the tree's common part, which ends 1.2 ns from the port.
+  Output setup on `scan_out[6]` is -1.163 ns in functional mode: the
+  functional constraints give the scan ports the 4.2 ns budgets of shift
+  mode, while the plan budgets scan ports in shift mode only, and the path
+  from `u_channel3` crosses 5.5 mm to the west edge.
 - Top hold: -0.365 ns at slow on the west repeater's `credit_return`
   capture, and output hold in shift on up to 67 `vidN_data` outputs (-0.095
   ns at fast).
@@ -167,6 +200,7 @@ Other targets:
 | --- | --- |
 | `make signoff` | rebuilds both levels to GDS, collects the views, runs `signoff` on the partition and the top with `--record` and the project's own checks (`scripts/signoff.sh`); takes hours |
 | `make release` | `signoff --release` on both levels against the recorded figures; builds nothing |
+| `make own-checks` | the project's own checks alone, on the layouts and sign-off folders as they stand; builds nothing |
 | `make views` | the hand-off views of both levels under `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make depkt_channel-gds`, `make depkt-gds` | one level to GDS |
 | `make depkt_channel-STAGE`, `make depkt-STAGE` | one level up to a stage: floorplan, macros, pins, scan, pdn, place, cts, global_route, route, eco, final |
