@@ -103,7 +103,8 @@ channel_output_synth = $(CHANNEL_NETLIST)
 channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl
 channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
-channel_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl
+channel_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
+channel_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl
 $(foreach stage,$(CHANNEL_STAGES),$(eval channel_output_$(stage) = $(CHANNEL_DIR)/$(stage).odb))
 
 define channel_stage
@@ -197,7 +198,8 @@ top_extra_place = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_
 top_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
   $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/gate_split.tcl
 top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
-top_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl
+top_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
+top_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl
 $(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))
 
 define top_stage

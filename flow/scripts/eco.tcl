@@ -90,19 +90,8 @@ proc repair_step {input extraction output} {
   progress "routed"
 
   # Repair antennas on the changed nets, as the route stage does
-  set round 0
-  while {[check_antennas -report_file $stage_dir/reports/${output}_antennas.rpt] > 0} {
-    if {$round >= $::antenna_iterations} {
-      error "antenna violations remain after $round repair rounds"
-    }
-    incr round
-    remove_fillers
-    repair_antennas -ratio_margin $::antenna_margin
-    filler_placement $::fill_cells
-    connect_supplies
-    detailed_route {*}$route_args
-    progress "antenna repair round $round routed"
-  }
+  source $::env(FLOW_SCRIPTS)/antennas.tcl
+  repair_routed_antennas $stage_dir/reports/${output}_antennas.rpt $route_args
 
   # Stop on an unrouted net or a router violation
   set file [open $stage_dir/reports/${output}_drc.rpt]

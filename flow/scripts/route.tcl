@@ -16,21 +16,9 @@ set route_args [list -output_drc $stage_dir/reports/route_drc.rpt \
 detailed_route {*}$route_args
 progress "routed"
 
-# Repair antennas that the routed wires break, and route again, until none
-# are left or the rounds run out
-set round 0
-while {[check_antennas -report_file $stage_dir/reports/route_antennas.rpt] > 0} {
-  if {$round >= $antenna_iterations} {
-    error "antenna violations remain after $round repair rounds"
-  }
-  incr round
-  remove_fillers
-  repair_antennas -ratio_margin $antenna_margin
-  filler_placement $fill_cells
-  connect_supplies
-  detailed_route {*}$route_args
-  progress "antenna repair round $round routed"
-}
+# Repair antennas that the routed wires break
+source $::env(FLOW_SCRIPTS)/antennas.tcl
+repair_routed_antennas $stage_dir/reports/route_antennas.rpt $route_args
 
 # Stop on an unrouted net or a router violation
 set violations 0
