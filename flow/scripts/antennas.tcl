@@ -29,7 +29,10 @@ proc buffer_antenna_gates {report} {
   }
   close $file
 
-  # Upsize or buffer each one
+  # Upsize or buffer each one. The global router follows the changes, so
+  # that every changed net has guides: the detailed router leaves a net
+  # without them unrouted and reports no violation.
+  global_route -start_incremental
   set changed {}
   foreach pin $pins {
     set split [string last / $pin]
@@ -64,6 +67,7 @@ proc buffer_antenna_gates {report} {
     $inst setPlacementStatus PLACED
   }
   global_connect
+  global_route -end_incremental
   progress "strengthened [llength $changed] gates over the antenna ratio"
 }
 
