@@ -27,8 +27,7 @@ The route stage then stopped after its five antenna repair rounds:
    ...
    Error: route.tcl, 33 antenna violations remain after 5 repair rounds
 
-So ``make views`` at the present commit stops at the partition's route
-stage. The route stage of run ``eco`` passed with the same script; the new
+The route stage of run ``eco`` had passed with the same script; the new
 constraints changed the hold repair before global route, and with it the
 routes.
 
@@ -66,12 +65,17 @@ input, a scan input of the converter, a buffer and a gate input in the
 FIFO and the write queue, and two leaf buffer inputs of one clock net.
 They were not all traced.
 
-Two fixes tried on the way, each a full route stage, failed:
+Fixes tried
+-----------
+
+Each ran on the partition's ``global_route.odb`` of this rebuild, the
+first two as full route stages, the others in scratch copies that started
+from the database saved after the first repair round (eight threads):
 
 .. list-table::
    :header-rows: 1
 
-   * - Change to the route stage
+   * - Change
      - What happened
    * - from the second round, a diode of the flow's own at the right edge
        of each gate still over the ratio, legalized with the other cells
@@ -79,19 +83,80 @@ Two fixes tried on the way, each a full route stage, failed:
        over; in the third round legalization moved routed cells, and the
        router stopped on their pins (DRT-0206, ``checkConnectivity``)
    * - the same, with every other cell held
-     - the same six pins stayed over after the second round; the run was
-       stopped
+     - the same six pins stayed over after the second round
+   * - antenna repair on the global routes before detailed routing
+       (jumpers, then diodes)
+     - 56 jumpers and 94 diodes for 135 violations, after which the
+       router's incremental update ran on one thread for over ten minutes
+       and was stopped; with Metal2 in the bank gaps reduced by a further
+       0.6, 133 violations instead of 135, so the gaps are not the main
+       source
+   * - a diode with its pin on the gate pin's vertical track, in the row
+       below
+     - legalization moved the diodes 4 to 12 um off the track, and all six
+       pins stayed over
+   * - a ``sg13g2_buf_8`` in front of each gate still over the ratio
+       (``sg13g2_buf_1`` and ``sg13g2_buf_4`` loads upsized to it),
+       legalized with every other cell held
+     - 0 antenna violations and 0 router violations after one route
+       (154 s), but see below
 
-Neither is in the flow.
+The buffer works because the long run now ends on the buffer's input,
+whose gate area (0.7254 um2) is 3.2 times a flip-flop's data input
+(0.2262 um2), so the same run gives a ratio of about 77, and the gate
+behind it sees only the short wire from the buffer's output diffusion.
 
-Open
-----
+The buffer step went into the route and eco stages, and the partition was
+rebuilt from its route stage with it (seven threads). The route stage
+passed (six gates strengthened in round 2, 0 router violations) and the
+eco stage kept its second pass (setup -0.040 ns, hold 0.000 ns on the
+flow's extraction). Sign-off of that partition then failed routing and
+LVS:
 
-The partition needs a route that keeps long vertical runs through the bank
-gaps off Metal2 near a gate, or a diode that joins the gate's Metal2 piece.
-The candidates are antenna repair with jumpers on the global routes before
-detailed routing (``repair_antennas -jumper_only`` in the global route
-stage), which moves the run to a higher layer in the guides themselves, and
-Metal4 for the gap's vertical runs. Both need the global route stage again
-and were not tried. Until one works, the partition's sign-off figures are
-those of run ``eco``.
+.. code-block:: text
+
+   FAIL  routing  fail opens: 9 of 28928 signal nets open:
+         u_fifo/g_storage[2].value[30] (u_converter/antenna_buffer25550/A on
+         Metal1 at 836.240 357.002 um does not reach u_fifo/_0789_/B_N), ...
+   FAIL  lvs      fail opens: 9 opens: u_aligner/net25547 is in 2 pieces, ...
+
+The nine nets are those the step changed. They had no global-route guides,
+so the detailed router left them as they were and reported nothing, and
+the antenna check and the router's own count had both passed in the trial.
+The step now runs inside ``global_route -start_incremental`` and
+``-end_incremental``, as the eco stage's repairs do. On the same copy of
+the first repair round the routed result then passed sign-off's routing
+check (``--only routing``, 6 of 6 items) with one antenna pin left for the
+next round (a clock buffer input on the net whose leaf buffers were
+upsized).
+
+Fix
+---
+
+The route and eco stages now share their antenna loop
+(``flow/scripts/antennas.tcl``): the first round places diodes with
+``repair_antennas`` as before, and each later round buffers or upsizes the
+gates that are still over the ratio. The added buffer costs its delay on
+those few paths, which the eco stage then repairs on the extraction.
+
+Result
+------
+
+The partition was rebuilt once more from its route stage with the fixed
+step (commit ``6c46821``, seven threads). The route stage strengthened six
+gates in round 2 and finished after round 3 with 0 router violations. The
+eco stage kept its second pass:
+
+.. code-block:: text
+
+   flow: 26 s: clk_core: setup WNS -1.198 ns, hold WNS -0.135 ns   (routed)
+   flow: 831 s: pass 1: worst slack -0.133 ns, -1.198 ns before
+   flow: 1320 s: pass 2: worst slack -0.029 ns, -0.133 ns before
+   flow: 1670 s: pass 3: worst slack -0.059 ns, -0.029 ns before
+   flow: 1670 s: wrote eco.odb from eco_pass2.odb
+
+Sign-off of this partition (``signoff run ... -j 12 --record``) found the
+routing and LVS clean, and the flow's extraction agreed with its timing to
+the picosecond (setup -0.009 ns, hold -0.029 ns). Its figures are in
+``runs/depkt_channel_eco.rst``, section Run ``rebuild``.
+

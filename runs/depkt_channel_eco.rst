@@ -181,6 +181,57 @@ Every slack item passes in both modes at every corner. The change is in the
 flow constraints, which every stage reads, so the partition has not yet been
 rebuilt with it from the start; run ``eco`` above is the last full run.
 
+Run ``rebuild``
+---------------
+
+The partition was rebuilt from its clock tree stage with these
+constraints, at seven and eight threads in the project's build folder. Its
+route stage first stopped on antennas, and then left nine nets open with
+the first form of the new antenna step (``runs/depkt_channel_antennas.rst``);
+the result below is from the route stage of commit ``6c46821``. The eco
+stage kept its second pass (setup -1.198 to -0.029 ns on the flow's
+extraction). Sign-off with ``--record`` (twelve threads):
+
+.. code-block:: text
+
+   SIGNOFF OPEN depkt_channel (not signed off): 26 passed; open: slack, clocks;
+   not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``eco``
+     - ``rebuild``
+   * - setup, slow
+     - +0.014 ns
+     - -0.009 ns on 1 endpoint (``u_reader/word_q[0]`` to a bank port
+       register)
+   * - hold, fast, func and shift
+     - +0.048 ns
+     - -0.029 ns on 2 endpoints (``u_coverage/port_mask[52]`` to a scan
+       input of a bank port register)
+   * - output hold in shift, slow
+     - -0.169 ns (12 of 59 endpoints)
+     - pass
+   * - ``clk_core`` port-register skew, func slow
+     - 0.664 ns
+     - 0.487 ns, pass (limit 0.5 ns)
+   * - clock-pin slew at typical
+     - 692 ps on 117 pins
+     - 797 ps on 78 pins
+   * - utilization
+     - 55.3%
+     - 55.1% (547,437 um2 of cells)
+   * - DRC, LVS, routing, IR drop, equivalence, gate simulation, mutants
+     - pass
+     - pass (0 markers, IR 0.105%, mutants 26 of 30)
+
+The flow's extraction of the kept pass gave exactly sign-off's setup and
+hold. The third pass met hold (+0.050 ns) but lost setup (-0.059 ns), so the
+stage kept the second. The shift-mode output hold is closed by the new
+constraints.
+
 Open points
 -----------
 
@@ -190,5 +241,6 @@ Open points
   the gap.
 - About 560 nets stay over the flow's capacitance target after each pass's
   repair; they were not traced.
-- The partition has not been rebuilt from the start with the new flow
-  constraints; only the trial above has them.
+- Setup -0.009 ns and hold -0.029 ns at the fast corner remain on three
+  endpoints of run ``rebuild``; a fourth pass, or keeping the pass with the
+  best sum of both misses, was not tried.

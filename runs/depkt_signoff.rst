@@ -301,3 +301,66 @@ Project scripts on run ``eco``:
    * - scan shift, both levels
      - not run
      - pass (chain 10 failed in the clean-checkout run)
+
+Run ``rebuild``
+---------------
+
+The top was rebuilt from its floorplan with the flow at commit ``dcd415a``,
+whose route stage read the antenna step of ``6c46821`` (the credit logic in the counters' placement region,
+``runs/dispatch_credit_placement.rst``; setup repair by sizing alone in one
+eco pass; the antenna rounds of ``runs/depkt_channel_antennas.rst``), on the
+views of the first partition of run ``rebuild``. That partition had nine
+open nets from the first form of the antenna step and was rebuilt again
+afterwards, so this top stands on views that are not the final
+partition's. The nine nets lie inside the partition, one of them on the
+path from an input port to its register (``u_aligner/in_data[36]``). Eight threads; the
+top's route stage strengthened one gate in its second antenna round.
+
+On the flow's extraction the eco pass took setup from -1.030 to -0.967 ns,
+TNS from -126.8 to -10.5 ns and hold from -0.268 to +0.037 ns.
+
+Sign-off ran without DRC, coverage and mutants (``--only``, six threads),
+so it wrote no record:
+
+.. code-block:: text
+
+   SIGNOFF FAIL depkt (not signed off): 22 passed; failed: lvs; open: slack,
+   clocks, levels; not run: coverage, mutants, rtl, frozen, drc, rebuilt,
+   faults, record
+
+LVS stopped because no sign-off run of the partition had judged its GDS
+when the top ran; the partition's run followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``eco``
+     - ``rebuild``
+   * - setup, slow (ns)
+     - -1.273 (440 endpoints, TNS -108.9)
+     - -0.967 (230 endpoints, TNS -49.8), ``u_parser.seq_hit[0]`` to
+       ``u_loss.compare_distance[26]``
+   * - output setup, slow (ns)
+     - -1.163 (``scan_out[6]``)
+     - -0.581 (``scan_out[6]``, 9 endpoints)
+   * - hold, slow / fast (ns)
+     - -0.365 / -0.163
+     - -0.041 (``u_channel2/pix_data[16]`` to the output register) /
+       -0.074 (east repeater's ``disp_data[2]`` into ``u_channel3``)
+   * - output hold in shift, slow / fast (ns)
+     - -0.089 / -0.095
+     - -0.107 / -0.111 (up to 80 ``vidN_data`` outputs)
+   * - clock-pin slew at typical
+     - 202 ps on 13 pins
+     - 268 ps on 6 pins (``credit_returned`` registers)
+   * - structure, equivalence, gate simulation, routing, IR drop
+     - pass
+     - pass
+
+The credit path is gone from the worst list. The worst paths are now the
+loss counter's 32-bit compare and the parser's word offset, whose launch
+registers sit on the ingress gate's copies and reach their clock 0.6 ns
+after the capture registers (5.351 against 4.755 ns at slow, with
+derate). The flat clock figures and idle power were not measured on this
+top.

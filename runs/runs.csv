@@ -27,5 +27,7 @@ eco_shift,depkt_channel,eco,signoff slack only,0.179,not split,0,0.052,not measu
 eco,depkt,signoff in two parts,signoff,-1.273,not split,-108.9,-0.365,not measured,0,410120,not measured
 top_eco,depkt,eco,eco extraction,-1.145,not split,-41.03,0.010,not measured,not run,not measured,not measured
 top_cluster,depkt,global_route,global_route,-0.623,8.529,-9.248,0.027,0,not run,403880,not measured
-rebuild,depkt_channel,route failed (antennas),global_route,-0.545,3.313,-0.686,-0.437,50,not run,536975,54.6
+rebuild_route1,depkt_channel,route failed (antennas),global_route,-0.545,3.313,-0.686,-0.437,50,not run,536975,54.6
 clock_sides_sibling,depkt_channel,global_route,global_route,-1.659,not measured,-19.88,-0.223,53,not run,not measured,54.8
+rebuild,depkt_channel,signoff,signoff,-0.009,not split,-0.009,-0.029,50,0,547437,55.1
+rebuild,depkt,signoff without DRC,signoff,-0.967,not split,-49.77,-0.111,0,not run,409810,not measured

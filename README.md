@@ -23,92 +23,85 @@ video pins. The routed partition is in `runs/depkt_channel_final.png`.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. This
-round added an `eco` stage after detailed routing at both levels, which
-repairs on the routed wires' own extraction (`runs/depkt_channel_eco.rst`).
-On the partition (run `eco`, commit `1b25438`) it closed setup (-1.312 ns
-before, +0.014 ns now) and functional hold (-0.181 to +0.048 ns) and removed
-the capacitance misses; DRC (0 markers), LVS, antennas, IR drop,
-equivalence, structure, crossings, the bench, the gate simulation and
-mutants (26 of 30) pass. The partition still misses output hold in shift on
-`scan_out[1]` and `pix_data` (-0.169 ns), whose fix is in the flow
-constraints and passed every slack check in a trial but has not been
-rebuilt from the start; clock-pin slew and the core port-register skew;
-and utilization (55.3%).
+The block is **not signed off**, and release 1.0 has not been made. The
+latest layouts are run `rebuild` of this round, made in the project's
+build folder (not from a clean checkout).
 
-The top was rebuilt on that partition (run `eco` of the top, flow at commit
-`4551d8a`). Its own `eco` stage lost 1.2 ns in its first pass, so the top was
-finished from its routed database. Structure, the shift clocks and the gate
-simulation pass again (the clock tree builder had cloned the video clock
-multiplexer), every scan chain shifts, and the forwarded-clock window is
-met on all four channels at both corners. The top misses setup by 1.273 ns
-on the dispatch credit counters, hold on the west repeater's credit capture
-and on video outputs in shift, and clock-pin slew on 13 pins; the flat clock
-insertion and skew are still far over their limits. Every miss stands in
-`signoff/pending` or in the open items below. The RTL was frozen at commit
-`5d43719` (`doc/plan.rst`, section RTL freeze); the three RTL changes since
-then each record the report that called for them in `runs/idle_gate.rst`
-and `runs/depkt_channel_closure.rst`.
+The partition was rebuilt from its clock tree stage with the flow
+constraints that time its shift-mode output hold, and with a new antenna
+step in the route and eco stages: gates that the diode round leaves over
+the ratio get a `sg13g2_buf_8` in front (`runs/depkt_channel_antennas.rst`).
+Without it the route stage stopped on five gates whose long Metal2 runs
+through the gaps between line banks the router had joined to their diodes
+only on Metal3. Its sign-off (recorded in `runs/signoff.csv`) passes DRC,
+LVS, routing, antennas, IR drop, equivalence, structure, crossings, the
+bench, the gate simulation, coverage and mutants (26 of 30). Shift-mode
+output hold and the core port-register skew now pass. It misses setup by
+0.009 ns on one endpoint and hold by 0.029 ns at the fast corner on two,
+clock-pin slew on 78 pins, and utilization (55.1%). The flow's extraction
+gave exactly sign-off's setup and hold (`runs/depkt_channel_eco.rst`).
+
+The top was rebuilt with its placement regions changed: the logic behind
+the dispatch repeaters' credit return registers now joins the credit
+counters' region, where it had followed the repeaters and sent the worst
+path out to both of them and back (`runs/dispatch_credit_placement.rst`).
+Its `eco` stage now repairs setup by sizing alone, in one pass. The top
+stands on the views of an earlier build of the same partition, which had
+nine open nets inside it, so it must be built again on the final
+partition. Sign-off without DRC, coverage and mutants
+(`runs/depkt_signoff.rst`, section Run `rebuild`): setup -0.967 ns on 230
+endpoints (-1.273 ns on 440 before), now on the loss counter's compare,
+hold -0.041 ns at slow and -0.074 ns at fast, output setup -0.581 ns on
+`scan_out[6]`, output hold in shift -0.111 ns on `vidN_data`, and clock-pin
+slew on 6 pins. The forwarded-clock window now misses at the slow corner on
+`vid0` and `vid2` by 41 and 36 ps (`runs/skew_report.rst`); it passed on
+every channel in run `eco`, and the cause was not traced. Every miss stands
+in `signoff/pending` or in the open items below.
+
+The RTL was frozen at commit `5d43719` (`doc/plan.rst`, section RTL
+freeze); the three RTL changes since then each record the report that
+called for them in `runs/idle_gate.rst` and
+`runs/depkt_channel_closure.rst`.
 
 `make views` ran once from a clean checkout of commit `8c14316` with an
 empty home folder (1 hour 37 minutes on eight threads); `make signoff`
 then stopped at once, because `signoff` refuses the release bars and
 `--record` in one run. `make signoff` now records, and `make release`
-applies the release bars afterwards. Neither has yet run as one command
-from a clean checkout with the present flow.
+applies the release bars afterwards. Neither has run as one command from
+a clean checkout with the present flow.
 
-**`make views` at the present commit stops at the partition's route
-stage.** Rebuilt with the flow constraints that time its shift-mode output
-hold (run `rebuild`), the partition reached global route with setup -0.545
-ns on the flow's estimate, and its route stage then ended its five antenna
-repair rounds with one gate still over the Metal2 ratio: a long vertical
-run through the gap between two line banks, whose diode the router joins
-on Metal3 (`runs/depkt_channel_antennas.rst`). Two fixes in the route stage
-failed and are not in the flow. The databases of run `eco` are the latest
-complete layouts, and every sign-off figure below comes from them.
-
-The top's placement regions changed this round: the logic behind the
-dispatch repeaters' credit return registers now joins the credit counters'
-region, where it had followed the repeaters and sent the worst path out to
-both of them and back (`runs/dispatch_credit_placement.rst`). A trial to
-global route on the partition of run `eco` took that path from -0.24 to
--0.04 ns on the flow's estimate; its worst path is now the loss counter's
-compare (-0.623 ns). The top's `eco` stage now repairs setup by sizing
-alone, in one pass. Neither change has been routed or signed off. A trial
-that keeps each partition clock leaf on one side of a memory removed every
-register clock pin over 150 ps at global route
-(`runs/partition_clock_sides.rst`); it is not in the flow.
-
-Records of this round: `runs/depkt_channel_eco.rst` (the eco stage, its
-trials and the partition's sign-off), `runs/depkt_signoff.rst` (the top),
-`runs/skew_report.rst`, `runs/strict_antenna.rst`, `runs/mutants.rst`, and
-the run table `runs/runs.csv`. Figures marked as estimates rest on the
-flow's own RC estimates, on ideal clocks or on synthesized netlists.
+Records of this round: `runs/depkt_channel_antennas.rst`,
+`runs/dispatch_credit_placement.rst`, `runs/partition_clock_sides.rst` (a
+trial that keeps each partition clock leaf on one side of a memory, not in
+the flow), `runs/depkt_channel_eco.rst` and `runs/depkt_signoff.rst`
+(sections Run `rebuild`), `runs/skew_report.rst`, and the run table
+`runs/runs.csv`. Figures marked as estimates rest on the flow's own RC
+estimates, on ideal clocks or on synthesized netlists.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack, slow corner | 0 or more | +0.014 ns; typical +1.295 ns, fast +1.925 ns. Before: -1.312 ns (49 endpoints) in `closure` | `eco`, signoff |
-| partition hold slack | 0 or more | func +0.048 ns (fast); shift output hold -0.169 ns at slow on 12 of 59 endpoints (`scan_out[1]`, `pix_data`); the trial `eco_shift` with the new flow constraints passes every slack item (setup +0.179 ns, hold +0.052 ns) | `eco`, signoff |
-| top setup slack, slow corner | 0 or more | -1.273 ns (440 endpoints, dispatch credit counters); output setup -1.163 ns on `scan_out[6]`; -1.655 ns in `closure` | `eco` top, signoff without DRC |
-| top hold slack | 0 or more | -0.365 ns at slow (17 endpoints, west repeater's credit capture), -0.163 ns at fast; output hold in shift -0.095 ns on `vidN_data` | `eco` top, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.220 to +0.244 ns, all pass (6 ps to spare on `vid1`); fast: -0.089 to +0.094 ns, all pass | `eco`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 6.901 ns max, 2.434 ns skew (slow) | `eco`, scripts/flat_timing.tcl |
-| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.100 ns max, 1.259 ns skew (slow) | `eco`, scripts/flat_timing.tcl |
+| partition setup slack, slow corner | 0 or more | -0.009 ns on 1 endpoint; typical +1.462 ns, fast +2.042 ns. +0.014 ns in `eco`, -1.312 ns in `closure` | `rebuild`, signoff |
+| partition hold slack | 0 or more | -0.029 ns at fast on 2 endpoints, func and shift; shift output hold passes (-0.169 ns in `eco`) | `rebuild`, signoff |
+| top setup slack, slow corner | 0 or more | -0.967 ns (230 endpoints, loss counter compare); output setup -0.581 ns on `scan_out[6]`; -1.273 ns in `eco` | `rebuild` top, signoff without DRC |
+| top hold slack | 0 or more | -0.041 ns at slow, -0.074 ns at fast (repeater into `u_channel3`); output hold in shift -0.111 ns on `vidN_data`; -0.365 ns in `eco` | `rebuild` top, signoff without DRC |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.205 to +0.291 ns, `vid0` and `vid2` fail by 41 and 36 ps; fast: -0.085 to +0.106 ns, all pass. All passed in `eco` | `rebuild`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 6.645 ns max, 2.250 ns skew (slow); 6.901 and 2.434 ns in `eco` | `rebuild`, scripts/flat_timing.tcl |
+| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.135 ns max, 1.181 ns skew (slow) | `rebuild`, scripts/flat_timing.tcl |
 | SRAM clock lead over the flip-flops | about 0.9 ns | 0.925 ns at slow, 0.330 ns at fast (partition clock tree stage) | `closure`, cts log |
-| partition utilization | 52% | 55.3% (open); 54.65% in `closure` | `eco`, signoff |
+| partition utilization | 52% | 55.1% (open); 55.3% in `eco` | `rebuild`, signoff |
 | channels between partitions | at most 40 um | 39.60 um | `eco`, scripts/partition_report.tcl |
-| static IR drop | top 1%, partition 2% | partition 0.106%; top 0.372% (VDD) and 0.454% (VSS) | `eco`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.105%; top 0.326% (VDD) and 0.460% (VSS) | `rebuild`, signoff |
 | current density | within the LEF's DC limits | worst 0.224 of the limit (top), 0.211 (partition) | `eco`, scripts/current_density.py |
 | TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `eco`, scripts/tm2_spacing.py |
 | idle standard-cell power | at most 15% of full load | 17.99% (idle 14.03 mW against 78.00 mW of standard-cell power, typical corner, extracted parasitics; every root gate closed while idle); 18.18% in `closure` | `eco`, scripts/idle_power.sh |
 | ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls; no queue fills with the bench's own traffic | scripts/ready_bound.sh, `runs/ready_bound.rst` |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
-| DRC and LVS | no marker | partition: 0 markers, LVS pass (`eco`); top: 0 markers (partition read as a black box, checked in its own run), LVS pass (`eco`) | signoff |
+| DRC and LVS | no marker | partition: 0 markers, LVS pass (`rebuild`); top: LVS fails because its GDS holds the earlier partition build, DRC not run on `rebuild`; 0 markers and LVS pass in `eco` | signoff |
 | antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | 0 gates over 220, worst 203.4 (top with diodes at the partition inputs, clean-checkout run of `8c14316`); 1012 in `first_pass` | scripts/strict_antenna.sh, `runs/strict_antenna.rst` |
-| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `eco`, scripts/scan_shift.sh |
+| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `rebuild`, scripts/scan_shift.sh |
 | four-state reset simulation | no control output unknown | pass | scripts/reset_sim.sh |
 | coverage of lines and branches | 90% | top 99.7% and 98.7%, partition 99.4% and 98.6% | signoff coverage |
-| mutants, all modules | 26 of 30 | partition 26 (`eco`); top 23 (open, `mut_capture`) | signoff mutants |
+| mutants, all modules | 26 of 30 | partition 26 (`rebuild`); top 23 (open, `mut_capture`) | signoff mutants |
 | mutants, control logic | 14 of 20 | top 17, partition 16 | signoff mutants |
 | cells | top about 13,000, partition about 17,000 | top 14,473 at synthesis, partition 17,165 | synthesis |
 
