@@ -11,6 +11,10 @@ case $part in
   *) echo "signoff.sh: unknown part $part (all, levels or own)" >&2; exit 2 ;;
 esac
 log_dir=build/signoff_logs/$part
+run_name="make signoff"
+if [ "$part" = own ]; then
+  run_name="make own-checks"
+fi
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 
@@ -64,7 +68,7 @@ if [ "$part" != levels ]; then
     --top-parasitics build/signoff/depkt/parasitics --partition-parasitics build/signoff/depkt_channel/parasitics)
   step flat_timing tclsh scripts/flat_timing.tcl "${flat[@]}" --out build/own/flat_timing --threads "$jobs"
   step forwarded_clock tclsh scripts/forwarded_clock.tcl "${flat[@]}" --out build/own/forwarded_clock --threads "$jobs" \
-    --report build/own/skew_report.rst --run "make signoff" --commit "$(git rev-parse --short HEAD)"
+    --report build/own/skew_report.rst --run "$run_name" --commit "$(git rev-parse --short HEAD)"
   step idle_power bash scripts/idle_power.sh "${flat[@]}" --out build/own/idle_power --threads "$jobs"
 
   step ready_bound bash scripts/ready_bound.sh

@@ -89,11 +89,11 @@ estimates, on ideal clocks or on synthesized netlists.
 | video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.135 ns max, 1.181 ns skew (slow) | `rebuild`, scripts/flat_timing.tcl |
 | SRAM clock lead over the flip-flops | about 0.9 ns | 0.925 ns at slow, 0.330 ns at fast (partition clock tree stage) | `closure`, cts log |
 | partition utilization | 52% | 55.1% (open); 55.3% in `eco` | `rebuild`, signoff |
-| channels between partitions | at most 40 um | 39.60 um | `eco`, scripts/partition_report.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `rebuild`, scripts/partition_report.tcl |
 | static IR drop | top 1%, partition 2% | partition 0.105%; top 0.326% (VDD) and 0.460% (VSS) | `rebuild`, signoff |
-| current density | within the LEF's DC limits | worst 0.224 of the limit (top), 0.211 (partition) | `eco`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `eco`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 17.99% (idle 14.03 mW against 78.00 mW of standard-cell power, typical corner, extracted parasitics; every root gate closed while idle); 18.18% in `closure` | `eco`, scripts/idle_power.sh |
+| current density | within the LEF's DC limits | worst 0.251 of the limit (top), 0.190 (partition) | `rebuild`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `rebuild`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 17.87% (idle 13.77 mW against 77.06 mW of standard-cell power, typical corner, extracted parasitics; every root gate closed while idle); 17.99% in `eco` | `rebuild`, scripts/idle_power.sh |
 | ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls; no queue fills with the bench's own traffic | scripts/ready_bound.sh, `runs/ready_bound.rst` |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
 | DRC and LVS | no marker | partition: 0 markers, LVS pass (`rebuild`); top: LVS fails because its GDS holds the earlier partition build, DRC not run on `rebuild`; 0 markers and LVS pass in `eco` | signoff |
@@ -107,54 +107,49 @@ estimates, on ideal clocks or on synthesized netlists.
 
 ## Open items
 
-- The partition's route stage fails on antennas with the present flow, so
-  `make views` stops there (`runs/depkt_channel_antennas.rst`). Antenna
-  repair with jumpers on the global routes, or Metal4 for the vertical
-  runs through the bank gaps, is the next step; neither was tried.
-- Partition output hold in shift on `scan_out[1]` and `pix_data` (-0.169
-  ns at slow): the flow constraints cut every `clk_core` launch at these
-  outputs, so no repair saw the shift-mode check. The constraints now cut
-  only setup and give these outputs a minimum output delay on `clk_core`;
-  a trial pass on the `eco` database passed every slack item, but the
-  rebuild with them stopped at the route stage (above).
-- Partition clock-pin slew at the typical corner, 692 ps against 150 ps on
-  117 pins: the write queue entries' gated leaf nets reach registers on both
-  sides of the coverage SRAM, and the router takes them round its ends (52
-  clock nets straddle a memory). The tree builder does not see the memory;
-  each leaf must keep to one side of it. The `clk_core` port-register skew
-  is 0.664 ns against 0.5 ns, because the dispatch input registers stay on
-  the free-running clock ahead of the root gate's tree.
-- Partition utilization, 55.3% against 52%: the die was sized on an
+- The top of run `rebuild` stands on the views and GDS of an earlier build
+  of the partition, which had nine open nets inside it. It must be built
+  again on the final partition, and then signed off in full with DRC; its
+  LVS fails on the partition cell until then.
+- Partition setup -0.009 ns on one endpoint and hold -0.029 ns at the fast
+  corner on two. The eco stage's third pass met hold and lost setup, and
+  the stage keeps the pass with the best worst slack.
+- Partition clock-pin slew at the typical corner, 797 ps against 150 ps on
+  78 pins: the write queue entries' gated leaf nets reach registers on both
+  sides of the coverage SRAM, and the router takes them round its ends. A
+  step that moves the far sinks to a buffer of their own removed every pin
+  over 150 ps at global route in a trial (`runs/partition_clock_sides.rst`);
+  it needs a routed run before it goes into the flow.
+- Partition utilization, 55.1% against 52%: the die was sized on an
   estimate of 480,000 um2 of cells, and the eco stage added repair and hold
   buffers.
-- Top setup, -1.273 ns on 440 endpoints: the dispatch credit counters'
-  logic drives routed wires of 150 to 280 fF from weak cells (slews up to
-  1.05 ns). The top's eco stage strung single-load repair buffers along the
-  loss counter's compare path and lost 1.2 ns in its first pass. A trial
-  pass that repairs setup by sizing alone (scratch run `top_eco`) gave
-  -1.145 ns and met hold (+0.010 ns) on the flow's extraction, and the
-  stage now does that, in one pass. The placement change of this round
-  takes the credit path's long wires away; it has not been routed. At
-  global route the loss counter's 32-bit compare and count paths remain
-  (-0.62 and -0.57 ns), and about 0.4 ns of that is clock derate on the
-  branches below the tree's common part, which ends 1.2 ns from the port.
-  Output setup on `scan_out[6]` is -1.163 ns in functional mode: the
-  functional constraints give the scan ports the 4.2 ns budgets of shift
-  mode, while the plan budgets scan ports in shift mode only, and the path
-  from `u_channel3` crosses 5.5 mm to the west edge.
-- Top hold: -0.365 ns at slow on the west repeater's `credit_return`
-  capture, and output hold in shift on up to 67 `vidN_data` outputs (-0.095
-  ns at fast).
+- Top setup, -0.967 ns on 230 endpoints: the loss counter's 32-bit compare
+  and the parser's word offset. Their launch registers on the ingress
+  gate's copies reach their clock about 0.6 ns after the capture registers
+  at slow, most of it the 5% derate on branches below the tree's common
+  part, which ends 1.2 ns from the port. Moving the alignment delay of the
+  top's tree ahead of its first branch would make it common to every top
+  register. Output setup on `scan_out[6]` is -0.581 ns in functional mode:
+  the functional constraints give the scan ports the 4.2 ns budgets of
+  shift mode, while the plan budgets scan ports in shift mode only, and the
+  path from `u_channel3` crosses 5.5 mm to the west edge.
+- Top hold: -0.041 ns at slow and -0.074 ns at fast on the repeaters'
+  dispatch outputs into the partitions, and output hold in shift on up to
+  80 `vidN_data` outputs (-0.111 ns at fast).
+- The forwarded-clock window misses at the slow corner on `vid0` and `vid2`
+  by 41 and 36 ps in run `rebuild`; it passed on every channel in run
+  `eco`. The cause was not traced.
 - Clock insertion and skew over the whole block, measured flat: `clk_core`
-  6.901 ns and 2.434 ns, `clk_video` 4.100 ns and 1.259 ns (limits 5.1/0.7
-  and 4.6/0.5 ns); flat hold -0.533 ns in func and -0.967 ns in shift at
-  slow. The partition's gated tree is deeper than its free-running port
-  registers, and the top's trunk is aligned to the partition views' latest
-  arrival.
-- Idle power is 17.99% of full load against 15%. Every root gate is closed
-  while idle; most of what is left is clock tree up to the gates: 5.13 mW
-  in the partitions' core trees and 3.91 mW in the top's core tree to the
-  leaf copies of the ingress gate (`runs/idle_gate.rst`).
+  6.645 ns and 2.250 ns, `clk_video` 4.135 ns and 1.181 ns (limits 5.1/0.7
+  and 4.6/0.5 ns); flat setup -1.431 ns, hold -0.471 ns in func and -0.841
+  ns in shift at slow. The partition's gated tree is deeper than its
+  free-running port registers, and the top's trunk is aligned to the
+  partition views' latest arrival.
+- Idle power is 17.87% of full load against 15% in run `rebuild` (17.99%
+  in `eco`). Every root gate is closed while idle; most of what is left is
+  clock tree up to the gates: 5.11 mW in the partitions' core trees and
+  3.71 mW in the top's core tree to the leaf copies of the ingress gate
+  (`runs/idle_gate.rst`).
 - Top mutants 23 of 30 against 26; none of the seven survivors changes an
   output in the twelve bench runs (`runs/mutants.rst`). Their reasons are
   in `signoff/pending`; three have proofs.
@@ -163,8 +158,9 @@ estimates, on ideal clocks or on synthesized netlists.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make signoff` and `make release` have not run as single commands from a
-  clean checkout with the present flow, so release 1.0 is not made.
+- `make views`, `make signoff` and `make release` have not run as single
+  commands from a clean checkout with the present flow, so release 1.0 is
+  not made.
 
 ## Using the repository
 
