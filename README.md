@@ -31,9 +31,9 @@ The partition was rebuilt from its clock tree stage with the flow
 constraints that time its shift-mode output hold, and with a new antenna
 step in the route and eco stages: gates that the diode round leaves over
 the ratio get a `sg13g2_buf_8` in front (`runs/depkt_channel_antennas.rst`).
-Without it the route stage stopped on five gates whose long Metal2 runs
-through the gaps between line banks the router had joined to their diodes
-only on Metal3. Its sign-off (recorded in `runs/signoff.csv`) passes DRC,
+Without it the route stage stopped with up to six gates over the Metal2
+ratio: their long runs pass through the gaps between line banks, and the
+router joined their diodes to the net only on Metal3. Its sign-off (recorded in `runs/signoff.csv`) passes DRC,
 LVS, routing, antennas, IR drop, equivalence, structure, crossings, the
 bench, the gate simulation, coverage and mutants (26 of 30). Shift-mode
 output hold and the core port-register skew now pass. It misses setup by
