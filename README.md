@@ -97,7 +97,7 @@ estimates, on ideal clocks or on synthesized netlists.
 | ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls; no queue fills with the bench's own traffic | scripts/ready_bound.sh, `runs/ready_bound.rst` |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
 | DRC and LVS | no marker | partition: 0 markers, LVS pass (`rebuild`); top: LVS fails because its GDS holds the earlier partition build, DRC not run on `rebuild`; 0 markers and LVS pass in `eco` | signoff |
-| antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | 0 gates over 220, worst 203.4 (top with diodes at the partition inputs, clean-checkout run of `8c14316`); 1012 in `first_pass` | scripts/strict_antenna.sh, `runs/strict_antenna.rst` |
+| antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | 0 gates over 220, worst 203.4 (top of `rebuild`, whose GDS holds the earlier partition build); the same in the clean-checkout run of `8c14316`; 1012 in `first_pass` | scripts/strict_antenna.sh, `runs/strict_antenna.rst` |
 | scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `rebuild`, scripts/scan_shift.sh |
 | four-state reset simulation | no control output unknown | pass | scripts/reset_sim.sh |
 | coverage of lines and branches | 90% | top 99.7% and 98.7%, partition 99.4% and 98.6% | signoff coverage |
