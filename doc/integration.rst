@@ -308,8 +308,10 @@ signed off. In shift mode ``clk_video`` is held low. The flow gives each test
 control 20 ns from its pin, half the shift period, so let one shift period
 pass after you change ``scan_en`` before the next clock edge.
 
-The block has eleven chains, each on one clock tree, with the chain's bit in
-both ``scan_in`` and ``scan_out``. The lengths are those of run
+Each ``scan_out`` bit leaves the block through an AND gate with
+``test_mode``, so the scan outputs stay low in functional mode and need no
+budget there. The block has eleven chains, each on one clock tree, with the
+chain's bit in both ``scan_in`` and ``scan_out``. The lengths are those of run
 ``first_pass``, where the scan shift simulation passed through all eleven.
 The longest chain takes 177.4 us to load at 25 MHz. No test patterns come
 with the block.

@@ -550,7 +550,7 @@ rises.
    * - 0
      - 0
      - functional
-     - as in the sections above
+     - as in the sections above, with every ``scan_out`` bit held low
    * - 1
      - 1
      - scan shift

@@ -518,13 +518,13 @@ holds the rest of the top.
      - 1,650 um
    * - partition die height
      - core area / core width + 2 x 7.56 um margin (two rows)
-     - 1,341.90 um (cells after repair in the first routed partition)
+     - 1,391.04 um (cells after repair, measured with shared tie cells)
    * - south margin
      - video trunk and output stages
      - 40 um
    * - north strip
-     - 1,700 - 1,341.90 - 40
-     - 318.10 um
+     - 1,700 - 1,391.04 - 40
+     - 268.96 um
 
 The partition area follows from its SRAMs, the cell estimate and the
 utilization target of 52% (cells and macros over the core).
@@ -539,15 +539,16 @@ utilization target of 52% (cells and macros over the core).
      - 4 x 784.48 x 191.34 + 784.48 x 64.36
      - 650,899 um²
    * - cell area after scan and repair
-     - first routed partition (496,000 um²), less the repair buffers that
-       the coverage SRAM's move removes
-     - 480,000 um² (estimate)
+     - 504,200 um² after the global route stage of a trial with shared tie
+       cells, 10,500 um² for detailed routing and the eco stage (as in run
+       ``rebuild``), and about 6,000 um² to spare
+     - 521,000 um² (estimate)
    * - core area at 52%
-     - (650,899 + 480,000) / 0.52
-     - 2.17 mm²
+     - (650,899 + 521,000) / 0.52
+     - 2.25 mm²
    * - core
-     - 1,639.2 x 1,326.78 um (351 rows)
-     - 2.17 mm², 52.0% at the estimate
+     - 1,639.2 x 1,375.92 um (364 rows)
+     - 2.26 mm², 52.0% at the estimate
 
 The width is fixed by the row, so when you measure the cell area only the
 height moves. The north strip absorbs the change and keeps the outline at 4:1.
@@ -594,9 +595,12 @@ latency.
 
 Inside a partition the data flows from north to south, and every unit that
 reads or writes the banks or the coverage SRAM sits in the bank channel
-between the two bank rows. The die is 1,650.00 x 1,341.90 um. Its height
-comes from 650,899 um2 of memories and 480,000 um2 of cells after repair (the
-first routed partition ended at 496,000 um2), at 52% utilization. The video
+between the two bank rows. The die is 1,650.00 x 1,391.04 um. Its height
+comes from 650,899 um2 of memories and an estimate of 521,000 um2 of cells
+after repair, at 52% utilization. Run ``rebuild`` ended at 547,437 um2 of
+cells (55.1%), of which about 31,000 um2 were tie cells, one for every
+register's unused reset pin; each tie cell now serves up to eight inputs
+within 40 um. The video
 and write bands get what their logic needs, and the channel takes the rest
 of the height.
 
@@ -614,14 +618,14 @@ of the height.
      - 191.34
      - banks 0 and 1, orientation R0, pins facing south
    * - bank channel, write side
-     - 436.1
+     - 459.4
      - aligner, write queue, and the channel beside the coverage SRAM
    * - coverage SRAM
      - 64.36
      - R0, pins facing south, centred (432.48 to 1,216.96 um across), with
        about 420 um of channel on either side
    * - bank channel, read band
-     - 263.8
+     - 279.0
      - scheduler, reader, coverage store and word converter, with the bank
        input and read-data registers under the lower banks' pins
    * - lower bank row

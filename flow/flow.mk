@@ -6,7 +6,9 @@ export PROJECT_DIR
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-FLOW_THREADS ?= 8
+# Every stage runs on this many threads. A layout repeats exactly only at
+# the same count.
+FLOW_THREADS ?= 7
 FLOW_BUILD ?= $(PROJECT_DIR)/build
 OPENROAD ?= openroad
 
@@ -100,8 +102,9 @@ channel_previous_route = global_route
 channel_previous_eco = route
 channel_previous_final = eco
 channel_output_synth = $(CHANNEL_NETLIST)
-channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl
-channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl
+channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl \
+  $(FLOW_DIR)/scripts/tie_sharing.tcl
+channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/clock_sides.tcl
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
 channel_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
 channel_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl

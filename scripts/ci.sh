@@ -42,14 +42,14 @@ signoff_function() {
 function_pid=$!
 
 # Take the partition through global placement, then check it
-step flow_depkt_channel make depkt_channel-place FLOW_THREADS=8
+step flow_depkt_channel make depkt_channel-place
 step check_floorplan make check-floorplan
 step early_depkt_channel signoff run signoff/depkt_channel.toml --early build/depkt_channel/place.odb --out build/ci/early_depkt_channel
 step partition_function signoff_function depkt_channel lock,design,bench 4
 
 # Synthesize the top and hold its constraints to the limits on the netlist.
 # The top is placed on the routed partition's views, which CI does not build.
-step synth_depkt make depkt-synth FLOW_THREADS=8
+step synth_depkt make depkt-synth
 step early_depkt signoff run signoff/depkt.toml --early build/depkt/synth/depkt.v --out build/ci/early_depkt
 
 # Run the four-state reset simulation

@@ -32,4 +32,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 # Flat, because the hierarchy pass needs an area for every module and the
 # partition has none until its abstract exists
 export SYNTH_HIERARCHICAL = 0
-export ABC_AREA = 1
+# ABC maps for speed here. With its area script the loss counters' 32-bit
+# compare and counters became ripple chains of over 30 gates, which missed
+# the slow corner by up to 0.97 ns in run rebuild; speed mapping cut their
+# unloaded delay by 0.6 to 0.9 ns, with 2.7% less cell area.
+export ABC_AREA = 0

@@ -48,7 +48,7 @@ set clock_delay_pattern *u_forward_delay*
 # top's tracks. The channels come out at 39.6 um, and centring the row on
 # the track grid leaves 40.32 um at the west edge and 40.88 um at the east.
 # The 40 um south margin is rounded up to whole rows (41.58 um). The north
-# strip keeps the rest of the height, 1,700 - 41.58 - 1,341.90 = 316.52 um
+# strip keeps the rest of the height, 1,700 - 41.58 - 1,391.04 = 267.38 um
 # with the planned partition. The partition's size and pins are read from
 # its abstract.
 # The halo keeps the top's Metal1 rails off the partitions' edges.
@@ -137,9 +137,11 @@ set launch_inverted_master sg13g2_sdfrbp_1
 set launch_branch_buffer sg13g2_buf_1
 # At the slow corner a launch register's clock-to-output exceeds the clock
 # delay cell's by about 0.15 ns on Q and falls short by about 0.1 ns on the
-# inverted output of the bits that reset to 1. One small buffer after the
-# delay cell centres the clock between them.
-set forward_trim_cell sg13g2_buf_1
+# inverted output of the bits that reset to 1. Small buffers after the delay
+# cell centre the clock between them. With one, the routed data of run
+# rebuild spread from 0.115 ns before to 0.291 ns after the clock at the
+# slow corner, centred 0.09 ns late, so a second one follows it.
+set forward_trim_cells {sg13g2_buf_1 sg13g2_buf_1}
 set launch_pin_reach 20.0
 
 # Scan chains
@@ -153,6 +155,7 @@ set scan_chains {8 clk_core 9 clk_core 10 clk_video}
 set scan_stripe_axis y
 set scan_stripe_width 20.0
 set asynchronous_inputs {rst_core_n rst_video_n}
+set scan_out_gate sg13g2_and2_1
 
 # Placement
 set place_density 0.70
@@ -186,6 +189,15 @@ set cts_buffer_distance 200
 # root, which cost over 1 ns of insertion here. Without them the early
 # leaves are padded after the tree is built.
 set cts_extra_args {-no_insertion_delay}
+# Each group of placement clusters gets a clk_core root buffer of its own,
+# under which the tree builder makes the group's tree
+set clock_cluster_groups {
+  centre {ingress loss}
+  west {repeater_west}
+  east {repeater_east}
+  registers {registers}
+}
+set clock_group_buffer sg13g2_buf_16
 set balance_rounds 8
 set balance_quantile 0.97
 set balance_step 0.12
@@ -213,6 +225,11 @@ set test_clock_y 26.46
 # most this many ns, against the 1.2 ns that port registers may stray from
 # it at the 40 ns shift period
 set shift_video_lag 0.5
+# The test clock line puts the video registers this many ns behind the core
+# registers' mean in shift mode. Routing delayed the core tree by about
+# 0.4 ns more than the line in run rebuild, and the video data outputs,
+# whose hold counts from the core mean, missed it by 0.111 ns.
+set shift_video_delay 0.3
 # Each output gate drives its 20 launch registers and forwarded clock delay
 # through three levels of buffers along the fourth row of the south margin
 set output_line_root_buffer sg13g2_buf_8

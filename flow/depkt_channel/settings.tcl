@@ -24,13 +24,16 @@ set design depkt_channel
 # Floorplan
 # The width is fixed by the block row: 4 x 1,650 + 3 x 40 + 2 x 40 = 6,800 um.
 # The height follows from the memory area plus the cell area after scan and
-# repair, at the target utilization. The cell area is the one measured after
-# placement.
+# repair, at the target utilization. A trial with shared tie cells on a
+# 1,364.58 um core ended its global route stage at 504,200 um2 of cells, and
+# detailed routing and the eco stage added 10,500 um2 in run rebuild. The
+# estimate keeps about 6,000 um2 to spare above that, and the placed design
+# stays above 48%, where the floorplan check's tolerance ends.
 set die_width 1650.0
 set core_margin 5.0
 set target_utilization 0.52
 set utilization_tolerance 0.04
-set cell_area_estimate 480000.0
+set cell_area_estimate 521000.0
 set remove_abc_buffers 1
 
 # Macros
@@ -111,6 +114,8 @@ set asynchronous_inputs {rst_core_n rst_video_n}
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set tie_separation 5.0
+set tie_fanout 8
+set tie_reach 40.0
 set setup_margin 0.0
 set tns_end_percent 100
 

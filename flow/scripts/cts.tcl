@@ -44,6 +44,10 @@ progress "built the register trees"
 # Split every clock net with more loads than the fanout limit
 split_wide_clock_nets $clock_fanout_limit $cts_split_buffer
 
+# Keep each register's clock leaf on one side of the memories
+source $::env(FLOW_SCRIPTS)/clock_sides.tcl
+separate_memory_sides $cts_split_buffer $clock_fanout_limit
+
 # Drive each test input from the clk_core port through a buffer beside it
 set core_port_net [[$block findBTerm clk_core] getNet]
 set split_master [[ord::get_db] findMaster $cts_split_buffer]

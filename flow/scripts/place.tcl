@@ -24,6 +24,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Share the tie cells
+source $::env(FLOW_SCRIPTS)/tie_sharing.tcl
+share_tie_cells $tie_fanout $tie_reach
+
 # Buffer the ports
 buffer_ports
 estimate_parasitics -placement

@@ -140,7 +140,7 @@ proc tree_root {iterm} {
 }
 
 # List the scan data pins, partition scan inputs and scan_out ports that a
-# net reaches through buffers and delay cells
+# net reaches through buffers, delay cells and the scan_out gates
 proc scan_loads {net} {
   set loads {}
   set nets [list $net]
@@ -161,7 +161,8 @@ proc scan_loads {net} {
         lappend loads [list flop $inst]
       } elseif {[$master getType] eq "BLOCK" && [string match scan_in* [[$iterm getMTerm] getName]]} {
         lappend loads [list partition $iterm]
-      } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
+      } elseif {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]
+          || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend nets $output

@@ -93,3 +93,22 @@ proc buffer_chains {pattern} {
   }
   return [dict keys $chained]
 }
+
+# Name each register's cluster by the longest module path that matches
+proc cluster_of_name {name} {
+  set name [string map {\\ {}} $name]
+  set found ""
+  set length 0
+  foreach {cluster prefixes} $::cluster_units {
+    foreach prefix $prefixes {
+      if {[string match $prefix* $name] && [string length $prefix] > $length} {
+        set found $cluster
+        set length [string length $prefix]
+      }
+    }
+  }
+  if {$found eq "" && [string first . $name] > 0} {
+    set found free
+  }
+  return $found
+}

@@ -86,6 +86,65 @@ foreach inst [$block getInsts] {
 }
 progress "took [llength $partitions] partitions' clock pins and [dict size $forward_delays] forwarded clock delays off the trees"
 
+# Give each group of placement clusters a clk_core root buffer of its own
+# at the centre of its sinks, ahead of the tree builder. Its H-tree split
+# the sinks at their median, which falls inside the ingress cluster, so
+# neighbouring registers met only at the tree's root and differed by up to
+# 0.9 ns at the slow corner after routing, with the derates on ten levels
+# of tree apart. A gate copy joins the cluster of the registers it drives.
+set core_port_net [[$block findBTerm clk_core] getNet]
+set group_sinks {}
+foreach iterm [$core_port_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {![is_register [$inst getMaster]]} {
+    set name ""
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [is_register [[$load getInst] getMaster]]} {
+            set name [[$load getInst] getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  set cluster [cluster_of_name $name]
+  foreach {group clusters} $clock_cluster_groups {
+    if {$cluster in $clusters} {
+      dict lappend group_sinks $group $iterm
+    }
+  }
+}
+set group_master [$db findMaster $clock_group_buffer]
+dict for {group sinks} $group_sinks {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $group_master clk_core_group_$group]
+  set net [odb::dbNet_create $block clk_core_group_$group]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $core_port_net
+  [$buffer findITerm X] connect $net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  progress "clk_core group $group: [llength $sinks] sinks on a root buffer of their own"
+}
+detailed_placement
+connect_supplies
+
 # Build the trees of the top's own registers. The video multiplexer is held
 # in place meanwhile, because the tree builder clones a clock gate whose
 # loads lie far apart unless it is fixed, and a clone would lack the test
@@ -595,12 +654,13 @@ progress [format "clk_core aligned at %.3f ns, partition pins at %.3f ns" [expr 
   [expr {1e9 * $core_tap_arrival}]]
 
 # Delay the test clock line at its root until the video registers are
-# within a step of the core registers' mean in shift mode
+# within a step of their shift delay behind the core registers' mean in
+# shift mode
 set first_line_pin [get_pins test_clock_0/A]
 for {set round 0} {true} {incr round} {
   set gap [shift_gap]
   progress [format "shift mode: video registers %.3f ns ahead of the core registers' mean" $gap]
-  set cell [pad_cell_for $gap]
+  set cell [pad_cell_for [expr {$gap + $shift_video_delay}]]
   if {$cell eq ""} {
     break
   }

@@ -6,25 +6,6 @@ load_stage pdn
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Name each register's cluster by the longest module path that matches
-proc cluster_of_name {name} {
-  set name [string map {\\ {}} $name]
-  set found ""
-  set length 0
-  foreach {cluster prefixes} $::cluster_units {
-    foreach prefix $prefixes {
-      if {[string match $prefix* $name] && [string length $prefix] > $length} {
-        set found $cluster
-        set length [string length $prefix]
-      }
-    }
-  }
-  if {$found eq "" && [string first . $name] > 0} {
-    set found free
-  }
-  return $found
-}
-
 set cluster {}
 set unnamed {}
 foreach inst [$block getInsts] {
@@ -388,6 +369,32 @@ dict for {channel bterms} $video_ports {
 progress "placed [llength [concat {*}[dict values $video_ports]]] video port drivers over their pins"
 source $::env(FLOW_SCRIPTS)/stitch.tcl
 
+# Hold every scan_out port low outside test mode, as the RTL holds it before
+# the chains are stitched. The last flip-flop of each chain is a functional
+# one, and its output would otherwise toggle the port in functional mode and
+# be timed there against the scan budget, which the ports carry in shift
+# mode only (u_channel3 to scan_out[6] is 5.5 mm).
+set test_mode_net [[$block findBTerm test_mode] getNet]
+set scan_gate_master [[ord::get_db] findMaster $scan_out_gate]
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} {
+    continue
+  }
+  regexp {\[([0-9]+)\]} [$port getName] -> chain
+  set chain_net [$port getNet]
+  set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$chain]
+  set port_net [odb::dbNet_create $block scan_out_gated_$chain]
+  $port disconnect
+  $port connect $port_net
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect $test_mode_net
+  [$gate findITerm X] connect $port_net
+  set box [$port getBBox]
+  $gate setLocation [$box xMax] [$box yMin]
+  $gate setPlacementStatus PLACED
+}
+progress "gated every scan_out port with test_mode"
+
 # Drop the fences, which the placement checker cannot read
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
@@ -436,19 +443,22 @@ dict for {channel bterms} $video_ports {
       $inner setDoNotTouch 1
 
       # Trim the clock against the launch registers' clock-to-output with
-      # one buffer between the delay cell and the output buffer
-      if {$forward_trim_cell ne ""} {
-        set trim [odb::dbInst_create $block [[ord::get_db] findMaster $forward_trim_cell] ${name}_trim]
-        set trimmed [odb::dbNet_create $block ${name}_trim]
-        $inner setDoNotTouch 0
+      # small buffers between the delay cell and the output buffer
+      set index 0
+      foreach trim_cell $forward_trim_cells {
+        set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_cell] ${name}_trim_$index]
+        set trimmed [odb::dbNet_create $block ${name}_trim_$index]
+        set trim_input [[$buffer findITerm A] getNet]
+        $trim_input setDoNotTouch 0
         [$buffer findITerm A] disconnect
-        [$trim findITerm A] connect $inner
+        [$trim findITerm A] connect $trim_input
         [$trim findITerm X] connect $trimmed
         [$buffer findITerm A] connect $trimmed
-        $inner setDoNotTouch 1
+        $trim_input setDoNotTouch 1
         $trimmed setDoNotTouch 1
         place_over_pin $trim $bterm 2
         $trim setDoNotTouch 1
+        incr index
       }
       set driver $buffer
     } elseif {[[$driver getMaster] getName] ne $video_port_buffer} {
@@ -521,7 +531,7 @@ dict for {channel bterms} $video_ports {
     set buffer [port_driver $bterm]
     set cells [list $buffer]
     set source $buffer
-    while {[$source getMaster] eq [$buffer getMaster] || [string match *_trim [$source getName]]} {
+    while {[$source getMaster] eq [$buffer getMaster] || [string match *_trim_* [$source getName]]} {
       set source [[[[$source findITerm A] getNet] getFirstOutput] getInst]
       lappend cells $source
     }
