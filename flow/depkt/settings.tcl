@@ -70,7 +70,9 @@ set west_south_pins {scan_en}
 set south_pins {vid*_data* vid*_clk clk_video}
 set video_pin_pitch 80.0
 set axis_pin_pitch 5.0
-set west_pin_pitch 3.0
+# The west pins stand beside the north strip, 105 of them in 267 um, at
+# five Metal3 tracks apiece
+set west_pin_pitch 2.1
 
 # Power grid
 # TopMetal2 straps of 10 um at a 40 um pitch leave 10 um between VDD and
