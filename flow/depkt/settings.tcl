@@ -167,6 +167,11 @@ set place_density 0.70
 set place_timing_driven 0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set setup_margin 0.0
+# Global route repairs setup to this margin, as the partition's does. With
+# none, the routed top lost 0.53 ns against the global route estimate, which
+# the eco stage's sizing recovered only in part (-0.319 ns); with 0.5 ns it
+# ended at +0.061 ns (runs/top_clock_groups.rst).
+set route_setup_margin 0.5
 set tns_end_percent 100
 
 # Routing

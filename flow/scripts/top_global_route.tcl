@@ -160,9 +160,9 @@ repair_design -verbose
 # buffer removal stopped this stage with a segmentation fault in
 # rsz::UnbufferMove. The eco stage repairs on the routed wires. Clone no
 # gate, as in the earlier stages.
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent \
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent \
   -match_cell_footprint -skip_gate_cloning -skip_buffering -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_timing -hold -hold_margin $hold_margin -setup_margin $route_setup_margin \
   -match_cell_footprint -verbose
 
 # Size the launch registers back where repair changed them, so that each

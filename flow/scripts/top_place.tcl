@@ -381,11 +381,16 @@ foreach port [$block getBTerms] {
     continue
   }
   regexp {\[([0-9]+)\]} [$port getName] -> chain
-  set chain_net [$port getNet]
+
+  # Move the chain's end to a net of its own. The port keeps its net, whose
+  # name the netlist writer gives to the port.
+  set port_net [$port getNet]
+  set chain_net [odb::dbNet_create $block scan_out_chain_$chain]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
   set gate [odb::dbInst_create $block $scan_gate_master scan_out_gate_$chain]
-  set port_net [odb::dbNet_create $block scan_out_gated_$chain]
-  $port disconnect
-  $port connect $port_net
   [$gate findITerm A] connect $chain_net
   [$gate findITerm B] connect $test_mode_net
   [$gate findITerm X] connect $port_net
