@@ -618,14 +618,14 @@ of the height.
      - 191.34
      - banks 0 and 1, orientation R0, pins facing south
    * - bank channel, write side
-     - 459.4
+     - 467.0
      - aligner, write queue, and the channel beside the coverage SRAM
    * - coverage SRAM
      - 64.36
      - R0, pins facing south, centred (432.48 to 1,216.96 um across), with
        about 420 um of channel on either side
    * - bank channel, read band
-     - 279.0
+     - 282.7
      - scheduler, reader, coverage store and word converter, with the bank
        input and read-data registers under the lower banks' pins
    * - lower bank row

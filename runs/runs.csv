@@ -31,3 +31,10 @@ rebuild_route1,depkt_channel,route failed (antennas),global_route,-0.545,3.313,-
 clock_sides_sibling,depkt_channel,global_route,global_route,-1.659,not measured,-19.88,-0.223,53,not run,not measured,54.8
 rebuild,depkt_channel,signoff,signoff,-0.009,not split,-0.009,-0.029,50,0,547437,55.1
 rebuild,depkt,signoff without DRC,signoff,-0.967,not split,-49.77,-0.111,0,not run,409810,not measured
+top_groups,depkt,global_route,global_route,-0.467,8.061,-6.508,0.021,0,not run,403013,not measured
+top_groups_speed,depkt,global_route,global_route,-0.097,8.171,-0.097,0.048,0,not run,392447,not measured
+resize_tie20,depkt_channel,global_route failed (GRT-0183),place,not measured,not measured,not measured,not measured,not reached,not run,495749,48.1
+resize_tie40,depkt_channel,global_route stopped,place,not measured,not measured,not measured,not measured,not reached,not run,487716,47.7
+resize_510,depkt_channel,eco,eco,0.152,2.891,0.000,0.047,0,not run,511986,52.0
+top_final_partition,depkt,final,eco,-0.319,8.191,not measured,0.041,0,not run,not measured,not measured
+top_gr_margin,depkt,final,eco,0.061,not measured,0.000,0.028,0,not run,not measured,not measured

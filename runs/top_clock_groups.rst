@@ -83,3 +83,65 @@ group's root, and sign-off's pessimism credit on the worst path rose from
 0.12 to 0.38 ns. The path that is left ends on the credit counters, whose
 gate ``u_credit_gate`` also feeds the repeaters' registers and so hangs on
 the port ahead of the groups.
+
+On the partition of this round
+------------------------------
+
+The same flow ran every stage of the top again in a scratch folder on the
+partition that ``make signoff`` builds at commit ``a503ef0`` (die 1,391.04
+um high, north strip 267.38 um), at seven threads. It first stopped in the
+pins stage, because 105 west pins at 3 um did not fit beside the shorter
+strip; they now stand at 2.1 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS / TNS
+     - Hold WNS
+   * - global route, after repair
+     - -0.036 / -0.117 ns
+     - +0.048 ns
+   * - routed, extracted, before the eco stage
+     - -0.570 ns
+     - -0.668 ns
+   * - eco, pass 1 (sizing alone)
+     - -0.319 ns
+     - +0.041 ns
+
+The worst path after the eco stage is again the loss counter's compare,
+from ``u_parser.seq_hit[1]`` to ``u_loss.compare_distance[29]``, now with
+0.409 ns of pessimism credited and launch and capture clocks 0.09 ns apart.
+Of its 7.9 ns, 1.8 ns are three fanout buffers (``sg13g2_buf_1`` and
+``sg13g2_buf_2``) behind ``seq_hit[1]``, which the eco stage may not
+replace by larger ones, because it sizes within a cell's footprint. The
+global route stage of the top repairs setup with no margin, while the
+partition's keeps 0.5 ns, and the routed layout lost 0.53 ns against it.
+
+A trial from the same clock tree database repaired setup in the global
+route stage with a margin of 0.5 ns, as the partition does, and ran the
+later stages unchanged (scratch folder, seven threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, margin 0
+     - Setup WNS, margin 0.5 ns
+     - Hold WNS, margin 0.5 ns
+   * - global route, after repair
+     - -0.036 ns
+     - +0.395 ns
+     - +0.051 ns
+   * - routed, extracted, before the eco stage
+     - -0.570 ns
+     - -0.162 ns
+     - -0.645 ns
+   * - eco, pass 1
+     - -0.319 ns
+     - +0.061 ns
+     - +0.028 ns
+
+The margin is not in the flow of this round's ``make signoff`` run, which
+was already under way from commit ``7a676fc``; it is the next change for
+the top.
