@@ -364,3 +364,147 @@ registers sit on the ingress gate's copies and reach their clock 0.6 ns
 after the capture registers (5.351 against 4.755 ns at slow, with
 derate). The flat clock figures and idle power were not measured on this
 top.
+
+Run ``release``
+---------------
+
+``make signoff`` ran once as one command from a clean checkout of commit
+``7a676fc`` with an empty home folder (seven flow threads, eight sign-off
+threads). It built the partition of ``runs/depkt_channel_resize.rst`` and
+the top of ``runs/top_clock_groups.rst`` on it, and ran ``signoff`` on both
+levels with ``--record``. The first clean run, of commit ``a503ef0``,
+stopped in the top's pins stage: 105 west pins at 3 um did not fit beside
+the 267 um north strip of the taller partition, and ``7a676fc`` sets them
+at 2.1 um.
+
+The top's flow estimates match a scratch run of the same flow on the same
+partition exactly (global route -0.036 ns, routed -0.570 ns, eco -0.319
+ns), so the flow repeats at a pinned thread count.
+
+.. code-block:: text
+
+   SIGNOFF FAIL depkt_channel (not signed off): 25 passed; failed: slack, clocks
+           fail pending/*: nothing fails under the pending row depkt_channel:slack: remove the row
+           fail pending/*: nothing fails under the pending row depkt_channel:clocks: remove the row
+   FAIL  structure    5 of 7 items passed
+           fail loop: 8 combinational loops not listed under [[allow]] what = "loop":
+           (output924, scan_out_gate_0, wire4497), (output926, scan_out_gate_1, wire4496), ...
+           fail drivers: 8 nets with drivers that can fight not listed under [[allow]] what = "drivers":
+           scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   FAIL  electrical   13 of 19 items passed
+           fail fanout/func/slow_1p08V_125C: 5 pins over; worst _08562_/X 11 (at most 8), wire2040/X 10
+   FAIL  constrained  18 of 19 items passed
+           fail endpoints/shift: 4 endpoints are unconstrained: scan_out[1], scan_out[3], scan_out[5], scan_out[7]
+   SIGNOFF FAIL depkt (not signed off): 20 passed; failed: equiv, rtl, structure, electrical,
+   constrained, record; open: mutants, slack, clocks, levels
+
+The top's ``record`` check failed on its stale pending row (the record is
+written, not compared), and ``levels`` stayed open because the partition's
+verdict of the same run was FAIL.
+
+Partition
+~~~~~~~~~
+
+Every check passed; the verdict failed only on the two stale rows of
+``signoff/pending``. ``signoff`` ran again on the same layout, in a
+checkout of commit ``32c1382``, which drops those rows, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS depkt_channel: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals,
+   faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rebuild``
+     - ``release``
+   * - setup, worst corner (ns)
+     - -0.009 (1 endpoint)
+     - +0.085
+   * - hold, worst corner (ns)
+     - -0.029 (fast, 2 endpoints)
+     - +0.047 (shift, slow)
+   * - clock-pin slew at typical
+     - 797 ps on 78 pins
+     - 98.6 ps
+   * - utilization
+     - 55.1%
+     - 51.5% (510,224 um² of cells on 1,639.2 x 1,375.92 um)
+   * - ``clk_core`` register skew, slow (sign-off figure)
+     - 1.296 ns
+     - 1.078 ns
+   * - IR drop, DRC, LVS
+     - 0.105%, 0, pass
+     - 0.092%, 0, pass
+   * - mutants, all modules / control
+     - 26 of 30 / 16 of 20
+     - 26 of 30 / 16 of 20
+   * - power (typical, full load)
+     - 15.51 mW
+     - 15.33 mW
+
+Top
+~~~
+
+The new gate on each ``scan_out`` port (``runs/top_clock_groups.rst``) was
+wired by moving the port to a new net, which left the gate's input on the
+net that carried the port's name. The netlist writer names the port's net
+after the port, so the written netlist of the top joined both nets on the
+eight partition chains: each of ``scan_out[0]`` to ``scan_out[7]`` is
+driven by the partition and by the gate, and the gate reads its own
+output. The database and the GDS keep the nets apart; structure,
+equivalence, RTL comparison and the shift constraints failed on the
+netlist. Commit ``17f2e32`` moves the chain's end to a net of its own
+instead; its place stage, run in a scratch folder, writes a netlist in
+which only the output buffers drive ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``rebuild``
+     - ``release``
+   * - setup, slow (ns)
+     - -0.967 (loss counter's compare)
+     - -0.872 (``scan_in[6]`` into ``u_channel3``, functional mode),
+       -0.319 (loss counter's compare), -0.250 (``scan_in[4]``), -0.120
+       (``s_axis_tvalid`` into the ingress gate copies)
+   * - hold, slow (ns)
+     - -0.041
+     - -0.148 (``u_channel0/pix_data[5]`` into its launch register, 5
+       endpoints)
+   * - forwarded clock window at the pins
+     - late side missed on ``vid0`` and ``vid2`` at slow
+     - early side missed at slow (output hold -0.089 ns on
+       ``vid2_data[16]``) after the second trim buffer
+   * - output hold in shift, slow / fast (ns)
+     - -0.107 / -0.111
+     - -0.275 / -0.156 (``vid2_data``)
+   * - clock-pin slew at typical
+     - 268 ps on 6 pins
+     - 193.7 ps on 11 pins (``u_dispatch.credit_two[0]``)
+   * - electrical
+     - pass
+     - fanout 10 and 11 on five output-stage enable nets
+   * - structure, equivalence, RTL, constraints
+     - pass
+     - fail (the ``scan_out`` netlist defect above)
+   * - LVS, IR drop
+     - fail (older partition GDS), 0.326% / 0.460%
+     - pass, 0.480%
+   * - DRC
+     - not run
+     - 0 markers (65 minutes for the whole top run)
+   * - mutants, all modules
+     - not run (23 of 30 in ``mut_capture``)
+     - 23 of 30
+
+The scan inputs time at the 4.2 ns budget of the functional constraints,
+which the flow replaces by a 20 ns bound, so repair never shortens the
+5.5 mm from ``scan_in[6]`` to ``u_channel3``. The second trim buffer of the
+forwarded clock moved the clock later than the early bits allow. The shift
+output hold grew worse although the test clock line now puts the video
+registers 0.24 ns behind the core mean at the clock tree stage; it was not
+traced. None of these was worked further in this round.

@@ -38,3 +38,5 @@ resize_tie40,depkt_channel,global_route stopped,place,not measured,not measured,
 resize_510,depkt_channel,eco,eco,0.152,2.891,0.000,0.047,0,not run,511986,52.0
 top_final_partition,depkt,final,eco,-0.319,8.191,not measured,0.041,0,not run,not measured,not measured
 top_gr_margin,depkt,final,eco,0.061,not measured,0.000,0.028,0,not run,not measured,not measured
+release,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
+release,depkt,signoff,signoff,-0.872,not split,not measured,-0.275,0,0,399585,not measured

@@ -16,151 +16,183 @@ coverage SRAM.
 
 ![Routed block top](runs/depkt_final.png)
 
-The picture shows the routed block top (6,800 x 1,700 um): the four
-partitions in a row, the shared logic in the north strip under the
-AXI4-Stream pins, and the output stages in the south margin over the 84
-video pins. The routed partition is in `runs/depkt_channel_final.png`.
+The picture shows the routed block top of run `release` (6,800 x 1,700
+um): the four partitions in a row, the shared logic in the 267 um north
+strip under the AXI4-Stream pins, and the output stages in the south margin
+over the 84 video pins. The routed partition is in
+`runs/depkt_channel_final.png`.
 
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-latest layouts are run `rebuild` of this round, made in the project's
-build folder (not from a clean checkout).
+partition `depkt_channel` is signed off; the top `depkt` is not. Release
+1.0 waits for a clean-checkout run of the top with the fix of commit
+`17f2e32`, because the top's netlist of the run below has the `scan_out`
+defect described under Top, and a hand-off would carry it.
 
-The partition was rebuilt from its clock tree stage with the flow
-constraints that time its shift-mode output hold, and with a new antenna
-step in the route and eco stages: gates that the diode round leaves over
-the ratio get a `sg13g2_buf_8` in front (`runs/depkt_channel_antennas.rst`).
-Without it the route stage stopped with up to six gates over the Metal2
-ratio: their long runs pass through the gaps between line banks, and the
-router joined their diodes to the net only on Metal3. Its sign-off (recorded in `runs/signoff.csv`) passes DRC,
-LVS, routing, antennas, IR drop, equivalence, structure, crossings, the
-bench, the gate simulation, coverage and mutants (26 of 30). Shift-mode
-output hold and the core port-register skew now pass. It misses setup by
-0.009 ns on one endpoint and hold by 0.029 ns at the fast corner on two,
-clock-pin slew on 78 pins, and utilization (55.1%). The flow's extraction
-gave exactly sign-off's setup and hold (`runs/depkt_channel_eco.rst`).
+The figures below are those of run `release`: `make signoff`, run once as
+one command from a clean checkout of commit `7a676fc` with an empty home
+folder, on seven flow threads. It took 3 hours 1 minute: both levels were
+built in 1 hour 5 minutes, the partition's sign-off took 16 minutes, the
+top's 65 minutes and the own checks 35 minutes. It synthesized and built
+both levels to GDS, wrote the views, ran `signoff` on both levels with
+`--record` and then the project's own checks. `make views` ran once more,
+as one command, from a second clean checkout of the same commit (1 hour 14
+minutes, beside the first run's sign-off). Both runs wrote the same
+netlists, LEF and partition Liberty. Their GDS and SPEF differ only in the
+date stamps of their headers, and their top Liberty in the tables named in
+the open items.
 
-The top was rebuilt with its placement regions changed: the logic behind
-the dispatch repeaters' credit return registers now joins the credit
-counters' region, where it had followed the repeaters and sent the worst
-path out to both of them and back (`runs/dispatch_credit_placement.rst`).
-Its `eco` stage now repairs setup by sizing alone, in one pass. The top
-stands on the views of an earlier build of the same partition, which had
-nine open nets inside it, so it must be built again on the final
-partition. Sign-off without DRC, coverage and mutants
-(`runs/depkt_signoff.rst`, section Run `rebuild`): setup -0.967 ns on 230
-endpoints (-1.273 ns on 440 before), now on the loss counter's compare,
-hold -0.041 ns at slow and -0.074 ns at fast, output setup -0.581 ns on
-`scan_out[6]`, output hold in shift -0.111 ns on `vidN_data`, and clock-pin
-slew on 6 pins. The forwarded-clock window now misses at the slow corner on
-`vid0` and `vid2` by 41 and 36 ps (`runs/skew_report.rst`); it passed on
-every channel in run `eco`, and the cause was not traced. Every miss stands
-in `signoff/pending` or in the open items below.
+**Partition.** Every check of `signoff` passed in run `release`: setup
++0.085 ns and hold +0.047 ns at the worst corner, clock-pin slew 98.6 ps at
+the typical corner, DRC with no marker, LVS, antennas, IR drop 0.092%,
+equivalence, the bench, gate simulation, coverage and mutants (26 of 30).
+The run's verdict was nevertheless FAIL, because `signoff/pending` still
+held the rows for setup and clock slew, under which nothing failed any
+more, and `signoff` fails such a row. With those rows removed (commit
+`32c1382`), `signoff run signoff/depkt_channel.toml --record` ran again on
+the same layout, read from the first run's build folder, and gave
+**SIGNOFF PASS** with the same figures (`runs/signoff.csv`).
+Utilization is 51.5% against 52%. Three changes of this round made the
+difference (`runs/depkt_channel_resize.rst`): each tie cell now serves up
+to eight inputs within 40 um (4,789 ties became 477, 31,300 um² less), the
+die is sized from the cell area measured on this floorplan (1,391.04 um
+high, 364 rows), and each register's clock leaf keeps to one side of the
+memories (`runs/partition_clock_sides.rst`).
+
+**Top.** `signoff` failed the top of run `release`. The gate that now holds
+every `scan_out` port low outside test mode left its input net named after
+the port on the eight partition chains, so the written netlist drove those
+ports twice and closed a loop through each gate. The structure,
+equivalence, RTL and constraint checks caught it. The flow keeps each port
+on its own net since commit `17f2e32`, whose place stage was run in a
+scratch folder and wrote a netlist in which only the output buffers drive
+`scan_out`. The top has not been built from a clean checkout with that fix.
+Its other misses are listed in the open items below. The clock groups and
+speed mapping of this round (`runs/top_clock_groups.rst`) took the loss
+counter's compare from -0.967 to -0.319 ns, and a 0.5 ns setup margin in
+the global route stage, in the flow since `17f2e32`, took it to +0.061 ns
+in a scratch run.
+
+Commits after `7a676fc` change the top's flow (`17f2e32`), the pending
+list and the documents; the partition's flow is unchanged since
+`a503ef0`.
+
+The own checks of run `release`: the four-state reset simulation, the long
+simulation into the second 1080i field, the scan shift through every chain
+of both levels and the ingress ready bound pass. Flat timing, the
+forwarded-clock window and idle power fail (open items below); the idle
+power script also stops on 16 drivers without parasitics, the `scan_out`
+nets of the netlist defect, after it has printed its figures.
+The strict antenna deck on the top's GDS (worst ratio 200.6, none over
+220), the channels between partitions (39.60 um), TopMetal2 spacing (10.0
+um worst) and current density (0.203 of the limit at the top, 0.167 in the
+partition) pass.
+
+Records of this round: `runs/depkt_channel_resize.rst`,
+`runs/top_clock_groups.rst`, `runs/depkt_signoff.rst` (section Run
+`release`), `runs/skew_report.rst`, `runs/signoff.csv` and the run table
+`runs/runs.csv`. Figures marked as estimates rest on the flow's own RC
+estimates, on ideal clocks or on synthesized netlists.
 
 The RTL was frozen at commit `5d43719` (`doc/plan.rst`, section RTL
 freeze); the three RTL changes since then each record the report that
 called for them in `runs/idle_gate.rst` and
-`runs/depkt_channel_closure.rst`.
+`runs/depkt_channel_closure.rst`. This round changed no RTL.
 
-`make views` ran once from a clean checkout of commit `8c14316` with an
-empty home folder (1 hour 37 minutes on eight threads); `make signoff`
-then stopped at once, because `signoff` refuses the release bars and
-`--record` in one run. `make signoff` now records, and `make release`
-applies the release bars afterwards. Neither has run as one command from
-a clean checkout with the present flow.
+## Targets against results
 
-Records of this round: `runs/depkt_channel_antennas.rst`,
-`runs/dispatch_credit_placement.rst`, `runs/partition_clock_sides.rst` (a
-trial that keeps each partition clock leaf on one side of a memory, not in
-the flow), `runs/depkt_channel_eco.rst` and `runs/depkt_signoff.rst`
-(sections Run `rebuild`), `runs/skew_report.rst`, and the run table
-`runs/runs.csv`. Figures marked as estimates rest on the flow's own RC
-estimates, on ideal clocks or on synthesized netlists.
+Every figure is from run `release` (`make signoff` from a clean checkout of
+`7a676fc`) unless another run is named. Sign-off items are `signoff`'s; the
+others come from the project's own scripts named in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack, slow corner | 0 or more | -0.009 ns on 1 endpoint; typical +1.462 ns, fast +2.042 ns. +0.014 ns in `eco`, -1.312 ns in `closure` | `rebuild`, signoff |
-| partition hold slack | 0 or more | -0.029 ns at fast on 2 endpoints, func and shift; shift output hold passes (-0.169 ns in `eco`) | `rebuild`, signoff |
-| top setup slack, slow corner | 0 or more | -0.967 ns (230 endpoints, loss counter compare); output setup -0.581 ns on `scan_out[6]`; -1.273 ns in `eco` | `rebuild` top, signoff without DRC |
-| top hold slack | 0 or more | -0.041 ns at slow, -0.074 ns at fast (repeater into `u_channel3`); output hold in shift -0.111 ns on `vidN_data`; -0.365 ns in `eco` | `rebuild` top, signoff without DRC |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.205 to +0.291 ns, `vid0` and `vid2` fail by 41 and 36 ps; fast: -0.085 to +0.106 ns, all pass. All passed in `eco` | `rebuild`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 6.645 ns max, 2.250 ns skew (slow); 6.901 and 2.434 ns in `eco` | `rebuild`, scripts/flat_timing.tcl |
-| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 4.135 ns max, 1.181 ns skew (slow) | `rebuild`, scripts/flat_timing.tcl |
-| SRAM clock lead over the flip-flops | about 0.9 ns | 0.925 ns at slow, 0.330 ns at fast (partition clock tree stage) | `closure`, cts log |
-| partition utilization | 52% | 55.1% (open); 55.3% in `eco` | `rebuild`, signoff |
-| channels between partitions | at most 40 um | 39.60 um | `rebuild`, scripts/partition_report.tcl |
-| static IR drop | top 1%, partition 2% | partition 0.105%; top 0.326% (VDD) and 0.460% (VSS) | `rebuild`, signoff |
-| current density | within the LEF's DC limits | worst 0.251 of the limit (top), 0.190 (partition) | `rebuild`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `rebuild`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 17.87% (idle 13.77 mW against 77.06 mW of standard-cell power, typical corner, extracted parasitics; every root gate closed while idle); 17.99% in `eco` | `rebuild`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls; no queue fills with the bench's own traffic | scripts/ready_bound.sh, `runs/ready_bound.rst` |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | signoff bench `burst` |
-| DRC and LVS | no marker | partition: 0 markers, LVS pass (`rebuild`); top: LVS fails because its GDS holds the earlier partition build, DRC not run on `rebuild`; 0 markers and LVS pass in `eco` | signoff |
-| antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | 0 gates over 220, worst 203.4 (top of `rebuild`, whose GDS holds the earlier partition build); the same in the clean-checkout run of `8c14316`; 1012 in `first_pass` | scripts/strict_antenna.sh, `runs/strict_antenna.rst` |
-| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `rebuild`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | scripts/reset_sim.sh |
-| coverage of lines and branches | 90% | top 99.7% and 98.7%, partition 99.4% and 98.6% | signoff coverage |
-| mutants, all modules | 26 of 30 | partition 26 (`rebuild`); top 23 (open, `mut_capture`) | signoff mutants |
-| mutants, control logic | 14 of 20 | top 17, partition 16 | signoff mutants |
-| cells | top about 13,000, partition about 17,000 | top 14,473 at synthesis, partition 17,165 | synthesis |
+| partition setup slack | 0 or more at every corner | +0.085 ns (slow, func); typical +1.452 ns, fast +2.077 ns | `release`, signoff |
+| partition hold slack | 0 or more | +0.047 ns (slow, shift); +0.058 ns at fast | `release`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 98.6 ps (797 ps on 78 pins in `rebuild`) | `release`, signoff |
+| partition utilization | 52% | 51.5% (510,224 um² of cells, 650,899 um² of SRAM on a 1,639.2 x 1,375.92 um core); the placed design 48.4%, inside the floorplan check's 48% to 56% | `release`, signoff; scripts/partition_report.tcl for the placed design |
+| top setup slack, slow corner | 0 or more | -0.872 ns (`scan_in[6]` into `u_channel3`, functional); -0.319 ns on the loss counter's compare (+0.061 ns in a scratch run with the flow of `17f2e32`) | `release`, signoff |
+| top hold slack | 0 or more | -0.148 ns at slow (`u_channel0/pix_data[5]` into its launch register); output hold in shift -0.275 ns on `vid2_data` | `release`, signoff |
+| top netlist structure, equivalence | no loop, no fighting drivers, equivalent | fail: `scan_out[0]` to `scan_out[7]` driven twice through the new `test_mode` gate; fixed in the flow at `17f2e32`, not rebuilt | `release`, signoff |
+| top fanout | at most 8 | 10 and 11 on five output-stage enable nets | `release`, signoff |
+| top clock-pin slew at typical | at most 150 ps | 193.7 ps on 11 of 2,923 pins | `release`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: vid0 -0.220 to +0.218 ns passes; vid1, vid2 and vid3 lead by up to 0.273, 0.329 and 0.289 ns (fail by 23, 79, 39 ps); fast: -0.136 to +0.076 ns, all pass | `release`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | 4.677 to 6.499 ns, skew 1.822 ns (slow); 6.645 and 2.250 ns in `rebuild` | `release`, scripts/flat_timing.tcl |
+| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 3.000 to 3.868 ns, skew 0.868 ns (slow) | `release`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `release`, scripts/partition_report.tcl |
+| static IR drop | top 1%, partition 2% | partition 0.092%; top 0.480% | `release`, signoff |
+| current density | within the LEF's DC limits | worst 0.203 of the limit (top), 0.167 (partition) | `release`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `release`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 17.7% (idle 13.40 mW against 75.87 mW of standard-cell power, typical corner, extracted parasitics; every root gate closed while idle); the script fails on 16 drivers without parasitics | `release`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls | `release`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `release`, signoff bench `burst` |
+| DRC and LVS | no marker | partition: 0 markers, LVS pass; top: 0 markers, LVS pass | `release`, signoff |
+| antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | 0 gates over 220, worst 200.6 | `release`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `release`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `release`, scripts/reset_sim.sh |
+| coverage of lines and branches | 90% | partition 99.4% and 98.6%; top 99.7% and 98.7% | `release`, signoff |
+| mutants, all modules | 26 of 30 | partition 26; top 23 (open) | `release`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `release`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,298 at synthesis, partition 17,165 | `release`, synthesis |
 
 ## Open items
 
-- The top of run `rebuild` stands on the views and GDS of an earlier build
-  of the partition, which had nine open nets inside it. It must be built
-  again on the final partition, and then signed off in full with DRC; its
-  LVS fails on the partition cell until then.
-- Partition setup -0.009 ns on one endpoint and hold -0.029 ns at the fast
-  corner on two. The eco stage's third pass met hold and lost setup, and
-  the stage keeps the pass with the best worst slack.
-- Partition clock-pin slew at the typical corner, 797 ps against 150 ps on
-  78 pins: the write queue entries' gated leaf nets reach registers on both
-  sides of the coverage SRAM, and the router takes them round its ends. A
-  step that moves the far sinks to a buffer of their own removed every pin
-  over 150 ps at global route in a trial (`runs/partition_clock_sides.rst`);
-  it needs a routed run before it goes into the flow.
-- Partition utilization, 55.1% against 52%: the die was sized on an
-  estimate of 480,000 um2 of cells, and the eco stage added repair and hold
-  buffers.
-- Top setup, -0.967 ns on 230 endpoints: the loss counter's 32-bit compare
-  and the parser's word offset. Their launch registers on the ingress
-  gate's copies reach their clock about 0.6 ns after the capture registers
-  at slow, most of it the 5% derate on branches below the tree's common
-  part, which ends 1.2 ns from the port. Moving the alignment delay of the
-  top's tree ahead of its first branch would make it common to every top
-  register. Output setup on `scan_out[6]` is -0.581 ns in functional mode:
-  the functional constraints give the scan ports the 4.2 ns budgets of
-  shift mode, while the plan budgets scan ports in shift mode only, and the
-  path from `u_channel3` crosses 5.5 mm to the west edge.
-- Top hold: -0.041 ns at slow and -0.074 ns at fast on the repeaters'
-  dispatch outputs into the partitions, and output hold in shift on up to
-  80 `vidN_data` outputs (-0.111 ns at fast).
-- The forwarded-clock window misses at the slow corner on `vid0` and `vid2`
-  by 41 and 36 ps in run `rebuild`; it passed on every channel in run
-  `eco`. The cause was not traced.
-- Clock insertion and skew over the whole block, measured flat: `clk_core`
-  6.645 ns and 2.250 ns, `clk_video` 4.135 ns and 1.181 ns (limits 5.1/0.7
-  and 4.6/0.5 ns); flat setup -1.431 ns, hold -0.471 ns in func and -0.841
-  ns in shift at slow. The partition's gated tree is deeper than its
-  free-running port registers, and the top's trunk is aligned to the
-  partition views' latest arrival.
-- Idle power is 17.87% of full load against 15% in run `rebuild` (17.99%
-  in `eco`). Every root gate is closed while idle; most of what is left is
-  clock tree up to the gates: 5.11 mW in the partitions' core trees and
-  3.71 mW in the top's core tree to the leaf copies of the ingress gate
-  (`runs/idle_gate.rst`).
+Each miss stands in `signoff/pending` with its figure and reason.
+
+- The top's written netlist of run `release` drives `scan_out[0]` to
+  `scan_out[7]` twice and loops through each port's `test_mode` gate
+  (structure, equivalence, RTL comparison, shift constraints). The flow is
+  fixed at `17f2e32`; the top must be built and signed off again.
+- Top setup at the slow corner: the scan inputs into the partitions in
+  functional mode (-0.872 ns on `scan_in[6]`, -0.250 ns on `scan_in[4]`),
+  whose 4.2 ns budgets the flow replaces by a 20 ns bound; the loss
+  counter's compare (-0.319 ns; +0.061 ns in a scratch run with the global
+  route margin of `17f2e32`); `s_axis_tvalid` into the ingress gate copies
+  (-0.120 ns).
+- Top hold: -0.148 ns at slow from `u_channel0/pix_data` into the launch
+  registers; output hold in shift -0.275 ns on `vid2_data`. The shift
+  output hold grew worse although the test clock line now sits 0.24 ns
+  behind the core mean at the clock tree stage; not traced.
+- Forwarded-clock window: at the slow corner the data of `vid1`, `vid2`
+  and `vid3` lead the forwarded clock by up to 0.273, 0.329 and 0.289 ns,
+  outside ±250 ps by 23, 79 and 39 ps (`runs/skew_report.rst`). The second
+  trim buffer of this round moved every forwarded clock later than the
+  early bits allow; one trim missed the late side by 41 ps in run
+  `rebuild`.
+- Top fanout 10 and 11 on five enable nets of the output stages, which the
+  flow reports after its eco stage but does not split; not traced.
+- Top clock-pin slew at the typical corner, 193.7 ps on 11 pins of the
+  credit gate's tree.
 - Top mutants 23 of 30 against 26; none of the seven survivors changes an
-  output in the twelve bench runs (`runs/mutants.rst`). Their reasons are
-  in `signoff/pending`; three have proofs.
+  output in the twelve bench runs (`runs/mutants.rst`).
+- Clock insertion and skew over the whole block, measured flat:
+  `clk_core` 6.499 ns and 1.822 ns, `clk_video` 3.868 ns and 0.868 ns
+  (limits 5.1/0.7 and 4.6/0.5 ns); flat setup -0.676 ns, hold -0.120 ns in
+  func and -0.776 ns in shift at slow. The partition's own register skew
+  is 1.078 ns after routing against about 0.2 ns at its clock tree stage.
+- Idle power is 17.7% of full load against 15%. Every root gate is closed
+  while idle; most of what is left is clock tree up to the gates: 5.12 mW
+  in the partitions' core trees, 3.28 mW in the top's core tree and 0.72 mW
+  in its core trunk (`runs/idle_gate.rst`).
+- The top's Liberty views (`depkt_slow.lib`, `depkt_typ.lib`,
+  `depkt_fast.lib`) hold undefined values in up to two of the eight arcs
+  related to the forwarded clocks `vidN_clk`, in other tables in each run
+  (for example `896191692800.0` in place of about -6.7 ns). The
+  two clean runs of `7a676fc` wrote identical netlists, LEF and partition
+  Liberty; their top Liberty differs only in these tables. Do not use the
+  `vidN_clk` arcs of the top's Liberty; time the forwarded clocks on the
+  netlist and SPEF.
 - The ingress ready bound passes only under injected queue stalls: with the
   bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
+- A global route stop inside the incremental router (GRT-0183) met one
+  trial layout of the partition; the flow has no guard against it
+  (`runs/depkt_channel_resize.rst`).
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make views`, `make signoff` and `make release` have not run as single
-  commands from a clean checkout with the present flow, so release 1.0 is
-  not made.
+- `make release` was not run: `signoff --release` allows nothing open, and
+  the top is not signed off.
 
 ## Using the repository
 
@@ -203,7 +235,9 @@ Other targets:
 | `make strict-antenna` | the kit's antenna deck in its strict form on the top's GDS |
 | `scripts/long_sim.sh` | the long simulation into the second 1080i field (case `field2`) |
 
-Build results go to `build/`, which is never committed. Each flow stage saves
+Every flow stage runs on seven threads (`FLOW_THREADS`), and a layout
+repeats exactly only at the same count. Build results go to `build/`,
+which is never committed. Each flow stage saves
 a database and is redone only when the content of its inputs changes.
 
 ## Layout of the repository
