@@ -10,10 +10,11 @@ the video pins. Port functions, registers and protocols are given in the
 Cornflower-DEPKT interface specification, and the floorplan and clocking in
 the Cornflower-DEPKT design plan.
 
-The block is not signed off. Figures below come from the first full pass of
-both levels (run ``first_pass``) unless another run is named, and the final
-figures will come from a later layout run. Where a figure misses its target,
-the text says so.
+The block is not signed off. Figures below come from run ``release`` unless
+another run is named. In that run ``make signoff`` rebuilt both levels from a
+clean checkout of commit ``7a676fc``, wrote the views, and ran the sign-off
+command and the project's own checks on the layouts. Where a figure misses
+its target, the text says so.
 
 Placing the block
 -----------------
@@ -44,8 +45,8 @@ abstract, so no chip wiring may cross the block.
        ``reg_rdata``, ``clk_core``, ``rst_core_n``, ``rst_video_n``,
        ``test_mode``, ``scan_in``, ``scan_out``
      - 105
-     - Metal3, 3 um pitch, y = 1,684.62 down to 1,372.56 um, beside the north
-       strip
+     - Metal3, 2.1 um pitch, y = 1,675.38 down to 1,456.98 um, beside the
+       north strip
    * - west, south end
      - ``scan_en``
      - 1
@@ -60,7 +61,7 @@ x = 40 + 80 k um. Each channel's 21 pins sit at an 80 um pitch centred under
 its partition, so a pin lies up to 36 um from the centre of its slot, and the
 chip routes it to its pad. Within a channel, bits 0 to 9 lie west of the
 forwarded clock and bits 10 to 19 east of it, in ascending order. The
-positions below are those of run ``first_pass``.
+positions below are those of run ``release``.
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +126,23 @@ Clocks
 ``clk_core`` and ``clk_video`` are asynchronous, and every crossing between
 them is synchronized inside the block. Each forwarded clock is taken from the
 leaf of its channel's output clock tree nearest the middle pin, the tree that
-also clocks the 20 launch registers, and passes a delay cell
-(``clock_delay``) that matches their clock-to-output and drives the pin. In
+also clocks the 20 launch registers. It passes a delay cell (``clock_delay``)
+that matches their clock-to-output, then two small trim buffers that centre
+the clock between the data bits, and the port buffer that drives the pin. In
 the functional mode ``vidN_clk`` runs while the channel's
 ``ENABLE`` is 1 and no reset is asserted, and it stops low otherwise.
 
 The specification limits insertion delay over the block's flip-flops to
 5.1 ns for ``clk_core`` and 4.6 ns for ``clk_video`` at the slow corner, with
-skews of 0.7 and 0.5 ns. Measured flat over both levels in run ``first_pass``,
-``clk_core`` arrives 3.792 to 5.300 ns after its pin (skew 1.508 ns) and
-``clk_video`` 3.419 to 4.563 ns (skew 1.143 ns), so both skews and the core
-insertion miss. Balance the chip's registers that talk to the block against
-the mean arrival given under Port budgets, not against these extremes.
+skews of 0.7 and 0.5 ns. Inside the top, ``clk_core`` passes a delay at the
+pin that aligns the top's registers with the partitions', and then one root
+buffer for each group of placement clusters (the ingress with the loss
+counters, each dispatch repeater, and the register block). Measured flat over
+both levels in run ``release``, ``clk_core`` arrives 4.677 to 6.499 ns after
+its pin (skew 1.822 ns) and ``clk_video`` 3.000 to 3.868 ns (skew 0.868 ns),
+so both skews and the core insertion miss. Balance the chip's registers that
+talk to the block against the mean arrival given under Port budgets, not
+against these extremes.
 
 Port budgets
 ------------
@@ -186,7 +192,8 @@ has passed.
      - assertion reaches every synchronizer within 8.333 ns of the pin
      - ``sg13g2_buf_4``
 
-In run ``first_pass`` the mean arrival at the top's registers was as below.
+In run ``release`` the mean arrival at the top's registers was as below, in
+the functional mode.
 Your chip's registers at the other end of a port path should see their clock
 at about the same time after the block's clock pin, or you must count the
 difference into the 3.75 and 4.2 ns.
@@ -199,18 +206,22 @@ difference into the 3.75 and 4.2 ns.
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 5.018 ns
-     - 3.164 ns
-     - 2.119 ns
+     - 5.171 ns
+     - 3.248 ns
+     - 2.151 ns
    * - ``clk_video``
-     - 4.056 ns
-     - 2.617 ns
-     - 1.788 ns
+     - 3.164 ns
+     - 1.941 ns
+     - 1.260 ns
 
 Sign-off also holds the registers on port paths close to that mean, within
-0.5 ns in the functional mode and 1.2 ns in shift. In run ``first_pass`` the
-video port registers were 0.507 ns from it, and in shift mode the video
-launch registers arrived 1.88 ns after the core mean. Both are open misses.
+0.5 ns in the functional mode and 1.2 ns in shift. In run ``release`` every
+port register is within both limits. At the slow corner the farthest is
+0.458 ns from the mean on ``clk_core`` and 0.284 ns on ``clk_video`` in the
+functional mode. In shift mode the flow delays the test clock line so that
+the video registers reach their clock about 0.3 ns after the core mean, but
+on the routed layout the register of ``vid2_data[18]`` arrives 0.720 ns
+ahead of it.
 
 Forwarded clocks
 ----------------
@@ -228,16 +239,17 @@ the pin is then valid from 6.49 ns before to 6.49 ns after that edge (half of
 setup, hold and clock-to-data skew must fit in that. The duty cycle of
 ``vidN_clk`` at the pin is not measured by any run.
 
-In run ``first_pass`` the window is missed. At the slow corner the data comes
-0.156 to 0.983 ns after the clock edge, and at the fast corner 0.058 to
-0.356 ns, where ``vid0`` and ``vid2`` pass. The launch registers' data runs
-up to 800 um to its pins through port buffers, while the clock takes one
-delay cell at the middle pin. The forwarded clock skew report gives every
-bit's offset and margin for each channel and corner, and you write it for a
-layout with ``make skew-report RUN=NAME COMMIT=HASH`` once both levels'
-sign-off runs exist. The report of run ``first_pass`` is the format example. The clock
-edge at ``vidN_clk`` comes 3.87 to 5.11 ns after the edge at ``clk_video``
-at the slow corner and 1.66 to 2.26 ns at the fast corner in that run.
+In run ``release`` the window is met at the fast corner and missed at the
+slow corner on ``vid1``, ``vid2`` and ``vid3``, by 23, 79 and 39 ps. At the
+slow corner the data comes from 0.329 ns before to 0.218 ns after the clock
+edge, and at the fast corner from 0.136 ns before to 0.076 ns after it. The
+earliest bits are ``vidN_data[9]`` and ``vidN_data[16]``. The forwarded
+clock skew report gives every bit's offset and margin for each channel and
+corner. ``make signoff`` writes it for its own layout, and you write it for
+another layout with ``make skew-report RUN=NAME COMMIT=HASH`` once both
+levels' sign-off runs exist. The clock edge at ``vidN_clk`` comes 3.51 to
+4.13 ns after the edge at ``clk_video`` at the slow corner and 1.39 to
+1.66 ns at the fast corner in run ``release``.
 
 Resets
 ------
@@ -312,8 +324,8 @@ Each ``scan_out`` bit leaves the block through an AND gate with
 ``test_mode``, so the scan outputs stay low in functional mode and need no
 budget there. The block has eleven chains, each on one clock tree, with the
 chain's bit in both ``scan_in`` and ``scan_out``. The lengths are those of run
-``first_pass``, where the scan shift simulation passed through all eleven.
-The longest chain takes 177.4 us to load at 25 MHz. No test patterns come
+``release``, where the scan shift simulation passed through all eleven.
+The longest chain takes 178.0 us to load at 25 MHz. No test patterns come
 with the block.
 
 .. list-table::
@@ -325,7 +337,7 @@ with the block.
      - Functional clock
    * - 0, 2, 4, 6
      - core registers of ``u_channel0`` to ``u_channel3``
-     - 4,435 each
+     - 4,449 each
      - ``clk_core``
    * - 1, 3, 5, 7
      - video registers of ``u_channel0`` to ``u_channel3``
@@ -333,7 +345,7 @@ with the block.
      - ``clk_video``
    * - 8, 9
      - core registers of the top, south and north halves
-     - 1,408 and 1,407
+     - 1,411 and 1,410
      - ``clk_core``
    * - 10
      - video registers of the top, the launch registers among them
@@ -354,7 +366,7 @@ the edge, so those points are the block's boundary for IR drop.
 
 Where the chip's straps join the block's, a TopMetal2 line wider than 5 um
 must keep 5 um from any neighbour that runs beside it for more than 50 um
-(the kit's rule TM2.bR). In run ``first_pass`` the nearest such neighbour in
+(the kit's rule TM2.bR). In run ``release`` the nearest such neighbour in
 the block was 10.0 um away.
 
 The specification allows 3% static drop per rail inside the block, from the
@@ -366,30 +378,35 @@ budgeted by the chip.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run ``first_pass``
+   * - Figure, run ``release``
      - Top
      - Partition
    * - static IR drop, worst rail
-     - 0.36% (4.34 mV)
-     - 0.087% (1.04 mV)
+     - 0.48% (5.76 mV), VSS
+     - 0.092% (1.11 mV), VSS
    * - current density, worst against the LEF's DC limit
-     - 0.33, TopMetal2 at a feed point
-     - 0.20
+     - 0.20, Metal1 (0.02 on TopMetal2)
+     - 0.17, Metal1
    * - power of the workload at the typical corner
-     - 79.1 mW, the four partitions included
-     - 14.46 mW
+     - 82.7 mW, the four partitions included at 15.33 mW each
+     - 15.33 mW
 
 Hand-off views
 --------------
 
 You build the views from a clean checkout with ``make views``, which writes
 them under ``build/views/``, one folder for each level. Netlists, parasitics
-and GDS are built files and are never committed. ``make views`` has not yet
-run end to end as one command. In the ``first_pass`` build the views do not
-all come from one layout, because the partition's LEF and Liberty were
-rewritten from a later rebuild of the partition (run ``gr_margins``) while
-the top's GDS holds the ``first_pass`` partition. Take every view from one
-``make views`` run of the final layout.
+and GDS are built files and are never committed. In run ``release``,
+``make signoff`` wrote the views through ``make views`` after both levels
+were built: 12 files for the partition and 13 for the top, the views below
+and each level's SDC files. The top was built on the partition views of the
+same run, and its GDS holds that run's partition GDS, so every view comes
+from one layout. ``make views`` then ran once more as its own command from a
+second clean checkout of the same commit. The two runs wrote the same
+netlists, LEF and partition Liberty. Their GDS and SPEF differ only in the
+date stamps of their headers, and their top Liberty only in the undefined
+tables named below. Take every view from one ``make views`` run of the final
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -412,14 +429,22 @@ the top's GDS holds the ``first_pass`` partition. Take every view from one
        from the routed layout with the flow's nominal RC extraction, the
        partitions at the top by their own Liberty views
      - parasitics at the corner's RC extremes, power, shift mode, and
-       common-path credit inside the level. In the top's slow view of the
-       ``first_pass`` layout, the arcs of ``vidN_clk`` refer to the pin
+       common-path credit inside the level. In all three of the top's
+       views of run ``release``, the arcs of ``vidN_clk`` refer to the pin
        itself, so the forwarded clock's delay from ``clk_video`` is not in
-       the model
+       the model, and up to two of those eight arcs in a file hold undefined
+       values (for example ``896191692800.0``), in other tables in each run.
+       Time the forwarded clocks on the netlist and SPEF
    * - Verilog netlist (``depkt.v``, ``depkt_channel.v``)
      - the final routed netlist, with each partition as an instance of
        ``depkt_channel``
-     - filler and antenna diode cells, and supply connections
+     - filler and antenna diode cells, and supply connections. In the top's
+       netlist of run ``release``, the net from each partition's scan output
+       keeps the name of its ``scan_out`` port, so ``scan_out[0]`` to
+       ``scan_out[7]`` are joined to the net ahead of their AND gates. The
+       DEF connects them through the gates, and LVS of the GDS passes. The
+       flow keeps each port on its own net since commit ``17f2e32``, which
+       has not yet been built from a clean checkout
    * - SPEF (``depkt.spef``, ``depkt_channel.spef``)
      - one extraction of each level with the flow's nominal RC rules, the
        partition's read once for each instance
@@ -453,9 +478,10 @@ because neither abstract holds antenna values. ``make strict-antenna`` runs a
 stricter copy of the deck on the top's GDS, in which a diode protects a gate
 only on the layers that already join them, and prints the worst metal ratio
 against the limit of 200. A ratio up to 220 may stand. The top's GDS of run
-``first_pass`` fails this check: 9 inputs are over 220, each the first cell
-behind a partition input pin, and the worst ratio is 1012 (``disp_keep[6]``
-of ``u_channel1``). The strict antenna record gives the full result.
+``release`` passes this check: no gate is over 220, and the worst ratio is
+200.6, on two gates inside the partition. The strict antenna record gives the
+results of earlier runs (1012 in run ``first_pass``, before the top placed
+diodes at the partition's inputs).
 
 Constraint exceptions
 ---------------------
@@ -559,7 +585,7 @@ Using a partition alone
 ports and the dispatch and credit protocol are in the interface
 specification (section Channel partition ``depkt_channel``), and its views
 are the partition's files of the table above. Everything below comes from
-the partition's own constraints and run ``first_pass``.
+the partition's own constraints and run ``release``.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +593,7 @@ the partition's own constraints and run ``first_pass``.
    * - Item
      - What the partition gives or needs
    * - outline
-     - 1,650.00 x 1,315.44 um, placed R0
+     - 1,650.00 x 1,391.04 um (364 rows), placed R0
    * - north pins
      - clock, resets, test controls, scan, dispatch, configuration and status
        on Metal4 at 0.96 um pitch, over the gap between the upper banks
@@ -581,7 +607,7 @@ the partition's own constraints and run ``first_pass``.
    * - supply
      - TopMetal1 straps of 2.2 um at a 75.6 um pitch as supply pins, which
        your grid joins from TopMetal2 by vias. The partition's share of the
-       drop is 2% per rail (0.087% in run ``first_pass``)
+       drop is 2% per rail (0.092% in run ``release``)
    * - north budgets
      - ``disp_*`` and ``cfg_*`` inputs and ``credit_return``, ``stat_*``
        outputs get 5.0 ns outside the partition on ``clk_core``, with a
@@ -589,15 +615,15 @@ the partition's own constraints and run ``first_pass``.
    * - south budget
      - ``pix_data`` gets 8.0 ns outside on ``clk_video``, with a minimum of 0
    * - scan
-     - chain 0 on ``clk_core`` (4,435 flip-flops) and chain 1 on
+     - chain 0 on ``clk_core`` (4,449 flip-flops) and chain 1 on
        ``clk_video`` (187), with 5.0 and 8.0 ns outside. In shift mode every
        port keeps its budget on the shift clock
    * - resets
      - assertion must reach the farthest synchronizer within 4.0 ns of the
        pin
    * - clock insertion
-     - mean register arrival at the slow corner 2.582 ns for ``clk_core`` and
-       2.727 ns for ``clk_video`` in run ``first_pass``. The partition's clock
+     - mean register arrival at the slow corner 3.829 ns for ``clk_core`` and
+       2.906 ns for ``clk_video`` in run ``release``. The partition's clock
        tree stage writes its insertion to ``reports/clock_insertion.tcl``,
        and the top's tree adds it when it balances the partition's clock pins
        against the top's registers
@@ -610,8 +636,8 @@ of skew between the trees (2.3 ns), and of the 8.0 ns ``pix_data`` budget as
 The partition's abstract has no antenna values. Before global routing, put an
 ``sg13g2_antennanp`` beside each of the partition's inputs and beside each gate
 that it drives, and run ``scripts/strict_antenna.sh`` on the merged GDS. The
-top here relies on the router's antenna repair, which cannot see into the
-partition.
+top here places these diodes in its global route stage, because the router's
+antenna repair cannot see into the partition.
 
 The partition's SDC holds the exceptions below, each with its written reason.
 
@@ -667,13 +693,14 @@ The partition's SDC holds the exceptions below, each with its written reason.
        bounds them to half of it and drops their hold check. The input delay
        only ties them to clk_core, and the bound replaces it.
    * - ``depkt_channel.sdc``, flow only
-     - ``set_false_path`` from ``clk_core`` to ``pix_data*`` and
+     - ``set_false_path -setup`` from ``clk_core`` to ``pix_data*`` and
        ``scan_out[1]``
-     - Cut clk_core launches at the video outputs. The test multiplexer
-       passes clk_core to the pix_data and video chain registers only in
-       shift mode, where the shift constraints time these outputs on
-       clk_core. Without the cut, the core to video bound would leave them
-       0.33 ns here.
+     - Cut the setup check of clk_core launches at the video outputs. The
+       test multiplexer passes clk_core to the pix_data and video chain
+       registers only in shift mode, where the shift constraints time these
+       outputs on clk_core. Without the cut, the core to video bound would
+       leave them 0.33 ns here. Their hold is checked on clk_core as in
+       shift mode, so that the flow repairs it.
    * - ``depkt_channel.sdc``, flow only
      - ``set_false_path -setup`` from ``scan_in[1]`` to ``clk_core``
      - Cut the setup check of the video chain's input on clk_core. In shift
@@ -684,11 +711,29 @@ The partition's SDC holds the exceptions below, each with its written reason.
 Sign-off status
 ---------------
 
-Neither level is signed off. In run ``first_pass`` the top misses setup at the
-slow corner (-2.875 ns), the forwarded-clock window, port skew, clock-pin
-slew and the idle power ratio, and the partition misses setup at the slow
-corner (-3.376 ns, and -3.460 ns in run ``gr_margins``). Antennas (by the
-kit's deck), routing, the power grid, static IR drop, DRC, LVS and
-equivalence pass at both levels, and the strict antenna check fails at the
-top. Every open miss of ``signoff`` stands in ``signoff/pending`` with its figure, and the block
-top's first full sign-off record gives the causes.
+Neither level is signed off. In run ``release`` the partition passes every
+check of ``signoff``, with setup +0.085 ns and hold +0.047 ns at their worst,
+and its verdict is FAIL only because its pending rows for slack and clocks
+have nothing left under them.
+
+The top misses setup at the slow corner by 0.872 ns on 24 endpoints
+(``scan_in[6]`` into ``u_channel3``), hold by up to 0.148 ns (``pix_data``
+into the output stages), output hold on ``vidN_data`` by 0.089 ns in the
+functional mode and 0.275 ns in shift, clock-pin slew at the typical corner
+(194 ps on 11 pins), fanout on 5 pins, and mutants (23 of 30 caught). Its
+structure, equivalence and RTL checks fail because the final netlist holds a
+loop with two drivers through each of ``scan_out[0]`` to ``scan_out[7]``, and
+in shift mode ``scan_out[1]``, ``scan_out[3]``, ``scan_out[5]`` and
+``scan_out[7]`` are unconstrained. DRC, LVS, antennas (by the kit's deck),
+routing, the power grid, static IR drop, crossings, the bench and the gate
+simulation pass at both levels.
+
+Of the project's own checks, the scan shift, reset and long simulations, the
+ready bound, the strict antenna check, TopMetal2 spacing, current density and
+the partition report pass. Flat timing fails, with setup -0.676 ns in the
+functional mode and hold -0.776 ns in shift at the slow corner besides the
+insertion and skew above, and so does the forwarded-clock window. Both flat
+timing and the idle power script found 16 drivers without parasitics, and
+the idle power script stopped there and gave no ratio. The open misses of
+earlier runs stand in ``signoff/pending`` with their figures, and the top's
+new failures of run ``release`` are not yet listed there.

@@ -319,7 +319,11 @@ Clocks and modes
 ``test_mode`` and ``scan_en`` are 1. A clock multiplexer (``clock_mux``) at
 the root of each video tree, the top's and each partition's, then selects
 ``clk_core``, and all chains shift from the core clock pin. Sign-off holds
-``test_mode`` and ``scan_en`` by case analysis in each mode.
+``test_mode`` and ``scan_en`` by case analysis in each mode. Each of the
+top's ``scan_out`` ports leaves through an AND gate with ``test_mode``,
+placed in the place stage after the chains are stitched, so the scan
+outputs stay low in functional mode, as the RTL ties them, and carry their
+budget in shift mode only.
 
 Each clock gate, root or leaf, is ``sg13g2_slgcp_1`` behind the ``clock_gate``
 wrapper, with its test enable on ``scan_en`` so that all registers are clocked
@@ -712,7 +716,13 @@ The trees are built in the clock tree stage of each level
    eight sinks, because the kit's Liberty limits every output to a fanout of
    eight. Its root delay chains, which balance each gate's subtree against
    the ungated registers, are turned off. In the partition they cost over
-   1 ns of insertion.
+   1 ns of insertion. At the top, each group of placement clusters (the
+   ingress and loss clusters together, each dispatch repeater, the register
+   block) first gets a ``clk_core`` root buffer of its own at the centre of
+   its sinks, and the builder makes one tree under each, so that
+   neighbouring registers share their clock down to the group's root. In
+   the partition, a register leaf whose sinks lie on both sides of a memory
+   is split, and the far sinks get a buffer of their own on that side.
 2. A padding pass then takes the 97th percentile of the register arrivals
    at the slow corner as its target. Every branch whose registers are all
    more than 0.12 ns early gets one delay cell ahead of its buffer or gate,
