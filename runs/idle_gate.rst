@@ -380,3 +380,58 @@ ingress gate):
 
 Every root gate passed no edge while idle. The split is as before, so the
 next step is unchanged.
+
+Measured on run ``release``
+---------------------------
+
+``make signoff`` ran ``scripts/idle_power.sh`` on the sign-off netlists and
+typical-corner parasitics of both levels of run ``release`` (clean checkout
+of ``7a676fc``, 617 s, 8 threads). The idle run is the bench's ``idle``
+case (no stream, outputs off) over 20 to 60 us; the full load is the
+sustained four-stream workload over 60 to 120 us, with all four channels
+locked. The script printed every figure and then failed, because 16
+drivers of the top had no parasitics: the ``scan_out`` nets of the netlist
+defect of that run (``runs/depkt_signoff.rst``).
+
+.. code-block:: text
+
+   idle_power: standard cells 13.400 mW, memories 1.927 mW, total 15.328 mW
+   idle_power: top core root gates: 305 of 305 passed no edge
+   idle_power: standard cells 75.870 mW, memories 17.352 mW, total 93.222 mW
+   idle_power: error: idle: 16 drivers without parasitics
+   IDLE POWER FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - idle
+     - full load
+   * - top clock trunk, core / video
+     - 0.725 / 0.262
+     - 0.725 / 0.262
+   * - top clock tree, core / video
+     - 3.285 / 0.345
+     - 11.666 / 0.856
+   * - partition clock trees, core / video
+     - 5.119 / 0.751
+     - 17.304 / 2.951
+   * - top registers, core / video
+     - 0.266 / 0.070
+     - 8.473 / 0.422
+   * - partition registers, core / video
+     - 2.347 / 0.193
+     - 19.251 / 2.473
+   * - logic, top / partitions
+     - 0.000 / 0.000
+     - 3.935 / 7.522
+   * - leakage
+     - 0.036
+     - 0.036
+   * - total
+     - 13.400
+     - 75.870
+
+Idle over full load is 17.7% (limit 15%), against 17.87% in run ``rebuild``.
+The top's core tree with its groups of this round draws 3.29 mW idle
+against 3.71 mW before; the rest of the picture is unchanged.
