@@ -9,6 +9,17 @@ set_case_analysis 1 [get_ports scan_en]
 # timing views, which are written in functional mode, would otherwise time their video pins here.
 set_case_analysis 0 [get_ports clk_video]
 
+# Bound the top's part of the partitions' video chains
+# Each partition shifts its video chain on clk_core through its own test multiplexer, which its timing
+# views, written in functional mode, cannot show: they time scan_in[1] and scan_out[1] on clk_video,
+# which is held low here, so nothing would time the partitions' scan_out[1] pins to the top's ports.
+# The partition's own shift-mode sign-off times each chain up to its pins, and the flat timing script
+# times the whole chain through both netlists. Here the top bounds its wires and gates from those pins
+# to its ports to half the shift period. (Its scan_in[1] pins take no bound: a partition input
+# pin is no endpoint of the top's timing, and the functional mode times those ports on clk_video.)
+set_max_delay 20.0 -ignore_clock_latency -from [get_pins {u_channel*/scan_out[1]}] \
+  -to [get_ports {scan_out[1] scan_out[3] scan_out[5] scan_out[7]}]
+
 # Define the shift clock
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]

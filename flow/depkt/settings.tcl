@@ -142,8 +142,13 @@ set launch_branch_buffer sg13g2_buf_1
 # inverted output of the bits that reset to 1. Small buffers after the delay
 # cell centre the clock between them. With one, the routed data of run
 # rebuild spread from 0.115 ns before to 0.291 ns after the clock at the
-# slow corner, centred 0.09 ns late, so a second one follows it.
-set forward_trim_cells {sg13g2_buf_1 sg13g2_buf_1}
+# slow corner, centred 0.09 ns late, so a second one followed it. With the
+# output lines rooted at their loads' centre, a scratch run on the layout of
+# run release put the data 0.036 to 0.049 ns early against that clock on
+# every channel (margins 0.000 to 0.021 ns at slow). One sg13g2_buf_4 is
+# about 0.055 ns faster at slow than two sg13g2_buf_1 (0.13 against 0.19 ns
+# on a rising edge into the output buffer), and 0.035 ns at fast.
+set forward_trim_cells {sg13g2_buf_4}
 set launch_pin_reach 20.0
 
 # Scan chains
@@ -235,8 +240,13 @@ set shift_video_lag 0.5
 # The test clock line puts the video registers this many ns behind the core
 # registers' mean in shift mode. Routing delayed the core tree by about
 # 0.4 ns more than the line in run rebuild, and the video data outputs,
-# whose hold counts from the core mean, missed it by 0.111 ns.
-set shift_video_delay 0.3
+# whose hold counts from the core mean, missed it by 0.111 ns. In run
+# release, set to 0.3 ns behind here, sign-off read the video launch
+# registers 0.72 ns ahead of the mean at the slow corner, and output hold
+# on vid2_data missed by 0.275 ns with the 5% derate, so the line is set
+# 0.6 ns later: about 0.1 ns ahead of the mean at sign-off, within the
+# 1.2 ns port skew of shift mode either way.
+set shift_video_delay 0.9
 # Each output gate drives its 20 launch registers and forwarded clock delay
 # through three levels of buffers along the fourth row of the south margin
 set output_line_root_buffer sg13g2_buf_8
@@ -272,6 +282,10 @@ set clock_wire_layer Metal5
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}
 set clock_fanout_limit 8
+# Signal nets over the kit's fanout limit after repair_design get buffers of
+# their own for runs of loads along x
+set signal_fanout_limit 8
+set fanout_split_buffer sg13g2_buf_4
 set cts_split_buffer sg13g2_buf_8
 # Clock leaves, and the ingress gate's copies, keep their registers within
 # a cluster's reach, because the global router puts a net that ends on a
@@ -280,8 +294,11 @@ set cts_split_buffer sg13g2_buf_8
 set clock_leaf_reach 100.0
 # Splitting every spread leaf to that reach after the tree fixed the slew,
 # but the long wire moved one level up and setup lost 0.5 ns and the video
-# skew 0.4 ns at global route, so leaves are not split
-set clock_leaf_split_reach 0.0
+# skew 0.4 ns at global route. Only leaves wider than 500 um are split: in
+# run release the 11 clock pins over 150 ps at the typical corner hung on
+# leaves of 1.2 to 1.4 mm (the credit gate's tree and a configuration pipe),
+# and 9 of the top's 25 leaves over 200 um are that wide.
+set clock_leaf_split_reach 500.0
 set clock_leaf_buffer sg13g2_buf_4
 set eco_setup_margin 0.2
 # Repair setup on the routed top by sizing alone. With buffering, the first

@@ -46,4 +46,90 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design \
   $block_view_dir/${design}_$view.lib.partial
+
+# Return the index of the brace that closes the group opened by the first
+# brace at or after start
+proc group_end {text start} {
+  set open [string first "\{" $text $start]
+  set depth 0
+  for {set index $open} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" {incr depth}
+      "\}" {
+        incr depth -1
+        if {$depth == 0} {
+          return $index
+        }
+      }
+    }
+  }
+  error "unbalanced braces after index $start"
+}
+
+# Return a timing group's table, with its header line, by its name
+proc table_of {group name} {
+  set start [string first "$name\(" $group]
+  if {$start < 0} {
+    error "no $name table in a forwarded clock's timing group"
+  }
+  set line_start [expr {[string last "\n" $group $start] + 1}]
+  string range $group $line_start [group_end $group $start]
+}
+
+# Give each forwarded clock output one arc from clk_video. The model writer
+# takes a generated clock on an output for a clock of its own and relates
+# the pin to itself, with a rising and a falling edge arc; the table that
+# no edge drives (a rise at the falling edge) held undefined values in some
+# runs, and a user would read the arcs from the pin itself. The rise tables
+# of the rising edge arc and the fall tables of the falling edge arc are
+# the clock's rise and fall latency from clk_video to the pin.
+proc forwarded_clock_arcs {file ports source} {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  foreach port $ports {
+    set pin_start [string first "pin(\"$port\")" $text]
+    if {$pin_start < 0} {
+      error "no pin $port in $file"
+    }
+    set pin_end [group_end $text $pin_start]
+    set pin [string range $text $pin_start $pin_end]
+    set tables {}
+    set search 0
+    while {[set timing_start [string first "timing()" $pin $search]] >= 0} {
+      set timing_end [group_end $pin $timing_start]
+      set group [string range $pin $timing_start $timing_end]
+      if {![regexp {related_pin : "([^"]+)";} $group -> related] || $related ne $port} {
+        error "$port has an arc related to [expr {[info exists related] ? $related : {no pin}}], not to itself"
+      }
+      regexp {timing_type : (\w+);} $group -> type
+      switch -- $type {
+        rising_edge {
+          dict set tables rise "[table_of $group cell_rise]\n[table_of $group rise_transition]"
+        }
+        falling_edge {
+          dict set tables fall "[table_of $group cell_fall]\n[table_of $group fall_transition]"
+        }
+        default {
+          error "$port has a $type arc"
+        }
+      }
+      set search [expr {$timing_end + 1}]
+    }
+    if {![dict exists $tables rise] || ![dict exists $tables fall]} {
+      error "$port lacks a rising or a falling edge arc"
+    }
+    set first_timing [string first "      timing()" $pin]
+    set arc "      timing() {\n        related_pin : \"$source\";\n        timing_sense : positive_unate;\n"
+    append arc "        timing_type : combinational;\n[dict get $tables rise]\n[dict get $tables fall]\n      }\n    \}"
+    set pin "[string range $pin 0 [expr {$first_timing - 1}]]$arc"
+    set text "[string range $text 0 [expr {$pin_start - 1}]]$pin[string range $text [expr {$pin_end + 1}] end]"
+  }
+  set output [open $file w]
+  puts -nonewline $output $text
+  close $output
+  progress "gave [llength $ports] forwarded clock outputs one arc from $source"
+}
+forwarded_clock_arcs $block_view_dir/${design}_$view.lib.partial \
+  [lmap port [get_ports vid*_clk] {get_name $port}] clk_video
 write_view $block_view_dir/${design}_$view.lib "/* $source_note */"

@@ -130,7 +130,7 @@ dict for {group sinks} $group_sinks {
     incr sum_y $y
   }
   set buffer [odb::dbInst_create $block $group_master clk_core_group_$group]
-  set net [odb::dbNet_create $block clk_core_group_$group]
+  set net [odb::dbNet_create $block clk_core_group_${group}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $core_port_net
   [$buffer findITerm X] connect $net
@@ -199,7 +199,9 @@ proc tree_below {net} {
 # Build a balanced line of buffers along a row for loads sorted by x. Each
 # level halves the loads and puts a buffer at the centre of each half, so
 # that every load sits the same number of buffers and about the same wire
-# below the source.
+# below the source. Each net is named apart from its buffer: the parasitics
+# reader takes a node of a net that shares an instance's name for a pin of
+# that instance, and left the flow's lines and trunks without their wires.
 proc build_line {name source_net loads depth y} {
   if {$depth == 0} {
     foreach iterm $loads {
@@ -218,7 +220,7 @@ proc build_line {name source_net loads depth y} {
     set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
     set x [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}]
     set buffer [odb::dbInst_create $block $master ${name}_$index]
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_${index}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $source_net
     [$buffer findITerm X] connect $net
@@ -304,11 +306,15 @@ dict for {name launch_net_name} $forward_delays {
     expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
   }}} $loads]
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $output_line_root_buffer] ${stage}_line]
-  set root_net [odb::dbNet_create $block ${stage}_line]
+  set root_net [odb::dbNet_create $block ${stage}_line_net]
   $root_net setSigType CLOCK
   [$root findITerm A] connect $gate_net
   [$root findITerm X] connect $root_net
-  $root setLocation {*}[$gate getLocation]
+
+  # Put the root at the centre of its loads, so that both halves of the
+  # line hang on equal wire below it
+  set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+  $root setLocation [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}] $line_y
   $root setPlacementStatus PLACED
   build_line ${stage}_line $root_net $loads $output_line_depth $line_y
   $delay setDoNotTouch 1
@@ -407,7 +413,7 @@ proc build_trunk {name source_net start_x y pins} {
   set index 0
   foreach x $stops {
     set buffer [odb::dbInst_create $block $trunk_master ${name}_trunk_$index]
-    set output [odb::dbNet_create $block ${name}_trunk_$index]
+    set output [odb::dbNet_create $block ${name}_trunk_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -417,7 +423,7 @@ proc build_trunk {name source_net start_x y pins} {
     dict for {pin pin_x} $pin_xs {
       if {abs($pin_x - $x) < 0.01} {
         set tap [odb::dbInst_create $block $tap_master ${name}_tap_$index]
-        set tap_net [odb::dbNet_create $block ${name}_tap_$index]
+        set tap_net [odb::dbNet_create $block ${name}_tap_${index}_net]
         $tap_net setSigType CLOCK
         [$tap findITerm A] connect $output
         [$tap findITerm X] connect $tap_net
@@ -459,7 +465,7 @@ proc balance_taps {clock pins tag {floor 0.0}} {
         set input_net [$tap_input getNet]
         set name [[$tap getInst] getName]_${tag}_$round
         set delay [odb::dbInst_create $block $delay_master $name]
-        set delayed_net [odb::dbNet_create $block $name]
+        set delayed_net [odb::dbNet_create $block ${name}_net]
         $delayed_net setSigType CLOCK
         [$delay findITerm A] connect $input_net
         [$delay findITerm X] connect $delayed_net
@@ -593,7 +599,7 @@ proc build_path {name source_net points master_name} {
   foreach stop $stops {
     lassign $stop x y
     set buffer [odb::dbInst_create $block $master ${name}_$index]
-    set output [odb::dbNet_create $block ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output

@@ -435,7 +435,7 @@ dict for {channel bterms} $video_ports {
     if {[string match *_clk [$bterm getName]]} {
       set name [$bterm getName]_buffer
       set buffer [odb::dbInst_create $block $buffer_master $name]
-      set inner [odb::dbNet_create $block $name]
+      set inner [odb::dbNet_create $block ${name}_net]
       set port_net [$bterm getNet]
       set output [$driver findITerm X]
       $driver setDoNotTouch 0
@@ -448,16 +448,21 @@ dict for {channel bterms} $video_ports {
       $inner setDoNotTouch 1
 
       # Trim the clock against the launch registers' clock-to-output with
-      # small buffers between the delay cell and the output buffer
+      # small buffers, or pairs of inverters, between the delay cell and the
+      # output buffer
       set index 0
       foreach trim_cell $forward_trim_cells {
         set trim [odb::dbInst_create $block [[ord::get_db] findMaster $trim_cell] ${name}_trim_$index]
-        set trimmed [odb::dbNet_create $block ${name}_trim_$index]
+        set trimmed [odb::dbNet_create $block ${name}_trim_${index}_net]
         set trim_input [[$buffer findITerm A] getNet]
         $trim_input setDoNotTouch 0
         [$buffer findITerm A] disconnect
         [$trim findITerm A] connect $trim_input
-        [$trim findITerm X] connect $trimmed
+        foreach iterm [$trim getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $trimmed
+          }
+        }
         [$buffer findITerm A] connect $trimmed
         $trim_input setDoNotTouch 1
         $trimmed setDoNotTouch 1
@@ -506,6 +511,61 @@ progress [format "buffered the ports, worst slack %.3f ns" [expr {1e9 * [sta::wo
 # Repair slew, capacitance and fanout
 repair_design -verbose
 progress "repaired the design"
+
+# Split the loads of every signal net over the fanout limit among buffers
+# of their own. repair_design left the output stages' enable net and the
+# wire buffers that it put on it with 10 and 11 loads, which it does not
+# split again.
+proc split_high_fanout {limit buffer_cell} {
+  set inserted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK"} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+
+    # Cut the loads, sorted by x, into runs of at most the limit
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} $loads]
+    set parts [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($parts)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set part [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $part {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set count [llength $part]
+      insert_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins -buffer_cell $buffer_cell \
+        -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+        -buffer_name fanout_split_[incr ::fanout_splits]
+      incr inserted
+    }
+  }
+  return $inserted
+}
+set ::fanout_splits 0
+for {set round 1} {$round <= 3} {incr round} {
+  set inserted [split_high_fanout $signal_fanout_limit $fanout_split_buffer]
+  progress "fanout split round $round: $inserted buffers"
+  if {$inserted == 0} {
+    break
+  }
+}
 
 # Legalize
 detailed_placement
