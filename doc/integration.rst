@@ -428,13 +428,15 @@ layout.
      - port timing in the functional mode, written one corner per session
        from the routed layout with the flow's nominal RC extraction, the
        partitions at the top by their own Liberty views
-     - parasitics at the corner's RC extremes, power, shift mode, and
-       common-path credit inside the level. In all three of the top's
-       views of run ``release``, the arcs of ``vidN_clk`` refer to the pin
-       itself, so the forwarded clock's delay from ``clk_video`` is not in
-       the model, and up to two of those eight arcs in a file hold undefined
-       values (for example ``896191692800.0``), in other tables in each run.
-       Time the forwarded clocks on the netlist and SPEF
+     - parasitics at the corner's RC extremes, power, shift mode, setup
+       from the core chains' ``scan_in`` ports (which the functional mode
+       leaves out), and common-path credit inside the level. Each
+       ``vidN_clk`` has one combinational arc from ``clk_video``: the view
+       step puts it in place of the two arcs that the model writer relates
+       to the pin itself, one of which held undefined values in the views
+       of run ``release``. The arc gives the forwarded clock's latency at
+       the pin; time the window between clock and data on the netlist and
+       SPEF, as the skew report does
    * - Verilog netlist (``depkt.v``, ``depkt_channel.v``)
      - the final routed netlist, with each partition as an instance of
        ``depkt_channel``
@@ -526,11 +528,34 @@ as it stands above the command in the file.
      - Hold both test controls on. The test multiplexers then clock every
        video tree from clk_core, every clock gate is open, and the scan
        flip-flops shift.
+   * - ``depkt_func.sdc``
+     - ``set_false_path -setup`` from ``scan_in`` bits 0, 2, 4, 6, 8, 9
+     - scan_en is held at 0 here, so no scan flip-flop of either level
+       selects its scan input, and no register's next state depends on
+       scan_in: the RTL reads no scan input in this mode, and sign-off's
+       equivalence check proves every register's next state of the routed
+       netlist equal to the RTL's with scan_en and test_mode at 0. These
+       ports keep their hold check here and are timed for setup in shift
+       mode, where they shift; scan_in[6] would otherwise be held to the
+       4.2 ns budget at 120 MHz across 5.5 mm to u_channel3. The video
+       chains' inputs keep their setup check on clk_video, which they meet.
    * - ``depkt_shift.sdc``
      - ``set_case_analysis 0`` on ``clk_video``
      - Hold clk_video low. No register of either level runs on it in this
        mode, and the partitions' timing views, which are written in
        functional mode, would otherwise time their video pins here.
+   * - ``depkt_shift.sdc``
+     - ``set_max_delay 20.0 -ignore_clock_latency`` from each partition's
+       ``scan_out[1]`` pin to ``scan_out`` bits 1, 3, 5, 7
+     - Each partition shifts its video chain on clk_core through its own
+       test multiplexer, which its timing views, written in functional
+       mode, cannot show: they time scan_in[1] and scan_out[1] on
+       clk_video, which is held low here, so nothing would time the
+       partitions' scan_out[1] pins to the top's ports. The partition's own
+       shift-mode sign-off times each chain up to its pins, and the flat
+       timing script times the whole chain through both netlists. Here the
+       top bounds its wires and gates from those pins to its ports to half
+       the shift period.
    * - ``depkt_shift.sdc``
      - ``set_max_delay 8.333 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``rst_core_n``, ``rst_video_n``

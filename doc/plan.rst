@@ -754,8 +754,11 @@ The trees are built in the clock tree stage of each level
    rather than from a leaf of the core tree. The core target is raised where
    needed so that the video registers, which take this line and then the
    video tree, arrive at most 0.5 ns after the core registers' mean in
-   shift mode, and the line is delayed at its root where they would arrive
-   early.
+   shift mode, and the line is delayed at its root until they arrive about
+   0.9 ns after that mean on the stage's estimate. Routing delays the core
+   tree more than the line: in run ``release`` the stage's 0.24 ns behind
+   became 0.72 ns ahead at sign-off, and the video outputs, whose hold in
+   shift mode counts from the core mean, missed it.
 
 Clock nets of the top route on Metal5 and above, the layer on which the
 flow estimates them. Metal3 and Metal4 have about four times its resistance
@@ -763,8 +766,14 @@ and capacitance per um, and taps matched on the estimate spread again once
 the router put the trunks there. The router keeps a net that ends on a
 register clock pin on the signal layers, so the top's leaves must stay
 short. The ingress gate's copies and every leaf of the top's trees keep
-their loads within 100 um, and a leaf that the tree builder spreads wider is
-split at its widest gap, with a buffer at the centre of each group. Every
+their loads within 100 um. After the tree, a leaf whose registers spread
+over 500 um is split at its widest gap, with a buffer at the centre of each
+group; splitting every leaf wider than 100 um cost 0.5 ns of setup. Every
+signal net that ``repair_design`` leaves with more than eight loads gets
+buffers for runs of its loads along x. Each net that the clock scripts
+create is named apart from the buffer that drives it, since OpenSTA's
+parasitics reader takes a node of a net named like an instance for a pin of
+that instance. Every
 ``clk_video`` register of the top sits in the south margin, the video reset
 synchronizer beside the ``clk_video`` pin, so that no video branch crosses
 the partition row.
@@ -801,17 +810,19 @@ launch register over its pin, with the pin's output buffer below it, and the
 forwarded clock's delay cell and its own output buffer of the same kind over
 the clock pin, then fails if any of them ends more than 20 um from its pin.
 The output gate sits over the clock pin and drives a balanced line along the
-pin row: a root buffer beside the gate and three levels of buffers, each
-level halving the 21 loads and placing a buffer at the centre of each half.
+pin row: a root buffer at the centre of the 21 loads and three levels of
+buffers, each level halving the loads and placing a buffer at the centre of
+each half.
 Every launch register and the delay cell sit three buffers and about the
 same wire below the gate. The padding pass is kept out of the line, and the
 line is delayed as a whole at its gate where it is early. Each launch
 register's scan output takes a buffer of its own, so that its output sees
 the same load as the delay cell's. The forwarded clock passes
 ``clock_delay``, which matches the launch register's clock-to-output. The
-remainder is trimmed by its load or one buffer after it, set from the
-forwarded-clock report. Both corners scale alike for these cells, so one
-trim serves both.
+remainder is trimmed by one ``sg13g2_buf_4`` after it, set from the
+forwarded-clock report and the kit's Liberty tables
+(``runs/top_timing_closure.rst``). Both corners scale alike for these cells,
+so one trim serves both.
 
 The branch splits as close to the pins as it can, because the 5% derate acts
 only on the paths after the split and the partitions' Liberty views give no
