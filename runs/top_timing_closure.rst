@@ -148,9 +148,15 @@ behind (a short script interpolating the tables; not committed):
      - +0.002 ns
 
 Run ``top_trim_buf4`` bore out the first row: output setup fell from +0.063
-to +0.006 ns and output hold rose from -0.0095 to +0.060 ns. The inverter
-pair would centre the window better (about +0.041 and +0.025 ns); the trim
-step now accepts inverters, but no run has used them.
+to +0.006 ns and output hold rose from -0.0095 to +0.060 ns. The trim step
+now also accepts inverters. A third scratch run, ``top_trim_inverters``
+(the same stages with ``sg13g2_inv_1`` and ``sg13g2_inv_8`` as the trim,
+started after commit ``2b1a803``), gave output setup +0.028 ns on
+``vid2_data[3]`` and output hold +0.017 ns on ``vid1_data[16]`` at slow
+(``signoff --only slack``; the table predicted about +0.041 and +0.025 ns).
+It centres the window better than ``sg13g2_buf_4`` (worst side +0.017
+against +0.006 ns), but it is not in the flow: the clean-checkout run of
+``2b1a803`` was already under way with ``sg13g2_buf_4``.
 
 Figures
 -------
