@@ -106,6 +106,13 @@ from = ["rst_core_n", "rst_video_n"]
 reason = "in test mode both resets bypass their synchronizers so that the tester drives them directly, and they stay inactive while the chains shift"
 
 [[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_channel*.scan_in"]
+reason = "in functional mode scan_en is held at 0, so no scan flip-flop selects its scan input and scan_in reaches no register's next state; the functional constraints leave setup from the core chains' scan inputs out for that reason, and the chains take scan_in only in shift mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_video_output*.enable"]
 reason = "each channel's ENABLE enters the video domain through a two-stage synchronizer ahead of the output gate"
