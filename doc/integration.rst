@@ -10,9 +10,9 @@ the video pins. Port functions, registers and protocols are given in the
 Cornflower-DEPKT interface specification, and the floorplan and clocking in
 the Cornflower-DEPKT design plan.
 
-The block is not signed off. Figures below come from run ``release`` unless
+The block is not signed off. Figures below come from run ``handoff`` unless
 another run is named. In that run ``make signoff`` rebuilt both levels from a
-clean checkout of commit ``7a676fc``, wrote the views, and ran the sign-off
+clean checkout of commit ``2b1a803``, wrote the views, and ran the sign-off
 command and the project's own checks on the layouts. Where a figure misses
 its target, the text says so.
 
@@ -39,7 +39,8 @@ abstract, so no chip wiring may cross the block.
      - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``,
        ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tdest``
      - 77
-     - Metal4, 5 um pitch, x = 3,210.24 to 3,589.92 um
+     - Metal4, 5 um pitch rounded to the track grid (4.80 or 5.28 um),
+       x = 3,210.24 to 3,589.92 um
    * - west
      - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
        ``reg_rdata``, ``clk_core``, ``rst_core_n``, ``rst_video_n``,
@@ -61,7 +62,7 @@ x = 40 + 80 k um. Each channel's 21 pins sit at an 80 um pitch centred under
 its partition, so a pin lies up to 36 um from the centre of its slot, and the
 chip routes it to its pad. Within a channel, bits 0 to 9 lie west of the
 forwarded clock and bits 10 to 19 east of it, in ascending order. The
-positions below are those of run ``release``.
+positions below are those of run ``handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -124,11 +125,12 @@ Clocks
        budget leaves over
 
 ``clk_core`` and ``clk_video`` are asynchronous, and every crossing between
-them is synchronized inside the block. Each forwarded clock is taken from the
-leaf of its channel's output clock tree nearest the middle pin, the tree that
-also clocks the 20 launch registers. It passes a delay cell (``clock_delay``)
-that matches their clock-to-output, then two small trim buffers that centre
-the clock between the data bits, and the port buffer that drives the pin. In
+them is synchronized inside the block. Each forwarded clock is one of the 21
+loads of its channel's output clock line, a balanced line of buffers along
+the pin row that is rooted at the centre of its loads and also clocks the 20
+launch registers. It passes a delay cell (``clock_delay``) that matches their
+clock-to-output, then one trim buffer (``sg13g2_buf_4``) that centres the
+clock between the data bits, and the port buffer that drives the pin. In
 the functional mode ``vidN_clk`` runs while the channel's
 ``ENABLE`` is 1 and no reset is asserted, and it stops low otherwise.
 
@@ -138,11 +140,11 @@ skews of 0.7 and 0.5 ns. Inside the top, ``clk_core`` passes a delay at the
 pin that aligns the top's registers with the partitions', and then one root
 buffer for each group of placement clusters (the ingress with the loss
 counters, each dispatch repeater, and the register block). Measured flat over
-both levels in run ``release``, ``clk_core`` arrives 4.677 to 6.499 ns after
-its pin (skew 1.822 ns) and ``clk_video`` 3.000 to 3.868 ns (skew 0.868 ns),
-so both skews and the core insertion miss. Balance the chip's registers that
-talk to the block against the mean arrival given under Port budgets, not
-against these extremes.
+both levels in run ``handoff`` (functional mode, slow corner), ``clk_core``
+arrives 4.801 to 6.274 ns after its pin (skew 1.473 ns) and ``clk_video``
+2.925 to 3.788 ns (skew 0.863 ns), so both skews and the core insertion miss.
+Balance the chip's registers that talk to the block against the mean arrival
+given under Port budgets, not against these extremes.
 
 Port budgets
 ------------
@@ -192,11 +194,10 @@ has passed.
      - assertion reaches every synchronizer within 8.333 ns of the pin
      - ``sg13g2_buf_4``
 
-In run ``release`` the mean arrival at the top's registers was as below, in
-the functional mode.
-Your chip's registers at the other end of a port path should see their clock
-at about the same time after the block's clock pin, or you must count the
-difference into the 3.75 and 4.2 ns.
+In run ``handoff`` the mean arrival at the top's registers was as below, in
+the functional mode. Your chip's registers at the other end of a port path
+should see their clock at about the same time after the block's clock pin, or
+you must count the difference into the 3.75 and 4.2 ns.
 
 .. list-table::
    :header-rows: 1
@@ -206,22 +207,23 @@ difference into the 3.75 and 4.2 ns.
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 5.171 ns
-     - 3.248 ns
-     - 2.151 ns
+     - 5.124 ns
+     - 3.209 ns
+     - 2.122 ns
    * - ``clk_video``
-     - 3.164 ns
-     - 1.941 ns
-     - 1.260 ns
+     - 3.101 ns
+     - 1.909 ns
+     - 1.245 ns
 
 Sign-off also holds the registers on port paths close to that mean, within
-0.5 ns in the functional mode and 1.2 ns in shift. In run ``release`` every
+0.5 ns in the functional mode and 1.2 ns in shift. In run ``handoff`` every
 port register is within both limits. At the slow corner the farthest is
-0.458 ns from the mean on ``clk_core`` and 0.284 ns on ``clk_video`` in the
-functional mode. In shift mode the flow delays the test clock line so that
-the video registers reach their clock about 0.3 ns after the core mean, but
-on the routed layout the register of ``vid2_data[18]`` arrives 0.720 ns
-ahead of it.
+0.316 ns from the mean on ``clk_core`` and 0.125 ns on ``clk_video`` in the
+functional mode, and 0.319 ns in shift. In shift mode the flow delays the
+test clock line so that the video registers reach their clock 0.9 ns after
+the core mean, and its clock tree stage put them 0.806 ns after it. On the
+routed layout the video launch registers arrive from 0.006 ns ahead of the
+core mean to 0.210 ns after it at the slow corner.
 
 Forwarded clocks
 ----------------
@@ -236,20 +238,30 @@ that launches the data.
 The serializer samples on the falling edge. At a 50% duty cycle the data at
 the pin is then valid from 6.49 ns before to 6.49 ns after that edge (half of
 13.4815 ns less 250 ps), and the pads, the board and the serializer's own
-setup, hold and clock-to-data skew must fit in that. The duty cycle of
-``vidN_clk`` at the pin is not measured by any run.
+setup, hold and clock-to-data skew must fit in that, with any duty-cycle
+error of the clock. For a ``clk_video`` of 50% duty cycle, driven as the SDC
+assumes, the falling edge at ``vidN_clk`` comes 0.20 to 0.24 ns earlier than
+half a period after the rising edge at the slow corner (48.2 to 48.5% at the
+pin) and 0.07 to 0.08 ns earlier at the fast corner. With that edge and the
+data of run ``handoff``, about 6.28 ns before and 6.76 ns after the falling
+edge are left at the slow corner. The falling edge was measured in one
+OpenSTA session per corner on the sign-off netlists and parasitics of run
+``handoff``, outside ``make signoff``, and no check holds it.
 
-In run ``release`` the window is met at the fast corner and missed at the
-slow corner on ``vid1``, ``vid2`` and ``vid3``, by 23, 79 and 39 ps. At the
-slow corner the data comes from 0.329 ns before to 0.218 ns after the clock
-edge, and at the fast corner from 0.136 ns before to 0.076 ns after it. The
-earliest bits are ``vidN_data[9]`` and ``vidN_data[16]``. The forwarded
-clock skew report gives every bit's offset and margin for each channel and
-corner. ``make signoff`` writes it for its own layout, and you write it for
-another layout with ``make skew-report RUN=NAME COMMIT=HASH`` once both
-levels' sign-off runs exist. The clock edge at ``vidN_clk`` comes 3.51 to
-4.13 ns after the edge at ``clk_video`` at the slow corner and 1.39 to
-1.66 ns at the fast corner in run ``release``.
+In run ``handoff`` the window is met on every channel at both corners, with
+16 ps to spare at the least (``vid2`` at the slow corner, late side). At the
+slow corner the data comes from 0.180 ns before to 0.234 ns after the clock
+edge, and at the fast corner from 0.073 ns before to 0.087 ns after it. The
+earliest bits are ``vidN_data[9]`` and ``vidN_data[16]``, and the latest are
+among bits 0 to 4 and 10 to 12. Sign-off, which adds the clock's 10 ps
+uncertainty, reads output setup +0.006 ns (``vid2_data[4]``) and output hold
++0.060 ns (``vid2_data[16]``) at the slow corner. The forwarded clock skew
+report gives every bit's offset and margin for each channel and corner.
+``make signoff`` writes it for its own layout, and you write it for another
+layout with ``make skew-report RUN=NAME COMMIT=HASH`` once both levels'
+sign-off runs exist. The clock edge at ``vidN_clk`` comes 3.378 to 3.860 ns
+after the edge at ``clk_video`` at the slow corner and 1.367 to 1.540 ns at
+the fast corner in run ``handoff``.
 
 Resets
 ------
@@ -324,9 +336,10 @@ Each ``scan_out`` bit leaves the block through an AND gate with
 ``test_mode``, so the scan outputs stay low in functional mode and need no
 budget there. The block has eleven chains, each on one clock tree, with the
 chain's bit in both ``scan_in`` and ``scan_out``. The lengths are those of run
-``release``, where the scan shift simulation passed through all eleven.
-The longest chain takes 178.0 us to load at 25 MHz. No test patterns come
-with the block.
+``handoff``. There the scan shift simulation passed on all eleven chains of
+the top, with each partition's part of a chain taken as one flip-flop, and
+on both chains of the partition at full length. The longest chain takes
+178.0 us to load at 25 MHz. No test patterns come with the block.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +379,7 @@ the edge, so those points are the block's boundary for IR drop.
 
 Where the chip's straps join the block's, a TopMetal2 line wider than 5 um
 must keep 5 um from any neighbour that runs beside it for more than 50 um
-(the kit's rule TM2.bR). In run ``release`` the nearest such neighbour in
+(the kit's rule TM2.bR). In run ``handoff`` the nearest such neighbour in
 the block was 10.0 um away.
 
 The specification allows 3% static drop per rail inside the block, from the
@@ -378,17 +391,17 @@ budgeted by the chip.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run ``release``
+   * - Figure, run ``handoff``
      - Top
      - Partition
    * - static IR drop, worst rail
-     - 0.48% (5.76 mV), VSS
+     - 0.49% (5.83 mV), VSS
      - 0.092% (1.11 mV), VSS
    * - current density, worst against the LEF's DC limit
-     - 0.20, Metal1 (0.02 on TopMetal2)
+     - 0.21, Metal1 (0.02 on TopMetal2)
      - 0.17, Metal1
    * - power of the workload at the typical corner
-     - 82.7 mW, the four partitions included at 15.33 mW each
+     - 83.1 mW, the four partitions included at 15.33 mW each
      - 15.33 mW
 
 Hand-off views
@@ -396,17 +409,21 @@ Hand-off views
 
 You build the views from a clean checkout with ``make views``, which writes
 them under ``build/views/``, one folder for each level. Netlists, parasitics
-and GDS are built files and are never committed. In run ``release``,
+and GDS are built files and are never committed. In run ``handoff``,
 ``make signoff`` wrote the views through ``make views`` after both levels
 were built: 12 files for the partition and 13 for the top, the views below
 and each level's SDC files. The top was built on the partition views of the
 same run, and its GDS holds that run's partition GDS, so every view comes
-from one layout. ``make views`` then ran once more as its own command from a
-second clean checkout of the same commit. The two runs wrote the same
-netlists, LEF and partition Liberty. Their GDS and SPEF differ only in the
-date stamps of their headers, and their top Liberty only in the undefined
-tables named below. Take every view from one ``make views`` run of the final
-layout.
+from one layout. ``make views`` also ran once as its own command from a
+second clean checkout, of commit ``dfe82fe``, whose flow files and
+constraints are those of ``2b1a803``, and wrote the same 25 files. Its
+netlists, LEF, Liberty and SDC are identical to those of run ``handoff``. Its
+GDS files differ only in the date stamps of the library and cell headers, and
+its SPEF files only in the ``*DATE`` line. Take every view from one
+``make views`` run of the final layout. Views of run ``release`` must not be
+mixed in. Its top netlist joined ``scan_out[0]`` to ``scan_out[7]`` to the
+nets ahead of their AND gates, and its top Liberty held undefined values in a
+``vidN_clk`` table.
 
 .. list-table::
    :header-rows: 1
@@ -431,22 +448,15 @@ layout.
      - parasitics at the corner's RC extremes, power, shift mode, setup
        from the core chains' ``scan_in`` ports (which the functional mode
        leaves out), and common-path credit inside the level. Each
-       ``vidN_clk`` has one combinational arc from ``clk_video``: the view
-       step puts it in place of the two arcs that the model writer relates
-       to the pin itself, one of which held undefined values in the views
-       of run ``release``. The arc gives the forwarded clock's latency at
-       the pin; time the window between clock and data on the netlist and
-       SPEF, as the skew report does
+       ``vidN_clk`` has one combinational arc from ``clk_video``, which the
+       view step puts in place of the two arcs that the model writer relates
+       to the pin itself. The arc gives the forwarded clock's latency at the
+       pin. Time the window between clock and data on the netlist and SPEF,
+       as the skew report does
    * - Verilog netlist (``depkt.v``, ``depkt_channel.v``)
      - the final routed netlist, with each partition as an instance of
        ``depkt_channel``
-     - filler and antenna diode cells, and supply connections. In the top's
-       netlist of run ``release``, the net from each partition's scan output
-       keeps the name of its ``scan_out`` port, so ``scan_out[0]`` to
-       ``scan_out[7]`` are joined to the net ahead of their AND gates. The
-       DEF connects them through the gates, and LVS of the GDS passes. The
-       flow keeps each port on its own net since commit ``17f2e32``, which
-       has not yet been built from a clean checkout
+     - filler and antenna diode cells, and supply connections
    * - SPEF (``depkt.spef``, ``depkt_channel.spef``)
      - one extraction of each level with the flow's nominal RC rules, the
        partition's read once for each instance
@@ -480,7 +490,7 @@ because neither abstract holds antenna values. ``make strict-antenna`` runs a
 stricter copy of the deck on the top's GDS, in which a diode protects a gate
 only on the layers that already join them, and prints the worst metal ratio
 against the limit of 200. A ratio up to 220 may stand. The top's GDS of run
-``release`` passes this check: no gate is over 220, and the worst ratio is
+``handoff`` passes this check: no gate is over 220, and the worst ratio is
 200.6, on two gates inside the partition. The strict antenna record gives the
 results of earlier runs (1012 in run ``first_pass``, before the top placed
 diodes at the partition's inputs).
@@ -555,7 +565,9 @@ as it stands above the command in the file.
        shift-mode sign-off times each chain up to its pins, and the flat
        timing script times the whole chain through both netlists. Here the
        top bounds its wires and gates from those pins to its ports to half
-       the shift period.
+       the shift period. (Its scan_in[1] pins take no bound: a partition
+       input pin is no endpoint of the top's timing, and the functional
+       mode times those ports on clk_video.)
    * - ``depkt_shift.sdc``
      - ``set_max_delay 8.333 -ignore_clock_latency`` and
        ``set_false_path -hold`` from ``rst_core_n``, ``rst_video_n``
@@ -610,7 +622,7 @@ Using a partition alone
 ports and the dispatch and credit protocol are in the interface
 specification (section Channel partition ``depkt_channel``), and its views
 are the partition's files of the table above. Everything below comes from
-the partition's own constraints and run ``release``.
+the partition's own constraints and run ``handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +644,7 @@ the partition's own constraints and run ``release``.
    * - supply
      - TopMetal1 straps of 2.2 um at a 75.6 um pitch as supply pins, which
        your grid joins from TopMetal2 by vias. The partition's share of the
-       drop is 2% per rail (0.092% in run ``release``)
+       drop is 2% per rail (0.092% in run ``handoff``)
    * - north budgets
      - ``disp_*`` and ``cfg_*`` inputs and ``credit_return``, ``stat_*``
        outputs get 5.0 ns outside the partition on ``clk_core``, with a
@@ -648,7 +660,7 @@ the partition's own constraints and run ``release``.
        pin
    * - clock insertion
      - mean register arrival at the slow corner 3.829 ns for ``clk_core`` and
-       2.906 ns for ``clk_video`` in run ``release``. The partition's clock
+       2.906 ns for ``clk_video`` in run ``handoff``. The partition's clock
        tree stage writes its insertion to ``reports/clock_insertion.tcl``,
        and the top's tree adds it when it balances the partition's clock pins
        against the top's registers
@@ -736,29 +748,52 @@ The partition's SDC holds the exceptions below, each with its written reason.
 Sign-off status
 ---------------
 
-Neither level is signed off. In run ``release`` the partition passes every
-check of ``signoff``, with setup +0.085 ns and hold +0.047 ns at their worst,
-and its verdict is FAIL only because its pending rows for slack and clocks
-have nothing left under them.
+The partition is signed off in run ``handoff``. It gives SIGNOFF PASS, with
+setup +0.085 ns and hold +0.047 ns at their worst, and passes the project's
+own checks that apply to it (scan shift, current density and the partition
+report). The top is not signed off, so neither is the block.
 
-The top misses setup at the slow corner by 0.872 ns on 24 endpoints
-(``scan_in[6]`` into ``u_channel3``), hold by up to 0.148 ns (``pix_data``
-into the output stages), output hold on ``vidN_data`` by 0.089 ns in the
-functional mode and 0.275 ns in shift, clock-pin slew at the typical corner
-(194 ps on 11 pins), fanout on 5 pins, and mutants (23 of 30 caught). Its
-structure, equivalence and RTL checks fail because the final netlist holds a
-loop with two drivers through each of ``scan_out[0]`` to ``scan_out[7]``, and
-in shift mode ``scan_out[1]``, ``scan_out[3]``, ``scan_out[5]`` and
-``scan_out[7]`` are unconstrained. DRC, LVS, antennas (by the kit's deck),
-routing, the power grid, static IR drop, crossings, the bench and the gate
-simulation pass at both levels.
+The top's verdict in run ``handoff`` is FAIL. Setup is +0.006 ns at its worst
+(the forwarded window's late side on ``vid2_data[4]`` at the slow corner) and
++0.106 ns inside the block, hold is +0.013 ns (fast corner), clock-pin slew
+is 120.8 ps at the typical corner, and no pin is over its fanout. DRC, LVS,
+antennas (by the kit's deck), routing, the power grid, static IR drop,
+structure, equivalence, the RTL check, the bench, coverage and the gate
+simulation pass. The crossing check fails on the paths from ``scan_in[0]``,
+``scan_in[2]``, ``scan_in[4]`` and ``scan_in[6]`` to the partitions'
+``scan_in[0]`` pins. It takes these ports for asynchronous inputs because the
+functional mode leaves their setup out. Commit ``a82e432`` lists them as a
+static crossing in the functional mode, where ``scan_en`` is held at 0 and no
+register's next state depends on them, and run ``handoff`` predates that
+entry.
 
-Of the project's own checks, the scan shift, reset and long simulations, the
-ready bound, the strict antenna check, TopMetal2 spacing, current density and
-the partition report pass. Flat timing fails, with setup -0.676 ns in the
-functional mode and hold -0.776 ns in shift at the slow corner besides the
-insertion and skew above, and so does the forwarded-clock window. Both flat
-timing and the idle power script found 16 drivers without parasitics, and
-the idle power script stopped there and gave no ratio. The open misses of
-earlier runs stand in ``signoff/pending`` with their figures, and the top's
-new failures of run ``release`` are not yet listed there.
+Of the project's own checks, the reset, long and scan shift simulations, the
+forwarded clock window, the ready bound, the strict antenna check, TopMetal2
+spacing, current density and the partition report pass. The misses below
+stand in ``signoff/pending`` with their figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run ``handoff``
+     - Target
+   * - top sign-off, mutants caught
+     - 23 of 30 (77%)
+     - 85%
+   * - flat timing, setup
+     - -0.221 ns, functional mode, slow corner
+     - 0
+   * - flat timing, hold
+     - -0.025 ns (functional) and -0.069 ns (shift) at the slow corner,
+       -0.051 ns and -0.063 ns at the fast corner
+     - 0
+   * - flat timing, ``clk_core`` insertion and skew
+     - 6.274 ns and 1.473 ns
+     - 5.1 ns and 0.7 ns
+   * - flat timing, ``clk_video`` skew
+     - 0.863 ns
+     - 0.5 ns
+   * - idle power of the standard cells against full load
+     - 17.89% (13.65 against 76.29 mW, typical corner)
+     - 15%

@@ -435,3 +435,55 @@ defect of that run (``runs/depkt_signoff.rst``).
 Idle over full load is 17.7% (limit 15%), against 17.87% in run ``rebuild``.
 The top's core tree with its groups of this round draws 3.29 mW idle
 against 3.71 mW before; the rest of the picture is unchanged.
+
+Measured on run ``handoff``
+---------------------------
+
+``make signoff`` ran ``scripts/idle_power.sh`` the same way on run
+``handoff`` (clean checkout of ``2b1a803``, 554 s, 8 threads). Every driver
+now has parasitics, and the script ended on the ratio alone.
+
+.. code-block:: text
+
+   idle_power: standard cells 13.649 mW, memories 1.927 mW, total 15.576 mW
+   idle_power: top core root gates: 305 of 305 passed no edge
+   idle_power: standard cells 76.285 mW, memories 17.352 mW, total 93.637 mW
+   idle over full load, standard cells: 17.89% (limit 15%)
+   IDLE POWER FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - idle
+     - full load
+   * - top clock trunk, core / video
+     - 0.700 / 0.258
+     - 0.700 / 0.258
+   * - top clock tree, core / video
+     - 3.550 / 0.357
+     - 12.078 / 0.849
+   * - partition clock trees, core / video
+     - 5.119 / 0.751
+     - 17.304 / 2.951
+   * - top registers, core / video
+     - 0.266 / 0.070
+     - 8.480 / 0.423
+   * - partition registers, core / video
+     - 2.347 / 0.193
+     - 19.251 / 2.473
+   * - logic, top / partitions
+     - 0.000 / 0.000
+     - 3.966 / 7.522
+   * - leakage
+     - 0.036
+     - 0.036
+   * - total
+     - 13.649
+     - 76.285
+
+Idle over full load is 17.89% (limit 15%). The partition is the same layout
+as in run ``release``. The top's core tree draws 0.27 mW more while idle.
+This round added 34 buffers to it, which split its clock leaves wider than
+500 um (``runs/top_timing_closure.rst``); their share was not measured
+apart.

@@ -105,9 +105,11 @@ The other fixes
 - **Shift test line.** In run ``release`` the clock tree stage put the video
   registers 0.24 ns behind the core registers' mean in shift mode, and
   sign-off read them 0.72 ns ahead. The line now aims 0.9 ns behind
-  (``shift_video_delay``); the stage put them 0.806 ns behind, and sign-off
-  read the video launch registers 0.31 ns ahead at slow (shift port skew
-  0.311 ns against 1.2 ns).
+  (``shift_video_delay``); the stage put them 0.806 ns behind. In run
+  ``handoff`` (the same top) sign-off read the video launch registers from
+  0.006 ns ahead of to 0.210 ns behind the mean at slow in shift mode; the
+  worst port register there is a core one, 0.319 ns from the mean against
+  1.2 ns.
 - **Output lines.** Each line's root buffer now sits at the centre of its 21
   loads rather than at the output gate. The video registers' spread at the
   clock tree stage fell from 2.803 to 3.181 ns to 2.844 to 2.959 ns at slow,
