@@ -753,7 +753,9 @@ setup +0.085 ns and hold +0.047 ns at their worst, and passes the project's
 own checks that apply to it (scan shift, current density and the partition
 report). The top is not signed off, so neither is the block.
 
-The top's verdict in run ``handoff`` is FAIL. Setup is +0.006 ns at its worst
+The top's verdict in run ``handoff`` is FAIL on one check, crossings, and
+SIGNOFF OPEN once that is mended, with the top's mutants the only open item.
+Setup is +0.006 ns at its worst
 (the forwarded window's late side on ``vid2_data[4]`` at the slow corner) and
 +0.106 ns inside the block, hold is +0.013 ns (fast corner), clock-pin slew
 is 120.8 ps at the typical corner, and no pin is over its fanout. DRC, LVS,
@@ -765,7 +767,9 @@ simulation pass. The crossing check fails on the paths from ``scan_in[0]``,
 functional mode leaves their setup out. Commit ``a82e432`` lists them as a
 static crossing in the functional mode, where ``scan_en`` is held at 0 and no
 register's next state depends on them, and run ``handoff`` predates that
-entry.
+entry. ``signoff`` then ran again, with the sign-off configuration of that
+commit, on the same layout and gave SIGNOFF OPEN: 28 checks passed, and mutants (23 of 30 caught against 26) stay
+open.
 
 Of the project's own checks, the reset, long and scan shift simulations, the
 forwarded clock window, the ready bound, the strict antenna check, TopMetal2

@@ -508,3 +508,87 @@ forwarded clock moved the clock later than the early bits allow. The shift
 output hold grew worse although the test clock line now puts the video
 registers 0.24 ns behind the core mean at the clock tree stage; it was not
 traced. None of these was worked further in this round.
+
+Run ``handoff``
+---------------
+
+``make signoff`` ran once as one command from a clean checkout of commit
+``2b1a803`` with an empty home folder (seven flow threads, eight sign-off
+threads, 3 hours 14 minutes). The partition's netlist equals run
+``release``'s, and the top's equals the scratch run ``top_trim_buf4`` of
+``runs/top_timing_closure.rst``, so the flow repeated exactly at its pinned
+thread count.
+
+.. code-block:: text
+
+   SIGNOFF PASS depkt_channel: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals,
+   faults, record
+   FAIL  crossings    6 of 7 items passed, 78 s
+           fail unlisted/func: 4 crossings with no [[crossing]] entry: scan_in[6] (asynchronous) to
+           u_channel3.scan_in[0] (clk_core). Mend the design, or list them
+   OPEN  mutants      1 of 2 items passed, 818 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 4110 s
+   SIGNOFF FAIL depkt (not signed off): 27 passed; failed: crossings; open: mutants; not applicable:
+   lock, frozen, rebuilt, faults, record
+
+The functional constraints of ``2b1a803`` leave setup from the core chains'
+scan inputs out, and ``signoff`` takes an input with a false path for an
+asynchronous one, which needs a ``[[crossing]]`` entry. Commit ``a82e432``
+lists them as a static crossing in functional mode, with the reason of the
+false path. The flow reads nothing of the sign-off configuration, so
+``signoff run signoff/depkt.toml --record`` ran again, with the sign-off
+configuration of that commit, on the top's layout and the partition's sign-off folder of run ``handoff``:
+
+.. code-block:: text
+
+   PASS  crossings    8 of 8 items passed, 78 s
+           note: listed with a reason, and not verified: other/rst_core_n, other/rst_core_n#2, static/scan_in
+   OPEN  mutants      1 of 2 items passed, 1079 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN depkt (not signed off): 28 passed; open: mutants; not applicable: lock, frozen,
+   rebuilt, faults, record
+
+The figures of this second run went to ``runs/signoff.csv`` with the
+partition's of run ``handoff``. The partition's release bars were also run
+on the same layout (``signoff run signoff/depkt_channel.toml --release``,
+four threads), which compares the recorded figures:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS depkt_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+
+The top's release bars were not run: they allow nothing open, and the top's
+mutants are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top item
+     - ``release``
+     - ``handoff``
+   * - setup, worst corner (ns)
+     - -0.872 (``scan_in[6]``, functional)
+     - +0.006 (forwarded window, late side); +0.106 inside
+   * - hold, worst corner (ns)
+     - -0.275 (output hold, shift)
+     - +0.013 (fast)
+   * - clock-pin slew at typical
+     - 193.7 ps, 11 pins over
+     - 120.8 ps
+   * - fanout
+     - 5 pins over 8
+     - none
+   * - structure, equivalence, RTL, constrained
+     - fail (``scan_out`` netlist defect)
+     - pass
+   * - IR drop, DRC, LVS
+     - 0.480%, 0, pass
+     - 0.486%, 0, pass
+   * - mutants, all modules / control
+     - 23 of 30 / 17 of 20
+     - 23 of 30 / 17 of 20
+   * - power (typical, full load)
+     - 82.69 mW
+     - 83.07 mW
