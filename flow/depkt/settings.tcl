@@ -278,6 +278,13 @@ set macro_masters [list $partition_master]
 # the partitions' taps spread by 0.33 ns after they were matched to 0.06 ns.
 set min_clock_routing_layer Metal5
 set clock_wire_layer Metal5
+# Scale Metal5's resistance and capacitance for the clock estimates by the
+# fit to the routed extraction of run handoff. There the partitions' clock
+# pins arrived at 1.963 to 2.476 ns at slow against 1.76 to 1.81 ns
+# estimated from the layer's values, after the taps had been matched on the
+# estimate; 1.5 to 1.7 times the layer's values met the extraction within
+# 0.05 ns along the trunk.
+set clock_wire_scale 1.6
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

@@ -4,7 +4,7 @@ source $::env(FLOW_SCRIPTS)/common.tcl
 set view $::env(VIEW)
 set block_view_dir $stage_dir/abstract
 file mkdir $block_view_dir
-set source_note "From the routed block top (final.odb), with parasitics extracted by the flow's nominal RC rules"
+set source_note "From the routed block top (final.odb), with parasitics extracted by the flow's nominal RC rules and their capacitance scaled for the corner as sign-off scales it"
 
 # Write a view through a temporary name, with its source noted on top
 proc write_view {file comment} {
@@ -41,8 +41,8 @@ foreach sdc [list $::env(PROJECT_DIR)/constraints/depkt_func.sdc $::env(PROJECT_
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file mkdir $stage_dir/view_parasitics
+annotate_view_parasitics $stage_dir/view_parasitics/${design}_$view.spef $view
 
 write_timing_model -scene $view -library_name ${design}_$view -cell_name $design \
   $block_view_dir/${design}_$view.lib.partial

@@ -70,6 +70,17 @@ proc scale_corner_rc {} {
       set_wire_rc -corner $corner -$kind -resistance $resistance \
         -capacitance [expr {$capacitance * $scale}]
     }
+
+    # Scale the clock layer's resistance and capacitance by the level's
+    # calibration against its routed extraction, where it has one
+    if {$::clock_wire_layer ne "" && [info exists ::clock_wire_scale]} {
+      if {![regexp -line "^set_layer_rc -layer $::clock_wire_layer -resistance (\\S+) -capacitance (\\S+)" \
+          $text -> resistance capacitance]} {
+        error "the platform's RC file has no line for $::clock_wire_layer"
+      }
+      set_wire_rc -corner $corner -clock -resistance [expr {$resistance * $::clock_wire_scale}] \
+        -capacitance [expr {$capacitance * $scale * $::clock_wire_scale}]
+    }
   }
 }
 
@@ -89,19 +100,42 @@ proc extract_routed {spef} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $spef
   dict for {corner scale} $::corner_cap_scale {
-    set scaled [file rootname $spef]_$corner.spef
-    set in [open $spef]
-    set out [open $scaled w]
-    while {[gets $in line] >= 0} {
-      if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-        set line "*C_UNIT $scale PF"
-      }
-      puts $out $line
-    }
-    close $in
-    close $out
-    read_spef -corner $corner $scaled
+    read_scaled_spef $spef $corner $scale
   }
+}
+
+# Annotate a corner with a copy of a nominal SPEF whose capacitance unit
+# carries the corner's scale
+proc read_scaled_spef {spef corner scale} {
+  set scaled [file rootname $spef]_$corner.spef
+  set in [open $spef]
+  set out [open $scaled w]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+      set line "*C_UNIT $scale PF"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  read_spef -corner $corner $scaled
+}
+
+# Extract the routed wires for a timing view of one corner and annotate the
+# timer with them. extract_parasitics alone leaves the timer without any
+# wire, and the partition's slow view then put its latest register 2.635 ns
+# behind its clock pin, against 3.686 ns with the wires. A corner that
+# sign-off does not scale (typical) keeps the nominal capacitance.
+proc annotate_view_parasitics {spef corner} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  set scale 1.0
+  if {[dict exists $::corner_cap_scale $corner]} {
+    set scale [dict get $::corner_cap_scale $corner]
+  }
+  read_scaled_spef $spef $corner $scale
+  progress "annotated $corner with the extraction of [file tail $spef], capacitance scaled by $scale"
 }
 
 # Remove the chains of single-fanout buffers that setup repair strings on a

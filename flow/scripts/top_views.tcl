@@ -15,7 +15,7 @@ proc stamp_view {file comment} {
   file rename -force $file.partial $file
   progress "wrote $file"
 }
-set source_note "From the routed partition ([file tail $view_source]), with parasitics extracted by the flow's nominal RC rules"
+set source_note "From the routed partition ([file tail $view_source]), with parasitics extracted by the flow's nominal RC rules and their capacitance scaled for the corner as sign-off scales it"
 
 # Abstract, with the TopMetal1 straps of the partition's grid as supply pins
 if {$view eq "lef"} {
@@ -43,8 +43,8 @@ foreach sdc $view_sdc_files {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+file mkdir $stage_dir/view_parasitics
+annotate_view_parasitics $stage_dir/view_parasitics/${partition_master}_$view.spef $view
 
 set lib $view_dir/${partition_master}_$view.lib
 write_timing_model -scene $view -library_name ${partition_master}_$view \
