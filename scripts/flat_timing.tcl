@@ -204,6 +204,26 @@ if {!$ideal} {
     }
   }
 }
+
+# Drop the checks on data pins that scan selects away
+# A scan flip-flop whose SCE the mode holds at 1 (scan_en in shift) loads SCD, so its D pin is
+# not selected. The kit's Liberty times setup and hold on D without a condition on SCE, so
+# those checks would judge paths that load nothing.
+set unselected {}
+foreach scan_pin [get_pins -hierarchical */SCD] {
+  set pins {}
+  foreach pin [get_pins -of_objects [$scan_pin instance]] {
+    dict set pins [get_name $pin] $pin
+  }
+  if {[sta::pin_sim_logic_value [dict get $pins SCE]] eq "1"} {
+    lappend unselected [dict get $pins D]
+  }
+}
+if {[llength $unselected] > 0} {
+  set_false_path -to $unselected
+}
+result unselected_data_pins [llength $unselected]
+say $tag "[llength $unselected] scan flip-flops held on SCD, their D pins not timed"
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
