@@ -420,8 +420,11 @@ constraints are those of ``2b1a803``, and wrote the same 25 files. Its
 netlists, LEF, Liberty and SDC are identical to those of run ``handoff``. Its
 GDS files differ only in the date stamps of the library and cell headers, and
 its SPEF files only in the ``*DATE`` line. Take every view from one
-``make views`` run of the final layout. Views of run ``release`` must not be
-mixed in. Its top netlist joined ``scan_out[0]`` to ``scan_out[7]`` to the
+``make views`` run of the final layout. Views written before commit
+``6b75a7b``, release 1.0 among them, hold no wire delay at all: their Liberty
+gave the partition's latest register 2.635 ns behind ``clk_core`` at slow
+where the routed layout has 3.686 ns (``runs/timing_views.rst``). Never use
+them. Views of run ``release`` must not be mixed in either. Its top netlist joined ``scan_out[0]`` to ``scan_out[7]`` to the
 nets ahead of their AND gates, and its top Liberty held undefined values in a
 ``vidN_clk`` table.
 
@@ -443,9 +446,12 @@ nets ahead of their AND gates, and its top Liberty held undefined values in a
    * - Liberty, slow, typical and fast (``depkt_CORNER.lib``,
        ``depkt_channel_CORNER.lib``)
      - port timing in the functional mode, written one corner per session
-       from the routed layout with the flow's nominal RC extraction, the
-       partitions at the top by their own Liberty views
-     - parasitics at the corner's RC extremes, power, shift mode, setup
+       from the routed layout with the flow's nominal RC extraction read
+       back and its capacitance scaled for the corner as sign-off scales it
+       (1.12 at slow, 1.0 at typical, 0.88 at fast), the partitions at the
+       top by their own Liberty views
+     - the corner's own RC rules (the capacitance scale stands in for them),
+       power, shift mode, setup
        from the core chains' ``scan_in`` ports (which the functional mode
        leaves out), and common-path credit inside the level. Each
        ``vidN_clk`` has one combinational arc from ``clk_video``, which the
@@ -480,7 +486,8 @@ are written with the partition's corrected run-time copies
 
 Figures that rest on a Liberty view rather than the layout inside it are
 estimates. The top's sign-off times each partition by its Liberty view, which
-has no common-path credit and was written with nominal RC, so its slack on
+has no common-path credit and was written with the flow's extraction
+scaled for the corner rather than sign-off's own, so its slack on
 paths into and out of the partitions is an estimate. Flat timing of both
 netlists with each level's sign-off parasitics is what the insertion, skew
 and forwarded-clock figures above come from.

@@ -559,8 +559,24 @@ four threads), which compares the recorded figures:
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS depkt_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
 
-The top's release bars were not run: they allow nothing open, and the top's
-mutants are.
+The top's release bars then ran on the same layout and partition sign-off
+(``signoff run signoff/depkt.toml --release``, eight threads, 14 minutes;
+DRC took 11 of them with nothing else running). They allow nothing open, so
+the mutants fail:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 832 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL depkt (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen,
+   rebuilt, faults
+
+Every other check passed, and the 20 recorded figures matched. The lock
+check reads N/A in these two runs only because they ran from a scratch copy
+of the repository beside which the locked limits are not found; the
+limits files are the locked ones.
 
 .. list-table::
    :header-rows: 1
