@@ -45,3 +45,4 @@ top_trim_buf4,depkt,final,eco,0.052,not measured,0.000,0.044,0,not run,395938,no
 top_trim_inverters,depkt,final,eco,0.071,not measured,0.000,0.042,0,not run,395975,not measured
 handoff,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
 handoff,depkt,signoff,signoff,0.006,not split,0.000,0.013,0,0,400663,not measured
+top_views_wired,depkt,signoff timing only,signoff,0.020,not split,0.000,0.034,0,not run,not measured,not measured

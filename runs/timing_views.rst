@@ -183,3 +183,26 @@ partitions' real insertion, which the views had hidden. Closing the skew
 needs the partition's tree built on a calibrated estimate, which means a
 new partition layout and its sign-off, and the trunk matched again after
 routing.
+
+The partition's spread was traced on its layout of run ``handoff``, alone,
+at slow. With the placement estimate of its clock wires scaled by 1.3, the
+mean arrival matched sign-off's extraction (3.366 against 3.300 ns) and the
+registers' arrivals about their means differed from it by 0.075 ns RMS, but
+the estimate spread over 0.431 ns where the extraction spreads over
+0.815 ns. The latest registers are write queue entries on the leaves that
+the tree step splits at the memories (``clock_side_*`` nets), 0.23 to
+0.27 ns later than estimated. The earliest are aligner and control
+registers, 0.18 ns earlier than estimated. No uniform scale of the clock
+wires brings the estimate's spread to the extraction's: from 1.0 to 2.5 the
+error about the means stayed between 0.063 and 0.146 ns RMS while the
+extremes moved apart.
+
+The clock path of the latest of them (``u_write_queue/g_store[10]``) is
+0.19 ns longer on the extraction than on that estimate, and the difference
+sits on three tree nets whose wire capacitance is two to three times the
+estimate's (``clkbuf_0_core_clock`` drives 0.304 pF against 0.112 pF). The
+routed root net of the gated core tree is 1,331 um long (Metal5 767 um,
+Metal4 492 um, Metal3 72 um) between three pins that span 407 um, so the
+router took it 3.3 times its half perimeter. The next attempt at the
+partition's skew therefore starts at the routing of its clock nets
+(layers, a non-default rule and route order) rather than at the tree.
