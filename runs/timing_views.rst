@@ -206,3 +206,13 @@ Metal4 492 um, Metal3 72 um) between three pins that span 407 um, so the
 router took it 3.3 times its half perimeter. The next attempt at the
 partition's skew therefore starts at the routing of its clock nets
 (layers, a non-default rule and route order) rather than at the tree.
+
+Three short scratch sessions on the partition's tree stage of run
+``handoff`` looked for that start. They ended at global route, and no
+detailed route or sign-off was run on them. The global router already
+takes the root net 1,325 um, so the detour is not the detailed router's.
+With global-route parasitics the registers spread over 0.417 ns with clocks
+on Metal2 to Metal5 (the flow's setting) and over 0.342 ns with clocks on
+Metal4 and Metal5 alone, where the root net grew to 1,505 um. Building the
+tree with ``clock_tree_synthesis -obstruction_aware`` gave a tree identical
+to the flow's, with the same arrivals.
