@@ -104,13 +104,17 @@ Survivors
      - changes no output. The entry loads the same word half a cycle early.
        The reader issues a read only while the buffered and returning words
        number fewer than four, so an entry is written only while it is not
-       being read.
+       being read. Proved by k-induction with the reader's converter
+       (``tb/formal/prefetch_gate.sby``, section Proofs of two survivors);
+       the PDR task timed out.
    * - 7
      - channel 2's drained flag set at once on an unlock
      - changes no output. No entry is queued while the channel is unlocked,
        and the queue empties in at most twelve cycles. A lock also waits for
-       the coverage clear of 64 words and for the flush handshake, which take
-       longer, so the flag is always set before it is needed.
+       the coverage clear of 64 words, which takes longer, so the flag is
+       always set before it is needed. Proved with the partition units
+       around the control (``tb/formal/drained_unlock.sby``, section Proofs
+       of two survivors).
 
 The control draw keeps three survivors inside its bar, which were not worked
 further. Mutant 100 changes when the FIFO write side is held clear while the
@@ -173,9 +177,246 @@ Not done
 --------
 
 The bar of 26 of 30 over all modules is not met, so the row in
-``signoff/pending`` stays, now at 23 of 30 with the seven reasons above. No
-proof of the equivalent survivors was attempted outside ``signoff``. The
+``signoff/pending`` stays, now at 23 of 30 with the seven reasons above.
+Five survivors change no output, and each now has a proof in
+``tb/formal``, which ``signoff`` does not read. One of them (mutant 10)
+rests on k-induction alone. A rerun of the mutant check with
+``patience = 4`` in a scratch copy of the configuration gave the same
+verdicts for all 50 mutants in the same time (617 s), so ``signoff``'s own
+proof does not decide these survivors with more time either. The
 long run is not part of CI and was not run on a netlist.
+
+Proofs of two survivors
+-----------------------
+
+Mutants 7 and 10 now have proofs in ``tb/formal``, built like the three
+above. A wrapper holds the original logic and the mutated logic side by side,
+drives both from the same inputs and asserts that their outputs agree. The
+script of each proof makes the mutant itself with the Yosys command
+``mutate``, at the pin that the mutant's description names, so no RTL is
+copied. Unlike the earlier proofs, ``clk_core`` toggles in every step, so a
+cycle is two steps. You run all tasks of a proof from ``tb/formal`` with
+``sby -f drained_unlock.sby`` or ``sby -f prefetch_gate.sby``. The runs below
+were made one task at a time with
+``sby -f -d build/formal2/final/NAME_TASK NAME.sby TASK``.
+
+Mutant 7 changes the constant of ``drained <= 1'b0`` in the ``if (unlock)``
+branch of ``channel_control``, so the drained flag is set at the unlock.
+Mutant 10 inverts the ``CLK`` pin of the clock gate cell of prefetch entry 1
+in ``raster_reader``, so that entry loads on the falling edge of the
+partition's gated core clock.
+
+Drained flag (mutant 7)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the boundary of ``channel_control`` the claim is false. With
+``queue_empty`` and ``clear_busy`` free, task ``boundary`` finds a lock and an
+unlock after which ``clear_busy`` falls within two cycles while the queue
+never empties. The mutated copy then raises ``lock_now``, and the original
+waits for the drain:
+
+.. code-block:: text
+
+   summary:   failed assertion drained_unlock._witness_.check_1913 at drained_unlock.sv:313.7-313.123 step 41
+
+The proof therefore holds the units that drive those two inputs, as
+``depkt_channel`` connects them: the write queue, bank scheduler, coverage
+store and raster reader, with the write and read gates, all driven by the
+original copy's outputs. It checks all 18 outputs of both copies in every
+step. Helper assertions, proved with the outputs, hold the copies' state equal
+except ``drained`` and bound the queued entries plus the clear address by 17
+while the flags differ. The queue holds at most 16 entries in this model,
+because pushes are not limited by credits, and one entry leaves in every cycle
+of the 64-cycle full clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Rule in the proof
+     - Source
+   * - the partition's core reset
+     - asserted for the first three steps, then free in every step
+     - section Test mode, where in capture the reset is taken from its port
+   * - configuration, the video reset seen in the core domain, the aligner's
+       outputs, the converter's pop, the root gate enable, line bank read
+       data
+     - free, changing only at rising edges of ``clk_core``
+     - each is driven from registers on ``clk_core`` or on a gate below it,
+       and the partition registers every port (section Channel partition
+       ``depkt_channel``)
+   * - flush acknowledge, field and underrun toggles
+     - free in every step
+     - video domain signals, synchronized inside ``channel_control``
+   * - coverage SRAM read data
+     - free
+     - the macro is cut out of the model
+   * - entry push
+     - only while locked with the entry in the window, or with ``lock_now``
+     - the write term of ``pgroup_aligner``
+   * - word pop
+     - only while ``word_valid`` is 1
+     - ``word_converter``
+   * - ``scan_en``
+     - 0
+     - section Test mode, which defines no output in scan shift but
+       ``vidN_clk``
+
+Prefetch entry gate (mutant 10)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the boundary of ``raster_reader`` the claim is false for ``word_data``.
+Task ``strict`` compares it in every step and finds that with no word
+buffered and both prefetch indices at 1, the mutated entry loads the next
+word at the falling edge, and ``word_data`` shows it half a cycle before the
+original does, while ``word_valid`` is 0:
+
+.. code-block:: text
+
+   summary:   failed assertion prefetch_gate._witness_.check_1802 at prefetch_gate.sv:184.7-184.45 step 22
+
+The word converter takes ``word_data`` only with ``word_pop``, which needs
+``word_valid``. The proof therefore gives each reader copy its own converter
+and checks in every step every output of the reader, ``word_data`` only while
+``word_valid`` is 1, and ``group_valid`` and ``group_data`` of the
+converters. Helper assertions hold the copies' state equal, keep the buffered
+and returning words at four or fewer, hold every buffered word equal, and hold
+the word that the mutated entry loaded early until the original loads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Rule in the proof
+     - Source
+   * - the partition's core reset
+     - asserted for the first three steps, then free in every step
+     - section Test mode
+   * - bank read data
+     - free, changing only at rising edges of the gated core clock
+     - the capture registers of ``bank_scheduler`` sit behind the core gate
+   * - every other input, the root gate enable and the read gate enable
+     - free, changing only at rising edges of ``clk_core``
+     - each is driven from registers on ``clk_core`` or on a gate below it
+   * - registers without reset (prefetch entries, coverage word, write-back
+       buffers, converter bytes)
+     - equal in both copies at the first step
+     - the mutant changes logic, not the contents at power-up
+   * - ``scan_en``
+     - 0
+     - section Test mode
+
+The rule on the bank read data is needed. Without it the data can change
+while the core gate is closed and a word waits for entry 1. The original
+entry then loads the new word on the edge that reopens the gate, while the
+mutated entry keeps the word that it loaded before the gate closed. In the
+partition the data cannot change while the gate is closed.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof, task
+     - Engine
+     - Verdict
+     - Time
+   * - ``drained_unlock``, ``prove``
+     - ``abc pdr``
+     - PASS
+     - 48 s
+   * - ``drained_unlock``, ``kind``
+     - ``smtbmc z3``, depth 8
+     - PASS
+     - 21 s
+   * - ``drained_unlock``, ``boundary``
+     - ``abc bmc3``, depth 60, expected to fail
+     - FAIL at step 41, as above
+     - 169 s
+   * - ``drained_unlock``, ``reach_unlock``
+     - ``abc bmc3``, depth 200, expected to fail
+     - FAIL at step 149, an unlock with two entries queued
+     - 101 s
+   * - ``drained_unlock``, ``reach_relock``
+     - ``abc bmc3``, depth 340, expected to fail
+     - FAIL at step 271, a lock after an unlock with an entry queued
+     - 298 s
+   * - ``prefetch_gate``, ``prove``
+     - ``abc pdr``
+     - TIMEOUT, 14 of 33 assertions proved
+     - 1,802 s
+   * - ``prefetch_gate``, ``kind``
+     - ``smtbmc z3``, depth 12
+     - PASS
+     - 77 s
+   * - ``prefetch_gate``, ``cover``
+     - ``smtbmc z3``, depth 40
+     - PASS, reached at step 21. Entry 1 loads while entry 0 holds a word,
+       and the converter then reads it
+     - 61 s
+   * - ``prefetch_gate``, ``strict``
+     - ``abc bmc3``, depth 32, expected to fail
+     - FAIL at step 22, as above
+     - 100 s
+
+A task with ``expect fail`` ends in ``DONE (FAIL, rc=0)``, and you check
+that the failed assertion is the one named above. The reach tasks state the
+covers of mutant 7 as false assertions, because their traces run for over 70
+cycles from reset, and a scratch cover run on ``smtbmc yices`` reached only 20
+cycles in 12 minutes. With the helper assertions both proofs are also
+inductive at depths 2 and 3, far below those of the ``kind`` tasks (scratch
+runs).
+
+Each proof was seen to fail on bad inputs, in scratch copies of its files
+(runs under ``build/formal2/scratch``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Task and engine
+     - Message
+   * - mutant 7 made on the constant of ``drained <= 1'b1`` (line 198)
+       instead, so the flag is never set
+     - ``prove``, ``abc pdr``
+     - ``failed assertion ... drained_unlock.sv:348.7-348.56 step 5``, a
+       helper assertion. Without the helper assertions the original locks
+       after the clear that follows reset and the mutant does not
+       (``failed assertion ... :313.7-313.123 step 135``)
+   * - the enable pin of entry 1's gate inverted instead of its clock
+     - ``prove``, ``abc pdr``
+     - ``failed assertion ... prefetch_gate.sv:234.7-234.51 step 20``.
+       Without the helper assertions ``word_data`` differs while
+       ``word_valid`` is 1 (``failed assertion ... step 21``)
+   * - mutant 10 itself, with the bank read data free to change at every
+       edge of ``clk_core``
+     - bounded, ``abc bmc3`` to depth 40
+     - ``failed assertion ... prefetch_gate.sv:237.7-237.71 step 21``, the
+       held word. Without the helper assertions ``word_data`` differs while
+       ``word_valid`` is 1 (``failed assertion ... step 23``)
+
+The claims of the table Survivors hold for these units. The claim of
+mutant 10 holds for the reader together with its converter, and not for
+``word_data`` at the reader's own boundary. For mutant 7 the coverage clear
+alone keeps the mutant from showing, because the proof leaves the video
+domain free, so the flush handshake and its settling can end about ten
+cycles after the unlock.
+
+Open
+~~~~
+
+The ``prove`` task of ``prefetch_gate`` stays undecided. ``abc pdr`` proved
+14 of its 33 assertions and then reached the task's limit of 30 minutes, so
+``sby -f prefetch_gate.sby`` ends with that task failed, and mutant 10 rests
+on k-induction alone. Both proofs are of RTL, with the clock gate cell model
+of ``tb/formal/clock_gate_cell.sv``, and neither was run on a netlist. Scan
+shift is left out of both. For mutant 7 the aligner, the converter, the
+memories and the video domain are replaced by the rules above. The draw put
+mutant 7 in ``u_channel2`` and mutant 10 in ``u_channel0``, and both proofs
+hold for every channel, because the four partitions are one module. The
+survivor counts of the draw are unchanged, since ``signoff`` does not read
+these proofs.
 
 Mutants of the channel partition
 ================================
