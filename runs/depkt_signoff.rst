@@ -608,3 +608,89 @@ limits files are the locked ones.
    * - power (typical, full load)
      - 82.69 mW
      - 83.07 mW
+
+Run ``wired``
+-------------
+
+``make signoff`` ran once as one command from a clean checkout of commit
+``0b664fd`` with an empty home folder (seven flow threads, six sign-off
+threads, started 19:42 UTC). That commit writes the timing views with their
+extracted wires and scales the top's clock estimate
+(``runs/timing_views.rst``). The partition's netlist and views are
+byte-identical to those of run ``handoff`` with the views rewritten, and
+the top's netlist equals the scratch run ``top_views_wired``. ``make views``
+ran once more from a second clean checkout of the same commit and wrote the
+same 25 files, apart from the date stamps in the GDS and SPEF headers.
+
+.. code-block:: text
+
+   SIGNOFF PASS depkt_channel: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals,
+   faults, record
+   OPEN  mutants      1 of 2 items passed, 868 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3280 s
+   SIGNOFF OPEN depkt (not signed off): 28 passed; open: mutants; not applicable: lock, frozen,
+   rebuilt, faults, record
+
+The partition's sign-off took 17 minutes and the top's 55. The partition's
+release bars then ran on the same layout (``signoff run
+signoff/depkt_channel.toml --release``, four threads, 12 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS depkt_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+
+The top's release bars ran on the same layout as well (``signoff run
+signoff/depkt.toml --release``, four threads, 18 minutes; at a release of
+over 10,000 cells ``signoff`` leaves the kit's extra DRC rules out). They
+allow nothing open, so the mutants fail, and every other check passes:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1059 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL depkt (not signed off): 29 passed; failed: mutants; not applicable: lock, frozen,
+   rebuilt, faults
+
+The lock check reads N/A in every run from a clean checkout, because the
+checkouts stand in a folder beside which the locked limits are not found;
+the limits files are the locked ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top item
+     - ``handoff``
+     - ``wired``
+   * - setup, worst corner (ns)
+     - +0.006 (forwarded window, late side); +0.106 inside
+     - +0.020 (slow, ``credit_returned[0]`` to ``u_parser.header_row[18]``);
+       output setup +0.035 (``vid2_data[12]``)
+   * - hold, worst corner (ns)
+     - +0.013 (fast)
+     - +0.034 (fast, shift); functional +0.051 (fast), output hold +0.055
+       (slow, ``vid2_data[16]``)
+   * - clock-pin slew at typical
+     - 120.8 ps
+     - 131.5 ps (``u_dispatch.credits[4]``)
+   * - port skew, ``clk_core`` / ``clk_video`` (slow)
+     - 0.316 / 0.125 ns
+     - 0.339 / 0.110 ns
+   * - IR drop, DRC, LVS
+     - 0.486%, 0, pass
+     - 0.492%, 0, pass
+   * - mutants, all modules / control
+     - 23 of 30 / 17 of 20
+     - 23 of 30 / 17 of 20
+   * - power (typical, full load)
+     - 83.07 mW
+     - 83.35 mW
+   * - cell area
+     - 400,663 um²
+     - 399,794 um²
+
+The top's slack is now timed against partition views that carry their
+wires, so it agrees with flat timing of both netlists, which was not the
+case in run ``handoff`` (flat setup -0.221 ns there against +0.006 ns in
+sign-off).

@@ -487,3 +487,54 @@ as in run ``release``. The top's core tree draws 0.27 mW more while idle.
 This round added 34 buffers to it, which split its clock leaves wider than
 500 um (``runs/top_timing_closure.rst``); their share was not measured
 apart.
+
+Measured on run ``wired``
+-------------------------
+
+``make signoff`` ran ``scripts/idle_power.sh`` the same way on run ``wired``
+(clean checkout of ``0b664fd``, 548 s, six threads).
+
+.. code-block:: text
+
+   idle_power: standard cells 13.720 mW, memories 1.927 mW, total 15.647 mW
+   idle_power: standard cells 76.171 mW, memories 17.352 mW, total 93.523 mW
+   idle over full load, standard cells: 18.01% (limit 15%)
+   IDLE POWER FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - idle
+     - full load
+   * - top clock trunk, core / video
+     - 0.744 / 0.269
+     - 0.744 / 0.269
+   * - top clock tree, core / video
+     - 3.558 / 0.365
+     - 11.933 / 0.854
+   * - partition clock trees, core / video
+     - 5.119 / 0.751
+     - 17.304 / 2.951
+   * - top registers, core / video
+     - 0.266 / 0.070
+     - 8.487 / 0.422
+   * - partition registers, core / video
+     - 2.347 / 0.193
+     - 19.251 / 2.473
+   * - logic, top / partitions
+     - 0.000 / 0.000
+     - 3.930 / 7.522
+   * - leakage
+     - 0.036
+     - 0.036
+   * - total
+     - 13.720
+     - 76.171
+
+Idle over full load is 18.01% (limit 15%), against 17.89% in run
+``handoff``. The partition is the same layout. The top's core trunk draws
+0.04 mW more and its core tree 0.01 mW more. The trunk's taps and the
+top's tree now meet the partitions' real insertion
+(``runs/timing_views.rst``), and the share of the delay cells added for
+that was not measured apart. Every root gate passed no edge while idle.

@@ -46,3 +46,5 @@ top_trim_inverters,depkt,final,eco,0.071,not measured,0.000,0.042,0,not run,3959
 handoff,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
 handoff,depkt,signoff,signoff,0.006,not split,0.000,0.013,0,0,400663,not measured
 top_views_wired,depkt,signoff timing only,signoff,0.020,not split,0.000,0.034,0,not run,not measured,not measured
+wired,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
+wired,depkt,signoff,signoff,0.020,not split,0.000,0.034,0,0,399794,not measured

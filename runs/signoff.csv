@@ -3,20 +3,20 @@ depkt,bench_burst_cycles,4088
 depkt,bench_burst_datagrams,29
 depkt,bench_burst_words,4088
 depkt,burst_overhead_cycles,-29
-depkt,cell_area_um2,400663
+depkt,cell_area_um2,399794
 depkt,core_area_um2,1.142e+07
 depkt,die_area_um2,1.156e+07
-depkt,excepted_endpoints,5206
+depkt,excepted_endpoints,5208
 depkt,exceptions,15
-depkt,hold_slack_ns,0.013419
+depkt,hold_slack_ns,0.03408
 depkt,max_delays_ns,28.333
 depkt,multicycles,-1
 depkt,period_ns,8.333
-depkt,power_mw,83.065
-depkt,setup_slack_ns,0.005884
+depkt,power_mw,83.3457
+depkt,setup_slack_ns,0.020002
 depkt,synth_cells,11298
-depkt,timed_endpoints,17929
-depkt,wire_length_um,2.67529e+06
+depkt,timed_endpoints,17930
+depkt,wire_length_um,2.67834e+06
 depkt_channel,bench_burst_cycles,4088
 depkt_channel,bench_burst_datagrams,29
 depkt_channel,bench_burst_words,4088
