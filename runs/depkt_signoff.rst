@@ -616,9 +616,9 @@ Run ``wired``
 ``0b664fd`` with an empty home folder (seven flow threads, six sign-off
 threads, started 19:42 UTC). That commit writes the timing views with their
 extracted wires and scales the top's clock estimate
-(``runs/timing_views.rst``). The partition's netlist and views are
-byte-identical to those of run ``handoff`` with the views rewritten, and
-the top's netlist equals the scratch run ``top_views_wired``. ``make views``
+(``runs/timing_views.rst``). The partition's netlist is identical to
+run ``handoff``'s and its views to those written for the scratch run
+``top_views_wired``, and the top's netlist equals that scratch run's. ``make views``
 ran once more from a second clean checkout of the same commit and wrote the
 same 25 files, apart from the date stamps in the GDS and SPEF headers.
 

@@ -88,10 +88,10 @@ rewritten by that commit. ``signoff run signoff/depkt.toml --only
 parasitics,slack,clocks,electrical,corners`` judged the routed top, and the
 project's flat timing and forwarded clock scripts ran on its sign-off
 netlist and parasitics with the partition's of run ``handoff``. DRC, LVS,
-the bench and the other sign-off checks were not run on it. The clean run
-of commit ``0b664fd`` that followed rebuilt the partition byte for byte
-(same netlist and views) before it was stopped and started again at that
-commit.
+the bench and the other sign-off checks were not run on it. A clean run of
+commit ``6b75a7b`` then rebuilt the partition with the same netlist as run
+``handoff`` and the same slow view as this scratch run, before it was
+stopped and started again at commit ``0b664fd`` (run ``wired``).
 
 .. list-table::
    :header-rows: 1

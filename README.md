@@ -49,7 +49,7 @@ built both levels to GDS, wrote the views, ran `signoff` on both levels
 with `--record` and then the project's own checks. The partition's
 sign-off took 17 minutes, the top's 55 minutes and the own checks
 27 minutes. `make views` ran once more, as one command, from a
-second clean checkout of the same commit (1 hour 26 minutes). Both runs
+second clean checkout of the same commit (1 hour 25 minutes). Both runs
 wrote the same 25 files, apart from the date stamps in the GDS and SPEF
 headers. The release bars (`make release`, that is `signoff run --release`
 on each level) then ran on run `wired`'s build folder.
@@ -59,7 +59,7 @@ on each level) then ran on run `wired`'s build folder.
 the typical corner, utilization 51.5%, DRC with no marker, LVS, antennas, IR
 drop 0.092%, equivalence, the bench, gate simulation, coverage and mutants
 (26 of 30). Its release bars passed (28 checks, with the recorded figures
-compared). Its layout is byte-identical to that of run `handoff`; only its
+compared). Its routed netlist is identical to that of run `handoff`; its
 views changed.
 
 **Top.** `signoff` gave **SIGNOFF OPEN**: 28 checks passed, and mutants
