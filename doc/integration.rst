@@ -10,9 +10,9 @@ the video pins. Port functions, registers and protocols are given in the
 Cornflower-DEPKT interface specification, and the floorplan and clocking in
 the Cornflower-DEPKT design plan.
 
-The block is not signed off. Figures below come from run ``handoff`` unless
+The block is not signed off. Figures below come from run ``wired`` unless
 another run is named. In that run ``make signoff`` rebuilt both levels from a
-clean checkout of commit ``2b1a803``, wrote the views, and ran the sign-off
+clean checkout of commit ``0b664fd``, wrote the views, and ran the sign-off
 command and the project's own checks on the layouts. Where a figure misses
 its target, the text says so.
 
@@ -62,7 +62,7 @@ x = 40 + 80 k um. Each channel's 21 pins sit at an 80 um pitch centred under
 its partition, so a pin lies up to 36 um from the centre of its slot, and the
 chip routes it to its pad. Within a channel, bits 0 to 9 lie west of the
 forwarded clock and bits 10 to 19 east of it, in ascending order. The
-positions below are those of run ``handoff``.
+positions below are those of run ``wired``.
 
 .. list-table::
    :header-rows: 1
@@ -140,9 +140,10 @@ skews of 0.7 and 0.5 ns. Inside the top, ``clk_core`` passes a delay at the
 pin that aligns the top's registers with the partitions', and then one root
 buffer for each group of placement clusters (the ingress with the loss
 counters, each dispatch repeater, and the register block). Measured flat over
-both levels in run ``handoff`` (functional mode, slow corner), ``clk_core``
-arrives 4.801 to 6.274 ns after its pin (skew 1.473 ns) and ``clk_video``
-2.925 to 3.788 ns (skew 0.863 ns), so both skews and the core insertion miss.
+both levels in run ``wired`` (functional mode, slow corner), ``clk_core``
+arrives 5.509 to 6.992 ns after its pin (skew 1.482 ns), so its insertion
+and skew miss. ``clk_video`` arrives 3.442 to 3.893 ns after its pin (skew
+0.452 ns) and meets both limits.
 Balance the chip's registers that talk to the block against the mean arrival
 given under Port budgets, not against these extremes.
 
@@ -194,7 +195,7 @@ has passed.
      - assertion reaches every synchronizer within 8.333 ns of the pin
      - ``sg13g2_buf_4``
 
-In run ``handoff`` the mean arrival at the top's registers was as below, in
+In run ``wired`` the mean arrival at the top's registers was as below, in
 the functional mode. Your chip's registers at the other end of a port path
 should see their clock at about the same time after the block's clock pin, or
 you must count the difference into the 3.75 and 4.2 ns.
@@ -207,23 +208,23 @@ you must count the difference into the 3.75 and 4.2 ns.
      - Typical (1.2 V, 25 °C)
      - Fast (1.32 V, −40 °C)
    * - ``clk_core``
-     - 5.124 ns
-     - 3.209 ns
-     - 2.122 ns
+     - 6.308 ns
+     - 3.953 ns
+     - 2.619 ns
    * - ``clk_video``
-     - 3.101 ns
-     - 1.909 ns
-     - 1.245 ns
+     - 3.552 ns
+     - 2.189 ns
+     - 1.432 ns
 
 Sign-off also holds the registers on port paths close to that mean, within
-0.5 ns in the functional mode and 1.2 ns in shift. In run ``handoff`` every
+0.5 ns in the functional mode and 1.2 ns in shift. In run ``wired`` every
 port register is within both limits. At the slow corner the farthest is
-0.316 ns from the mean on ``clk_core`` and 0.125 ns on ``clk_video`` in the
-functional mode, and 0.319 ns in shift. In shift mode the flow delays the
+0.339 ns from the mean on ``clk_core`` and 0.110 ns on ``clk_video`` in the
+functional mode, and 0.334 ns in shift. In shift mode the flow delays the
 test clock line so that the video registers reach their clock 0.9 ns after
-the core mean, and its clock tree stage put them 0.806 ns after it. On the
-routed layout the video launch registers arrive from 0.006 ns ahead of the
-core mean to 0.210 ns after it at the slow corner.
+the core mean, and its clock tree stage put them 0.812 ns after it. On the
+routed layout the video launch registers arrive 0.071 to 0.239 ns ahead of
+the core mean at the slow corner.
 
 Forwarded clocks
 ----------------
@@ -240,28 +241,32 @@ the pin is then valid from 6.49 ns before to 6.49 ns after that edge (half of
 13.4815 ns less 250 ps), and the pads, the board and the serializer's own
 setup, hold and clock-to-data skew must fit in that, with any duty-cycle
 error of the clock. For a ``clk_video`` of 50% duty cycle, driven as the SDC
-assumes, the falling edge at ``vidN_clk`` comes 0.20 to 0.24 ns earlier than
-half a period after the rising edge at the slow corner (48.2 to 48.5% at the
-pin) and 0.07 to 0.08 ns earlier at the fast corner. With that edge and the
-data of run ``handoff``, about 6.28 ns before and 6.76 ns after the falling
-edge are left at the slow corner. The falling edge was measured in one
-OpenSTA session per corner on the sign-off netlists and parasitics of run
-``handoff``, outside ``make signoff``, and no check holds it.
+assumes, the falling edge at ``vidN_clk`` comes 0.16 to 0.19 ns earlier than
+half a period after the rising edge at the slow corner (48.6 to 48.8% at the
+pin) and 0.05 to 0.06 ns earlier at the fast corner in run ``wired``. With
+that edge and the data of run ``wired``, about 6.35 ns before and 6.72 ns
+after the falling edge are left at the slow corner. The falling edge was
+measured outside ``make signoff``, in one OpenSTA session per corner on the
+sign-off netlists and parasitics of both levels of run ``wired``, loaded
+flat with the functional constraints of ``0b664fd`` and propagated clocks,
+as the rise and fall arrivals at each ``vidN_clk`` pin, early and late. The
+same measurement on run ``handoff`` gives that run's 0.20 to 0.24 ns again.
+No check holds the falling edge.
 
-In run ``handoff`` the window is met on every channel at both corners, with
-16 ps to spare at the least (``vid2`` at the slow corner, late side). At the
-slow corner the data comes from 0.180 ns before to 0.234 ns after the clock
-edge, and at the fast corner from 0.073 ns before to 0.087 ns after it. The
+In run ``wired`` the window is met on every channel at both corners, with
+45 ps to spare at the least (``vid2`` at the slow corner, late side). At the
+slow corner the data comes from 0.185 ns before to 0.205 ns after the clock
+edge, and at the fast corner from 0.075 ns before to 0.076 ns after it. The
 earliest bits are ``vidN_data[9]`` and ``vidN_data[16]``, and the latest are
-among bits 0 to 4 and 10 to 12. Sign-off, which adds the clock's 10 ps
-uncertainty, reads output setup +0.006 ns (``vid2_data[4]``) and output hold
-+0.060 ns (``vid2_data[16]``) at the slow corner. The forwarded clock skew
+among bits 10 to 12. Sign-off, which adds the clock's 10 ps uncertainty,
+reads output setup +0.035 ns (``vid2_data[12]``) and output hold +0.055 ns
+(``vid2_data[16]``) at the slow corner. The forwarded clock skew
 report gives every bit's offset and margin for each channel and corner.
 ``make signoff`` writes it for its own layout, and you write it for another
 layout with ``make skew-report RUN=NAME COMMIT=HASH`` once both levels'
-sign-off runs exist. The clock edge at ``vidN_clk`` comes 3.378 to 3.860 ns
-after the edge at ``clk_video`` at the slow corner and 1.367 to 1.540 ns at
-the fast corner in run ``handoff``.
+sign-off runs exist. The clock edge at ``vidN_clk`` comes 3.786 to 4.300 ns
+after the edge at ``clk_video`` at the slow corner and 1.532 to 1.720 ns at
+the fast corner in run ``wired``.
 
 Resets
 ------
@@ -336,7 +341,7 @@ Each ``scan_out`` bit leaves the block through an AND gate with
 ``test_mode``, so the scan outputs stay low in functional mode and need no
 budget there. The block has eleven chains, each on one clock tree, with the
 chain's bit in both ``scan_in`` and ``scan_out``. The lengths are those of run
-``handoff``. There the scan shift simulation passed on all eleven chains of
+``wired``. There the scan shift simulation passed on all eleven chains of
 the top, with each partition's part of a chain taken as one flip-flop, and
 on both chains of the partition at full length. The longest chain takes
 178.0 us to load at 25 MHz. No test patterns come with the block.
@@ -379,7 +384,7 @@ the edge, so those points are the block's boundary for IR drop.
 
 Where the chip's straps join the block's, a TopMetal2 line wider than 5 um
 must keep 5 um from any neighbour that runs beside it for more than 50 um
-(the kit's rule TM2.bR). In run ``handoff`` the nearest such neighbour in
+(the kit's rule TM2.bR). In run ``wired`` the nearest such neighbour in
 the block was 10.0 um away.
 
 The specification allows 3% static drop per rail inside the block, from the
@@ -391,17 +396,17 @@ budgeted by the chip.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run ``handoff``
+   * - Figure, run ``wired``
      - Top
      - Partition
    * - static IR drop, worst rail
-     - 0.49% (5.83 mV), VSS
+     - 0.49% (5.90 mV), VSS
      - 0.092% (1.11 mV), VSS
    * - current density, worst against the LEF's DC limit
-     - 0.21, Metal1 (0.02 on TopMetal2)
+     - 0.26, Metal1 (0.02 on TopMetal2)
      - 0.17, Metal1
    * - power of the workload at the typical corner
-     - 83.1 mW, the four partitions included at 15.33 mW each
+     - 83.3 mW, the four partitions included at 15.33 mW each
      - 15.33 mW
 
 Hand-off views
@@ -409,24 +414,24 @@ Hand-off views
 
 You build the views from a clean checkout with ``make views``, which writes
 them under ``build/views/``, one folder for each level. Netlists, parasitics
-and GDS are built files and are never committed. In run ``handoff``,
+and GDS are built files and are never committed. In run ``wired``,
 ``make signoff`` wrote the views through ``make views`` after both levels
 were built: 12 files for the partition and 13 for the top, the views below
 and each level's SDC files. The top was built on the partition views of the
 same run, and its GDS holds that run's partition GDS, so every view comes
 from one layout. ``make views`` also ran once as its own command from a
-second clean checkout, of commit ``dfe82fe``, whose flow files and
-constraints are those of ``2b1a803``, and wrote the same 25 files. Its
-netlists, LEF, Liberty and SDC are identical to those of run ``handoff``. Its
-GDS files differ only in the date stamps of the library and cell headers, and
-its SPEF files only in the ``*DATE`` line. Take every view from one
-``make views`` run of the final layout. Views written before commit
+second clean checkout of the same commit, ``0b664fd``, and wrote the same 25
+files. Its netlists, LEF, Liberty and SDC are identical to those of run
+``wired``. Its GDS files differ only in the date stamps of the library and
+cell headers, and its SPEF files only in the ``*DATE`` line. Take every view
+from one ``make views`` run of the final layout. Views written before commit
 ``6b75a7b``, release 1.0 among them, hold no wire delay at all: their Liberty
 gave the partition's latest register 2.635 ns behind ``clk_core`` at slow
-where the routed layout has 3.686 ns (``runs/timing_views.rst``). Never use
-them. Views of run ``release`` must not be mixed in either. Its top netlist joined ``scan_out[0]`` to ``scan_out[7]`` to the
-nets ahead of their AND gates, and its top Liberty held undefined values in a
-``vidN_clk`` table.
+where the routed layout has 3.686 ns, as does the slow view of run
+``wired`` (run record Timing views with their wires). Never use them.
+Views of run ``release`` must not be mixed in either. Its top netlist joined
+``scan_out[0]`` to ``scan_out[7]`` to the nets ahead of their AND gates, and
+its top Liberty held undefined values in a ``vidN_clk`` table.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +502,7 @@ because neither abstract holds antenna values. ``make strict-antenna`` runs a
 stricter copy of the deck on the top's GDS, in which a diode protects a gate
 only on the layers that already join them, and prints the worst metal ratio
 against the limit of 200. A ratio up to 220 may stand. The top's GDS of run
-``handoff`` passes this check: no gate is over 220, and the worst ratio is
+``wired`` passes this check: no gate is over 220, and the worst ratio is
 200.6, on two gates inside the partition. The strict antenna record gives the
 results of earlier runs (1012 in run ``first_pass``, before the top placed
 diodes at the partition's inputs).
@@ -629,7 +634,8 @@ Using a partition alone
 ports and the dispatch and credit protocol are in the interface
 specification (section Channel partition ``depkt_channel``), and its views
 are the partition's files of the table above. Everything below comes from
-the partition's own constraints and run ``handoff``.
+the partition's own constraints and run ``wired``, whose partition layout,
+netlist and sign-off figures are those of run ``handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +657,7 @@ the partition's own constraints and run ``handoff``.
    * - supply
      - TopMetal1 straps of 2.2 um at a 75.6 um pitch as supply pins, which
        your grid joins from TopMetal2 by vias. The partition's share of the
-       drop is 2% per rail (0.092% in run ``handoff``)
+       drop is 2% per rail (0.092% in run ``wired``)
    * - north budgets
      - ``disp_*`` and ``cfg_*`` inputs and ``credit_return``, ``stat_*``
        outputs get 5.0 ns outside the partition on ``clk_core``, with a
@@ -667,7 +673,7 @@ the partition's own constraints and run ``handoff``.
        pin
    * - clock insertion
      - mean register arrival at the slow corner 3.829 ns for ``clk_core`` and
-       2.906 ns for ``clk_video`` in run ``handoff``. The partition's clock
+       2.906 ns for ``clk_video`` in run ``wired``. The partition's clock
        tree stage writes its insertion to ``reports/clock_insertion.tcl``,
        and the top's tree adds it when it balances the partition's clock pins
        against the top's registers
@@ -755,56 +761,53 @@ The partition's SDC holds the exceptions below, each with its written reason.
 Sign-off status
 ---------------
 
-The partition is signed off in run ``handoff``. It gives SIGNOFF PASS, with
-setup +0.085 ns and hold +0.047 ns at their worst, and passes the project's
-own checks that apply to it (scan shift, current density and the partition
-report). The top is not signed off, so neither is the block.
+The partition is signed off in run ``wired``. It gives SIGNOFF PASS with 27
+checks passed, setup +0.085 ns and hold +0.047 ns at their worst, and passes
+the project's own checks that apply to it (scan shift, current density and
+the partition report). Its release bars, run by ``signoff run --release`` on
+the same layout, also give SIGNOFF PASS, with 28 checks passed. The top is
+not signed off, so neither is the block.
 
-The top's verdict in run ``handoff`` is FAIL on one check, crossings, and
-SIGNOFF OPEN once that is mended, with the top's mutants the only open item.
-Setup is +0.006 ns at its worst
-(the forwarded window's late side on ``vid2_data[4]`` at the slow corner) and
-+0.106 ns inside the block, hold is +0.013 ns (fast corner), clock-pin slew
-is 120.8 ps at the typical corner, and no pin is over its fanout. DRC, LVS,
+The top's verdict in run ``wired`` is SIGNOFF OPEN: 28 checks passed, and
+mutants (23 of 30 caught against 26) stay open. Setup is +0.020 ns at its
+worst, inside the block (the west dispatch repeater's credit register to the
+parser at the slow corner), and +0.035 ns on the forwarded window's late
+side (``vid2_data[12]`` at the slow corner). Hold is +0.034 ns (output hold
+on ``vid2_data[9]`` in shift mode at the fast corner), clock-pin slew is
+131.5 ps at the typical corner, and no pin is over its fanout. DRC, LVS,
 antennas (by the kit's deck), routing, the power grid, static IR drop,
-structure, equivalence, the RTL check, the bench, coverage and the gate
-simulation pass. The crossing check fails on the paths from ``scan_in[0]``,
-``scan_in[2]``, ``scan_in[4]`` and ``scan_in[6]`` to the partitions'
-``scan_in[0]`` pins. It takes these ports for asynchronous inputs because the
-functional mode leaves their setup out. Commit ``a82e432`` lists them as a
-static crossing in the functional mode, where ``scan_en`` is held at 0 and no
-register's next state depends on them, and run ``handoff`` predates that
-entry. ``signoff`` then ran again, with the sign-off configuration of that
-commit, on the same layout and gave SIGNOFF OPEN: 28 checks passed, and mutants (23 of 30 caught against 26) stay
-open.
+structure, crossings, equivalence, the RTL check, the bench, coverage and
+the gate simulation pass. The crossing check would take ``scan_in[0]``,
+``scan_in[2]``, ``scan_in[4]`` and ``scan_in[6]`` for asynchronous inputs of
+the partitions' ``scan_in[0]`` pins, because the functional mode leaves their
+setup out. The sign-off configuration lists these paths as a static crossing
+in the functional mode, where ``scan_en`` is held at 0 and no register's next
+state depends on them. The top's release bars, run separately by
+``signoff run --release`` on the same layout, give SIGNOFF FAIL on mutants
+alone (23 of 30 caught), with 29 checks passed, the record among them.
 
 Of the project's own checks, the reset, long and scan shift simulations, the
 forwarded clock window, the ready bound, the strict antenna check, TopMetal2
-spacing, current density and the partition report pass. The misses below
-stand in ``signoff/pending`` with their figures.
+spacing, current density and the partition report pass. In flat timing,
+setup and hold pass in both modes at both corners (functional setup
++0.020 ns and hold +0.055 ns at the slow corner, functional hold +0.043 ns
+at the fast corner, shift hold +0.057 ns at slow and +0.051 ns at fast), and
+``clk_video`` meets its skew limit at 0.452 ns, but ``clk_core`` misses its
+insertion and skew. The misses below stand in ``signoff/pending`` with their
+figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Run ``handoff``
+     - Run ``wired``
      - Target
    * - top sign-off, mutants caught
      - 23 of 30 (77%)
      - 85%
-   * - flat timing, setup
-     - -0.221 ns, functional mode, slow corner
-     - 0
-   * - flat timing, hold
-     - -0.025 ns (functional) and -0.069 ns (shift) at the slow corner,
-       -0.051 ns and -0.063 ns at the fast corner
-     - 0
    * - flat timing, ``clk_core`` insertion and skew
-     - 6.274 ns and 1.473 ns
+     - 6.992 ns and 1.482 ns
      - 5.1 ns and 0.7 ns
-   * - flat timing, ``clk_video`` skew
-     - 0.863 ns
-     - 0.5 ns
    * - idle power of the standard cells against full load
-     - 17.89% (13.65 against 76.29 mW, typical corner)
+     - 18.01% (13.72 against 76.17 mW, typical corner)
      - 15%
