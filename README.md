@@ -172,6 +172,11 @@ Each miss stands in `signoff/pending` with its figure and reason.
   while idle; most of what is left is clock tree up to the gates: 5.12 mW
   in the partitions' core trees, 3.56 mW in the top's core tree and 0.74 mW
   in its core trunk (`runs/idle_gate.rst`).
+- In shift mode the top's tree step aims the video launch registers 0.9 ns
+  behind the core registers' mean (0.812 ns at that stage), but on the
+  routed layout of run `wired` they arrive 0.071 to 0.239 ns ahead of it.
+  Shift timing and port skew pass (0.334 ns against 1.2 ns), so the aim is
+  not held after routing rather than missed (`doc/integration.rst`).
 - The ingress ready bound passes only under injected queue stalls: with the
   bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
 - A global route stop inside the incremental router (GRT-0183) met one
