@@ -815,10 +815,9 @@ In scan shift (``scan_en`` = 1) the gate is open on every edge.
 Top core clock gates
 --------------------
 
-Two more gates on ``clk_core`` stop the top's register block and credit
-counters while they have nothing to do. The skid buffer, parser, loss
-counters and dispatch registers are behind the ingress gate (plan, section
-Clocks and modes). The gates change nothing at the ports. Every request is
+Four gates on ``clk_core`` stop the top's core registers while they have
+nothing to do (plan, section Clocks and modes). The gates change nothing at
+the ports. Every request is
 acknowledged in the same cycle with the same ``reg_rdata``, every
 configuration change and ``CLEAR`` pulse reaches each partition in the same
 cycle, every credit is counted in the same cycle, and ``s_axis_tready``
@@ -830,6 +829,16 @@ follows the same rules as with ``clk_core`` running into every register.
    * - Gate
      - Clocks
      - Passes the ``clk_core`` edge that ends cycle n when
+   * - capture gate (``u_capture_gate``)
+     - the skid buffer's port capture registers: the word, its valid and the
+       flag that drops words up to the first ``s_axis_tlast`` after reset
+     - in cycle n ``s_axis_tvalid`` is 1, or the skid buffer holds a word
+       or is taking one in
+   * - ingress gate (``u_ingress_gate``)
+     - the rest of the skid buffer, the parser, the loss counters, and the
+       dispatch and repeater beat registers
+     - in cycle n the skid buffer holds a word or is taking one in, or the
+       parser, a loss counter or the dispatch has work
    * - register gate (``u_register_gate``)
      - the register block except its port capture registers, the
        configuration, status, ``CLEAR`` and counter select routes to the
@@ -843,7 +852,7 @@ follows the same rules as with ``clk_core`` running into every register.
      - in cycle n the parser holds a beat for dispatch, or a channel has
        fewer than ``WQ_DEPTH`` credits
 
-Both gates also pass every edge while the top's core reset is asserted or
+Every gate also passes every edge while the top's core reset is asserted or
 its synchronizer has not yet released it, and every edge in scan shift
 (``scan_en`` = 1). These top registers stay on the free-running
 ``clk_core``:
@@ -870,6 +879,15 @@ status routes hold their last sample. The gate runs from the first cycle of
 each request, so a read of ``LOCKED``, ``STATUS``, ``WINDOW_DROPS`` or
 ``CONCEALED`` returns the same value as with a free-running clock, as given
 in section Register port.
+
+The capture gate passes the edge that ends each cycle in which a word is
+offered, so a word is taken in the first cycle in which ``s_axis_tvalid`` and
+``s_axis_tready`` are both high, however long the block has been idle. The
+word reaches the skid buffer's array on the next edge, which the ingress gate
+passes because the captured word is valid. The ingress gate closes in the
+cycle after the last word has left the skid buffer and the parser, loss
+counters and dispatch have finished with it, and it never reads
+``s_axis_tvalid``.
 
 The credit gate closes in the second cycle after the last credit of every
 channel has returned, unless the parser holds a beat. A partition must return

@@ -336,11 +336,17 @@ in shift mode. The root gates are listed below.
      - Level
      - Clocks
      - Enabled when
+   * - capture gate
+     - top
+     - the skid buffer's port capture registers (the word, its valid and
+       the flag that drops words up to the first ``tlast`` after reset)
+     - ``s_axis_tvalid``, or a word in the skid buffer
    * - ingress gate
      - top
-     - skid buffer, parser, loss counters, dispatch and repeater beat
-       registers
-     - ``s_axis_tvalid`` or a datagram in flight
+     - skid buffer past its capture registers, parser, loss counters,
+       dispatch and repeater beat registers
+     - a word in the skid buffer, or work in the parser, loss counters or
+       dispatch
    * - register gate
      - top
      - register block except its port capture registers, configuration,
@@ -413,13 +419,21 @@ gate's clock pin 2 ns ahead of its registers, each enable still has about
 5 ns of the cycle for its route, so neither gate is split. The rules are in
 the interface specification (section Top core clock gates).
 
-The ingress gate clocks 2,119 registers, and its enable is computed by those
-registers. A single gate at the root of their tree would see its clock about
-1.8 ns before them, and the enable would lose that much of its cycle. The
-placement stage therefore replaces the gate by copies, each with the same
-enable, test enable and clock, each driving a cluster of at most eight of its
-registers and placed at that cluster's centre, before the tree is built. Each
-copy's clock then arrives one gate delay ahead of its own registers. The
+The ingress gate clocks 2,041 registers, and its enable is computed
+by those registers. Up to run ``wired`` it also read ``s_axis_tvalid``, whose
+input budget leaves no room for a gate clocked about 1.8 ns before its
+registers, so the placement stage replaced the gate by 303 copies at the
+leaves, each with at most eight registers. The tree above the copies then ran
+while the block was idle and drew 3.56 mW, a quarter of the idle power
+(``runs/idle_gate.rst``). The skid buffer's 77 port capture registers now
+have a gate of their own, the capture gate, which is the only one that reads
+``s_axis_tvalid``. The placement stage splits it into copies of at most
+eight registers beside them, as it split the ingress gate. The ingress gate
+opens on a word in the skid buffer, which the capture registers write one
+cycle after they take it, so its enable comes from flip-flops alone and keeps
+about 5 ns of the cycle after its early clock. It stays at the root of its
+tree, with one copy for each of the clock groups of the top's tree (section
+Clock trees), and stops the whole tree while the block is idle. The
 output gates stay whole, because their enables come from ungated video
 registers with most of a 13.5 ns period to spare, and a single gate per
 channel keeps the forwarded clock and its data on one branch. The

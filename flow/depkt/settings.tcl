@@ -122,13 +122,17 @@ set video_stage_overhang 10.0
 set dispatch_limit 1700.0
 
 # Root clock gates
-# The ingress gate is split into copies of at most 8 loads beside its
-# registers, so that each copy's clock pin arrives with its registers'
-# clock. The output gates stay whole, because their enables come from
-# ungated video registers with most of a 13.5 ns period to spare, and one
-# gate per channel keeps the forwarded clock and its data on one branch.
+# The capture gate, whose enable comes from the s_axis_tvalid pin, is split
+# into copies of at most 8 loads beside its registers, so that each copy's
+# clock pin arrives with its registers' clock. The ingress gate's enable
+# comes from registers alone, so it stays at the root of its tree and stops
+# the whole tree while idle; it gets one copy for each clock group below.
+# The output gates stay whole, because their enables come from ungated video
+# registers with most of a 13.5 ns period to spare, and one gate per channel
+# keeps the forwarded clock and its data on one branch.
 set clock_gate_master sg13g2_slgcp_1
-set gate_splits {*u_ingress_gate.u_cell* 8}
+set gate_splits {*u_capture_gate.u_cell* 8}
+set group_gate_splits {*u_ingress_gate.u_cell*}
 
 # Output stages
 # Every video pin, the forwarded clock's too, is driven by the same buffer

@@ -180,3 +180,89 @@ proc split_spread_leaves {reach buffer_cell} {
   }
   return $inserted
 }
+
+# Replace a placed clock gate by one copy for each group of its loads, with
+# the group named for each load by the command prefix group_of, which takes
+# the load's iterm. Every copy takes the gate's clock, enable and test
+# enable and is placed at the centre of its loads; loads in the group ""
+# stay on the gate. Call it before clock_tree_synthesis. Returns a dict of
+# group and copy name.
+proc split_clock_gate_by_group {gate_name group_of} {
+  set block [ord::get_db_block]
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "split_clock_gate_by_group: no instance $gate_name"
+  }
+  set master [$gate getMaster]
+
+  # Sort the gate's pins into the clock output and the inputs
+  set output_net ""
+  set inputs {}
+  foreach iterm [$gate getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output_net $net
+      set output_pin [[$iterm getMTerm] getName]
+    } else {
+      lappend inputs [[$iterm getMTerm] getName] $net
+    }
+  }
+  if {$output_net eq ""} {
+    error "split_clock_gate_by_group: $gate_name drives no net"
+  }
+
+  # Sort the loads into their groups
+  set groups {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] eq $gate || ![$iterm isInputSignal]} {
+      continue
+    }
+    set group [{*}$group_of $iterm]
+    if {$group ne ""} {
+      dict lappend groups $group $iterm
+    }
+  }
+
+  # Make one copy for each group, at the centre of its loads
+  set copies {}
+  dict for {group loads} $groups {
+    set name ${gate_name}_$group
+    set copy [odb::dbInst_create $block $master $name]
+    dict for {pin net} $inputs {
+      [$copy findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm $output_pin] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set count [llength $loads]
+    $copy setLocation [expr {$sum_x / $count - [$master getWidth] / 2}] \
+      [expr {$sum_y / $count - [$master getHeight] / 2}]
+    $copy setPlacementStatus PLACED
+    dict set copies $group $name
+  }
+
+  # Remove the original gate once no load is left on it
+  set left 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      incr left
+    }
+  }
+  if {$left == 0} {
+    odb::dbInst_destroy $gate
+    odb::dbNet_destroy $output_net
+  }
+  return $copies
+}

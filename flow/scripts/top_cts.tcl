@@ -86,6 +86,34 @@ foreach inst [$block getInsts] {
 }
 progress "took [llength $partitions] partitions' clock pins and [dict size $forward_delays] forwarded clock delays off the trees"
 
+# Split each root gate whose registers lie in several groups into one copy
+# for each group, so that each group's tree below the gate starts from a
+# copy near its registers and the gate still stops the whole tree
+proc group_of_load {iterm} {
+  set cluster [cluster_of_name [[$iterm getInst] getName]]
+  foreach {group clusters} $::clock_cluster_groups {
+    if {$cluster in $clusters} {
+      return $group
+    }
+  }
+  return ""
+}
+foreach pattern $group_gate_splits {
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] getName] eq $clock_gate_master} {
+      lappend gates [$inst getName]
+    }
+  }
+  if {[llength $gates] == 0} {
+    error "no clock gate matches $pattern"
+  }
+  foreach gate $gates {
+    set copies [split_clock_gate_by_group $gate group_of_load]
+    progress "split $gate into one copy for each of the groups [dict keys $copies]"
+  }
+}
+
 # Give each group of placement clusters a clk_core root buffer of its own
 # at the centre of its sinks, ahead of the tree builder. Its H-tree split
 # the sinks at their median, which falls inside the ingress cluster, so

@@ -42,10 +42,12 @@ module depkt (
 
   logic        core_rst_n;
   logic        video_rst_n;
+  logic        clk_capture;
   logic        clk_ingress;
   logic        clk_register;
   logic        clk_credit;
   logic        clk_video_trunk;
+  logic        capture_enable;
   logic        ingress_enable;
   logic        register_enable;
   logic        credit_enable;
@@ -154,9 +156,24 @@ module depkt (
 
   assign video_rst_n = test_mode ? rst_video_n : video_rst_synced_n;
 
-  // Keep the ingress gate open during reset, so that every register behind
-  // it also takes its reset value on a clock edge in simulation
-  assign ingress_enable = s_axis_tvalid | skid_busy | parser_busy | loss_busy | dispatch_busy | ~core_rst_n;
+  // Clock the skid buffer's port capture registers while a word is offered
+  // or the buffer holds one. Only these registers see s_axis_tvalid, so the
+  // ingress gate's enable comes from registers alone and the gate can sit at
+  // the root of its tree. Both gates stay open during reset, so that every
+  // register behind them also takes its reset value on a clock edge in
+  // simulation.
+  assign capture_enable = s_axis_tvalid | skid_busy | ~core_rst_n;
+
+  clock_gate u_capture_gate (
+    .clk         (clk_core),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_capture)
+  );
+
+  // Clock the rest of the ingress path while a word is in the skid buffer
+  // or any later stage has work
+  assign ingress_enable = skid_busy | parser_busy | loss_busy | dispatch_busy | ~core_rst_n;
 
   clock_gate u_ingress_gate (
     .clk         (clk_core),
@@ -195,6 +212,7 @@ module depkt (
 
   // Ingress path
   ingress_skid u_skid (
+    .clk_capture   (clk_capture),
     .clk           (clk_ingress),
     .rst_n         (core_rst_n),
     .s_axis_tvalid (s_axis_tvalid),

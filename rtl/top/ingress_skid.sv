@@ -1,6 +1,7 @@
 // Ingress skid buffer
 
 module ingress_skid (
+  input  logic        clk_capture,
   input  logic        clk,
   input  logic        rst_n,
 
@@ -46,8 +47,9 @@ module ingress_skid (
 
   assign accept = s_axis_tvalid & s_axis_tready;
 
-  // Capture the port, dropping words up to the first tlast after reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Capture the port, dropping words up to the first tlast after reset. The
+  // capture clock runs while a word is offered or the buffer is busy.
+  always_ff @(posedge clk_capture or negedge rst_n) begin
     if (!rst_n) begin
       passing  <= 1'b0;
       in_valid <= 1'b0;
@@ -59,7 +61,7 @@ module ingress_skid (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_capture) begin
     in_entry <= {s_axis_tdest, s_axis_tlast, s_axis_tkeep, s_axis_tdata};
   end
 
