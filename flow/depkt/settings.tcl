@@ -132,7 +132,11 @@ set dispatch_limit 1700.0
 # keeps the forwarded clock and its data on one branch.
 set clock_gate_master sg13g2_slgcp_1
 set gate_splits {*u_capture_gate.u_cell* 8}
-set group_gate_splits {*u_ingress_gate.u_cell*}
+# The credit gate's registers lie in the centre and in both repeaters. As
+# one gate in the west group its tree clocked the east repeater's credit
+# return registers at 7.11 ns at slow, 0.9 ns behind the top's register
+# mean (scratch run rootgate), so it also gets a copy for each group.
+set group_gate_splits {*u_ingress_gate.u_cell* *u_credit_gate.u_cell*}
 
 # Output stages
 # Every video pin, the forwarded clock's too, is driven by the same buffer
@@ -312,6 +316,16 @@ set clock_leaf_reach 100.0
 set clock_leaf_split_reach 500.0
 set clock_leaf_buffer sg13g2_buf_4
 set eco_setup_margin 0.2
+# Before its repairs, the eco stage delays the clock of port registers that
+# arrive more than the limit ahead of their clock's register mean on the
+# routed extraction at slow (the sign-off limit is 0.5 ns), to the aim
+# behind the mean. In scratch run rootgate the register port's 44 capture
+# registers arrived 0.552 ns ahead of the mean after routing, against about
+# 0.1 ns on the tree stage's estimate.
+set port_skew_clocks {clk_core}
+set port_skew_limit 0.45
+set port_skew_aim 0.2
+set port_skew_skip {clk_* rst_* test_mode scan_en scan_in* scan_out* vid*}
 # Repair setup on the routed top by sizing alone. With buffering, the first
 # pass strung single-load buffers along the loss counter's compare path and
 # lost 1.2 ns; sizing alone on the same database (scratch run top_eco) took

@@ -69,6 +69,11 @@ proc repair_step {input extraction output} {
   # again. Buffer removal is left out, because the global router cannot
   # merge two nets that only the detailed router has routed (GRT-0703).
   global_route -start_incremental
+  if {[info exists ::port_skew_limit]} {
+    source $::env(FLOW_SCRIPTS)/port_balance.tcl
+    set delayed [balance_port_registers $::port_skew_clocks $::port_skew_limit $::port_skew_aim $::port_skew_skip]
+    progress "delayed early port registers with $delayed cells"
+  }
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns $::tns_end_percent \
     -match_cell_footprint -skip_gate_cloning -skip_buffer_removal {*}$::eco_setup_args -verbose
