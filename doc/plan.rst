@@ -416,7 +416,9 @@ between requests, which no read sees, because the gate runs from the first
 cycle of each request. The credit gate's enable takes the parser's beat
 valid and one flag per channel that is set while credits are out. With the
 gate's clock pin 2 ns ahead of its registers, each enable still has about
-5 ns of the cycle for its route, so neither gate is split. The rules are in
+5 ns of the cycle for its route, so neither gate is split into leaf copies;
+the credit gate gets one copy for each clock group (section Clock trees).
+The rules are in
 the interface specification (section Top core clock gates).
 
 The ingress gate clocks 2,041 registers, and its enable is computed
@@ -734,7 +736,11 @@ The trees are built in the clock tree stage of each level
    ingress and loss clusters together, each dispatch repeater, the register
    block) first gets a ``clk_core`` root buffer of its own at the centre of
    its sinks, and the builder makes one tree under each, so that
-   neighbouring registers share their clock down to the group's root. In
+   neighbouring registers share their clock down to the group's root. The
+   ingress gate and the credit gate, whose registers lie in several groups,
+   first get one copy for each group, placed at the centre of that group's
+   registers, so that each group's tree below the gate starts from its own
+   copy. In
    the partition, a register leaf whose sinks lie on both sides of a memory
    is split, and the far sinks get a buffer of their own on that side.
 2. A padding pass then takes the 97th percentile of the register arrivals
@@ -773,6 +779,14 @@ The trees are built in the clock tree stage of each level
    tree more than the line: in run ``release`` the stage's 0.24 ns behind
    became 0.72 ns ahead at sign-off, and the video outputs, whose hold in
    shift mode counts from the core mean, missed it.
+
+After routing, the eco stage measures the top's port registers on the
+routed extraction at the slow corner. Each leaf net whose port registers
+arrive more than 0.45 ns ahead of the top's register mean (sign-off allows
+0.5 ns) gets one delay cell ahead of those registers, chosen by the gap to
+0.2 ns ahead of the mean. The tree stage's estimate had put the register
+port's capture registers about 0.1 ns from the others, and routing moved them
+0.55 ns ahead of the mean in scratch run ``rootgate``.
 
 Clock nets of the top route on Metal5 and above, the layer on which the
 flow estimates them. Metal3 and Metal4 have about four times its resistance

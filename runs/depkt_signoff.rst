@@ -694,3 +694,109 @@ The top's slack is now timed against partition views that carry their
 wires, so it agrees with flat timing of both netlists, which was not the
 case in run ``handoff`` (flat setup -0.221 ns there against +0.006 ns in
 sign-off).
+
+Run ``capture``
+---------------
+
+``make signoff`` ran once as one command from a clean checkout of
+``f6047d9`` with an empty home folder, on seven flow threads (started 00:19
+UTC). The commit gives the skid buffer's port capture registers a gate of
+their own, puts the ingress gate at the root of its tree with one copy a
+clock group instead of 303 leaf copies, splits the credit gate by group the
+same way, and lets the eco stage delay port registers that routing left
+early (``runs/idle_gate.rst``, section Ingress gate at the root of its
+tree). The partition's RTL and scripts are unchanged; its sign-off gave
+SIGNOFF PASS again (27 checks, 888 s) with the figures of run ``wired``.
+
+The top's sign-off took 3,230 s and gave **SIGNOFF FAIL**: 27 checks passed,
+mutants stay open, and one item of ``slack`` failed, output setup on the
+forwarded window of channel 2 at slow, by 0.007 ns on ``vid2_data[12]``
+(three endpoints, 0.019 ns in all). Two scratch runs on run ``wired``'s
+partition, ``rootgate`` (commit ``ea508f2``) and ``rootgate2`` (the
+scripts of ``f6047d9``), came before it; ``rootgate2`` gave the same
+figures as this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Run ``wired``
+     - Scratch run ``rootgate``
+     - Run ``capture``
+   * - setup, worst corner (ns)
+     - +0.020; output setup +0.035
+     - -0.008 (output setup, ``vid2_data[12]``)
+     - -0.007 (output setup, ``vid2_data[12]``); every register path
+       meets
+   * - hold, worst corner (ns)
+     - +0.034
+     - -0.010 (slow, ``u_channel3/credit_return[0]`` to the east
+       repeater's ``credit_returned[2]``, clocked by the single credit gate
+       at 7.11 ns)
+     - +0.009 (fast, both modes); +0.052 at slow
+   * - port skew, ``clk_core`` (slow)
+     - 0.339 ns
+     - 0.558 ns (the register port's 44 capture registers at 5.704 ns,
+       mean 6.261 ns)
+     - 0.417 ns
+   * - clock-pin slew at typical
+     - 131.5 ps
+     - not read
+     - 138.7 ps
+   * - IR drop, DRC, LVS
+     - 0.492%, 0, pass
+     - DRC not run
+     - 0.373%, 0, pass
+   * - mutants, all modules / control
+     - 23 of 30 / 17 of 20
+     - 24 of 30 / 17 of 20
+     - 24 of 30 / 17 of 20
+   * - power (typical, full load)
+     - 83.35 mW
+     - 78.03 mW
+     - 77.97 mW
+   * - cell area
+     - 399,794 um²
+     - 376,130 um²
+     - 376,323 um²
+
+The forwarded-clock script measured channel 2's window at slow from
+-0.146 to +0.247 ns (margin +0.003 ns), against -0.185 to +0.205 ns in run
+``wired``; the other channels keep 0.039 ns or more. The output stages and
+their scripts did not change, so routing alone moved channel 2's latest
+bit by about 0.04 ns. In a scratch session on the routed database of run
+``rootgate2``, none of the single-cell changes at hand centres the window
+(window edges at slow with the pessimism of the shared path taken out at
+the output gate, about 0.015 ns wider than sign-off's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change on channel 2
+     - Window at slow (ns)
+   * - none (trim cell ``sg13g2_buf_4``)
+     - -0.217 to +0.271
+   * - trim cell ``sg13g2_buf_8`` / ``sg13g2_buf_2`` / ``sg13g2_buf_1``
+     - -0.220 to +0.268 / -0.217 to +0.301 / -0.217 to +0.302
+   * - trim cell ``sg13g2_dlygate4sd1_1``
+     - -0.290 to +0.204
+   * - output buffer of ``vid2_data[12]`` ``sg13g2_buf_8``
+     - -0.217 to +0.270
+   * - launch register of ``vid2_data[12]`` ``sg13g2_sdfrbpq_2``
+     - -0.217 to +0.291
+   * - forwarded clock's output buffer ``sg13g2_buf_2``
+     - -0.246 to +0.245
+
+Only the last centres it, and it breaks the rule that clock and data leave
+through the same kind of output cell, so it was not taken. The window is
+about 0.46 ns wide at slow against 0.5 ns, most of it the spread of the
+launch registers' line: the latest bit's register sits at the end of the
+line's other branch. The miss stays open; narrowing the line after routing
+is the next step.
+
+Flat timing on both netlists gave clk_core insertion 5.379 to 6.767 ns and
+skew 1.387 ns at slow (run ``wired``: 5.509 to 6.992 and 1.482 ns); the
+credit gate's copies took the east repeater's registers off the late tail.
+Flat setup misses by 0.007 ns on the same output, and flat hold at fast by
+0.004 ns on one path from ``u_channel1/u_control/stat_concealed[2]`` into the
+top's status route. Idle power is 16.79% (18.01% in run ``wired``).

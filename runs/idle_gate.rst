@@ -538,3 +538,161 @@ Idle over full load is 18.01% (limit 15%), against 17.89% in run
 top's tree now meet the partitions' real insertion
 (``runs/timing_views.rst``), and the share of the delay cells added for
 that was not measured apart. Every root gate passed no edge while idle.
+
+Ingress gate at the root of its tree
+------------------------------------
+
+Reason
+~~~~~~
+
+The split of run ``wired`` above put 3.56 mW of the 13.72 mW idle in the
+top's core tree, which ran up to the 303 leaf copies of the ingress gate.
+The copies existed because the gate's enable read ``s_axis_tvalid``, whose
+input budget leaves no room for a gate clocked about 1.8 ns ahead of its
+registers (plan, section Clocks and modes). This report is the reason for
+the RTL change below (plan, section RTL freeze).
+
+Change
+~~~~~~
+
+The skid buffer's port capture registers (the word, its valid and the flag
+that drops words up to the first ``tlast`` after reset; 77 flip-flops in ORFS
+synthesis) move to a gate of their own, the capture gate, whose enable is
+``s_axis_tvalid``, the skid buffer's busy flag or the core reset. The
+ingress gate's enable loses ``s_axis_tvalid`` and now comes from flip-flops
+alone; it clocks 2,041 flip-flops. The placement stage splits the capture
+gate into copies of at most eight registers beside them (15 copies), and the
+tree stage gives the ingress gate, and the credit gate, one copy for each
+clock group instead of leaf copies. The rules are in the interface
+specification (section Top core clock gates).
+
+Checks on the RTL
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - twelve bench runs on the RTL before and after the change, the top's
+       outputs and every partition port sampled in every cycle of either
+       clock (a one-off Verilator trace, not in the repository)
+     - identical in every run (100,424 to 347,460 lines a run)
+   * - the same trace on a copy whose capture enable lacks the skid
+       buffer's busy flag
+     - ``gaps`` and ``burst`` fail the bench (a wrong row sample, a wrong
+       ``RX_COUNT``) and their traces differ; ``idle`` is identical
+   * - ``signoff run signoff/depkt.toml --only lock,design,bench,coverage,mutants``
+     - bench 16 of 16, coverage pass; mutants 24 of 30 (bar 26) and the
+       control draw passed. The draw moved: the mutant that survived in
+       ``credit_enable`` is now drawn in the new ``ingress_enable`` and
+       caught by ``burst``. The other six survivors are those listed in
+       ``runs/mutants.rst``
+   * - ``scripts/reset_sim.sh`` on the new RTL
+     - PASS
+
+Measured on scratch runs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both scratch runs rebuilt the top in a copy of run ``wired``'s build folder
+on its partition (the partition's netlist, layout and views unchanged), ran
+``signoff`` on the top without DRC and mutants, and then
+``scripts/idle_power.sh`` on the sign-off netlists and typical-corner
+parasitics of both levels. Run ``rootgate`` is commit ``ea508f2`` (the RTL
+change), run ``rootgate2`` commit ``f6047d9``, which also splits the credit
+gate by group and balances the port registers in the eco stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power (mW)
+     - ``wired`` idle
+     - ``wired`` full load
+     - ``rootgate2`` idle
+     - ``rootgate2`` full load
+   * - top clock trunk, core / video
+     - 0.744 / 0.269
+     - 0.744 / 0.269
+     - 0.733 / 0.269
+     - 0.733 / 0.269
+   * - top clock tree, core / video
+     - 3.558 / 0.365
+     - 11.933 / 0.854
+     - 1.571 / 0.363
+     - 5.662 / 0.856
+   * - partition clock trees, core / video
+     - 5.119 / 0.751
+     - 17.304 / 2.951
+     - 5.119 / 0.751
+     - 17.304 / 2.951
+   * - top registers, core / video
+     - 0.266 / 0.070
+     - 8.487 / 0.422
+     - 0.266 / 0.070
+     - 8.396 / 0.422
+   * - partition registers, core / video
+     - 2.347 / 0.193
+     - 19.251 / 2.473
+     - 2.347 / 0.193
+     - 19.251 / 2.473
+   * - logic, top / partitions
+     - 0.000 / 0.000
+     - 3.930 / 7.522
+     - 0.000 / 0.000
+     - 3.924 / 7.522
+   * - total, with leakage
+     - 13.720
+     - 76.171
+     - 11.717
+     - 69.785
+
+Idle over full load is 16.79% in run ``rootgate2`` (16.78% in run
+``rootgate``) against 18.01% in run ``wired``. The idle power fell by
+2.0 mW, all of it in the top's core tree, and every one of the 22 top core
+root gates and gate copies passed no edge while idle. The full load fell by
+6.4 mW as well, because the 303 leaf copies of the ingress gate, whose clock
+pins ran in every cycle, are gone, so the ratio fell less than the idle
+power. The limit needs 1.25 mW less idle power at this full load. What is
+left runs while idle, by this table: the partitions' core trees up to their
+root gates (5.12 mW, with the branches to the 113 free-running registers of
+each partition and to its memories), the top's core tree up to its gates
+(1.57 mW, with the shift-mode test clock line, which also runs in functional
+mode), and the video clock trunk and trees up to the output and partition
+video gates (1.38 mW). None of these was changed in this round.
+
+The idle run of scratch run ``rootgate2`` was split further by cell, with a
+one-off OpenSTA session (not in the repository) that reads the same
+netlists, parasitics and idle activity as ``scripts/idle_power.tcl`` and
+reproduces its group sums to 0.1 uW. Figures are for all four partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle clock-network power
+     - mW
+   * - partition core trees: branches to the 113 free-running registers of
+       each partition (107 cells each, 0.78 mW of them delay cells)
+     - 4.052
+   * - of which, by an even share of each cell among the registers below it,
+       the branches to the 98 dispatch input registers of each partition
+     - about 3.39
+   * - partition core trees: the memories' branch
+     - 0.684
+   * - partition core trees: the pin up to the core root gate
+     - 0.279
+   * - top core tree: the spine from the ``clk_core`` pin to the group roots
+     - 0.661
+   * - top core tree: the groups (capture gate copies 0.284, register port
+       0.155, west 0.095, east 0.091)
+     - 0.625
+   * - top core tree: the shift-mode test clock line
+     - 0.216
+
+The free-running dispatch input registers of the partitions and their
+branches are the largest share left while idle; their own clock pins add
+0.587 mW a partition in the partition registers' row (about 2.0 mW for
+the 98 of all four). Putting them behind a gate that opens on
+``disp_valid``, as the capture gate does for the top's port, could take up
+to about 5.4 mW off the idle power, less what the new gates and the tree up
+to them draw; 1.25 mW would meet the limit. It is a partition RTL change,
+with a new partition layout and sign-off, and was not made in this round.

@@ -48,3 +48,7 @@ handoff,depkt,signoff,signoff,0.006,not split,0.000,0.013,0,0,400663,not measure
 top_views_wired,depkt,signoff timing only,signoff,0.020,not split,0.000,0.034,0,not run,not measured,not measured
 wired,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
 wired,depkt,signoff,signoff,0.020,not split,0.000,0.034,0,0,399794,not measured
+rootgate,depkt,signoff without drc and mutants,signoff,-0.008,not split,-0.021,-0.010,not read,not run,376130,not measured
+rootgate2,depkt,signoff without drc and mutants,signoff,-0.007,not split,-0.019,0.009,0,not run,376323,not measured
+capture,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
+capture,depkt,signoff,signoff,-0.007,not split,-0.019,0.009,0,0,376323,not measured
