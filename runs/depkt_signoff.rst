@@ -800,3 +800,17 @@ credit gate's copies took the east repeater's registers off the late tail.
 Flat setup misses by 0.007 ns on the same output, and flat hold at fast by
 0.004 ns on one path from ``u_channel1/u_control/stat_concealed[2]`` into the
 top's status route. Idle power is 16.79% (18.01% in run ``wired``).
+
+The own checks of run ``capture`` ended with 11 passed and 4 failed: the
+top's sign-off step, flat timing, idle power and, new in this run, the
+strict form of the kit's antenna deck on the top's GDS (1,290 s). It found
+two gates at a ratio of 283.6 against the 220 that may stand, at
+(926.06, 1424.05) and (926.06, 1422.09) in the top's coordinates, inside
+channel 0 about 9 um below its ``disp_offset[0]`` pin; the net inside the
+partition was not traced. The pin's top-level net runs from repeater
+``wire2375`` at x = 1,717 um, 790 um away, with the antenna diode
+``partition_diode_108`` beside the pin, which the strict deck does not
+count. Run ``wired`` had 200.6 at worst. The channels between partitions
+(39.60 um), TopMetal2 spacing (10.0 um), current density (0.229 of the
+limit at the top, 0.167 in the partition), the scan shift of both levels,
+the reset and long simulations and the ready bound pass.

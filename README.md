@@ -74,7 +74,10 @@ and flat `clk_core` insertion and skew from 6.992 and 1.482 ns to 6.767 and
 1.387 ns; both still miss. Of the project's own checks, the four-state reset
 simulation, the long simulation, the scan shift of both levels, the
 forwarded-clock script (worst margin +0.003 ns, channel 2 at slow), the
-ready bound, STRICT_LINE pass; flat timing and idle power fail.
+ready bound, the channels between partitions (39.60 um), TopMetal2 spacing
+and current density pass; flat timing, idle power and the strict antenna
+deck fail. `scripts/signoff.sh` ended with 11 passed and 4 failed, the
+fourth being the top's sign-off step.
 
 Records of this round: `runs/idle_gate.rst`, `runs/depkt_signoff.rst`
 (section Run `capture`), `runs/mutants.rst` (section Run `capture`),
@@ -111,15 +114,15 @@ others come from the project's own scripts named in the last column.
 | core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | **5.379 to 6.767 ns, skew 1.387 ns** (slow) | `capture`, scripts/flat_timing.tcl |
 | video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 3.468 to 3.946 ns, skew 0.478 ns (slow) | `capture`, scripts/flat_timing.tcl |
 | flat setup and hold | 0 or more | **setup -0.007 ns** (slow, func, the forwarded window above); **hold -0.004 ns** (fast, func, `u_channel1/u_control/stat_concealed[2]` into the top's status route); hold +0.052 ns (slow, func), +0.057 ns (slow, shift), +0.037 ns (fast, shift) | `capture`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `wired`, scripts/partition_report.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `capture`, scripts/partition_report.tcl |
 | static IR drop | top 1%, partition 2% | partition 0.092%; top 0.373% | `capture`, signoff |
-| current density | within the LEF's DC limits | worst 0.259 of the limit (top), 0.167 (partition) | `wired`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `wired`, scripts/tm2_spacing.py |
+| current density | within the LEF's DC limits | worst 0.229 of the limit (top), 0.167 (partition) | `capture`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `capture`, scripts/tm2_spacing.py |
 | idle standard-cell power | at most 15% of full load | **16.79%** (idle 11.72 mW against 69.80 mW of standard-cell power, typical corner, extracted parasitics; every root gate closed while idle) | `capture`, scripts/idle_power.sh |
 | ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, in 30 fills on four channels, under injected queue stalls | `capture`, scripts/ready_bound.sh |
 | sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `capture`, signoff bench `burst` |
 | DRC and LVS | no marker | partition: 0 markers, LVS pass; top: 0 markers, LVS pass | `capture`, signoff |
-| antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | 0 gates over 220, worst 200.6 | `wired`, scripts/strict_antenna.sh |
+| antenna, strict form of the kit's deck on the top's GDS | ratio at most 220 | **2 gates over 220, worst 283.6** (inside channel 0, 9 um below its `disp_offset[0]` pin, whose top-level net runs 790 um from its repeater); 200.6 in run `wired` | `capture`, scripts/strict_antenna.sh |
 | scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `capture`, scripts/scan_shift.sh |
 | four-state reset simulation | no control output unknown | pass | `capture`, scripts/reset_sim.sh |
 | coverage of lines and branches | 90% | partition 99.4% and 98.6%; top 99.7% and 98.7% | `capture`, signoff |
@@ -153,6 +156,13 @@ run `capture` and fails the top's sign-off.
   tree nets detour around the SRAM rows, and the partitions' clock pins
   arrive up to 0.374 ns apart. The next attempt starts at the partition's
   clock routing and needs a new partition layout.
+- The strict form of the kit's antenna deck finds 2 gates at a ratio of
+  283.6 against the 220 that may stand, inside channel 0 about 9 um below
+  its `disp_offset[0]` pin (found by location; the net inside the partition
+  was not traced). That pin's top-level net runs 790 um from its repeater
+  and has only the small diode that the strict deck does not count (worst
+  200.6 in run `wired`). A repeater near the partition pin for such nets is
+  the next step.
 - Flat hold misses by 0.004 ns at fast on one path from a partition's
   status register into the top's status route; the top's own sign-off,
   timed against the partition's views, meets hold there.
