@@ -696,3 +696,8 @@ the 98 of all four). Putting them behind a gate that opens on
 to about 5.4 mW off the idle power, less what the new gates and the tree up
 to them draw; 1.25 mW would meet the limit. It is a partition RTL change,
 with a new partition layout and sign-off, and was not made in this round.
+
+Run ``capture`` (``make signoff`` from a clean checkout of ``f6047d9``, 531 s
+for this script) gave the figures of scratch run ``rootgate2`` to the last
+digit: idle 11.72 mW, full load 69.80 mW, 16.79% (limit 15%), IDLE POWER
+FAIL.

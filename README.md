@@ -32,7 +32,7 @@ top SIGNOFF OPEN on its mutants alone. Never use views written before commit
 Since release 1.1, main moves the top's idle clock gating to the root of the
 tree. The figures below are those of run `capture`: `make signoff`, run once
 as one command from a clean checkout of commit `f6047d9` with an empty home
-folder, on seven flow threads (started 00:19 UTC). The partition's sign-off
+folder, on seven flow threads (00:19 to 03:13 UTC, 2 hours 54 minutes). The partition's sign-off
 took 15 minutes, the top's 54 minutes.
 
 **Partition.** The partition's RTL and scripts did not change. `signoff`
