@@ -730,7 +730,10 @@ none is lost.
 
    * - On the free-running ``clk_core``
      - Because
-   * - the input registers of ``disp_*``
+   * - the input register of ``disp_valid``
+     - a beat is taken in the cycle it arrives
+   * - the input registers of ``disp_data`` to ``disp_offset``, behind the
+       dispatch gate below
      - a beat is taken in the cycle it arrives
    * - the input registers of ``cfg_enable``, ``cfg_format`` and
        ``cfg_clear``
@@ -811,6 +814,17 @@ gap of any length, with every partition's gate closed.
      - as given in section Clocks and resets
 
 In scan shift (``scan_en`` = 1) the gate is open on every edge.
+
+
+The input registers of ``disp_data``, ``disp_keep``, ``disp_start``,
+``disp_lane``, ``disp_row``, ``disp_field`` and ``disp_offset`` have a gate of
+their own on ``clk_core``, the dispatch gate, which passes the edge that ends
+each cycle in which ``disp_valid`` is 1, and every edge while ``scan_en`` is
+1. Between beats these registers hold the last beat. The partition reads them
+only together with the input register of ``disp_valid``, which stays on the
+free-running clock, so a beat is taken in the cycle in which it arrives,
+however long the channel has been idle, and what the top drives on
+``disp_data`` to ``disp_offset`` between beats reaches no output.
 
 Top core clock gates
 --------------------

@@ -244,6 +244,19 @@ module depkt_channel #(
     .gated_clk   (core_clock)
   );
 
+  // Gate the aligner's beat capture registers on the port's beat
+  // Their contents count only with the registered valid flag, which stays on
+  // clk_core, so they need an edge only in the cycles of a beat. The enable
+  // comes straight from disp_valid, so the gate stays beside its registers.
+  logic dispatch_clock;
+
+  clock_gate u_dispatch_gate (
+    .clk         (clk_core),
+    .enable      (disp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clock)
+  );
+
   // Gate the write side on dispatch traffic or queued entries
   logic write_clock;
 
@@ -355,6 +368,7 @@ module depkt_channel #(
   // Align and queue the dispatch beats
   pgroup_aligner u_aligner (
     .clk_core          (clk_core),
+    .clk_dispatch      (dispatch_clock),
     .clk_gated         (core_clock),
     .clk_write         (write_clock),
     .rst_n             (core_reset_n),

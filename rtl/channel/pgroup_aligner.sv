@@ -4,6 +4,7 @@ module pgroup_aligner #(
   parameter int BUFFER_DEPTH = 2
 ) (
   input  logic         clk_core,
+  input  logic         clk_dispatch,
   input  logic         clk_gated,
   input  logic         clk_write,
   input  logic         rst_n,
@@ -68,7 +69,8 @@ module pgroup_aligner #(
     return residue;
   endfunction
 
-  // Register the dispatch port on the free-running clock
+  // Register the dispatch port: the valid flag on the free-running clock,
+  // the beat on a clock that runs only in the cycles of a beat
   logic        in_valid;
   logic [63:0] in_data;
   logic [7:0]  in_keep;
@@ -86,7 +88,7 @@ module pgroup_aligner #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_dispatch) begin
     in_data <= disp_data;
     in_keep <= disp_keep;
     in_start <= disp_start;

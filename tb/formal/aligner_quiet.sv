@@ -1,4 +1,4 @@
-// Aligner with dispatch data free between beats, formal wrapper
+// Aligner with dispatch data free between beats and a gated beat capture, formal wrapper
 
 module aligner_quiet (
   (* gclk *) input logic step_clock,
@@ -71,6 +71,17 @@ module aligner_quiet (
     .SCE  (1'b0)
   );
 
+  // Clock the second copy's beat capture registers only in the cycles of a
+  // beat, as the partition's dispatch gate does
+  logic clk_dispatch;
+
+  sg13g2_slgcp_1 u_dispatch_gate (
+    .GCLK (clk_dispatch),
+    .GATE (disp_valid),
+    .CLK  (clk_core),
+    .SCE  (1'b0)
+  );
+
   // Compare two copies
   logic         push [2];
   logic [9:0]   word [2];
@@ -87,8 +98,8 @@ module aligner_quiet (
   logic         busy [2];
 
   pgroup_aligner u_one (
-    .clk_core (clk_core), .clk_gated (clk_gated), .clk_write (clk_write), .rst_n (rst_n), .test_enable (1'b0),
-    .disp_valid (disp_valid), .disp_data (disp_data), .disp_keep (disp_keep), .disp_start (disp_start),
+    .clk_core (clk_core), .clk_dispatch (clk_core), .clk_gated (clk_gated), .clk_write (clk_write), .rst_n (rst_n),
+    .test_enable (1'b0), .disp_valid (disp_valid), .disp_data (disp_data), .disp_keep (disp_keep), .disp_start (disp_start),
     .disp_lane (disp_lane), .disp_row (disp_row), .disp_field (disp_field), .disp_offset (disp_offset),
     .format_720p (format_720p), .locked (locked), .lock_now (lock_now), .reader_row (reader_row),
     .reader_row_next (reader_row_next), .reader_row_after (reader_row_after), .reader_passed (reader_passed),
@@ -99,8 +110,8 @@ module aligner_quiet (
   );
 
   pgroup_aligner u_two (
-    .clk_core (clk_core), .clk_gated (clk_gated), .clk_write (clk_write), .rst_n (rst_n), .test_enable (1'b0),
-    .disp_valid (disp_valid), .disp_data (other_data), .disp_keep (other_keep), .disp_start (other_start),
+    .clk_core (clk_core), .clk_dispatch (clk_dispatch), .clk_gated (clk_gated), .clk_write (clk_write), .rst_n (rst_n),
+    .test_enable (1'b0), .disp_valid (disp_valid), .disp_data (other_data), .disp_keep (other_keep), .disp_start (other_start),
     .disp_lane (other_lane), .disp_row (other_row), .disp_field (other_field), .disp_offset (other_offset),
     .format_720p (format_720p), .locked (locked), .lock_now (lock_now), .reader_row (reader_row),
     .reader_row_next (reader_row_next), .reader_row_after (reader_row_after), .reader_passed (reader_passed),
