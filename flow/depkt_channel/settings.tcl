@@ -113,6 +113,8 @@ set asynchronous_inputs {rst_core_n rst_video_n}
 # Placement
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Data input ports whose nets keep their input buffer as the only load
+set protected_input_ports {disp_* cfg_* scan_in*}
 set tie_separation 5.0
 set tie_fanout 8
 set tie_reach 40.0

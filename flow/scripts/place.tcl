@@ -30,6 +30,28 @@ share_tie_cells $tie_fanout $tie_reach
 
 # Buffer the ports
 buffer_ports
+
+# Protect the nets of the data input ports, so that each keeps its input
+# buffer as its only load and no repair puts a delay cell there. The top
+# routes these nets up to 1,700 um, and the strict antenna deck read a ratio
+# of 283.6 on the 0.11 um2 gate of a hold delay cell on disp_data[62] in run
+# capture, where an input buffer's gate of 0.18 um2 or more stays under 220.
+if {[info exists protected_input_ports]} {
+  set protected 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach pattern $protected_input_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        [$bterm getNet] setDoNotTouch 1
+        incr protected
+        break
+      }
+    }
+  }
+  progress "protected $protected input port nets"
+}
 estimate_parasitics -placement
 progress [format "buffered the ports, worst slack %.3f ns" [expr {1e9 * [sta::worst_slack_cmd max]}]]
 
