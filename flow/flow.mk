@@ -203,7 +203,8 @@ top_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_re
 top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
 top_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
 top_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl \
-  $(FLOW_DIR)/scripts/port_balance.tcl $(FLOW_DIR)/scripts/clock_common.tcl
+  $(FLOW_DIR)/scripts/port_balance.tcl $(FLOW_DIR)/scripts/clock_common.tcl \
+  $(FLOW_DIR)/scripts/forward_window.tcl
 $(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))
 
 define top_stage

@@ -30,6 +30,21 @@ proc extract_step {input output} {
   extract_routed $::stage_dir/reports/$output.spef
   set ::report_stage $output
   uplevel #0 {source $::env(FLOW_SCRIPTS)/timing_report.tcl}
+
+  # Add each forwarded-clock window's margin beyond its aim, which the
+  # repair loop reads as a slack
+  if {[info exists ::forward_window_channels]} {
+    source $::env(FLOW_SCRIPTS)/forward_window.tcl
+    set report [open $::stage_dir/reports/$output.rpt a]
+    foreach channel $::forward_window_channels {
+      lassign [window_margin $channel $::forward_window_half] margin corner side
+      set line [format "%s: window WNS %.3f ns (margin %.3f ns, %s side at %s)" $channel \
+        [expr {$margin - $::forward_window_aim}] $margin $side $corner]
+      puts $report $line
+      progress $line
+    }
+    close $report
+  }
 }
 
 # Repair a routed database on its extraction, and route the changed nets
@@ -73,6 +88,18 @@ proc repair_step {input extraction output} {
     source $::env(FLOW_SCRIPTS)/port_balance.tcl
     set delayed [balance_port_registers $::port_skew_clocks $::port_skew_limit $::port_skew_aim $::port_skew_skip]
     progress "delayed early port registers with $delayed cells"
+  }
+  if {[info exists ::forward_window_channels]} {
+    source $::env(FLOW_SCRIPTS)/forward_window.tcl
+    set changes [centre_forwarded_windows $::forward_window_channels $::forward_window_half \
+      $::forward_window_trims $::forward_window_delays $::forward_window_steps]
+    progress "centred the forwarded-clock windows with $changes changes"
+
+    # Annotate again, since the cells changed under the estimator
+    estimate_parasitics -placement
+    dict for {corner scale} $::corner_cap_scale {
+      read_spef -corner $corner $stage_dir/reports/${extraction}_$corner.spef
+    }
   }
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
   repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns $::tns_end_percent \
@@ -127,7 +154,7 @@ proc worst_slack_of {report_stage} {
   set text [read $file]
   close $file
   set worst ""
-  foreach {line slack} [regexp -all -inline -line {(?:setup|hold) WNS (\S+) ns} $text] {
+  foreach {line slack} [regexp -all -inline -line {(?:setup|hold|window) WNS (\S+) ns} $text] {
     if {$slack ne "none" && ($worst eq "" || $slack < $worst)} {
       set worst $slack
     }

@@ -1,0 +1,219 @@
+# Forwarded-clock window centring on the routed extraction
+
+# Return the early and late arrival of a clk_video edge at a pin at a corner
+proc window_arrival {pin corner edge} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk_video \^\)\s+r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+    error "no clk_video arrival at [get_full_name $pin] at $corner"
+  }
+  if {$edge eq "r"} {
+    list $rise_early $rise_late
+  } else {
+    list $fall_early $fall_late
+  }
+}
+
+# Return a dictionary of each data port of a channel to the earliest and
+# latest data edge against the forwarded clock's rising edge at a corner,
+# in ns. The clock is read at its output buffer, and the pessimism of the
+# path that clock and data share up to the output gate is taken out.
+proc window_bits {channel corner} {
+  set index [string range $channel 3 end]
+  lassign [window_arrival [get_pins ${channel}_clk_buffer/X] $corner r] clock_early clock_late
+  lassign [window_arrival [get_pins u_video_output$index.u_output_gate.u_cell/GCLK] $corner r] \
+    common_early common_late
+  set shared [expr {$common_late - $common_early}]
+  set bits {}
+  foreach port [get_ports ${channel}_data*] {
+    set earliest 1e9
+    set latest -1e9
+    foreach edge {r f} {
+      lassign [window_arrival [sta::get_port_pin $port] $corner $edge] data_early data_late
+      set earliest [expr {min($earliest, $data_early - $clock_late + $shared)}]
+      set latest [expr {max($latest, $data_late - $clock_early - $shared)}]
+    }
+    dict set bits [get_name $port] [list $earliest $latest]
+  }
+  return $bits
+}
+
+# Return a channel's margin against the window over both corners, the
+# corner that sets it, and whether its early or its late side does
+proc window_margin {channel half} {
+  set margin 1e9
+  set limit {}
+  foreach corner {slow fast} {
+    set earliest 1e9
+    set latest -1e9
+    dict for {port edges} [window_bits $channel $corner] {
+      lassign $edges early late
+      set earliest [expr {min($earliest, $early)}]
+      set latest [expr {max($latest, $late)}]
+    }
+    foreach {side value} [list early [expr {$half + $earliest}] late [expr {$half - $latest}]] {
+      if {$value < $margin} {
+        set margin $value
+        set limit [list $corner $side]
+      }
+    }
+  }
+  list $margin {*}$limit
+}
+
+# Return a channel's window at both corners: a dictionary of each corner to
+# its earliest and latest data edge and the port of the earliest
+proc window_edges {channel} {
+  set edges {}
+  foreach corner {slow fast} {
+    set earliest 1e9
+    set latest -1e9
+    set first ""
+    dict for {port bit} [window_bits $channel $corner] {
+      lassign $bit early late
+      if {$early < $earliest} {
+        set earliest $early
+        set first $port
+      }
+      set latest [expr {max($latest, $late)}]
+    }
+    dict set edges $corner [list $earliest $latest $first]
+  }
+  return $edges
+}
+
+# Return the widest window of a channel over both corners
+proc window_width {edges} {
+  set width 0.0
+  dict for {corner edge} $edges {
+    lassign $edge earliest latest
+    set width [expr {max($width, $latest - $earliest)}]
+  }
+  return $width
+}
+
+# Return the output buffer that drives a data port
+proc port_buffer {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  [[$bterm getNet] getFirstOutput] getInst
+}
+
+# Put a delay cell between a data port's launch register and its output
+# buffer, beside the buffer. Returns the new cell.
+proc delay_bit {port master name} {
+  set block [ord::get_db_block]
+  set buffer [port_buffer $port]
+  set input [$buffer findITerm A]
+  set source [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $buffer setDoNotTouch 0
+  $input disconnect
+  [$cell findITerm A] connect $source
+  [$cell findITerm X] connect $net
+  $input connect $net
+  $buffer setDoNotTouch 1
+  $cell setLocation {*}[$buffer getLocation]
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Take a delay cell out again
+proc undo_delay_bit {cell} {
+  set source [[$cell findITerm A] getNet]
+  set net [[$cell findITerm X] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set protected [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $source
+    $inst setDoNotTouch $protected
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+}
+
+# Swap a cell's master
+proc swap_master {inst master} {
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch 1
+}
+
+# Centre each channel's data window on its forwarded clock. First narrow
+# the window: while a delay cell on the earliest data bit makes the window
+# narrower at both corners, keep it. Then time each trim cell on the clock
+# and keep the one that gives the widest margin. Returns the number of
+# delay cells and trim changes kept.
+proc centre_forwarded_windows {channels half trim_masters delay_masters limit} {
+  set block [ord::get_db_block]
+  set kept 0
+  foreach channel $channels {
+    set trim [$block findInst ${channel}_clk_buffer_trim_0]
+    if {$trim eq "NULL"} {
+      error "no trim cell found for $channel"
+    }
+    set edges [window_edges $channel]
+    set width [window_width $edges]
+    lassign [window_margin $channel $half] margin corner side
+    progress [format "%s: window margin %.3f ns (%s side at %s), width %.3f ns, trim %s" $channel $margin \
+      $side $corner $width [[$trim getMaster] getName]]
+
+    # Delay the earliest bit while that narrows the window
+    for {set step 0} {$step < $limit} {incr step} {
+      set port [lindex [dict get $edges slow] 2]
+      set best ""
+      set best_width $width
+      foreach master $delay_masters {
+        set cell [delay_bit $port $master ${channel}_window_trial]
+        set trial [window_width [window_edges $channel]]
+        undo_delay_bit $cell
+        if {$trial < $best_width - 0.002} {
+          set best $master
+          set best_width $trial
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      set index 0
+      while {[$block findInst ${channel}_window_delay_$index] ne "NULL"} {
+        incr index
+      }
+      set cell [delay_bit $port $best ${channel}_window_delay_$index]
+      $cell setDoNotTouch 1
+      incr kept
+      set edges [window_edges $channel]
+      set width [window_width $edges]
+      progress [format "%s: %s before %s, width %.3f ns" $channel $best $port $width]
+    }
+
+    # Centre the window with the trim cell
+    set current [[$trim getMaster] getName]
+    set best $current
+    set best_margin [lindex [window_margin $channel $half] 0]
+    foreach master $trim_masters {
+      if {$master eq $current} {
+        continue
+      }
+      swap_master $trim $master
+      set trial [lindex [window_margin $channel $half] 0]
+      if {$trial > $best_margin + 0.001} {
+        set best $master
+        set best_margin $trial
+      }
+    }
+    swap_master $trim $best
+    if {$best ne $current} {
+      incr kept
+    }
+    lassign [window_margin $channel $half] margin corner side
+    progress [format "%s: trim %s, window margin %.3f ns (%s side at %s)" $channel $best $margin $side $corner]
+  }
+  return $kept
+}
