@@ -368,6 +368,11 @@ in shift mode. The root gates are listed below.
        and leaf gates of the core domain
      - a beat or a ``cfg_clear`` pulse in the cycle before, the channel busy
        in the cycle before, or the video reset seen in the core domain
+   * - dispatch gate
+     - partition
+     - the aligner's beat capture registers (``disp_data`` to
+       ``disp_offset``)
+     - ``disp_valid`` in the same cycle
    * - write gate
      - partition, below the core root gate
      - aligner, write queue, write side of the scheduler
@@ -383,11 +388,14 @@ in shift mode. The root gates are listed below.
 
 The core root gate stops a partition's core registers while its channel is
 idle, which the idle power target needs. The registers that must see the
-first cycle of new activity stay on the free-running ``clk_core``: the
-``disp_*`` input registers, the ``cfg_enable``, ``cfg_format`` and
-``cfg_clear`` input registers, the synchronizers from the video domain, the
-reset logic and the gate's own enable register. These are 113 of the
-partition's 4,623 flip-flops (Yosys on the RTL, run ``idle_gate``). The SRAM
+first cycle of new activity stay outside it: the ``disp_*`` input
+registers, the ``cfg_enable``, ``cfg_format`` and ``cfg_clear`` input
+registers, the synchronizers from the video domain, the reset logic and the
+gate's own enable register. These were 113 of the partition's 4,623
+flip-flops (Yosys on the RTL, run ``idle_gate``). The 97 input registers of
+``disp_data`` to ``disp_offset`` now sit behind the dispatch gate, which
+passes an edge only in the cycle of a beat, and 16 stay on the free-running
+``clk_core``. The SRAM
 clock pins stay on the port clock too, because the clock tree stage gives
 them a branch of their own from the port, and their enables are low whenever
 the gate is closed.
@@ -441,7 +449,11 @@ registers with most of a 13.5 ns period to spare, and a single gate per
 channel keeps the forwarded clock and its data on one branch. The
 partition's gates are not split. Their enables are registered a cycle
 earlier (the core root gate) or come from a few gates of logic, so they keep
-about 5 ns of the cycle after the gate's early clock. Splitting all 45 of
+about 5 ns of the cycle after the gate's early clock. The dispatch gate
+reads ``disp_valid`` from the pin, whose budget leaves the partition 3.08 ns
+for a register beside the pin; its 97 registers make a subtree of two
+levels, so its clock pin leads them by well under 1 ns and the enable keeps
+about 2 ns for its route from the north pins. Splitting all 45 of
 them into 580 leaf copies was tried (run ``p7``): the clock tree stage grew by
 58,000 um2, the global route overflowed on 199 edges, and setup at global
 route was worse.
@@ -685,6 +697,12 @@ placement. The 172 north pins are packed at 0.96 um over the upper row's gap
 (742.6 to 906.8 um, centred on the gap), so that their nets run straight
 down through it; spread
 along the edge, as first placed, they ran up to 1,500 um for a 400 um span.
+The nets of the ``disp_*``, ``cfg_*`` and ``scan_in`` pins are protected
+once the placement stage has buffered the ports, so each keeps its input
+buffer as its only load and hold repair puts its delay cells after it. The
+top routes these nets up to 1,700 um, and a delay cell's 0.11 um² gate
+directly on the pin's net read a ratio of 283.6 in the strict antenna check
+of run ``capture``, against 220.
 Metal5 runs east and west over the banks. Floorplan, macro placement, pins
 and grid are written as Tcl that finds objects by query and derives
 positions from these rules.
@@ -851,6 +869,21 @@ remainder is trimmed by one ``sg13g2_buf_4`` after it, set from the
 forwarded-clock report and the kit's Liberty tables
 (``runs/top_timing_closure.rst``). Both corners scale alike for these cells,
 so one trim serves both.
+
+Routing moves each launch register's clock by a few tens of ps, and in run
+``capture`` channel 2's data spread 0.46 ns at slow against the 0.5 ns
+window, with the bits that reset to 1 earliest, since they leave from the
+register's faster inverted output. The eco stage therefore centres each
+window on the routed extraction. It measures every data bit against the
+forwarded clock at both corners, with the pessimism of the path shared up
+to the output gate taken out, and puts a delay cell (``sg13g2_buf_1`` or
+``sg13g2_buf_2``) before the earliest bit's output buffer while that
+narrows the window at both corners. It then times each trim cell of a short
+list in place of the ``sg13g2_buf_4`` and keeps the one with the widest
+margin. The output cells stay as they are, so clock and data still leave
+through the same kind of cell. The stage reads a margin under 0.015 ns as a
+negative slack, so it runs a repair pass for it and keeps the pass only if
+the worst of all slacks improves.
 
 The branch splits as close to the pins as it can, because the 5% derate acts
 only on the paths after the split and the partitions' Liberty views give no
