@@ -451,9 +451,11 @@ partition's gates are not split. Their enables are registered a cycle
 earlier (the core root gate) or come from a few gates of logic, so they keep
 about 5 ns of the cycle after the gate's early clock. The dispatch gate
 reads ``disp_valid`` from the pin, whose budget leaves the partition 3.08 ns
-for a register beside the pin; its 97 registers make a subtree of two
-levels, so its clock pin leads them by well under 1 ns and the enable keeps
-about 2 ns for its route from the north pins. Splitting all 45 of
+for a register beside the pin. Its 97 registers hang on a small subtree, so
+its clock pin leads them by about 1 ns at slow, and on the placement
+estimate of the first layout with the gate (global route stage, scratch run
+``dispatch``) its enable met setup with 1.55 ns to spare and hold with
+0.30 ns. Splitting all 45 of
 them into 580 leaf copies was tried (run ``p7``): the clock tree stage grew by
 58,000 um2, the global route overflowed on 199 edges, and setup at global
 route was worse.
