@@ -701,3 +701,55 @@ Run ``capture`` (``make signoff`` from a clean checkout of ``f6047d9``, 531 s
 for this script) gave the figures of scratch run ``rootgate2`` to the last
 digit: idle 11.72 mW, full load 69.80 mW, 16.79% (limit 15%), IDLE POWER
 FAIL.
+
+Dispatch gate in the partition
+==============================
+
+Reason
+------
+
+Run ``capture`` left the idle power at 16.79% of full load against 15%,
+1.25 mW short (section Ingress gate at the root of its tree). Its split by
+cell put 4.05 mW of the 11.72 mW in the partitions' branches to their
+free-running registers, about 3.39 mW of it to the 98 dispatch input
+registers of each partition, and their own clock pins drew about 2.0 mW more
+in the four partitions. Those registers were left on the free-running clock
+because they must take a beat in the cycle in which it arrives, which the
+core root gate, with its registered enable, cannot do.
+
+Change
+------
+
+Commit ``170d95a`` gives the aligner's 97 beat capture registers
+(``disp_data``, ``disp_keep``, ``disp_start``, ``disp_lane``, ``disp_row``,
+``disp_field`` and the upper ten bits of ``disp_offset``) a gate of their
+own, ``u_dispatch_gate``, on ``clk_core``. Its enable is ``disp_valid``
+from the pin, so it passes the edge that ends each cycle of a beat; its test
+enable is ``scan_en``. The register of ``disp_valid`` stays on
+``clk_core``, and the aligner reads the beat only with it, so between beats
+the registers may hold the last beat. The interface specification (section
+Partition core clock gate) and the plan (section Clocks and modes) say so.
+Of the 113 flip-flops that Yosys counted on the free-running clock in run
+``idle_gate``, 16 stay there (by subtraction; not counted again).
+
+The gate's enable comes straight from the pin, whose budget leaves 3.08 ns
+for a register beside it. The gate is not split: its registers sit together
+in the aligner, and on the placement estimate at the global route stage of
+scratch run ``dispatch`` its clock pin led them by about 1 ns at slow and
+the enable met setup with 1.55 ns to spare and hold with 0.30 ns.
+
+Checks
+------
+
+* ``tb/formal/aligner_quiet.sby`` (task ``kind``) now compares an aligner
+  whose capture registers run on ``clk_core`` with one behind a model of the
+  gate, both with dispatch data free between beats. They give the same
+  ``entry_push``, ``entry_drop``, ``window_drop``, ``lock_candidate``,
+  ``segment_start`` and ``busy`` in every cycle, the same entry with each
+  push and the same ``segment_in_window`` with each segment start:
+  k-induction at depth 8, PASS in 21 s. A scratch copy whose gate opens one
+  cycle late fails it (bounded check, failed assertion at step 9).
+* ``signoff`` bench, coverage and design checks of both levels pass on the
+  new RTL (16 of 16 bench items, coverage 3 of 3 at each level).
+* The mutant draws of both levels moved (``runs/mutants.rst``, section
+  Dispatch gate).

@@ -99,58 +99,74 @@ proc port_buffer {port} {
   [[$bterm getNet] getFirstOutput] getInst
 }
 
-# Put a delay cell between a data port's launch register and its output
-# buffer, beside the buffer. Returns the new cell.
+# Put a delay cell between the launch register or clock delay of a port
+# and its output buffer, beside the buffer, through the resizer so that
+# timing follows. Returns the new cell's name.
 proc delay_bit {port master name} {
-  set block [ord::get_db_block]
   set buffer [port_buffer $port]
-  set input [$buffer findITerm A]
-  set source [$input getNet]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block ${name}_net]
+  set source [[$buffer findITerm A] getNet]
+  set protected [$source isDoNotTouch]
   $buffer setDoNotTouch 0
-  $input disconnect
-  [$cell findITerm A] connect $source
-  [$cell findITerm X] connect $net
-  $input connect $net
+  $source setDoNotTouch 0
+  lassign [$buffer getLocation] x y
+  set cell [insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $master \
+    -location [list [microns $x] [microns $y]] -buffer_name $name]
+  set cell_name [get_full_name $cell]
   $buffer setDoNotTouch 1
-  $cell setLocation {*}[$buffer getLocation]
-  $cell setPlacementStatus PLACED
-  return $cell
+  $source setDoNotTouch $protected
+  [[$buffer findITerm A] getNet] setDoNotTouch $protected
+  return $cell_name
 }
 
-# Take a delay cell out again
-proc undo_delay_bit {cell} {
+# Take a delay cell out again, through the resizer
+proc undo_delay_bit {cell_name} {
+  set block [ord::get_db_block]
+  set cell [$block findInst $cell_name]
   set source [[$cell findITerm A] getNet]
   set net [[$cell findITerm X] getNet]
+  set protected [$source isDoNotTouch]
+  set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+      [$iterm getInst] setDoNotTouch 0
     }
-    set inst [$iterm getInst]
-    set protected [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $source
-    $inst setDoNotTouch $protected
   }
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $net
+  $source setDoNotTouch 0
+  $net setDoNotTouch 0
+  remove_buffers [get_cells $cell_name]
+  foreach inst $loads {
+    $inst setDoNotTouch 1
+    [[$inst findITerm A] getNet] setDoNotTouch $protected
+  }
 }
 
-# Swap a cell's master
+# Swap a cell's master through the resizer
 proc swap_master {inst master} {
   $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
+  replace_cell [get_cells [$inst getName]] $master
   $inst setDoNotTouch 1
 }
 
-# Centre each channel's data window on its forwarded clock. First narrow
-# the window: while a delay cell on the earliest data bit makes the window
-# narrower at both corners, keep it. Then time each trim cell on the clock
-# and keep the one that gives the widest margin. Returns the number of
-# delay cells and trim changes kept.
-proc centre_forwarded_windows {channels half trim_masters delay_masters limit} {
+# Return an unused instance name from a stem
+proc free_name {stem} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${stem}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${stem}_$index
+}
+
+# Centre each channel's data window on its forwarded clock, in rounds.
+# Each round first narrows the window: while a delay cell on the earliest
+# data bit makes the window narrower at both corners, it keeps it. It then
+# moves the clock: it times each trim cell of the list in place of the
+# current one, and each delay cell added before the clock's output buffer,
+# and keeps the change that gives the widest margin. The rounds end when
+# the margin reaches the aim or a round gains nothing. Returns the number
+# of changes kept.
+proc centre_forwarded_windows {channels half aim trim_masters delay_masters clock_masters limit} {
   set block [ord::get_db_block]
   set kept 0
   foreach channel $channels {
@@ -163,57 +179,84 @@ proc centre_forwarded_windows {channels half trim_masters delay_masters limit} {
     lassign [window_margin $channel $half] margin corner side
     progress [format "%s: window margin %.3f ns (%s side at %s), width %.3f ns, trim %s" $channel $margin \
       $side $corner $width [[$trim getMaster] getName]]
+    for {set round 0} {$round < $limit && $margin < $aim} {incr round} {
+      set round_start $margin
 
-    # Delay the earliest bit while that narrows the window
-    for {set step 0} {$step < $limit} {incr step} {
-      set port [lindex [dict get $edges slow] 2]
+      # Delay the earliest bit while that narrows the window
+      for {set step 0} {$step < $limit} {incr step} {
+        set port [lindex [dict get $edges slow] 2]
+        set best ""
+        set best_width $width
+        foreach master $delay_masters {
+          set cell [delay_bit $port $master ${channel}_window_trial]
+          set trial [window_width [window_edges $channel]]
+          undo_delay_bit $cell
+          if {$trial < $best_width - 0.002} {
+            set best $master
+            set best_width $trial
+          }
+        }
+        if {$best eq ""} {
+          break
+        }
+        set cell [delay_bit $port $best [free_name ${channel}_window_delay]]
+        [$block findInst $cell] setDoNotTouch 1
+        incr kept
+        set edges [window_edges $channel]
+        set width [window_width $edges]
+        progress [format "%s: %s before %s, width %.3f ns" $channel $best $port $width]
+      }
+
+      # Time each trim cell with and without each delay cell added on the
+      # clock, and keep the pair with the widest margin
+      set margin [lindex [window_margin $channel $half] 0]
+      set current [[$trim getMaster] getName]
       set best ""
-      set best_width $width
-      foreach master $delay_masters {
-        set cell [delay_bit $port $master ${channel}_window_trial]
-        set trial [window_width [window_edges $channel]]
-        undo_delay_bit $cell
-        if {$trial < $best_width - 0.002} {
-          set best $master
-          set best_width $trial
+      set best_margin $margin
+      foreach extra [list "" {*}$clock_masters] {
+        set cell ""
+        if {$extra ne ""} {
+          set cell [delay_bit ${channel}_clk $extra ${channel}_clock_trial]
+        }
+        foreach master $trim_masters {
+          if {$master ne [[$trim getMaster] getName]} {
+            swap_master $trim $master
+          }
+          set trial [lindex [window_margin $channel $half] 0]
+          if {$trial > $best_margin + 0.001} {
+            set best [list $master $extra]
+            set best_margin $trial
+          }
+        }
+        if {$cell ne ""} {
+          undo_delay_bit $cell
         }
       }
-      if {$best eq ""} {
+      if {[[$trim getMaster] getName] ne $current} {
+        swap_master $trim $current
+      }
+      if {$best ne ""} {
+        lassign $best master extra
+        if {$master ne $current} {
+          swap_master $trim $master
+          incr kept
+        }
+        set what "trim $master"
+        if {$extra ne ""} {
+          set cell [delay_bit ${channel}_clk $extra [free_name ${channel}_clock_delay]]
+          [[ord::get_db_block] findInst $cell] setDoNotTouch 1
+          incr kept
+          append what ", $extra before the clock's output buffer"
+        }
+        set edges [window_edges $channel]
+        set width [window_width $edges]
+        lassign [window_margin $channel $half] margin corner side
+        progress [format "%s: %s, window margin %.3f ns (%s side at %s)" $channel $what $margin $side $corner]
+      }
+      if {$margin <= $round_start + 0.001} {
         break
       }
-      set index 0
-      while {[$block findInst ${channel}_window_delay_$index] ne "NULL"} {
-        incr index
-      }
-      set cell [delay_bit $port $best ${channel}_window_delay_$index]
-      $cell setDoNotTouch 1
-      incr kept
-      set edges [window_edges $channel]
-      set width [window_width $edges]
-      progress [format "%s: %s before %s, width %.3f ns" $channel $best $port $width]
     }
-
-    # Centre the window with the trim cell
-    set current [[$trim getMaster] getName]
-    set best $current
-    set best_margin [lindex [window_margin $channel $half] 0]
-    foreach master $trim_masters {
-      if {$master eq $current} {
-        continue
-      }
-      swap_master $trim $master
-      set trial [lindex [window_margin $channel $half] 0]
-      if {$trial > $best_margin + 0.001} {
-        set best $master
-        set best_margin $trial
-      }
-    }
-    swap_master $trim $best
-    if {$best ne $current} {
-      incr kept
-    }
-    lassign [window_margin $channel $half] margin corner side
-    progress [format "%s: trim %s, window margin %.3f ns (%s side at %s)" $channel $best $margin $side $corner]
   }
   return $kept
 }
