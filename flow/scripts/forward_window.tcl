@@ -101,7 +101,9 @@ proc port_buffer {port} {
 
 # Put a delay cell between the launch register or clock delay of a port
 # and its output buffer, beside the buffer, through the resizer so that
-# timing follows. Returns the new cell's name.
+# timing follows. The new net is left unprotected: the incremental global
+# router left a protected new net unrouted in scratch run dispatch. Returns
+# the new cell's name.
 proc delay_bit {port master name} {
   set buffer [port_buffer $port]
   set source [[$buffer findITerm A] getNet]
@@ -114,7 +116,6 @@ proc delay_bit {port master name} {
   set cell_name [get_full_name $cell]
   $buffer setDoNotTouch 1
   $source setDoNotTouch $protected
-  [[$buffer findITerm A] getNet] setDoNotTouch $protected
   return $cell_name
 }
 
@@ -137,8 +138,8 @@ proc undo_delay_bit {cell_name} {
   remove_buffers [get_cells $cell_name]
   foreach inst $loads {
     $inst setDoNotTouch 1
-    [[$inst findITerm A] getNet] setDoNotTouch $protected
   }
+  [[[lindex $loads 0] findITerm A] getNet] setDoNotTouch $protected
 }
 
 # Swap a cell's master through the resizer
