@@ -101,9 +101,10 @@ proc port_buffer {port} {
 
 # Put a delay cell between the launch register or clock delay of a port
 # and its output buffer, beside the buffer, through the resizer so that
-# timing follows. The new net is left unprotected: the incremental global
-# router left a protected new net unrouted in scratch run dispatch. Returns
-# the new cell's name.
+# timing follows. The new net is a signal net: the incremental global
+# router left the new nets on the forwarded clock's path, which took the
+# clock type of the net they split, unrouted in scratch run dispatch.
+# Returns the new cell's name.
 proc delay_bit {port master name} {
   set buffer [port_buffer $port]
   set source [[$buffer findITerm A] getNet]
@@ -114,6 +115,7 @@ proc delay_bit {port master name} {
   set cell [insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $master \
     -location [list [microns $x] [microns $y]] -buffer_name $name]
   set cell_name [get_full_name $cell]
+  [[$buffer findITerm A] getNet] setSigType SIGNAL
   $buffer setDoNotTouch 1
   $source setDoNotTouch $protected
   return $cell_name
