@@ -161,23 +161,22 @@ set launch_pin_reach 20.0
 # After routing, the eco stage centres each channel's data on its forwarded
 # clock on the routed extraction. In run capture channel 2's data spread
 # 0.46 ns at slow against the 0.5 ns window, and the bits that reset to 1,
-# launched from the faster inverted output, were the earliest. A delay cell
-# goes before the earliest bit's output buffer while that narrows the window
-# at both corners; then each trim cell of the list is timed with and
-# without each delay cell added before the clock's output buffer, and the
-# pair with the widest margin is kept, in rounds until the margin reaches
-# the target. With the trim cell alone,
-# scratch run dispatch left channel 2 at -0.015 ns, late side. The stage
-# reads a margin below the aim as a negative slack. The window is measured
-# with the pessimism of the shared path taken out at the output gate, about
-# 0.015 ns wider than sign-off reads it.
+# launched from the faster inverted output, were the earliest. Delay cells
+# go before the output buffers of the earliest bits while that narrows the
+# window at both corners; then the trim cell with the widest margin is
+# taken from the list, in rounds until the margin reaches the target. On
+# scratch run dispatch's routed top this gave 0.044 to 0.071 ns, against
+# -0.086 to 0.030 ns before. The stage reads a margin below the aim as a
+# negative slack. The window is measured with the pessimism of the shared
+# path taken out at the output gate, about 0.015 ns wider than sign-off
+# reads it.
 set forward_window_channels {vid0 vid1 vid2 vid3}
 set forward_window_half 0.25
 set forward_window_aim 0.015
 set forward_window_target 0.04
-set forward_window_trims {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_dlygate4sd1_1}
-set forward_window_delays {sg13g2_buf_1 sg13g2_buf_2}
-set forward_window_clock_delays {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set forward_window_trims {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1
+  sg13g2_dlygate4sd2_1}
+set forward_window_delays {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set forward_window_steps 6
 
 # Scan chains

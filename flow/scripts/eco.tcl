@@ -92,8 +92,7 @@ proc repair_step {input extraction output} {
   if {[info exists ::forward_window_channels]} {
     source $::env(FLOW_SCRIPTS)/forward_window.tcl
     set changes [centre_forwarded_windows $::forward_window_channels $::forward_window_half \
-      $::forward_window_target $::forward_window_trims $::forward_window_delays $::forward_window_clock_delays \
-      $::forward_window_steps]
+      $::forward_window_target $::forward_window_trims $::forward_window_delays $::forward_window_steps]
     progress "centred the forwarded-clock windows with $changes changes"
 
     # Annotate again, since the cells changed under the estimator

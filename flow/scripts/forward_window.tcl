@@ -99,12 +99,9 @@ proc port_buffer {port} {
   [[$bterm getNet] getFirstOutput] getInst
 }
 
-# Put a delay cell between the launch register or clock delay of a port
-# and its output buffer, beside the buffer, through the resizer so that
-# timing follows. The new net is a signal net: the incremental global
-# router left the new nets on the forwarded clock's path, which took the
-# clock type of the net they split, unrouted in scratch run dispatch.
-# Returns the new cell's name.
+# Put a delay cell between the launch register of a data port and its
+# output buffer, beside the buffer, through the resizer so that timing
+# follows. Returns the new cell's name.
 proc delay_bit {port master name} {
   set buffer [port_buffer $port]
   set source [[$buffer findITerm A] getNet]
@@ -115,7 +112,6 @@ proc delay_bit {port master name} {
   set cell [insert_buffer -load_pins [get_pins [$buffer getName]/A] -buffer_cell $master \
     -location [list [microns $x] [microns $y]] -buffer_name $name]
   set cell_name [get_full_name $cell]
-  [[$buffer findITerm A] getNet] setSigType SIGNAL
   $buffer setDoNotTouch 1
   $source setDoNotTouch $protected
   return $cell_name
@@ -163,13 +159,14 @@ proc free_name {stem} {
 
 # Centre each channel's data window on its forwarded clock, in rounds.
 # Each round first narrows the window: while a delay cell on the earliest
-# data bit makes the window narrower at both corners, it keeps it. It then
-# moves the clock: it times each trim cell of the list in place of the
-# current one, and each delay cell added before the clock's output buffer,
-# and keeps the change that gives the widest margin. The rounds end when
-# the margin reaches the aim or a round gains nothing. Returns the number
-# of changes kept.
-proc centre_forwarded_windows {channels half aim trim_masters delay_masters clock_masters limit} {
+# data bits makes the window narrower at both corners, it keeps it. It then
+# times each trim cell of the list in place of the current one on the
+# clock and keeps the one with the widest margin. The rounds end when the
+# margin reaches the aim or a round gains nothing. Cells are only added on
+# data bits: in scratch run dispatch the incremental global router left
+# cells added on the forwarded clock's path unrouted. Returns the number of
+# changes kept.
+proc centre_forwarded_windows {channels half aim trim_masters delay_masters limit} {
   set block [ord::get_db_block]
   set kept 0
   foreach channel $channels {
@@ -185,15 +182,24 @@ proc centre_forwarded_windows {channels half aim trim_masters delay_masters cloc
     for {set round 0} {$round < $limit && $margin < $aim} {incr round} {
       set round_start $margin
 
-      # Delay the earliest bit while that narrows the window
+      # Delay the earliest bits, all those within 3 ps of the earliest at
+      # slow, while that narrows the window
       for {set step 0} {$step < $limit} {incr step} {
-        set port [lindex [dict get $edges slow] 2]
+        set earliest [lindex [dict get $edges slow] 0]
+        set ports {}
+        dict for {port bit} [window_bits $channel slow] {
+          if {[lindex $bit 0] <= $earliest + 0.003} {
+            lappend ports $port
+          }
+        }
         set best ""
         set best_width $width
         foreach master $delay_masters {
-          set cell [delay_bit $port $master ${channel}_window_trial]
+          set cells [lmap port $ports {delay_bit $port $master ${channel}_window_trial}]
           set trial [window_width [window_edges $channel]]
-          undo_delay_bit $cell
+          foreach cell $cells {
+            undo_delay_bit $cell
+          }
           if {$trial < $best_width - 0.002} {
             set best $master
             set best_width $trial
@@ -202,59 +208,41 @@ proc centre_forwarded_windows {channels half aim trim_masters delay_masters cloc
         if {$best eq ""} {
           break
         }
-        set cell [delay_bit $port $best [free_name ${channel}_window_delay]]
-        [$block findInst $cell] setDoNotTouch 1
-        incr kept
+        foreach port $ports {
+          set cell [delay_bit $port $best [free_name ${channel}_window_delay]]
+          [$block findInst $cell] setDoNotTouch 1
+          incr kept
+        }
         set edges [window_edges $channel]
         set width [window_width $edges]
-        progress [format "%s: %s before %s, width %.3f ns" $channel $best $port $width]
+        progress [format "%s: %s before %s, width %.3f ns" $channel $best [join $ports {, }] $width]
       }
 
-      # Time each trim cell with and without each delay cell added on the
-      # clock, and keep the pair with the widest margin
+      # Time each trim cell on the clock and keep the one with the widest
+      # margin
       set margin [lindex [window_margin $channel $half] 0]
       set current [[$trim getMaster] getName]
       set best ""
       set best_margin $margin
-      foreach extra [list "" {*}$clock_masters] {
-        set cell ""
-        if {$extra ne ""} {
-          set cell [delay_bit ${channel}_clk $extra ${channel}_clock_trial]
-        }
-        foreach master $trim_masters {
-          if {$master ne [[$trim getMaster] getName]} {
-            swap_master $trim $master
-          }
-          set trial [lindex [window_margin $channel $half] 0]
-          if {$trial > $best_margin + 0.001} {
-            set best [list $master $extra]
-            set best_margin $trial
-          }
-        }
-        if {$cell ne ""} {
-          undo_delay_bit $cell
-        }
-      }
-      if {[[$trim getMaster] getName] ne $current} {
-        swap_master $trim $current
-      }
-      if {$best ne ""} {
-        lassign $best master extra
-        if {$master ne $current} {
+      foreach master $trim_masters {
+        if {$master ne [[$trim getMaster] getName]} {
           swap_master $trim $master
-          incr kept
         }
-        set what "trim $master"
-        if {$extra ne ""} {
-          set cell [delay_bit ${channel}_clk $extra [free_name ${channel}_clock_delay]]
-          [[ord::get_db_block] findInst $cell] setDoNotTouch 1
+        set trial [lindex [window_margin $channel $half] 0]
+        if {$trial > $best_margin + 0.001} {
+          set best $master
+          set best_margin $trial
+        }
+      }
+      swap_master $trim [expr {$best eq "" ? $current : $best}]
+      if {$best ne ""} {
+        if {$best ne $current} {
           incr kept
-          append what ", $extra before the clock's output buffer"
         }
         set edges [window_edges $channel]
         set width [window_width $edges]
         lassign [window_margin $channel $half] margin corner side
-        progress [format "%s: %s, window margin %.3f ns (%s side at %s)" $channel $what $margin $side $corner]
+        progress [format "%s: trim %s, window margin %.3f ns (%s side at %s)" $channel $best $margin $side $corner]
       }
       if {$margin <= $round_start + 0.001} {
         break
