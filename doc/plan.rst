@@ -878,14 +878,19 @@ window, with the bits that reset to 1 earliest, since they leave from the
 register's faster inverted output. The eco stage therefore centres each
 window on the routed extraction. It measures every data bit against the
 forwarded clock at both corners, with the pessimism of the path shared up
-to the output gate taken out, and puts a delay cell (``sg13g2_buf_1`` or
-``sg13g2_buf_2``) before the earliest bit's output buffer while that
-narrows the window at both corners. It then times each trim cell of a short
-list in place of the ``sg13g2_buf_4`` and keeps the one with the widest
-margin. The output cells stay as they are, so clock and data still leave
-through the same kind of cell. The stage reads a margin under 0.015 ns as a
-negative slack, so it runs a repair pass for it and keeps the pass only if
-the worst of all slacks improves.
+to the output gate taken out. It puts a delay cell (``sg13g2_buf_8`` to
+``sg13g2_buf_1``) before the output buffers of the earliest bits, all those
+within 3 ps of the earliest, while that narrows the window at both corners,
+then times each trim cell from ``sg13g2_buf_8`` to
+``sg13g2_dlygate4sd2_1`` in place of the ``sg13g2_buf_4`` and keeps the one
+with the widest margin, in rounds. It adds no cell on the forwarded clock's
+path, since the incremental global router left such cells' nets unrouted
+in scratch run ``dispatch``. The output cells stay as they are, so clock
+and data still leave through the same kind of cell. The stage reads a
+margin under 0.015 ns as a negative slack, so it runs a repair pass for it
+and keeps the pass only if the worst of all slacks improves. In run
+``gated`` the pass took channel 2 from -0.086 to +0.026 ns and the others
+to +0.042 ns or more (``runs/depkt_signoff.rst``, section Run ``gated``).
 
 The branch splits as close to the pins as it can, because the 5% derate acts
 only on the paths after the split and the partitions' Liberty views give no

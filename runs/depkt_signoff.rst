@@ -814,3 +814,157 @@ count. Run ``wired`` had 200.6 at worst. The channels between partitions
 (39.60 um), TopMetal2 spacing (10.0 um), current density (0.229 of the
 limit at the top, 0.167 in the partition), the scan shift of both levels,
 the reset and long simulations and the ready bound pass.
+
+Run ``gated``
+-------------
+
+``make signoff`` ran in a clean clone with an empty home folder and an empty
+``build/``, on seven flow threads, and was moved forward three times while
+it ran. It started at 05:36 UTC from commit ``5b79ab5``, which adds the
+partition's dispatch gate (``runs/idle_gate.rst``, section Dispatch gate in
+the partition), protects the partition's data input nets and centres the
+forwarded-clock windows in the top's eco stage. The window centring was
+corrected three times on scratch run ``dispatch``, which runs the same
+stages on the same scripts in the working copy: cells that it added on the
+forwarded clock's path were left unrouted by the incremental global router
+(three routing, parasitics and LVS opens in the scratch top's sign-off), and
+giving their nets the signal type did not help. Each time the clone was
+fast-forwarded and ``make signoff`` started again (06:38 to ``2e338d7``,
+06:49 to ``f450a86``, 07:05 to ``e4b3591``, the last one with
+``SIGNOFF_THREADS=12``). The stages redo their work when the content of
+their inputs changes, so the last start redid the partition's eco stage and
+every stage of the top, and kept the partition's stages up to routing and
+the top's synthesis from the first start; they read no file that changed.
+No sign-off of the earlier commits was kept.
+
+The partition's sign-off took 784 s and gave **SIGNOFF OPEN**: 26 checks
+passed and the mutants stay open at 25 of 30 (bar 26), control logic 16 of
+20 (``runs/mutants.rst``, section Dispatch gate). Its figures repeat scratch
+run ``dispatch`` to the last digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - Run ``capture``
+     - Run ``gated``
+   * - setup, worst corner (ns)
+     - +0.085 (slow, func)
+     - +0.004 (slow, func); typical +1.677, fast +2.219
+   * - hold, worst corner (ns)
+     - +0.047
+     - +0.046 (fast, both modes); +0.093 at slow
+   * - clock-pin slew at typical
+     - 98.6 ps
+     - 119.1 ps
+   * - utilization
+     - 51.5%
+     - 51.5% (509,589 um² of cells)
+   * - IR drop
+     - 0.092%
+     - 0.066%
+   * - power (typical, full load)
+     - 15.33 mW
+     - 14.22 mW
+   * - mutants, all modules / control
+     - 26 of 30 / 16 of 20
+     - 25 of 30 / 16 of 20
+   * - cells at synthesis
+     - 17,165
+     - 17,138
+
+The partition's setup at global route was -0.395 ns against -0.184 ns in run
+``capture``, on write-queue gate enables and bank port paths rather than on
+the new gate, and the eco stage's single pass took it from -0.774 ns on the
+routed extraction to +0.004 ns. Sign-off reads the same +0.004 ns.
+
+The top's sign-off took 4,450 s (two of the kit's DRC decks ran about 70
+minutes each) and gave **SIGNOFF OPEN**: 27 checks passed, the mutants stay
+open at 25 of 30 (control logic 17 of 20), and the levels check is open
+because the partition's run is open. Every item of ``slack`` passes,
+among them the output setup and hold of every forwarded window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Run ``capture``
+     - Run ``gated``
+   * - setup, worst corner (ns)
+     - -0.007 (output setup, ``vid2_data[12]``)
+     - +0.073 (slow, func); typical +0.146, fast +0.179
+   * - hold, worst corner (ns)
+     - +0.009 (fast)
+     - +0.029 (slow, func); +0.041 at fast
+   * - port skew (slow)
+     - 0.417 ns
+     - 0.380 ns
+   * - clock-pin slew at typical
+     - 138.7 ps
+     - 130.3 ps
+   * - IR drop, DRC, LVS
+     - 0.373%, 0, pass
+     - 0.365%, 0, pass
+   * - mutants, all modules / control
+     - 24 of 30 / 17 of 20
+     - 25 of 30 / 17 of 20
+   * - power (typical, full load)
+     - 77.97 mW
+     - 73.52 mW
+   * - cell area
+     - 376,323 um²
+     - 376,711 um²
+
+The eco stage measured the windows before and after its pass on the routed
+extraction (margins at slow, with the shared path's pessimism taken out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - After routing
+     - Cells added or changed
+     - After the eco pass
+   * - ``vid0``
+     - +0.024 ns (late side)
+     - 4 delay cells (bits 9, 16, 18, 19), trim ``sg13g2_dlygate4sd1_1``
+     - +0.055 ns
+   * - ``vid1``
+     - +0.030 ns (late side)
+     - 4 delay cells (bits 9, 16, 18, 19), trim ``sg13g2_dlygate4sd1_1``
+     - +0.042 ns
+   * - ``vid2``
+     - -0.086 ns (late side, 0.551 ns wide)
+     - 14 delay cells over bits 0 to 9, 16, 18 and 19, trim ``sg13g2_dlygate4sd2_1``
+     - +0.026 ns
+   * - ``vid3``
+     - +0.030 ns (late side)
+     - 4 delay cells (bits 9, 16, 18, 19), trim ``sg13g2_dlygate4sd1_1``
+     - +0.048 ns
+
+Scratch run ``dispatch`` ran the same stages in the working copy. Its
+partition sign-off gave the figures above. Its top first took the window
+centring that added cells on the forwarded clock's path; that top's
+sign-off passed ``slack`` but failed ``routing``, ``parasitics`` and
+``lvs`` on the three nets between such a cell and its clock output buffer,
+which the eco stage's incremental global route had left unrouted, and it was
+stopped before its DRC ended. Giving those nets the signal type left them
+unrouted as well (``signoff run ... --only routing,parasitics,slack``). The
+committed centring adds cells on data bits only.
+
+The own checks of run ``gated`` ended with 11 passed and 4 failed
+(``make signoff`` ended at 09:49 UTC): the two sign-off steps, which pass
+only on SIGNOFF PASS, flat timing and the strict antenna deck. Flat timing
+on both netlists meets every slack (setup +0.004 ns and hold +0.029 ns at
+slow) and misses only the clk_core insertion and skew, 5.283 to 6.801 ns
+and 1.518 ns at slow (run ``capture``: 5.379 to 6.767 and 1.387 ns). The
+forwarded-clock script puts every channel inside its window, worst margin
++0.039 ns (channel 2, slow). Idle power is 10.13% and passes
+(``runs/idle_gate.rst``, section Dispatch gate in the partition). The
+strict antenna deck finds 2 gates at 259.5 against 220 inside the partition
+at (402.6, 1165.3) in its own coordinates, a net that was not traced; run
+``capture``'s 283.6 on the top's ``disp_data[62]`` net is gone. The reset
+and long simulations, the scan shift of both levels, the ready bound, the
+channels between partitions (39.60 um), TopMetal2 spacing (10.0 um) and
+current density (0.228 of the limit at the top, 0.221 in the partition)
+pass.

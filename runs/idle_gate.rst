@@ -753,3 +753,47 @@ Checks
   new RTL (16 of 16 bench items, coverage 3 of 3 at each level).
 * The mutant draws of both levels moved (``runs/mutants.rst``, section
   Dispatch gate).
+
+Results
+-------
+
+Run ``gated`` (``runs/depkt_signoff.rst``, section Run ``gated``) measured
+the idle power with ``scripts/idle_power.sh`` on the sign-off netlists and
+extracted parasitics of both levels, at the typical corner:
+
+.. code-block:: text
+
+   run            cells mW  memories mW     total mW   activity %
+   idle             6.6264       1.9275       8.5539       100.00
+   workload        65.4033      17.3520      82.7553       100.00
+   idle over full load, standard cells: 10.13% (limit 15%)
+   IDLE POWER PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idle, mW
+     - Run ``capture``
+     - Run ``gated``
+   * - partition clock trees, core
+     - 5.119
+     - 2.073
+   * - partition registers, core
+     - 2.347
+     - 0.333
+   * - top clock tree, core
+     - 1.571
+     - 1.543
+   * - all standard cells, idle / full load
+     - 11.72 / 69.80
+     - 6.63 / 65.40
+   * - ratio
+     - 16.79%
+     - **10.13%**
+
+While idle, 64 partition core registers take a clock edge in the window
+(452 in run ``capture``), and all eight partition core root gates, the
+four core root gates and the four dispatch gates, pass none. Full load
+fell by 4.4 mW as well, since the capture registers now take an edge only
+with a beat. The partition's own sign-off power, on its bench activity,
+fell from 15.33 to 14.22 mW, and the top's from 77.97 to 73.52 mW.

@@ -52,3 +52,7 @@ rootgate,depkt,signoff without drc and mutants,signoff,-0.008,not split,-0.021,-
 rootgate2,depkt,signoff without drc and mutants,signoff,-0.007,not split,-0.019,0.009,0,not run,376323,not measured
 capture,depkt_channel,signoff,signoff,0.085,not split,0.000,0.047,0,0,510224,51.5
 capture,depkt,signoff,signoff,-0.007,not split,-0.019,0.009,0,0,376323,not measured
+dispatch,depkt_channel,global_route,global_route,-0.395,3.306,-2.186,0.005,0,not run,502972,51.2
+dispatch,depkt_channel,signoff,signoff,0.004,not split,0.000,0.046,0,0,509589,51.5
+gated,depkt_channel,signoff,signoff,0.004,not split,0.000,0.046,0,0,509589,51.5
+gated,depkt,signoff,signoff,0.073,not split,0.000,0.029,0,0,376711,not measured
