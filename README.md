@@ -141,9 +141,9 @@ Each target missed after several attempts stands in `signoff/pending` with
 its figure and reason.
 
 - Mutants 25 of 30 at both levels against 26 (`runs/mutants.rst`). At the
-  top, four survivors change no output, each with a proof in `tb/formal`
-  (one of them by k-induction alone), one needs 2^24 datagrams, and one
-  moves only a relock time that the specification leaves free; the one more
+  top, three of the five survivors change no output, each with a proof in
+  `tb/formal` (one of them by k-induction alone), one needs 2^24 datagrams,
+  and one moves only a relock time that the specification leaves free; the one more
   caught than in run `capture` comes from the draw, not a better test. In
   the partition the dispatch gate moved the draw: its new survivor, the
   gate's test enable inverted, holds the gate open and changes no output
