@@ -156,6 +156,11 @@ set balance_step 0.12
 set balance_buffer sg13g2_buf_4
 set antenna_iterations 5
 set antenna_margin 30
+# Memory inputs are strengthened where their metal ratio, with the metal
+# inside the memory that check_antennas leaves out, passes this limit on a
+# layer that joins no diffusion. The kit's stricter count allows 200 and
+# the project's check 220.
+set strict_antenna_limit 180
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set macro_masters [list $line_bank_master $coverage_master]
