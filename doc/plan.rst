@@ -704,7 +704,10 @@ once the placement stage has buffered the ports, so each keeps its input
 buffer as its only load and hold repair puts its delay cells after it. The
 top routes these nets up to 1,700 um, and a delay cell's 0.11 um² gate
 directly on the pin's net read a ratio of 283.6 in the strict antenna check
-of run ``capture``, against 220.
+of run ``capture``, against 220. A memory input's antenna ratio counts the
+metal inside the memory that its LEF gives, which ``check_antennas`` leaves
+out; the route and eco stages put a buffer beside every memory input whose
+ratio so counted passes 180 on a layer that joins no diffusion.
 Metal5 runs east and west over the banks. Floorplan, macro placement, pins
 and grid are written as Tcl that finds objects by query and derives
 positions from these rules.

@@ -968,3 +968,118 @@ and long simulations, the scan shift of both levels, the ready bound, the
 channels between partitions (39.60 um), TopMetal2 spacing (10.0 um) and
 current density (0.228 of the limit at the top, 0.221 in the partition)
 pass.
+
+Run ``strict``
+--------------
+
+``make signoff`` ran once in a clean clone of commit ``fe941d0`` with an
+empty home folder and an empty ``build/``, on seven flow threads and
+``SIGNOFF_THREADS=12``, from 10:28 UTC. The commit adds one step to the
+partition's antenna repair, in its route and eco stages: every memory input
+whose metal ratio passes 180 on a layer that joins no diffusion, counted
+with the metal inside the memory that the LEF gives and ``check_antennas``
+leaves out, gets a buffer in front of it beside its pin
+(``runs/strict_antenna.rst``, section Memory inputs in the partition).
+Nothing else changed since run ``gated``, whose stages this run redid from
+synthesis.
+
+In the partition's route stage the step found 48 memory inputs over 180
+(worst 398.7) after the first detailed route, buffered them in the first
+repair round together with 158 diodes from ``repair_antennas``, and read
+0 over 180 (worst 166.2) after that round and after the eco stage. The
+route stage took 901 s (840 s in run ``gated``).
+
+The partition's sign-off took 902 s and gave **SIGNOFF OPEN**: 26 checks
+passed and the mutants stay open at 25 of 30 (bar 26), control logic 16 of
+20, with the survivors of run ``gated``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition figure
+     - Run ``gated``
+     - Run ``strict``
+   * - setup, worst corner (ns)
+     - +0.004 (slow, func)
+     - +0.051 (slow, func); typical +1.665, fast +2.213
+   * - hold, worst corner (ns)
+     - +0.046 (fast)
+     - +0.047 (fast, both modes); +0.097 at slow
+   * - clock-pin slew at typical
+     - 119.1 ps
+     - 119.0 ps
+   * - utilization
+     - 51.5% (509,589 um² of cells)
+     - 51.5% (510,598 um² of cells)
+   * - IR drop
+     - 0.066%
+     - 0.066%
+   * - power (typical, full load)
+     - 14.22 mW
+     - 14.23 mW
+   * - mutants, all modules / control
+     - 25 of 30 / 16 of 20
+     - 25 of 30 / 16 of 20
+
+The partition's eco stage took the routed extraction from -0.781 ns to
++0.047 ns in one pass, and sign-off reads +0.051 ns.
+
+The top's sign-off took 4,632 s and gave **SIGNOFF OPEN**: 27 checks
+passed, the mutants stay open at 25 of 30 (control logic 17 of 20) with the
+survivors of run ``gated``, and the levels check is open because the
+partition's run is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top figure
+     - Run ``gated``
+     - Run ``strict``
+   * - setup, worst corner (ns)
+     - +0.073 (slow, func)
+     - +0.052 (slow, func); typical +0.123, fast +0.160
+   * - hold, worst corner (ns)
+     - +0.029 (slow, func)
+     - +0.018 (fast, both modes); +0.047 at slow
+   * - port skew (slow)
+     - 0.380 ns
+     - 0.366 ns
+   * - clock-pin slew at typical
+     - 130.3 ps
+     - 130.8 ps
+   * - IR drop, DRC, LVS
+     - 0.365%, 0, pass
+     - 0.367%, 0, pass
+   * - power (typical, full load)
+     - 73.52 mW
+     - 73.54 mW
+   * - cell area
+     - 376,711 um²
+     - 376,201 um²
+
+The forwarded-clock script puts every channel inside its window, worst
+margin +0.057 ns (channel 1, slow; +0.039 ns in run ``gated``). Idle power
+is 10.11% of full load (idle 6.62 mW against 65.43 mW of standard-cell
+power).
+
+Flat timing on both netlists meets every setup slack (+0.051 ns at slow)
+and misses three items: clk_core insertion 5.307 to 6.727 ns and skew
+1.420 ns at slow (6.801 and 1.518 ns in run ``gated``), and hold at the fast
+corner in functional mode, -0.028 ns (TNS -0.420 ns) on input port paths
+from ``s_axis_tdata`` to the skid buffer's entry registers
+(``u_skid.in_entry``), which run ``gated`` met at +0.036 ns. The top's own
+sign-off passes those paths at +0.018 ns. Flat timing counts the port
+budget from the mean arrival of every register, the partitions' included,
+and the skid buffer's registers are clocked 0.36 ns after that mean at
+fast, so the top's hold repair, which sees only its own registers and the
+partition views, leaves them short. clk_video insertion and skew pass
+(3.517 to 3.964 ns, 0.447 ns).
+
+The strict antenna deck finds no gate at 200 or more on the top's GDS
+(1,437 s on two threads; 10 gates from 200 to 259.5 in run ``gated``). The
+reset and long simulations, the scan shift of both levels, the ready bound,
+the channels between partitions (39.60 um), TopMetal2 spacing (10.0 um) and
+current density (0.226 of the limit at the top, 0.224 in the partition)
+pass. ``scripts/signoff.sh`` ended with 12 passed and 3 failed: the two
+sign-off steps, which pass only on SIGNOFF PASS, and flat timing. ``make
+signoff`` ended at 14:02 UTC.

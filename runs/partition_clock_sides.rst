@@ -103,3 +103,114 @@ Open
 - The register arrival spread at global route is 1.3 to 1.5 ns in every
   run, against about 0.2 ns after the tree, so something other than the
   straddling leaves dominates it.
+
+Register arrival spread by stage (run ``gated``)
+------------------------------------------------
+
+The flat timing of run ``gated`` misses core insertion and skew (5.283 to
+6.801 ns, skew 1.518 ns at slow). The partition's part was read from its
+own databases of that run at the slow corner, with OpenSTA on propagated
+clocks, from the ``clk_core`` pin of the partition to the clock pins of its
+4,449 ``clk_core`` flip-flops. The scripts were scratch Tcl in a build
+folder; they are not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database and parasitics
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+   * - tree stage, placement estimate
+     - 3.116
+     - 3.145
+     - 3.205
+     - 3.294
+     - 3.327
+   * - global route stage, placement estimate
+     - 3.121
+     - 3.151
+     - 3.225
+     - 3.310
+     - 3.393
+   * - global route stage, global-route estimate
+     - 3.265
+     - 3.380
+     - 3.549
+     - 3.696
+     - 3.771
+   * - final layout, sign-off's slow extraction
+     - 3.337
+     - 3.540
+     - 3.888
+     - 4.108
+     - 4.224
+
+Times are in ns. The tree stage balances on the placement estimate, which
+shows 0.21 ns of spread; the global routes show 0.51 ns and the routed
+layout 0.89 ns, with the median 0.68 ns later than at the tree stage. The
+earliest registers are the free-running synchronizers and ``core_active``
+at the partition's north edge, whose path holds five padding delay cells
+(``clk_core_pad_1`` to ``_5``, 2.33 ns at slow) that the tree stage sized
+on the estimate. The latest are the write queue's entry registers
+(``u_write_queue/g_store[0]``, 4.22 ns), which sit under two gates, the
+partition's root gate and the entry's own gate, each followed by a tree of
+four or five buffer levels.
+
+The flat skew adds the partitions' different trunk delays (the SRAM clock
+pins of ``u_channel3`` arrive 0.37 ns after those of ``u_channel0``) and the
+top's registers (6.07 to 7.14 ns at slow in the top's own timing with the
+partition views, mean about 6.4). A flat skew of 0.7 ns therefore needs the
+partition's spread well under 0.5 ns on the routed layout, which the tree
+stage cannot see on its estimate. Flat insertion of 5.1 ns needs about
+2 ns less than the mean of run ``gated`` (5.989 ns), more than the padding
+of the free-running leaves, since the gated registers' median alone is
+3.9 ns inside the partition and the trunk takes about 1.95 ns to
+``u_channel0`` (the flat earliest less the partition's earliest) and about
+0.37 ns more to ``u_channel3``. Neither was attempted in this round.
+
+A second measure, the flow's own register list (the ``clk_core`` arrivals
+that the tree stage balances, 4,636 clock pins with those that take
+``clk_core`` through the video test multiplexer), on run ``gated``'s
+routed partition before its eco stage, at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database and parasitics
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+   * - route stage, placement estimate
+     - 3.008
+     - 3.025
+     - 3.107
+     - 3.190
+     - 3.273
+   * - route stage, the flow's routed extraction
+     - 3.063
+     - 3.183
+     - 3.710
+     - 3.917
+     - 4.037
+   * - trial: global route stage padded on its own estimate, routed again
+     - 3.050
+     - 3.171
+     - 3.718
+     - 3.865
+     - 3.911
+
+On the same routed layout the placement estimate puts the median 0.60 ns
+earlier than the extraction and the spread at 0.27 against 0.97 ns, so the
+estimate that the tree stage balances on misses most of the clock wires'
+delay. The trial (scratch Tcl on run ``gated``'s global-route database:
+``pad_early_leaves`` with the global-route estimate, 364 pad cells in four
+rounds, then a new detailed route on four threads, 45 minutes) cut the
+latest arrival by 0.13 ns and the 1st-to-99th percentile range from 0.73 to
+0.69 ns. That is far from the 0.5 ns or less that the flat skew needs, so
+the trial did not go into the flow. The next attempt is a clock wire
+estimate for the tree stage that is fitted to the routed extraction.

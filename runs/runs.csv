@@ -56,3 +56,5 @@ dispatch,depkt_channel,global_route,global_route,-0.395,3.306,-2.186,0.005,0,not
 dispatch,depkt_channel,signoff,signoff,0.004,not split,0.000,0.046,0,0,509589,51.5
 gated,depkt_channel,signoff,signoff,0.004,not split,0.000,0.046,0,0,509589,51.5
 gated,depkt,signoff,signoff,0.073,not split,0.000,0.029,0,0,376711,not measured
+strict,depkt_channel,signoff,signoff,0.051,not split,0.000,0.047,0,0,510598,51.5
+strict,depkt,signoff,signoff,0.052,not split,0.000,0.018,0,0,376201,not measured

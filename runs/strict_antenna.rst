@@ -143,6 +143,75 @@ No gate is over the allowance (worst 1012 before). The ten gates from 200 to
 and 202.8 at 465.4, 310.2 um in the partition's coordinates); none is behind
 a partition pin. They were not traced to their cells.
 
+Memory inputs in the partition
+------------------------------
+
+Run ``gated`` failed the check with 2 gates at 259.5 inside the partition,
+at (402.6, 1165.3) um in its own coordinates, which is inside line bank 0.
+Tracing the gate in the partition's GDS with KLayout's netlist extraction
+(GatPoly, contacts, Metal1 to Metal5 and their vias, connected in order,
+probed at the gate) found one inverter input of 0.2 um² on a net with 52.08
+um² of Metal2 and no Metal4 or Metal5. In the partition's database that is
+``A_ADDR[4]`` of bank 0: its ``sg13g2_buf_4`` driver sits 196 um south of
+the pin, climbs to Metal3 for 8 um and comes back to Metal2 for the whole
+run to the pin, so on Metal2 the gate sees no diffusion. ``check_antennas``
+reads the pin's Metal2 ratio as 197.5 against 200 and reports nothing,
+because it leaves out the 12.2 um² of Metal2 that the memory's LEF gives as
+the pin's own (``ANTENNAPARTIALMETALAREA``, 61 on the gate's 0.20085 um²).
+Counted together they give 258.2; the deck reads 259.5.
+
+The partition's antenna repair now counts that metal
+(``flow/scripts/antennas.tcl``, ``strict_memory_pins``). After each
+detailed route it reads ``check_antennas -verbose`` for every net that
+reaches a memory input, adds each pin's own metal from the memories' LEF on
+the layer and those below, and takes the layers where the rule gives no
+diffusion credit. A pin over ``strict_antenna_limit`` (180 in the
+partition's settings; the top sets none) gets a buffer of the antenna
+buffer's size beside the pin, as the later repair rounds already did for
+other gates, and the net is routed again. On run ``gated``'s routed
+partition the count matched the deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Memory inputs over it (run ``gated``)
+     - Deck on the same GDS
+   * - 220
+     - 1 (``A_ADDR[4]`` of bank 0, 258.2)
+     - 1 gate pair, 259.5
+   * - 200
+     - 4
+     - 5 gate pairs from 200.8 to 259.5
+   * - 180
+     - 9
+     - not reported below 200
+
+A scratch run of the step on that database buffered the 9 inputs in one
+round, routed with no router violation and left the worst at 166.2.
+
+Run ``strict`` (``make signoff`` from a clean clone of ``fe941d0``) found 48
+memory inputs over 180 (worst 398.7) after the partition's first detailed
+route and none after the first repair round (worst 166.2), and the eco
+stage left the same. The check passes at both levels:
+
+.. code-block:: text
+
+   $ scripts/strict_antenna.sh .../build/depkt_channel/final/depkt_channel.gds depkt_channel --out OUT --threads 2
+   strict_antenna: klayout finished in 401 s
+   gates with a metal ratio of 200 or more: 0
+   gates over the allowance of 220: 0
+   worst metal ratio: below 200 (no marker)
+   STRICT ANTENNA PASS
+
+   make signoff (strict_antenna on build/depkt/final/depkt.gds, two threads, 1,437 s)
+   worst metal ratio: below 200 (no marker)
+   STRICT ANTENNA PASS
+
+No gate in either GDS reaches 200, against 10 gates from 200 to 259.5 in
+run ``gated``. The step was seen to find a bad input: on run ``gated``'s
+layout it named ``A_ADDR[4]`` of bank 0, the deck's miss.
+
 Failing on bad inputs
 ---------------------
 
@@ -208,8 +277,9 @@ Open points
 -----------
 
 - The ``first_pass`` top failed with 9 partition inputs over 220; the top
-  with diodes beside the partition's inputs passes (worst 203.4). The top
-  of a later flow change has not been checked again.
+  with diodes beside the partition's inputs passes (worst 203.4). Run
+  ``gated`` failed on a memory input inside the partition (259.5); run
+  ``strict`` passes with no gate at 200 or more.
 - The check runs outside ``signoff``; ``scripts/signoff.sh`` calls it on the
   top's GDS.
 - A gate pair counts as two gates, and a net with several gates counts each
