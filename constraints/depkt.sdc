@@ -50,3 +50,17 @@ set_input_delay {*}$core_outside -min 0.0 -add_delay [get_ports {scan_in[1] scan
 set_max_transition 1.0 [current_design]
 set_max_capacitance 0.2 [current_design]
 set_max_fanout 8 [current_design]
+
+# Guard the hold of the registers that capture the core input ports
+# Flat timing counts the port budgets from the mean arrival of every clk_core register, the partitions' included,
+# and the top's own sign-off from the top's registers alone. At the fast corner the flat mean came earlier, and in
+# run strict s_axis_tdata to the skid buffer met hold by 0.018 ns at the top and missed it by 0.028 ns flat. The flow
+# repairs these registers' hold to 0.1 ns more than the others, so that either budget passes. A pin's uncertainty
+# replaces the clock's 0.05 ns, so the guard is set on top of it.
+set input_hold_guard 0.1
+set guarded_registers {}
+foreach path [find_timing_paths -from [concat $ingress_inputs $register_inputs] -path_delay min \
+    -group_path_count 10000 -endpoint_path_count 1] {
+  lappend guarded_registers [get_cells -of_objects [get_property $path endpoint]]
+}
+set_clock_uncertainty -hold [expr {0.05 + $input_hold_guard}] [get_pins -of_objects $guarded_registers -filter "is_register_clock==1"]
