@@ -214,3 +214,173 @@ latest arrival by 0.13 ns and the 1st-to-99th percentile range from 0.73 to
 0.69 ns. That is far from the 0.5 ns or less that the flat skew needs, so
 the trial did not go into the flow. The next attempt is a clock wire
 estimate for the tree stage that is fitted to the routed extraction.
+
+Clock wire estimate fitted to the routed extraction
+---------------------------------------------------
+
+The flow's clock estimate for the partition is the platform's default clock
+wire (``set_wire_rc -clock``), scaled for the corner. On run ``strict``'s
+routed partition (its ``route.odb``, before the eco stage) the register
+arrivals at slow were read with OpenSTA on that estimate and on the flow's
+routed extraction, and again with the clock wire taken from one metal
+layer, scaled by a factor, as the flow's ``clock_wire_layer`` and
+``clock_wire_scale`` settings do. The error is each register's estimated
+arrival less its extracted one, over the 4,636 registers of the flow's
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire
+     - Median
+     - Spread
+     - Mean error
+     - RMS error
+   * - routed extraction
+     - 3.714
+     - 0.977
+     - 0
+     - 0
+   * - platform default (the flow)
+     - 3.107
+     - 0.265
+     - -0.550
+     - 0.567
+   * - Metal3, x1.0
+     - 3.324
+     - 0.415
+     - -0.341
+     - 0.361
+   * - Metal3, x1.2
+     - 3.606
+     - 0.533
+     - -0.061
+     - 0.132
+   * - Metal3, x1.25
+     - 3.678
+     - 0.557
+     - +0.010
+     - 0.116
+   * - Metal3, x1.3
+     - 3.750
+     - 0.583
+     - +0.081
+     - 0.142
+   * - Metal2, x1.3
+     - 3.768
+     - 0.570
+     - +0.102
+     - 0.174
+   * - Metal4, x1.3
+     - 3.536
+     - 0.627
+     - -0.138
+     - 0.178
+
+Times are in ns. Metal3 at 1.25 times its layer values meets the extraction
+on the mean, within 0.12 ns RMS. The spread stays short of the extraction's
+on both sides: the earliest registers come out 0.23 ns later and the
+latest 0.20 ns earlier than extracted, so one factor cannot fit both short
+and long clock nets.
+
+Two trials then ran from run ``strict``'s databases in scratch folders, on
+four threads, with scratch Tcl that is not part of the flow. Both are judged
+on the 4,449 registers that ``clk_core`` reaches in functional mode
+(``test_mode`` low), which are those that flat timing judges; the other 187
+take ``clk_core`` through the video test multiplexers and are the earliest
+of the wider list.
+
+- **fit**: the tree, global route and route stages of the flow from run
+  ``strict``'s ``place.odb`` with ``clock_wire_layer Metal3`` and
+  ``clock_wire_scale 1.25``. The tree stage padded against a target of
+  3.599 ns (3.025 ns in run ``strict``) with 325 branches (318).
+- **routed padding**: ``pad_early_leaves`` on run ``strict``'s
+  ``route.odb``, timed on its extraction with the placement estimate only
+  for the nets that padding makes, then routed again in detail. 296 cells
+  in three rounds; the detailed router started from 11,381 violations and
+  ended with none after four iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed layout, flow extraction, functional mode
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+     - Spread
+     - Setup WNS before eco
+   * - run ``strict``
+     - 3.168
+     - 3.372
+     - 3.721
+     - 3.920
+     - 4.041
+     - 0.873
+     - -0.781
+   * - fit
+     - 3.462
+     - 3.480
+     - 3.667
+     - 3.913
+     - 4.019
+     - 0.557
+     - -0.543
+   * - routed padding
+     - 3.672
+     - 3.741
+     - 3.855
+     - 3.982
+     - 4.085
+     - 0.413
+     - -1.281
+
+The fitted estimate takes 0.32 ns off the routed spread and moves the
+median 0.05 ns earlier, and the layout's setup before the eco stage is
+better. Padding on the extraction narrows the spread further but moves the
+median 0.13 ns later and costs setup, since the padded registers launch
+later too.
+
+The fit then also ran the flow's eco stage (two repair passes, 45 minutes
+on four threads). On the eco stage's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the eco stage, functional mode
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+     - Spread
+     - Setup WNS
+     - Hold WNS
+   * - run ``strict`` (one pass)
+     - 3.179
+     - 3.374
+     - 3.702
+     - 3.916
+     - 4.025
+     - 0.846
+     - +0.051
+     - +0.047
+   * - fit (two passes)
+     - 3.483
+     - 3.501
+     - 3.696
+     - 3.944
+     - 4.022
+     - 0.539
+     - +0.146
+     - +0.049
+
+Neither trial has been through sign-off or the top. The fit is the
+candidate for the partition's flow. Since the flat earliest register is a
+partition register (``u_channel0/u_control/u_field_sync``, 5.307 ns in run
+``strict`` and 5.193 ns in run ``guard``) and the latest a top one (6.727
+and 6.758 ns), the fit alone would leave the flat skew at about 1.25 ns in
+run ``guard``'s top: the top's registers and its trunk to the four
+partitions need steps of their own to reach 0.7 ns, and the insertion
+limit of 5.1 ns is not approached by either trial.

@@ -58,3 +58,6 @@ gated,depkt_channel,signoff,signoff,0.004,not split,0.000,0.046,0,0,509589,51.5
 gated,depkt,signoff,signoff,0.073,not split,0.000,0.029,0,0,376711,not measured
 strict,depkt_channel,signoff,signoff,0.051,not split,0.000,0.047,0,0,510598,51.5
 strict,depkt,signoff,signoff,0.052,not split,0.000,0.018,0,0,376201,not measured
+guard,depkt_channel,signoff,signoff,0.051,not split,0.000,0.047,0,0,510598,51.5
+guard,depkt,signoff,signoff,0.052,not split,0.000,0.035,0,0,378531,not measured
+clock_fit,depkt_channel,eco,eco extraction,0.146,3.240,0.000,0.049,not measured,not run,not measured,not measured

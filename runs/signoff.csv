@@ -3,20 +3,20 @@ depkt,bench_burst_cycles,4088
 depkt,bench_burst_datagrams,29
 depkt,bench_burst_words,4088
 depkt,burst_overhead_cycles,-29
-depkt,cell_area_um2,376201
+depkt,cell_area_um2,378531
 depkt,core_area_um2,1.142e+07
 depkt,die_area_um2,1.156e+07
-depkt,excepted_endpoints,4638
+depkt,excepted_endpoints,4642
 depkt,exceptions,15
-depkt,hold_slack_ns,0.018321
+depkt,hold_slack_ns,0.034809
 depkt,max_delays_ns,28.333
 depkt,multicycles,-1
 depkt,period_ns,8.333
-depkt,power_mw,73.5408
-depkt,setup_slack_ns,0.051561
+depkt,power_mw,73.6122
+depkt,setup_slack_ns,0.051562
 depkt,synth_cells,11483
-depkt,timed_endpoints,17362
-depkt,wire_length_um,2.59774e+06
+depkt,timed_endpoints,17364
+depkt,wire_length_um,2.60206e+06
 depkt_channel,bench_burst_cycles,4088
 depkt_channel,bench_burst_datagrams,29
 depkt_channel,bench_burst_words,4088

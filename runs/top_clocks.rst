@@ -381,3 +381,79 @@ clock-pin slew miss of the first round (183 ps at typical on five pins) is
 therefore expected back, and stays open until the leaf nets are estimated
 on the layers that the global router gives them. The video reset fence and
 the partition antenna diodes stay in the flow.
+
+Flat core clock arrivals by level (run ``guard``)
+-------------------------------------------------
+
+Flat timing of run ``guard`` misses the core clock's skew with 1.565 ns at
+slow (5.193 to 6.758 ns). The arrivals were read again by level from the
+same flat session (both sign-off netlists, flat timing's parasitics,
+functional mode, slow corner, each register's mean of early and late
+arrival, as flat timing counts them) with a scratch OpenSTA script that is
+not part of the project:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+   * - top
+     - 2,821
+     - 5.698
+     - 5.704
+     - 6.107
+     - 6.257
+     - 6.758
+   * - ``u_channel0``
+     - 4,449
+     - 5.193
+     - 5.388
+     - 5.716
+     - 5.929
+     - 6.039
+   * - ``u_channel1``
+     - 4,449
+     - 5.279
+     - 5.475
+     - 5.802
+     - 6.016
+     - 6.125
+   * - ``u_channel2``
+     - 4,449
+     - 5.356
+     - 5.551
+     - 5.879
+     - 6.092
+     - 6.202
+   * - ``u_channel3``
+     - 4,449
+     - 5.472
+     - 5.667
+     - 5.994
+     - 6.208
+     - 6.317
+
+Times are in ns. Three parts add up to the skew:
+
+- The trunk reaches the partitions 0.08 to 0.12 ns apart in turn, 0.28 ns
+  from ``u_channel0`` to ``u_channel3``, after the tree stage matched their
+  taps within 0.06 ns on its estimate.
+- Each partition spreads its registers over 0.85 ns, 0.54 ns from the 1st
+  to the 99th percentile (``runs/partition_clock_sides.rst``).
+- 28 top registers arrive after 6.3 ns, the latest 0.5 ns after the top's
+  99th percentile. The two latest (``u_loss.read_data[24]``, 6.758 ns, and
+  ``gen_route[3]``'s configuration pipeline, 6.663 ns) share the leaf
+  ``clkbuf_leaf_34_clk_register``, a ``sg13g2_buf_4`` that takes 0.875 ns
+  at slow to drive the split buffers ``clock_leaf_*`` under it, against
+  0.14 to 0.20 ns for each level above it.
+
+With the partition's clock estimate fitted to its extraction, the trunk's
+taps matched on the routed extraction and the late leaf rebuilt, the
+registers would lie within about 5.70 to 6.32 ns, 0.62 ns, by these
+figures; this is an estimate from the table, not a run. None of these
+steps reaches the insertion limit of 5.1 ns, which needs about 1.6 ns less.
