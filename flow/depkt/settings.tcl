@@ -313,6 +313,16 @@ set clock_wire_layer Metal5
 # estimate; 1.5 to 1.7 times the layer's values met the extraction within
 # 0.05 ns along the trunk.
 set clock_wire_scale 1.6
+# The core trunk along the north strip and the top's core trees route
+# slower than that scale gives, and the video trunk in the south margin
+# faster. On the routed extraction of run guard the core taps reached the
+# partitions 0.29 ns apart after they had been matched within 0.03 ns on the
+# estimate, and the top's core registers arrived 0.28 ns later than
+# estimated, while the video registers arrived 0.29 ns earlier. At 1.9
+# times the layer's values the estimate gives the taps 0.26 ns apart and
+# the top's core register mean 3.29 ns behind the latest tap (3.31 ns
+# routed), so the core trees are balanced at that scale.
+set clock_wire_scales {clk_core 1.9}
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

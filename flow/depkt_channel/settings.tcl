@@ -165,7 +165,14 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 set macro_masters [list $line_bank_master $coverage_master]
 set min_clock_routing_layer Metal2
-set clock_wire_layer ""
+# Estimate the clock wires on Metal3 at 1.25 times its values. With the
+# platform's clock wire values the tree stage's estimate was 0.55 ns early
+# on average against the routed extraction of run strict's partition; this
+# fits it with a mean error of +0.010 ns and 0.116 ns RMS over the
+# registers, and in a trial from the tree stage through eco it took the
+# functional register spread after eco from 0.846 to 0.539 ns.
+set clock_wire_layer Metal3
+set clock_wire_scale 1.25
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

@@ -84,6 +84,30 @@ proc scale_corner_rc {} {
   }
 }
 
+# Estimate the clock wires with another scale of the clock layer's values,
+# where one clock's routed wires fit a scale of their own
+proc use_clock_wire_scale {scale} {
+  if {![info exists ::clock_wire_scale_base]} {
+    set ::clock_wire_scale_base $::clock_wire_scale
+  }
+  set ::clock_wire_scale $scale
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  scale_corner_rc
+  estimate_parasitics -placement
+}
+
+# Return the clock wire scale that a clock's trees are balanced with
+proc clock_wire_scale_of {clock} {
+  if {[info exists ::clock_wire_scales] && [dict exists $::clock_wire_scales $clock]} {
+    return [dict get $::clock_wire_scales $clock]
+  }
+  if {[info exists ::clock_wire_scale_base]} {
+    return $::clock_wire_scale_base
+  }
+  return $::clock_wire_scale
+}
+
 # Write through a temporary name, so that a crash never leaves a partial
 # database behind for make to take as done
 proc save_stage {name} {

@@ -352,10 +352,42 @@ detailed_placement
 connect_supplies
 estimate_parasitics -placement
 
-# Balance the top's register trees in functional mode
+# Upsize the tree buffers whose loads see too much slew before the trees
+# are balanced. Splitting the spread leaves moves their long wires one
+# level up, onto the weak leaf buffers above them: in run guard one
+# sg13g2_buf_4 drove 1.2 mm to two split buffers, and its registers arrived
+# 0.5 ns after the top's 99th percentile on the routed extraction.
+set upsized 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+      || ![dict exists $clock_upsizes [[[$driver getInst] getMaster] getName]]
+      || [string match *_line* [[$driver getInst] getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  if {$worst > $clock_slew_target} {
+    set inst [$driver getInst]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes [[$inst getMaster] getName]]]
+    incr upsized
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+progress "upsized $upsized tree buffers over $clock_slew_target ns of slew at their loads"
+
+# Balance the top's register trees in functional mode, each clock on the
+# wire estimate that fits its routed wires
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 foreach clock {clk_core clk_video} {
+  use_clock_wire_scale [clock_wire_scale_of $clock]
   pad_early_leaves $clock [[$block findBTerm $clock] getNet]
   report_arrivals $clock slow
 }
@@ -541,7 +573,9 @@ connect_supplies
 estimate_parasitics -placement
 
 # Equalize the partitions' taps of each trunk
+use_clock_wire_scale [clock_wire_scale_of clk_core]
 set core_tap_arrival [balance_taps clk_core [dict get $partition_pins clk_core] delay]
+use_clock_wire_scale [clock_wire_scale_of clk_video]
 set video_tap_arrival [balance_taps clk_video [dict get $partition_pins clk_video] delay]
 progress [format "partition clock pins at slow: clk_core %.3f ns, clk_video %.3f ns" \
   [expr {1e9 * $core_tap_arrival}] [expr {1e9 * $video_tap_arrival}]]
@@ -675,6 +709,7 @@ proc shift_gap {} {
 # Meet the partitions' and the top's core registers at the latest of the
 # two, and no earlier than the shift lag allowed before the video registers'
 # shift arrival
+use_clock_wire_scale [clock_wire_scale_of clk_core]
 lassign [register_arrivals clk_core slow] core_mean
 set video_shift_mean [expr {$core_mean - 1e-9 * [shift_gap]}]
 set core_target [expr {max($core_tap_arrival + [partition_offset clk_core], $core_mean, \
@@ -690,6 +725,7 @@ progress [format "clk_core aligned at %.3f ns, partition pins at %.3f ns" [expr 
 # Delay the test clock line at its root until the video registers are
 # within a step of their shift delay behind the core registers' mean in
 # shift mode
+use_clock_wire_scale [clock_wire_scale_of clk_video]
 set first_line_pin [get_pins test_clock_0/A]
 for {set round 0} {true} {incr round} {
   set gap [shift_gap]
