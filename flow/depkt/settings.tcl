@@ -321,8 +321,11 @@ set clock_wire_scale 1.6
 # estimated, while the video registers arrived 0.29 ns earlier. At 1.9
 # times the layer's values the estimate gives the taps 0.26 ns apart and
 # the top's core register mean 3.29 ns behind the latest tap (3.31 ns
-# routed), so the core trees are balanced at that scale.
-set clock_wire_scales {clk_core 1.9}
+# routed), so the core trees are balanced at that scale. The video trees
+# are balanced at 1.25: in a scratch trial from run guard's placement to
+# route, the video taps reached the partitions 0.029 ns apart on the routed
+# extraction, against 0.115 ns when balanced at 1.6.
+set clock_wire_scales {clk_core 1.9 clk_video 1.25}
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

@@ -173,6 +173,13 @@ set min_clock_routing_layer Metal2
 # functional register spread after eco from 0.846 to 0.539 ns.
 set clock_wire_layer Metal3
 set clock_wire_scale 1.25
+# The video tree, short and lightly loaded, routes as Metal3 at its own
+# values: on the routed extraction of run fit that scale met its registers
+# with a mean error of +0.037 ns and 0.048 ns RMS, where 1.25 times them
+# gave +0.383 ns. Balanced at 1.25, its padded branches arrived late and
+# the partition's video registers spread 0.42 ns after eco, against 0.25 ns
+# in run guard.
+set clock_wire_scales {clk_video 1.0}
 # Delay cells for the early leaves, each with the least gap in ns that it
 # fills at the slow corner
 set pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4}

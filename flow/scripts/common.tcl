@@ -108,6 +108,17 @@ proc clock_wire_scale_of {clock} {
   return $::clock_wire_scale
 }
 
+# Read the constraints again once the wires are annotated. The constraints
+# pick the register at the mean clock arrival when they are read, and every
+# stage reads them before any wire: in run fit's partition the eco stage's
+# reference register arrived 0.09 ns ahead of sign-off's mean at slow on the
+# routed extraction (0.39 ns in a scratch trial), and the stage repaired the
+# shift-mode output hold of pix_data against it.
+proc reread_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+}
+
 # Write through a temporary name, so that a crash never leaves a partial
 # database behind for make to take as done
 proc save_stage {name} {

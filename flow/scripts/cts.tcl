@@ -88,13 +88,16 @@ proc memory_arrival {corner} {
 }
 
 
-# Balance the register trees in functional mode
+# Balance the register trees in functional mode, each clock on the wire
+# estimate that fits its routed wires
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 foreach clock {clk_core clk_video} {
+  use_clock_wire_scale [clock_wire_scale_of $clock]
   pad_early_leaves $clock [[$block findBTerm $clock] getNet]
   report_arrivals $clock slow
 }
+use_clock_wire_scale [clock_wire_scale_of clk_core]
 lassign [register_arrivals clk_core slow] core_mean
 
 # Drive the memory clocks from the port net through a root buffer in the
@@ -171,6 +174,7 @@ progress [format "memory clocks lead the registers by %.3f ns at slow and %.3f n
 # balances its own registers against the partition's pins with them.
 set insertion_file [open $stage_dir/reports/clock_insertion.tcl w]
 foreach clock {clk_core clk_video} {
+  use_clock_wire_scale [clock_wire_scale_of $clock]
   foreach corner {slow fast} {
     report_arrivals $clock $corner
     puts $insertion_file [format "dict set partition_insertion %s %s %.4f" \
@@ -178,6 +182,7 @@ foreach clock {clk_core clk_video} {
   }
 }
 close $insertion_file
+use_clock_wire_scale [clock_wire_scale_of clk_core]
 
 # Free the test controls again, so that repair also sees the shift paths
 unset_case_analysis [get_ports test_mode]

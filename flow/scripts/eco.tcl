@@ -28,6 +28,7 @@ proc run_step {step input output} {
 proc extract_step {input output} {
   load_stage $input propagated
   extract_routed $::stage_dir/reports/$output.spef
+  reread_constraints
   set ::report_stage $output
   uplevel #0 {source $::env(FLOW_SCRIPTS)/timing_report.tcl}
 
@@ -64,6 +65,7 @@ proc repair_step {input extraction output} {
   dict for {corner scale} $::corner_cap_scale {
     read_spef -corner $corner $stage_dir/reports/${extraction}_$corner.spef
   }
+  reread_constraints
 
   # Give the global router the global-route stage's layer and region
   # settings for the nets that it routes again

@@ -192,6 +192,11 @@ proc centre_forwarded_windows {channels half aim trim_masters delay_masters limi
             lappend ports $port
           }
         }
+        # Stop where no bit holds the earliest edge, since the trials would
+        # then time the unchanged window
+        if {[llength $ports] == 0} {
+          break
+        }
         set best ""
         set best_width $width
         foreach master $delay_masters {

@@ -356,7 +356,9 @@ estimate_parasitics -placement
 # are balanced. Splitting the spread leaves moves their long wires one
 # level up, onto the weak leaf buffers above them: in run guard one
 # sg13g2_buf_4 drove 1.2 mm to two split buffers, and its registers arrived
-# 0.5 ns after the top's 99th percentile on the routed extraction.
+# 0.5 ns after the top's 99th percentile on the routed extraction. The
+# slews are read on the core trees' wire estimate, the larger of the two.
+use_clock_wire_scale [clock_wire_scale_of clk_core]
 set upsized 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
