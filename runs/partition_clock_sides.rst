@@ -384,3 +384,210 @@ and 6.758 ns), the fit alone would leave the flat skew at about 1.25 ns in
 run ``guard``'s top: the top's registers and its trunk to the four
 partitions need steps of their own to reach 0.7 ns, and the insertion
 limit of 5.1 ns is not approached by either trial.
+
+Run ``fit``: the fitted estimate through sign-off
+-------------------------------------------------
+
+Run ``fit`` (``make signoff`` from a clean clone of ``cb3b952``) built the
+partition with the clock wire estimate of the previous section (Metal3 at
+1.25 times its layer values) for both clocks. Its eco stage needed two
+passes, as the trial's did, and ended at setup +0.146 ns and hold
++0.049 ns on the flow's extraction. The functional register arrivals at
+slow on the eco stage's extraction, against run ``guard``'s partition
+(that of run ``strict``), read with the same scratch OpenSTA script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Run
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+     - Spread
+   * - ``clk_core`` (4,449)
+     - ``guard``
+     - 3.179
+     - 3.374
+     - 3.702
+     - 3.916
+     - 4.025
+     - 0.846
+   * - ``clk_core`` (4,449)
+     - ``fit``
+     - 3.483
+     - 3.501
+     - 3.696
+     - 3.944
+     - 4.022
+     - 0.539
+   * - ``clk_video`` (187)
+     - ``guard``
+     - 2.751
+     - 2.751
+     - 2.901
+     - 2.961
+     - 2.999
+     - 0.248
+   * - ``clk_video`` (187)
+     - ``fit``
+     - 2.709
+     - 2.709
+     - 2.933
+     - 3.130
+     - 3.130
+     - 0.421
+
+Times are in ns. The core spread fell as in the trial, but the video
+spread grew. The latest video registers (``video_hold``, the enable
+synchronizer) hang on an ungated branch near the tree's root that the tree
+stage pads; against the higher target that the fitted estimate gave, it
+took one more ``sg13g2_dlygate4sd1_1`` (0.19 ns). Sign-off of the partition
+then failed on one item: shift-mode output hold at slow, -0.029 ns on
+``pix_data[4]`` (two of 59 endpoints), with setup +0.146 ns. In shift mode
+the ``pix_data`` launch registers took ``clk_core`` through the test
+multiplexer and the video tree at 3.014 ns, 0.48 ns ahead of the mean of
+the shift mode's registers (3.494 ns), against which sign-off counts the
+port's hold.
+
+Two causes were found on run ``fit``'s databases:
+
+- **One estimate for both clocks.** On run ``fit``'s routed partition the
+  video registers fit the clock wire at Metal3's own values, and the core
+  registers 1.25 times them:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock wire
+       - ``clk_core`` mean error
+       - ``clk_core`` RMS
+       - ``clk_video`` mean error
+       - ``clk_video`` RMS
+     * - platform default
+       - -0.510
+       - 0.523
+       - -0.020
+       - 0.035
+     * - Metal3, x0.8
+       - -0.567
+       - 0.579
+       - -0.218
+       - 0.219
+     * - Metal3, x1.0
+       - -0.296
+       - 0.316
+       - +0.037
+       - 0.048
+     * - Metal3, x1.25
+       - +0.046
+       - 0.114
+       - +0.383
+       - 0.390
+
+  The flow now balances the video tree at 1.0 (``clock_wire_scales`` in
+  the partition's settings) and the core tree at 1.25.
+- **The port budgets' reference register.** The flow's constraints pick,
+  when they are read, the register whose clock arrival is nearest the
+  mean, and every stage read them right after loading its database, before
+  any wire was estimated or annotated. In run ``fit``'s eco stage that
+  register arrived at 3.40 ns on the extraction against sign-off's mean of
+  3.494 ns, and the stage saw the hold of ``pix_data[4]`` at +0.12 ns
+  where sign-off saw -0.029 ns. In a trial below it arrived at 3.08 ns
+  against 3.473 ns. The eco stage now reads its constraints again once its
+  extraction is annotated. Reading them in every stage after the placement
+  estimate instead stopped the top's global route stage
+  (``EST-0104 inconsistent parasitics state`` in ``repair_design``, after
+  the stage had added antenna diodes to the estimated netlist), so that
+  form was dropped.
+
+Trials from run ``fit``'s placement, each in a scratch folder on four
+threads, the flow's tree, global route and route stages with the video
+tree at 1.0, then the eco and final stages, and ``signoff run
+signoff/depkt_channel.toml --only slack`` on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Eco stage, setup / hold (flow)
+     - Sign-off setup
+     - Sign-off hold
+   * - video at 1.0, reference read before the wires, a 0.15 ns output
+       delay on the ``pix_data`` hold check
+     - +0.040 / +0.034
+     - +0.040
+     - -0.041 (``pix_data[4]``, shift, slow)
+   * - the same, reference read after the extraction
+     - +0.040 / +0.034
+     - +0.040
+     - -0.041 (``pix_data[4]``, shift, slow)
+   * - video at 1.0, reference read after the extraction, no output delay
+     - +0.205 / +0.052 (two passes)
+     - +0.205
+     - +0.052 (fast, shift); +0.061 at slow in shift
+   * - video at 1.0, constraints read again after the extraction (the flow
+       after run ``fit``)
+     - +0.205 / +0.052 (two passes)
+     - +0.205
+     - +0.052 (fast, shift); +0.061 at slow in shift
+
+The 0.15 ns output delay of the first two trials was meant as a guard but
+had the wrong sign: a minimum output delay lowers the hold requirement, so
+it eased the check that it was to tighten, and it was taken out. With the
+reference read after the extraction the flow timed ``pix_data[4]`` at
+-0.04 ns before that delay, as sign-off does. The second and third trials
+read the constraints once, after the extraction, through a form of the
+flow that was then dropped (above); the last runs the flow as committed.
+The third trial passes every slack item of sign-off (39 of 39); after its
+eco stage its core registers spread 0.535 ns (3.433 to 3.968 ns) and its
+video registers 0.283 ns (2.824 to 3.107 ns) at slow, functional, on the
+flow's extraction (``video_own_scale`` in ``runs/runs.csv``). The last trial gave the
+same figures in every pass and at sign-off.
+Neither ran through any other check of sign-off, and the top has not been
+built on them.
+
+Tree builder's buffer distance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's core insertion, 3.70 ns on average at slow in run
+``fit``'s sign-off, is the largest part of the flat insertion. On run
+``guard``'s partition the latest register's clock runs through 16 stages
+from the pin: two tree levels to the core root gate, the gate, six
+levels to the write queue's entry gate, that gate, four levels below it, a
+pad and a side buffer. The tree builder puts a buffer every 200 um
+(``cts_buffer_distance``). A scratch trial of the tree, global route and
+route stages from run ``fit``'s placement with 500 um between buffers
+(800 um gave a later estimate, and a cluster size of 12 changed nothing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route stage, flow extraction, functional, slow
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+     - Setup / hold before eco
+   * - run ``fit`` (200 um)
+     - 3.462
+     - 3.480
+     - 3.667
+     - 3.913
+     - 4.019
+     - -0.543 / -0.035
+   * - 500 um
+     - 3.079
+     - 3.105
+     - 3.285
+     - 3.543
+     - 3.568
+     - -0.434 / -0.040
+
+Times are in ns. The longer distance takes 0.38 ns off the median and
+0.45 ns off the latest register, with a narrower spread and less setup to
+repair. It is not in the flow; it has been through no eco stage, sign-off
+or the top (``buffer_distance_500`` in ``runs/runs.csv``).

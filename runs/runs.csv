@@ -61,3 +61,9 @@ strict,depkt,signoff,signoff,0.052,not split,0.000,0.018,0,0,376201,not measured
 guard,depkt_channel,signoff,signoff,0.051,not split,0.000,0.047,0,0,510598,51.5
 guard,depkt,signoff,signoff,0.052,not split,0.000,0.035,0,0,378531,not measured
 clock_fit,depkt_channel,eco,eco extraction,0.146,3.240,0.000,0.049,not measured,not run,not measured,not measured
+fit,depkt_channel,signoff,signoff,0.146,not split,0.000,-0.029,0,0,516416,51.8
+fit,depkt,signoff,signoff,0.058,not split,0.000,0.045,0,0,378435,not measured
+top_core_scale,depkt,eco,eco extraction,0.282,6.499,0.000,0.024,not measured,not run,not measured,not measured
+top_video_scale,depkt,eco,eco extraction,0.104,6.462,0.000,0.033,not measured,not run,not measured,not measured
+video_own_scale,depkt_channel,eco,signoff slack only,0.205,not split,0.000,0.052,not measured,not run,not measured,not measured
+buffer_distance_500,depkt_channel,route,route extraction,-0.434,not measured,not measured,-0.040,not measured,not run,not measured,not measured

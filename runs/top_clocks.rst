@@ -457,3 +457,238 @@ taps matched on the routed extraction and the late leaf rebuilt, the
 registers would lie within about 5.70 to 6.32 ns, 0.62 ns, by these
 figures; this is an estimate from the table, not a run. None of these
 steps reaches the insertion limit of 5.1 ns, which needs about 1.6 ns less.
+
+Clock estimates fitted per clock
+--------------------------------
+
+The trunk's gradient and the late top leaf of run ``guard`` both come from
+the top's clock estimate, Metal5 at 1.6 times its layer values (fitted on
+run ``handoff``). Run ``guard``'s routed top (its ``route.odb`` with the
+eco stage's extraction of it) was timed at slow with a scratch OpenSTA
+script, once on the extraction and again on the placement estimate at four
+scales of Metal5's values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wire
+     - ``u_channel0`` to ``u_channel3`` core pins
+     - Tap spread
+     - Top core register mean
+     - Top video register mean
+   * - Metal5, x1.6 (the flow)
+     - 2.561, 2.569, 2.571, 2.589
+     - 0.028
+     - 5.836
+     - 3.962
+   * - Metal5, x1.8
+     - 2.631, 2.690, 2.741, 2.809
+     - 0.178
+     - 6.088
+     - 4.123
+   * - Metal5, x1.9
+     - 2.666, 2.752, 2.829, 2.924
+     - 0.258
+     - 6.218
+     - 4.206
+   * - Metal5, x2.0
+     - 2.702, 2.815, 2.920, 3.042
+     - 0.340
+     - 6.349
+     - 4.288
+   * - routed extraction
+     - 2.511, 2.616, 2.697, 2.800
+     - 0.289
+     - 6.111
+     - 3.674
+
+Times are in ns. The core trunk along the north strip and the top's core
+trees route slower than the flow's scale gives, and the video trees in the
+south margin faster. At 1.9 the estimate gives the core taps' gradient
+(0.26 against 0.29 ns) and puts the top's core register mean 3.29 ns behind
+the latest tap, against 3.31 ns routed. No single scale fits both clocks,
+so the flow now balances each clock's trees on a scale of its own
+(``clock_wire_scales`` in the top's settings): the core trees, the core
+taps and the core alignment at 1.9, everything else at 1.6.
+
+On the same extraction the late leaf of the previous section,
+``clkbuf_leaf_34_clk_register`` (``sg13g2_buf_4``), drove two split buffers
+925 um and 234 um away, with 0.571 ns of slew at its input against 0.33 ns
+estimated. The tree stage now also upsizes, before it balances the trees,
+every tree buffer whose loads see more than 0.2 ns of slew on the estimate
+(11 buffers in run ``fit``), where it upsized only leaves over their
+registers before.
+
+Trials of the top's tree stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three scratch trials ran the top's tree, global route and route stages
+from run ``guard``'s ``place.odb`` with run ``guard``'s partition views, on
+four threads, and were timed on the flow's extraction of their routed
+database:
+
+- **core 1.9**: the flow of commit ``cb3b952`` (run ``fit``'s top flow).
+- **video 1.25**: the same with the video trees balanced at 1.25.
+- **upsizing on the core scale**: the same as video 1.25, with the
+  slews of the upsizing step read at the core trees' scale of 1.9 (14
+  buffers upsized).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, slow
+     - Core taps
+     - Core tap spread
+     - Top core registers (min / p1 / median / p99 / max)
+     - Video taps
+     - Video tap spread
+     - Top video registers (min / max)
+   * - run ``guard``
+     - 2.511 to 2.800
+     - 0.289
+     - 5.733 / 5.739 / 6.138 / 6.294 / 6.812
+     - 1.162 to 1.277
+     - 0.115
+     - 3.517 / 3.848
+   * - core 1.9
+     - 2.829 to 2.878
+     - 0.049
+     - 5.781 / 5.785 / 6.177 / 6.250 / 6.431
+     - 1.162 to 1.277
+     - 0.115
+     - 3.417 / 3.762
+   * - video 1.25
+     - 2.837 to 2.928
+     - 0.091
+     - 5.883 / 5.887 / 6.197 / 6.264 / 6.572
+     - 1.162 to 1.191
+     - 0.029
+     - 3.524 / 3.819
+   * - upsizing on the core scale
+     - 2.723 to 2.838
+     - 0.115
+     - 5.763 / 5.767 / 6.105 / 6.171 / 6.420
+     - 1.162 to 1.191
+     - 0.029
+     - 3.509 / 3.823
+
+Times are in ns, run ``guard``'s row from its own routed top timed the same
+way. With core at 1.9 the tap spread fell from 0.289 to 0.049 ns and
+the latest top register from 6.812 to 6.431 ns. The core tap spread of the
+three trials, 0.05 to 0.12 ns, moves with the router between trials with
+the same core settings. Balancing the video trees at 1.25 took the video
+taps from 0.115 to 0.029 ns apart; that and the upsizing on the core scale
+are in the flow after run ``fit`` and have not been through ``make
+signoff``. The eco stage then ran on two of the routed trials: on core 1.9
+with run ``fit``'s flow, to setup +0.282 ns and hold +0.024 ns on its
+extraction (``top_core_scale`` in ``runs/runs.csv``), and on upsizing on
+the core scale with a form of the flow after run ``fit`` whose stages read
+their constraints after the extraction, to setup +0.104 ns and hold
++0.033 ns, every forwarded window at least 0.021 ns beyond its aim
+(``top_video_scale``). The committed form, which reads them again after
+the extraction, gave the same figures on the same routed database. The latest top registers are still the register read path's
+pipelines and ``u_loss.read_data`` in the north strip, about 0.25 ns after
+the top's 99th percentile, on a tree level that drives 0.42 pF along the
+strip.
+
+Flat core clock arrivals in run ``fit``
+---------------------------------------
+
+Run ``fit`` (``make signoff`` from a clean clone of ``cb3b952``) carries the
+partition's fitted estimate and the top's per-clock scales. Its flat timing
+gives ``clk_core`` 5.748 to 6.458 ns, skew 0.711 ns, at slow. The arrivals
+by level, read as in the section Flat core clock arrivals by level with the
+same scratch script on run ``fit``'s flat session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Earliest
+     - 1st percentile
+     - Median
+     - 99th percentile
+     - Latest
+   * - top
+     - 2,821
+     - 5.829
+     - 5.835
+     - 6.122
+     - 6.241
+     - 6.457
+   * - ``u_channel0``
+     - 4,449
+     - 5.848
+     - 5.865
+     - 6.061
+     - 6.308
+     - 6.386
+   * - ``u_channel1``
+     - 4,449
+     - 5.920
+     - 5.938
+     - 6.133
+     - 6.380
+     - 6.458
+   * - ``u_channel2``
+     - 4,449
+     - 5.855
+     - 5.872
+     - 6.068
+     - 6.315
+     - 6.393
+   * - ``u_channel3``
+     - 4,449
+     - 5.748
+     - 5.765
+     - 5.961
+     - 6.208
+     - 6.286
+
+Times are in ns. Against run ``guard``:
+
+- Each partition spreads 0.54 ns (0.85 ns), 0.44 ns from the 1st to the
+  99th percentile (0.54 ns).
+- The trunk reaches the partitions 0.17 ns apart (0.28 ns), no longer in
+  order of distance: ``u_channel3`` is earliest and ``u_channel1`` latest.
+  The scratch trials of the same flow gave 0.05 to 0.12 ns, so the
+  remainder moves with the router, after a tree stage that matches the
+  taps within 0.06 ns on its estimate.
+- The top's registers lie within 5.829 to 6.457 ns (5.698 to 6.758 ns).
+  The latest 22, over 6.3 ns, are the register read path's pipelines
+  (``gen_route[*]`` status and configuration pipes, ``u_count_pipe``,
+  ``u_select_pipe``) and ``u_loss.read_data`` along the north strip.
+
+The skew of 0.711 ns is ``u_channel1``'s latest register less
+``u_channel3``'s earliest: 0.17 ns of trunk and 0.54 ns of partition. The
+taps matched on the routed extraction (a step that the flow does not have)
+would bring it to about 0.55 to 0.6 ns by these figures; that is an
+estimate from the table, not a run.
+
+Insertion
+~~~~~~~~~
+
+The latest register arrives 6.458 ns after the ``clk_core`` pin at slow,
+1.36 ns over the limit of 5.1 ns. It adds up from:
+
+- the port and the core trunk to the partitions' pins: 2.72 to 2.93 ns on
+  the routed extraction of the trials above. On run ``guard``'s routed top the
+  far tap's path was the port (0.32 ns), nine ``sg13g2_buf_16`` repeaters
+  of the north trunk (0.14 to 0.30 ns each, one every 1,000 um and one at
+  each partition's pin) and the tap's ``sg13g2_buf_8`` (0.29 ns into the
+  partition pin's 0.40 pF); the near taps carry delay cells up to the far
+  one;
+- the partition's tree: 3.70 ns on average from its pin in run ``fit``'s
+  sign-off, 16 stages to its latest register through the core root gate
+  and a leaf gate (``runs/partition_clock_sides.rst``, section Tree
+  builder's buffer distance);
+- the top's own trees, which are delayed at their root to meet the
+  partitions' registers and so set nothing of the latest arrival.
+
+A scratch trial with 500 um between the partition's tree buffers took
+0.38 ns off its routed median and 0.45 ns off its latest register. Even
+with that, the trunk and partition would need about another 0.9 ns, which
+takes fewer repeater stages on the trunk or a lower-resistance trunk wire;
+the top's Metal5 trunk runs 6 mm from the west pin, and TopMetal1 and
+TopMetal2 carry the supply straps. No run has tried these.
