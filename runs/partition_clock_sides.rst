@@ -547,7 +547,10 @@ video registers 0.283 ns (2.824 to 3.107 ns) at slow, functional, on the
 flow's extraction (``video_own_scale`` in ``runs/runs.csv``). The last trial gave the
 same figures in every pass and at sign-off.
 Neither ran through any other check of sign-off, and the top has not been
-built on them.
+built on them. Run ``video`` then built the partition alone from a clean
+clone of the committed flow (``6c93643``) and gave the last trial's figures
+again, with **SIGNOFF OPEN** on the mutants alone (``runs/depkt_signoff.rst``,
+section Run ``video``).
 
 Tree builder's buffer distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

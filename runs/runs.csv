@@ -67,3 +67,4 @@ top_core_scale,depkt,eco,eco extraction,0.282,6.499,0.000,0.024,not measured,not
 top_video_scale,depkt,eco,eco extraction,0.104,6.462,0.000,0.033,not measured,not run,not measured,not measured
 video_own_scale,depkt_channel,eco,signoff slack only,0.205,not split,0.000,0.052,not measured,not run,not measured,not measured
 buffer_distance_500,depkt_channel,route,route extraction,-0.434,not measured,not measured,-0.040,not measured,not run,not measured,not measured
+video,depkt_channel,signoff,signoff,0.205,not split,0.000,0.052,0,0,513811,51.6

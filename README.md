@@ -42,6 +42,15 @@ of 59 endpoints), and the mutants stay open at 25 of 30 against 26. Setup
 at the typical corner, IR drop 0.071%, utilization 51.8%, DRC 0 markers,
 LVS pass. Run `guard`'s partition had passed the same hold.
 
+**Partition at commit `6c93643`.** Run `video` built the partition alone
+with the flow after run `fit` (below), from a clean clone with an empty
+`build/` and home folder, 21:48 to 22:48 UTC, and ran its sign-off:
+**SIGNOFF OPEN** on the mutants alone (25 of 30), 27 checks passed. Setup
++0.205 ns (slow), hold +0.052 ns (fast, shift; +0.061 ns at slow in shift),
+clock-pin slew 108.2 ps, IR drop 0.064%, utilization 51.6%, DRC 0 markers,
+LVS pass (`runs/depkt_signoff.rst`, section Run `video`). The top has not
+been built on it.
+
 **Top.** `signoff` gave **SIGNOFF FAIL** on the levels check alone, since
 the partition's run failed: 27 checks passed, and the mutants stay open at
 25 of 30 (control logic 17 of 20). Every slack meets: setup +0.058 ns
@@ -79,8 +88,8 @@ the two sign-off steps, which pass only on SIGNOFF PASS, and flat timing.
 ### Flow after run `fit`
 
 Commit `6c93643`, after run `fit`, changes the flow on what run `fit`
-showed. None of it has been through `make signoff`; each part went through
-the scratch trials named:
+showed. None of it has been through `make signoff`; the partition's part
+went through run `video` and each part through the scratch trials named:
 
 - The partition balances its video tree on Metal3 at its own values, which
   fit its routed video registers within 0.048 ns RMS
@@ -106,7 +115,8 @@ the scratch trials named:
 Records of this round: `runs/depkt_signoff.rst` (section Run `fit`),
 `runs/top_clocks.rst` (sections Clock estimates fitted per clock and Flat
 core clock arrivals in run `fit`), `runs/partition_clock_sides.rst`
-(section Run `fit`), `runs/skew_report.rst` (run `fit`),
+(section Run `fit`), `runs/depkt_signoff.rst` (section Run `video`),
+`runs/skew_report.rst` (run `fit`),
 `runs/signoff.csv` (run `fit`'s record, written by sign-off; release 1.1's
 stays at its tag) and the run table `runs/runs.csv`. Figures marked as
 estimates rest on the flow's own RC estimates, on ideal clocks or on
@@ -125,8 +135,8 @@ project's own scripts named in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.146 ns (slow, func); shift +0.177 ns; typical +1.580 ns, fast +2.173 ns | `fit`, signoff |
-| partition hold slack | 0 or more | **-0.029 ns (slow, shift, `pix_data[4]`)**; func +0.049 ns (fast), +0.078 ns (slow) | `fit`, signoff |
+| partition setup slack | 0 or more at every corner | +0.146 ns (slow, func); shift +0.177 ns; typical +1.580 ns, fast +2.173 ns. Run `video` (`6c93643`, partition alone): +0.205 ns | `fit`, signoff |
+| partition hold slack | 0 or more | **-0.029 ns (slow, shift, `pix_data[4]`)**; func +0.049 ns (fast), +0.078 ns (slow). Run `video`: +0.052 ns (fast, shift), +0.061 ns (slow, shift) | `fit`, signoff |
 | partition clock-pin slew at typical | at most 150 ps | 121.9 ps | `fit`, signoff |
 | partition utilization | 52% | 51.8% (516,416 um² of cells, 650,899 um² of SRAM) | `fit`, signoff |
 | top setup slack | 0 or more at every corner | +0.058 ns (slow, func); typical +0.135 ns, fast +0.175 ns; every forwarded window's output setup meets | `fit`, signoff |
@@ -164,8 +174,10 @@ its figure and reason.
 - The partition's shift-mode output hold at slow, -0.029 ns on
   `pix_data[4]` in run `fit`, fails its sign-off and, through the levels
   check, the top's. It has no pending row: it is a regression of run
-  `fit`'s clock estimate, and the flow after run `fit` passed it in a
-  trial (Flow after run `fit` above); it closes only with a new run.
+  `fit`'s clock estimate, and the flow after run `fit` passes it (+0.061 ns
+  in run `video`, the partition alone). The top and the flat checks have
+  not been run on that partition; a full `make signoff` on `6c93643` is the
+  next run.
 - Mutants 25 of 30 at both levels against 26 (`runs/mutants.rst`). At the
   top, three of the five survivors change no output, each with a proof in
   `tb/formal` (one of them by k-induction alone), one needs 2^24 datagrams,
@@ -194,7 +206,8 @@ its figure and reason.
   0.5 ns (0.447 ns in run `guard`), from the partition's video spread that
   run `fit`'s estimate widened to 0.42 ns. The flow after run `fit`
   balances the video trees at their own scales (partition video spread
-  0.283 ns in a trial); not yet through a run.
+  0.283 ns in a trial and in run `video`); the flat check has not run on
+  it.
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
   routing to bring them to about 0.1 ns ahead. On run `guard`'s routed top
