@@ -135,7 +135,12 @@ set cts_root_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 100
-set cts_buffer_distance 200
+# The tree builder puts a buffer every 500 um rather than every 200 um. In a
+# scratch trial from run fit's placement to the route stage, the routed
+# registers arrived 0.38 ns earlier at the median and 0.45 ns earlier at the
+# latest, spread 0.489 ns against 0.557 ns, and setup before eco was
+# -0.434 ns against -0.543 ns.
+set cts_buffer_distance 500
 # The tree builder balances each gate's subtree by delay chains at the
 # root, which cost over 1 ns of insertion here. Without them the early
 # leaves are padded after the tree is built.
