@@ -104,7 +104,12 @@ channel_previous_final = eco
 channel_output_synth = $(CHANNEL_NETLIST)
 channel_extra_place = $(FLOW_DIR)/scripts/crossings.tcl $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/stitch.tcl \
   $(FLOW_DIR)/scripts/tie_sharing.tcl
-channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/clock_sides.tcl
+# The clock tree stage also runs a first tree through global and detailed
+# routing, and extracts it, to balance its own tree on the routed arrivals
+CLOCK_CALIBRATION_SCRIPTS = $(FLOW_DIR)/scripts/clock_corrections.tcl $(FLOW_DIR)/scripts/clock_calibration.tcl \
+  $(FLOW_DIR)/scripts/route.tcl $(FLOW_DIR)/scripts/antennas.tcl
+channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/clock_sides.tcl \
+  $(FLOW_DIR)/scripts/global_route.tcl $(CLOCK_CALIBRATION_SCRIPTS)
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
 channel_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
 channel_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl
@@ -199,11 +204,12 @@ top_script_final = $(FLOW_DIR)/scripts/final.tcl
 top_extra_place = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
   $(FLOW_DIR)/scripts/top_checks.tcl $(FLOW_DIR)/scripts/stitch.tcl $(FLOW_DIR)/scripts/gate_split.tcl
 top_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl \
-  $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/gate_split.tcl
+  $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/gate_split.tcl \
+  $(FLOW_DIR)/scripts/top_global_route.tcl $(CLOCK_CALIBRATION_SCRIPTS)
 top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
 top_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
 top_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl \
-  $(FLOW_DIR)/scripts/port_balance.tcl $(FLOW_DIR)/scripts/clock_common.tcl \
+  $(FLOW_DIR)/scripts/port_balance.tcl $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/clock_corrections.tcl \
   $(FLOW_DIR)/scripts/forward_window.tcl
 $(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))
 

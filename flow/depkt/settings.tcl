@@ -223,6 +223,9 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set cts_root_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
+# The clock tree stage balances its trees on the routed arrivals of a first
+# tree that it builds, routes and extracts (clock_corrections.tcl)
+set clock_calibration 1
 set cts_cluster_diameter 100
 set cts_buffer_distance 200
 # The tree builder balances each gate's subtree by delay chains at the
@@ -286,6 +289,7 @@ set output_line_row 3
 # typical corner
 set clock_slew_target 0.2
 set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set clock_upsize_rounds 4
 set root_delay_limit 12
 set hold_margin 0.05
 set antenna_iterations 5

@@ -134,6 +134,9 @@ set cell_band_metal2_adjustment 0.59
 set cts_root_buffer sg13g2_buf_8
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
+# The clock tree stage balances its trees on the routed arrivals of a first
+# tree that it builds, routes and extracts (clock_corrections.tcl)
+set clock_calibration 1
 set cts_cluster_diameter 100
 # The tree builder puts a buffer every 500 um rather than every 200 um. In a
 # scratch trial from run fit's placement to the route stage, the routed

@@ -1,10 +1,12 @@
 # Clock tree steps shared by both levels
 
+source $::env(FLOW_SCRIPTS)/clock_corrections.tcl
+
 # Return the mean, earliest and latest register arrival of a clock at a
 # corner, and the register count. Memories and partitions are left out.
 proc register_arrivals {clock corner} {
   set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies $::macro_masters] $clock] {
+  dict for {pin corners} [clock_latencies $clock] {
     if {[dict exists $corners $corner]} {
       lappend times [dict get $corners $corner]
     }
@@ -192,7 +194,7 @@ proc quantile {values fraction} {
 proc pad_early_leaves {clock root_net} {
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
     set ::register_arrival {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies $::macro_masters] $clock] {
+    dict for {pin corners} [clock_latencies $clock] {
       if {[dict exists $corners slow]} {
         set db_pin [sta::sta_to_db_pin $pin]
         dict set ::register_arrival "[[$db_pin getInst] getName]/[[$db_pin getMTerm] getName]" \

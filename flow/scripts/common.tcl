@@ -25,11 +25,23 @@ proc read_corners {} {
   }
 }
 
+# A first clock tree pass (CLOCK_PASS) reads and writes databases of its
+# own beside the stages', and reads a stage's own database where it has
+# none (the placement)
+set clock_pass [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : ""}]
+proc stage_file {name} {
+  set pass_file $::stage_dir/${name}_$::clock_pass.odb
+  if {$::clock_pass ne "" && [file exists $pass_file]} {
+    return $pass_file
+  }
+  return $::stage_dir/$name.odb
+}
+
 # Load a stage's database. Once the clock tree exists, the constraints count
 # port budgets from its mean arrival and every clock is propagated.
 proc load_stage {name {clocks ideal}} {
   read_corners
-  read_db $::stage_dir/$name.odb
+  read_db [stage_file $name]
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
   }
@@ -122,6 +134,9 @@ proc reread_constraints {} {
 # Write through a temporary name, so that a crash never leaves a partial
 # database behind for make to take as done
 proc save_stage {name} {
+  if {$::clock_pass ne ""} {
+    set name ${name}_$::clock_pass
+  }
   write_db $::stage_dir/$name.odb.partial
   file rename -force $::stage_dir/$name.odb.partial $::stage_dir/$name.odb
   progress "wrote $name.odb"

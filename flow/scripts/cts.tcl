@@ -3,6 +3,11 @@
 source $::env(FLOW_SCRIPTS)/common.tcl
 source $::env(FLOW_SCRIPTS)/clock_common.tcl
 load_stage place
+
+# Balance the trees on the routed arrivals of a first tree
+if {$clock_calibration && $clock_pass eq ""} {
+  calibrate_clocks {cts.tcl global_route.tcl route.tcl}
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
@@ -82,7 +87,11 @@ proc memory_arrival {corner} {
     set sta_pin [get_pins "[[$pin getInst] getName]/A_CLK"]
     set vertex [lindex [$sta_pin vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
-    set latest [expr {max($latest, [dict get $arrivals clk_core $corner])}]
+    set arrival [dict get $arrivals clk_core $corner]
+    if {$corner eq "slow"} {
+      set arrival [corrected_arrival [get_full_name $sta_pin] $arrival]
+    }
+    set latest [expr {max($latest, $arrival)}]
   }
   return $latest
 }

@@ -16,9 +16,12 @@ set route_args [list -output_drc $stage_dir/reports/route_drc.rpt \
 detailed_route {*}$route_args
 progress "routed"
 
-# Repair antennas that the routed wires break
-source $::env(FLOW_SCRIPTS)/antennas.tcl
-repair_routed_antennas $stage_dir/reports/route_antennas.rpt $route_args
+# Repair antennas that the routed wires break. A first clock tree pass is
+# routed only to read its clock arrivals, so it leaves them.
+if {$clock_pass eq ""} {
+  source $::env(FLOW_SCRIPTS)/antennas.tcl
+  repair_routed_antennas $stage_dir/reports/route_antennas.rpt $route_args
+}
 
 # Stop on an unrouted net or a router violation
 set violations 0

@@ -5,6 +5,11 @@ source $::env(FLOW_SCRIPTS)/top_common.tcl
 source $::env(FLOW_SCRIPTS)/clock_common.tcl
 source $::env(FLOW_SCRIPTS)/gate_split.tcl
 load_stage place
+
+# Balance the trees on the routed arrivals of a first tree
+if {$clock_calibration && $clock_pass eq ""} {
+  calibrate_clocks {top_cts.tcl top_global_route.tcl route.tcl}
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -263,7 +268,11 @@ proc build_line {name source_net loads depth y} {
 proc pin_arrival {clock iterm corner} {
   sta::worst_slack_cmd max
   set sta_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] $clock $corner
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$sta_pin vertices] 0] rise] $clock $corner]
+  if {$corner eq "slow"} {
+    set arrival [corrected_arrival [get_full_name $sta_pin] $arrival]
+  }
+  return $arrival
 }
 
 # Return the mean, earliest and latest slow arrival of the registers under
@@ -358,31 +367,45 @@ estimate_parasitics -placement
 # sg13g2_buf_4 drove 1.2 mm to two split buffers, and its registers arrived
 # 0.5 ns after the top's 99th percentile on the routed extraction. The
 # slews are read on the core trees' wire estimate, the larger of the two.
+# One step a round, until no driver that can grow sees too much: after a
+# single step in run fit, buffers that had grown to sg13g2_buf_8 still
+# drove up to 0.37 ns of slew at the end of the stage.
 use_clock_wire_scale [clock_wire_scale_of clk_core]
-set upsized 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
-      || ![dict exists $clock_upsizes [[[$driver getInst] getMaster] getName]]
-      || [string match *_line* [[$driver getInst] getName]]} {
-    continue
-  }
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+for {set round 1} {$round <= $clock_upsize_rounds} {incr round} {
+  set upsized 0
+  set over 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || [string match *_line* [[$driver getInst] getName]]} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $clock_upsizes $master] && $master ne [lindex $clock_upsizes end]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $clock_slew_target} {
+      incr over
+      if {[dict exists $clock_upsizes $master]} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes $master]]
+        incr upsized
+      }
     }
   }
-  if {$worst > $clock_slew_target} {
-    set inst [$driver getInst]
-    $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes [[$inst getMaster] getName]]]
-    incr upsized
+  detailed_placement
+  estimate_parasitics -placement
+  progress "upsize round $round: $over tree nets over $clock_slew_target ns of slew at their loads, $upsized drivers upsized"
+  if {$upsized == 0} {
+    break
   }
 }
-detailed_placement
-estimate_parasitics -placement
-progress "upsized $upsized tree buffers over $clock_slew_target ns of slew at their loads"
 
 # Balance the top's register trees in functional mode, each clock on the
 # wire estimate that fits its routed wires
@@ -699,8 +722,15 @@ proc shift_gap {} {
   set sums {core 0.0 video 0.0}
   set counts {core 0 video 0}
   dict for {pin corners} [dict get [::clock_arrival::latencies $::macro_masters] clk_core] {
-    set side [expr {[dict exists $::video_registers [get_full_name $pin]] ? "video" : "core"}]
-    dict set sums $side [expr {[dict get $sums $side] + [dict get $corners slow]}]
+    set name [get_full_name $pin]
+    set side [expr {[dict exists $::video_registers $name] ? "video" : "core"}]
+    set arrival [dict get $corners slow]
+    # Correct the core registers only: in shift mode the video registers
+    # take the test line, which their functional corrections do not cover
+    if {$side eq "core"} {
+      set arrival [corrected_arrival $name $arrival]
+    }
+    dict set sums $side [expr {[dict get $sums $side] + $arrival}]
     dict incr counts $side
   }
   set_case_analysis 0 [get_ports test_mode]
