@@ -592,5 +592,8 @@ route stages from run ``fit``'s placement with 500 um between buffers
 
 Times are in ns. The longer distance takes 0.38 ns off the median and
 0.45 ns off the latest register, with a narrower spread and less setup to
-repair. It is not in the flow; it has been through no eco stage, sign-off
-or the top (``buffer_distance_500`` in ``runs/runs.csv``).
+repair (``buffer_distance_500`` in ``runs/runs.csv``). Commit ``39b7f82``
+put it in the flow, and run ``spacing`` measured it through sign-off: the
+flat core clock's latest register arrived 0.29 ns earlier than in run
+``fit``, while each partition still spread 0.557 ns
+(``runs/depkt_signoff.rst``, section Run ``spacing``).

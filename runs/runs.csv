@@ -68,3 +68,10 @@ top_video_scale,depkt,eco,eco extraction,0.104,6.462,0.000,0.033,not measured,no
 video_own_scale,depkt_channel,eco,signoff slack only,0.205,not split,0.000,0.052,not measured,not run,not measured,not measured
 buffer_distance_500,depkt_channel,route,route extraction,-0.434,not measured,not measured,-0.040,not measured,not run,not measured,not measured
 video,depkt_channel,signoff,signoff,0.205,not split,0.000,0.052,0,0,513811,51.6
+spacing,depkt_channel,signoff,signoff,0.128,not split,0.000,0.019,0,0,510788,51.5
+spacing,depkt,signoff,signoff,0.066,not split,0.000,0.013,0,0,378273,not measured
+topbase,depkt,route,route extraction,0.089,not measured,0.000,-0.078,not measured,not run,not measured,not measured
+topup,depkt,route,route extraction,0.063,not measured,0.000,-0.073,not measured,not run,not measured,not measured
+topcal,depkt,route,route extraction,-0.162,not measured,-0.224,-0.018,not measured,not run,not measured,not measured
+pcal,depkt_channel,route,route extraction,-0.650,not measured,-6.269,-0.078,not measured,not run,not measured,not measured
+topint,depkt,route,route extraction,0.011,not measured,0.000,-0.081,not measured,not run,not measured,not measured
