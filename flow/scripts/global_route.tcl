@@ -52,7 +52,15 @@ set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin 0.5
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
-repair_setup $route_setup_margin
+# Repair setup, then again by sizing alone. The buffer chains that the first
+# repair strings stay: taking them out after a global route stopped this
+# stage with a segmentation fault in the global router's net removal
+# (grt::GlobalRouter::removeNet under rsz::UnbufferMove::removeBuffer) on
+# the tree of commit 4f622a9, as it had stopped the top's before.
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -verbose
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent \
+  -match_cell_footprint -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
   -match_cell_footprint -verbose
 # Legalize and route every net again. The incremental router stalled for
