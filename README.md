@@ -74,8 +74,10 @@ steps, which pass only on SIGNOFF PASS, and flat timing.
 
 Commit `4f622a9` changes the clock tree stage of both levels on what run
 `spacing` and scratch trials on its placement showed
-(`runs/clock_calibration.rst`). None of it has been through `make
-signoff`:
+(`runs/clock_calibration.rst`), and commit `00ce3f7` works round a global
+router fault that it met. None of it has been through `make signoff`; run
+`twopass` (`make signoff` from a clean clone of `00ce3f7`) had not ended
+when this was written:
 
 - The clock wire estimate misses each branch by its own amount: at the top
   from 0.33 ns early (the register block's group) to 0.18 ns late (the
@@ -88,6 +90,13 @@ signoff`:
   (0.502 ns in one pass) and the top's 0.184 ns (0.383 ns).
 - The top upsizes its tree buffers a step a round until no driver that can
   grow sees over 0.2 ns of slew at its loads.
+- Commit `00ce3f7` leaves the setup repair's buffer chains in place in the
+  partition's global route stage, as the top's already did: taking them out
+  after the global route stopped run `calibrate`'s partition with a
+  segmentation fault in the global router, twice on the same tree
+  (`runs/depkt_signoff.rst`, section Run `calibrate`). From that tree the
+  stage ends at setup -0.541 ns on its estimate, against -0.250 ns in run
+  `spacing` with the chains taken out.
 
 Records of this round: `runs/depkt_signoff.rst` (section Run `spacing`),
 `runs/clock_calibration.rst`, `runs/skew_report.rst` (run `spacing`),
@@ -182,6 +191,10 @@ its figure and reason.
   measured. Shift timing and port skew pass.
 - The ingress ready bound passes only under injected queue stalls: with the
   bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
+- Taking the setup repair's buffer chains out after a global route stops
+  OpenROAD with a segmentation fault in the global router on some trees;
+  both levels' global route stages leave the chains in place, so they are
+  left to the later stages' repairs.
 - A global route stop inside the incremental router (GRT-0183) met one
   trial layout of the partition; the flow has no guard against it
   (`runs/depkt_channel_resize.rst`).
