@@ -779,6 +779,8 @@ The trees are built in the clock tree stage of each level
    until the pins arrive within 0.1 ns of 0.9 ns ahead of the flip-flops'
    mean.
 4. At the top, the partitions' clock pins hang on trunks of their own. The
+   ``clk_core`` port drives one ``sg13g2_buf_16`` beside its pin, which
+   drives the trunk, the top's tree root and the test line. The
    ``clk_core`` trunk has a buffer every 1,000 um along the lowest row of the
    north strip and a tap over each partition's pin; the ``clk_video`` trunk
    runs the same way east and west in the south margin. Near taps get delay

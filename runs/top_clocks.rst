@@ -692,3 +692,42 @@ with that, the trunk and partition would need about another 0.9 ns, which
 takes fewer repeater stages on the trunk or a lower-resistance trunk wire;
 the top's Metal5 trunk runs 6 mm from the west pin, and TopMetal1 and
 TopMetal2 carry the supply straps. No run has tried these.
+
+Faster core trunk (run ``spacing``)
+-----------------------------------
+
+The flat core insertion of run ``spacing`` is 6.168 ns against 5.1 ns. On
+its routed top the ``clk_core`` port net carried 0.325 pF (the trunk's
+850 um to its first buffer, the top's tree root 723 um away and the test
+line), which the port's driver model (``sg13g2_buf_4``) drives in 0.435 ns
+at slow. Two scratch trials ran the top's tree, global route and route
+stages of commit ``39b7f82`` from run ``spacing``'s placement on its
+partition views, on four threads, timed on the flow's extraction at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Partitions' ``clk_core`` pins
+     - Top ``clk_core`` registers, median
+     - Partitions' ``clk_video`` pins
+   * - run ``spacing`` (routed top)
+     - 2.879 to 2.982 ns
+     - 5.758 ns
+     - 1.185 to 1.215 ns
+   * - ``trunkA``: one ``sg13g2_buf_16`` beside the ``clk_core`` pin
+       drives all the port's loads
+     - 2.570 to 2.692 ns
+     - 5.639 ns
+     - 1.186 to 1.215 ns
+   * - ``trunkB``: as ``trunkA``, with a trunk buffer every 700 um
+     - 2.670 to 2.732 ns
+     - 5.750 ns
+     - 1.268 to 1.306 ns
+
+The pin buffer takes about 0.3 ns off the partitions' pins; closer trunk
+buffers add stages and give part of it back (and the video trunk, which
+takes the same spacing, slows by 0.08 ns). The flow after run ``spacing``
+has the pin buffer at 1,000 um spacing (commit after ``6b21891``). The
+flat insertion would still be about 5.9 ns by these figures, an estimate,
+not a run.

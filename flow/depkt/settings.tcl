@@ -250,6 +250,10 @@ set clock_mux_test_pin A1
 set trunk_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
 set trunk_spacing 1000.0
+# The clk_core port drives one buffer beside its pin, which drives the core
+# trunk, the top's tree root and the test line
+set core_pin_buffer sg13g2_buf_16
+set core_pin_buffer_offset 10.0
 set core_trunk_offset 2.0
 set video_trunk_y 30.24
 # Trunk taps are padded to the latest within 0.06 ns, each delay cell
