@@ -728,6 +728,6 @@ partition views, on four threads, timed on the flow's extraction at slow:
 The pin buffer takes about 0.3 ns off the partitions' pins; closer trunk
 buffers add stages and give part of it back (and the video trunk, which
 takes the same spacing, slows by 0.08 ns). The flow after run ``spacing``
-has the pin buffer at 1,000 um spacing (commit after ``6b21891``). The
+has the pin buffer at 1,000 um spacing (commit ``616fbf7``). The
 flat insertion would still be about 5.9 ns by these figures, an estimate,
 not a run.
