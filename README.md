@@ -74,10 +74,12 @@ steps, which pass only on SIGNOFF PASS, and flat timing.
 
 Commit `4f622a9` changes the clock tree stage of both levels on what run
 `spacing` and scratch trials on its placement showed
-(`runs/clock_calibration.rst`), and commit `00ce3f7` works round a global
-router fault that it met. None of it has been through `make signoff`; run
-`twopass` (`make signoff` from a clean clone of `00ce3f7`) had not ended
-when this was written:
+(`runs/clock_calibration.rst`), commit `00ce3f7` works round a global
+router fault that it met, and commit `616fbf7` adds a buffer at the core
+clock pin. None of it has been through `make signoff`; run `twopass`
+(`make signoff` from a clean clone of `00ce3f7`, moved forward to `daf8af0`
+at 02:22 while the partition was being routed, before any top stage) had
+not ended when this was written:
 
 - The clock wire estimate misses each branch by its own amount: at the top
   from 0.33 ns early (the register block's group) to 0.18 ns late (the
@@ -90,6 +92,11 @@ when this was written:
   (0.502 ns in one pass) and the top's 0.184 ns (0.383 ns).
 - The top upsizes its tree buffers a step a round until no driver that can
   grow sees over 0.2 ns of slew at its loads.
+- Commit `616fbf7` drives the `clk_core` port's loads from one
+  `sg13g2_buf_16` beside its pin. In run `spacing` the port's driver model
+  took 0.435 ns into 0.325 pF of trunk, tree root and test line wire; with
+  the buffer the partitions' pins arrived 0.3 ns earlier in a scratch trial
+  (`runs/top_clocks.rst`, section Faster core trunk).
 - Commit `00ce3f7` leaves the setup repair's buffer chains in place in the
   partition's global route stage, as the top's already did: taking them out
   after the global route stopped run `calibrate`'s partition with a
@@ -182,7 +189,9 @@ its figure and reason.
   off, the clock estimates fitted to the routed extraction, 500 um between
   the partition's tree buffers). The trunk from the west pin takes 2.9 ns
   to the partitions' pins and the partition's tree 3.2 ns to its latest
-  register; no run has tried a faster trunk. It stands in
+  register. A buffer beside the core clock pin took 0.3 ns off the
+  partitions' pins in a scratch trial and is in the flow after run
+  `spacing`; it would still leave about 5.9 ns. It stands in
   `signoff/pending`.
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
