@@ -112,7 +112,7 @@ channel_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/cl
   $(FLOW_DIR)/scripts/global_route.tcl $(CLOCK_CALIBRATION_SCRIPTS)
 channel_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl
 channel_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
-channel_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl
+channel_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl $(FLOW_DIR)/scripts/open_nets.tcl
 $(foreach stage,$(CHANNEL_STAGES),$(eval channel_output_$(stage) = $(CHANNEL_DIR)/$(stage).odb))
 
 define channel_stage
@@ -208,7 +208,7 @@ top_extra_cts = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_re
   $(FLOW_DIR)/scripts/top_global_route.tcl $(CLOCK_CALIBRATION_SCRIPTS)
 top_extra_global_route = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/top_report.tcl
 top_extra_route = $(FLOW_DIR)/scripts/antennas.tcl
-top_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl \
+top_extra_eco = $(FLOW_DIR)/scripts/timing_report.tcl $(FLOW_DIR)/scripts/antennas.tcl $(FLOW_DIR)/scripts/open_nets.tcl \
   $(FLOW_DIR)/scripts/port_balance.tcl $(FLOW_DIR)/scripts/clock_common.tcl $(FLOW_DIR)/scripts/clock_corrections.tcl \
   $(FLOW_DIR)/scripts/forward_window.tcl
 $(foreach stage,$(TOP_STAGES),$(eval top_output_$(stage) = $(TOP_DIR)/$(stage).odb))

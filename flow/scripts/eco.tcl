@@ -127,6 +127,14 @@ proc repair_step {input extraction output} {
   source $::env(FLOW_SCRIPTS)/antennas.tcl
   repair_routed_antennas $stage_dir/reports/${output}_antennas.rpt $route_args
 
+  # Stop on a signal net that the incremental routes left without a wire
+  source $::env(FLOW_SCRIPTS)/open_nets.tcl
+  set open [open_nets]
+  if {[llength $open] > 0} {
+    save_stage ${output}_open
+    error "[llength $open] signal nets left unrouted: [join [lmap net $open {$net getName}] {, }]"
+  }
+
   # Stop on an unrouted net or a router violation
   set file [open $stage_dir/reports/${output}_drc.rpt]
   set violations [regexp -all -line {^violation type:} [read $file]]
