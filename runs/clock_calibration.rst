@@ -212,9 +212,17 @@ about 0.55 ns with a partition of trial ``pcal``'s spread, against 0.65 ns
 with run ``spacing``'s partition. That is an estimate from these tables,
 not a run.
 
-Not measured yet
-----------------
+Run ``twopass``
+---------------
 
-The two passes and the upsizing rounds are in the flow after run
-``spacing``. No eco stage, sign-off or flat timing has run on them; the
-next ``make signoff`` is their measurement.
+Run ``twopass`` (``make signoff`` from a clean clone of ``00ce3f7``, moved
+to ``daf8af0`` before its top stages; ``runs/depkt_signoff.rst``, section
+Run ``twopass``) is the first full run with the two passes. After eco the
+partition's core registers spread 0.372 ns (0.236 ns between the 1st and
+99th percentiles) against 0.558 ns (0.521 ns) in run ``spacing``, and the
+top's taps came within 0.056 ns of each other. The project's flat timing
+script on its sign-off netlists and parasitics gave a flat core skew of
+0.528 ns against 0.7 ns (0.738 ns in run ``spacing``) and insertion
+5.666 ns (6.168 ns). The partition's video registers did not narrow (0.272
+against 0.262 ns); the flat video skew is 0.309 ns. The top's sign-off had
+not ended when this was written.

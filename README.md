@@ -76,10 +76,23 @@ Commit `4f622a9` changes the clock tree stage of both levels on what run
 `spacing` and scratch trials on its placement showed
 (`runs/clock_calibration.rst`), commit `00ce3f7` works round a global
 router fault that it met, and commit `616fbf7` adds a buffer at the core
-clock pin. None of it has been through `make signoff`; run `twopass`
-(`make signoff` from a clean clone of `00ce3f7`, moved forward to `daf8af0`
-at 02:22 while the partition was being routed, before any top stage) had
-not ended when this was written:
+clock pin. Run `twopass` (`make signoff` from a clean clone of `00ce3f7`,
+moved forward to `daf8af0` at 02:22 while the partition was being routed,
+before any top stage) had not ended when this was written. So far it gave
+(`runs/depkt_signoff.rst`, section Run `twopass`):
+
+- Partition **SIGNOFF OPEN** on the mutants alone, 26 checks passed: setup
+  +0.107 ns, hold +0.041 ns, clock-pin slew 107.2 ps, utilization 51.7%.
+- The project's flat timing script, run on its sign-off netlists and
+  parasitics while the top's sign-off ran: flat core skew **0.528 ns**
+  (limit 0.7 ns; 0.738 ns in run `spacing`), insertion 5.666 ns (limit
+  5.1 ns; 6.168 ns), video skew 0.309 ns, every slack met. It failed on
+  the insertion and on one net without parasitics: the eco stage's
+  incremental route left the net from a forwarded-window delay cell to
+  `vid1_data[9]`'s output buffer without a wire. Commit `8364665` makes
+  the eco stage stop on such a net; the cause is not fixed.
+
+The changes after run `spacing`:
 
 - The clock wire estimate misses each branch by its own amount: at the top
   from 0.33 ns early (the register block's group) to 0.18 ns late (the
@@ -210,6 +223,9 @@ its figure and reason.
 - Cells that the eco stage adds on the forwarded clock's path are left
   unrouted by the incremental global router, so the window centring adds
   cells on data bits only (`runs/depkt_signoff.rst`, section Run `gated`).
+  In run `twopass` a net from such a cell on a data bit (`vid1_data[9]`)
+  was left unrouted too; the eco stage now stops on any signal net without
+  a wire, so until the cause is fixed a run that meets it stops there.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
