@@ -118,8 +118,9 @@ The changes after run `spacing`:
   stage ends at setup -0.541 ns on its estimate, against -0.250 ns in run
   `spacing` with the chains taken out.
 
-Records of this round: `runs/depkt_signoff.rst` (section Run `spacing`),
-`runs/clock_calibration.rst`, `runs/skew_report.rst` (run `spacing`),
+Records of this round: `runs/depkt_signoff.rst` (sections Run `spacing`,
+Run `calibrate` and Run `twopass`), `runs/clock_calibration.rst`,
+`runs/top_clocks.rst` (section Faster core trunk), `runs/skew_report.rst` (run `spacing`),
 `runs/signoff.csv` (run `spacing`'s record, written by sign-off; release
 1.1's stays at its tag) and the run table `runs/runs.csv`. Figures marked as
 estimates rest on the flow's own RC estimates, on ideal clocks or on
