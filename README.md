@@ -83,6 +83,10 @@ before any top stage) had not ended when this was written. So far it gave
 
 - Partition **SIGNOFF OPEN** on the mutants alone, 26 checks passed: setup
   +0.107 ns, hold +0.041 ns, clock-pin slew 107.2 ps, utilization 51.7%.
+- Top **SIGNOFF FAIL**: 24 checks passed; routing, LVS and parasitics
+  failed on one open net (below), the mutants and the levels check are
+  open. Setup +0.057 ns, hold +0.027 ns, clock-pin slew 133.0 ps, port
+  skew 0.259 ns.
 - The project's flat timing script, run on its sign-off netlists and
   parasitics while the top's sign-off ran: flat core skew **0.528 ns**
   (limit 0.7 ns; 0.738 ns in run `spacing`), insertion 5.666 ns (limit
