@@ -48,8 +48,8 @@ proc extract_step {input output} {
   }
 }
 
-# Repair a routed database on its extraction, and route the changed nets
-proc repair_step {input extraction output} {
+# Load a routed database without its fillers, timed on its extraction
+proc load_extracted {input extraction} {
   global stage_dir
   load_stage $input propagated
   set_dont_use $::dont_use_cells
@@ -66,6 +66,33 @@ proc repair_step {input extraction output} {
     read_spef -corner $corner $stage_dir/reports/${extraction}_$corner.spef
   }
   reread_constraints
+}
+
+# Delay the port registers as the repair step does, then centre the
+# forwarded-clock windows by trials, and write the changes kept to a file
+# for the repair step. The trials run here, outside any incremental route,
+# since the global router loses track of a net made after trial cells were
+# taken out in the same incremental route.
+proc window_step {input extraction output} {
+  load_extracted $input $extraction
+  if {[info exists ::port_skew_limit]} {
+    source $::env(FLOW_SCRIPTS)/port_balance.tcl
+    balance_port_registers $::port_skew_clocks $::port_skew_limit $::port_skew_aim $::port_skew_skip
+  }
+  source $::env(FLOW_SCRIPTS)/forward_window.tcl
+  set changes [centre_forwarded_windows $::forward_window_channels $::forward_window_half \
+    $::forward_window_target $::forward_window_trims $::forward_window_delays $::forward_window_steps]
+  set file [open $::stage_dir/reports/${output}_window.tcl w]
+  puts $file "# Forwarded-clock window changes kept by the trials on ${input}.odb"
+  puts $file [list set window_changes $changes]
+  close $file
+  progress "kept [llength $changes] forwarded-clock window changes"
+}
+
+# Repair a routed database on its extraction, and route the changed nets
+proc repair_step {input extraction output} {
+  global stage_dir
+  load_extracted $input $extraction
 
   # Give the global router the global-route stage's layer and region
   # settings for the nets that it routes again
@@ -93,8 +120,8 @@ proc repair_step {input extraction output} {
   }
   if {[info exists ::forward_window_channels]} {
     source $::env(FLOW_SCRIPTS)/forward_window.tcl
-    set changes [centre_forwarded_windows $::forward_window_channels $::forward_window_half \
-      $::forward_window_target $::forward_window_trims $::forward_window_delays $::forward_window_steps]
+    source $stage_dir/reports/${output}_window.tcl
+    set changes [apply_window_changes $window_changes]
     progress "centred the forwarded-clock windows with $changes changes"
 
     # Annotate again, since the cells changed under the estimator
@@ -150,10 +177,16 @@ proc repair_step {input extraction output} {
 # Run a step given by the parent process
 if {[info exists ::env(ECO_STEP)]} {
   lassign $::env(ECO_STEP) step input output
-  if {$step eq "extract"} {
-    extract_step $input $output
-  } else {
-    repair_step $input ${input}_timing $output
+  switch -- $step {
+    extract {
+      extract_step $input $output
+    }
+    window {
+      window_step $input ${input}_timing $output
+    }
+    repair {
+      repair_step $input ${input}_timing $output
+    }
   }
   exit
 }
@@ -183,6 +216,9 @@ run_step extract $input ${input}_timing
 set best $input
 set best_slack [worst_slack_of ${input}_timing]
 for {set pass 1} {$pass <= $eco_passes && $best_slack < 0} {incr pass} {
+  if {[info exists forward_window_channels]} {
+    run_step window $best eco_pass$pass
+  }
   run_step repair $best eco_pass$pass
   run_step extract eco_pass$pass eco_pass${pass}_timing
   set slack [worst_slack_of eco_pass${pass}_timing]

@@ -164,11 +164,11 @@ proc free_name {stem} {
 # clock and keeps the one with the widest margin. The rounds end when the
 # margin reaches the aim or a round gains nothing. Cells are only added on
 # data bits: in scratch run dispatch the incremental global router left
-# cells added on the forwarded clock's path unrouted. Returns the number of
-# changes kept.
+# cells added on the forwarded clock's path unrouted. Returns the changes
+# kept, in order, for apply_window_changes.
 proc centre_forwarded_windows {channels half aim trim_masters delay_masters limit} {
   set block [ord::get_db_block]
-  set kept 0
+  set kept {}
   foreach channel $channels {
     set trim [$block findInst ${channel}_clk_buffer_trim_0]
     if {$trim eq "NULL"} {
@@ -216,7 +216,7 @@ proc centre_forwarded_windows {channels half aim trim_masters delay_masters limi
         foreach port $ports {
           set cell [delay_bit $port $best [free_name ${channel}_window_delay]]
           [$block findInst $cell] setDoNotTouch 1
-          incr kept
+          lappend kept [list delay $channel $port $best]
         }
         set edges [window_edges $channel]
         set width [window_width $edges]
@@ -242,7 +242,7 @@ proc centre_forwarded_windows {channels half aim trim_masters delay_masters limi
       swap_master $trim [expr {$best eq "" ? $current : $best}]
       if {$best ne ""} {
         if {$best ne $current} {
-          incr kept
+          lappend kept [list trim $channel $best]
         }
         set edges [window_edges $channel]
         set width [window_width $edges]
@@ -255,4 +255,35 @@ proc centre_forwarded_windows {channels half aim trim_masters delay_masters limi
     }
   }
   return $kept
+}
+
+# Make the changes that centre_forwarded_windows kept, in their order, on a
+# database without its trials. The global router loses track of a net that
+# is made after trial cells were taken out in the same incremental route:
+# on run twopass's top, the first delay cell kept in channel vid1 came out
+# with no route guide and no wire, every time, while each cell made once
+# was routed. Returns the number of changes.
+proc apply_window_changes {changes} {
+  set block [ord::get_db_block]
+  foreach change $changes {
+    switch -- [lindex $change 0] {
+      delay {
+        lassign $change kind channel port master
+        set cell [delay_bit $port $master [free_name ${channel}_window_delay]]
+        [$block findInst $cell] setDoNotTouch 1
+      }
+      trim {
+        lassign $change kind channel master
+        set trim [$block findInst ${channel}_clk_buffer_trim_0]
+        if {$trim eq "NULL"} {
+          error "no trim cell found for $channel"
+        }
+        swap_master $trim $master
+      }
+      default {
+        error "unknown window change $change"
+      }
+    }
+  }
+  return [llength $changes]
 }
