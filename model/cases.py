@@ -748,6 +748,61 @@ def backpressure():
     return run
 
 
+def bank_starts(video, bank):
+    # List the starts of ten-byte segments whose entries each touch one bank,
+    # for the first, second and third segment of a datagram with three headers
+    starts = ([], [], [])
+    for start in range(0, video.line_bytes - 10, 5):
+        word, lane = divmod(start, 8)
+        if word % 4 == (bank - 1) % 4 and 1 <= lane <= 6:
+            starts[0].append(start)
+        if word % 4 == bank and lane <= 1:
+            starts[1].append(start)
+        if word % 4 == bank and lane <= 3:
+            starts[2].append(start)
+    return starts
+
+
+def contention():
+    run = Run('contention', 'Datagrams of three ten-byte segments back to back into a playing 1080i channel, the six entries of each on one line bank, against received and concealed rows')
+    video = FORMAT_1080I
+    sender = Sender(0, video, 0x6000)
+    generator = random.Random(2110)
+    start = 300
+    lock = start + 20
+    flooded = 4
+    packets = [preamble(sender)]
+
+    # Send the even rows and the last one whole, and leave rows 1 and 3 to concealment
+    numbers = list(range(0, flooded + 1, 2)) + [flooded + 1]
+    packets += sender.send(1, row_plan(video, numbers, 1200), start)
+
+    # Rewrite row n + 1 with its own bytes while the reader plays row n.
+    # Each datagram has 32 header bytes and 30 payload bytes, so its six
+    # entries come in six cycles of eight, all on the same bank.
+    for number in range(flooded):
+        begin = reader_turn(video, lock, model.LEAD_RESET, number) + 300
+        starts = bank_starts(video, number % 4)
+        for index in range(250):
+            chunks = [(1, number + 1, generator.choice(choices), 10) for choices in starts]
+            packets.append(sender.packet(begin + 8 * index, chunks))
+    emit(run, packets)
+
+    enable(run, 0, video)
+    run.command('wait', 600)
+    run.command('stream')
+    run.command('wait_rows', 0, flooded + 1)
+    read(run, model.register_address('CONCEALED', 0), 0xFFFF)
+    run.command('wait_stream')
+    run.command('wait', 300)
+    read_counters(run, 0, ('RX_COUNT', 'LOST', 'REORDER', 'MALFORMED', 'WINDOW_DROPS', 'EXPECTED'))
+    read_status(run, 0)
+    read(run, model.register_address('LOCKED'), 0xF)
+    run.command('end')
+    run.check(0, 0, range(flooded + 1))
+    return run
+
+
 def registers():
     run = Run('registers', 'Reset values, read and write, unmapped addresses, CLEAR, back-to-back requests, UNDERRUN, a video reset under a relock after an underrun, accesses in the first cycle after each reset, ENABLE of each channel cut short by a core reset, scan shift, and capture with a lock and a stopped-clock reset (DR-5)')
     sender = Sender(1, FORMAT_720P, 0xFFFFFFFE)
@@ -1030,8 +1085,8 @@ def field2():
 
 RUNS = (workload, burst, idle, lock, conceal, segments, window, gaps, backpressure, registers, reset_alone, reset_both)
 
-# Runs outside the bench's twelve, started by scripts/long_sim.sh
-LONG_RUNS = (field2,)
+# Runs outside the bench's twelve, field2 started by scripts/long_sim.sh and contention by hand
+LONG_RUNS = (field2, contention)
 
 
 # Files
