@@ -75,3 +75,5 @@ topup,depkt,route,route extraction,0.063,not measured,0.000,-0.073,not measured,
 topcal,depkt,route,route extraction,-0.162,not measured,-0.224,-0.018,not measured,not run,not measured,not measured
 pcal,depkt_channel,route,route extraction,-0.650,not measured,-6.269,-0.078,not measured,not run,not measured,not measured
 topint,depkt,route,route extraction,0.011,not measured,0.000,-0.081,not measured,not run,not measured,not measured
+replay,depkt_channel,signoff,signoff,0.107,not split,0.000,0.041,0,0,515885,51.7
+replay,depkt,signoff,signoff,0.057,not split,0.000,0.028,0,0,379186,not measured

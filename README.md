@@ -16,7 +16,7 @@ coverage SRAM.
 
 ![Routed block top](runs/depkt_final.png)
 
-The picture shows the routed block top of run `spacing` (6,800 x 1,700
+The picture shows the routed block top of run `replay` (6,800 x 1,700
 um): the four partitions in a row, the shared logic in the 267 um north
 strip under the AXI4-Stream pins, and the output stages in the south margin
 over the 84 video pins. The routed partition is in
@@ -29,106 +29,67 @@ The block is **not signed off**. The hand-off release is still
 top SIGNOFF OPEN on its mutants alone. Never use views written before commit
 `6b75a7b` (`runs/timing_views.rst`).
 
-The figures below are those of run `spacing`: `make signoff` once, from
-23:09 to 01:51 UTC, in a clean clone of commit `39b7f82` with an empty
+The figures below are those of run `replay`: `make signoff` once, from
+05:03 to 08:09 UTC, in a clean clone of commit `fc3b680` with an empty
 `build/` and an empty home folder, on seven flow threads and
-`SIGNOFF_THREADS=12` (`runs/depkt_signoff.rst`, section Run `spacing`).
-The flow has changed since that commit; see Flow after run `spacing`
-below.
+`SIGNOFF_THREADS=12` (`runs/depkt_signoff.rst`, section Run `replay`).
 
 **Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (25 of
-30 against 26): 26 checks passed. Setup +0.128 ns (slow, functional), hold
-+0.019 ns (fast, functional; +0.121 ns at slow in shift mode), clock-pin
-slew 101.8 ps at the typical corner, IR drop 0.067%, utilization 51.5%, DRC
-0 markers, LVS pass.
+30 against 26): 26 checks passed. Setup +0.107 ns (slow, functional), hold
++0.041 ns (fast, both modes), clock-pin slew 107.2 ps at the typical
+corner, IR drop 0.065%, utilization 51.7%, DRC 0 markers, LVS pass.
 
 **Top.** `signoff` gave **SIGNOFF OPEN**: 27 checks passed; the mutants
 stay open at 25 of 30 (control logic 17 of 20), and the levels check is
 open because the partition's run is open rather than signed off. Every
-slack meets: setup +0.066 ns (slow, functional) and hold +0.013 ns (fast,
+slack meets: setup +0.057 ns (slow, functional) and hold +0.028 ns (fast,
 both modes), with the forwarded-window output setup and hold of every
-channel. Clock-pin slew 127.9 ps, port skew 0.246 ns, DRC 0 markers, LVS
-pass, IR drop 0.352%, power 72.84 mW at full load.
-
-What run `spacing` changed against run `fit`: the flow after run `fit`
-(the partition's video tree balanced at its own scale, the eco stage's
-constraints read again after its extraction, the top's video trees
-balanced at their own scale) and 500 um between the partition's tree
-buffers. The partition's shift-mode hold miss of run `fit` is gone, the
-flat video skew meets (0.388 ns, 0.580 ns in run `fit`), and the latest
-core register arrives 0.29 ns earlier.
+channel. Clock-pin slew 133.0 ps, port skew 0.259 ns, DRC 0 markers, LVS
+pass, IR drop 0.352%, power 72.92 mW at full load.
 
 Of the project's own checks, the four-state reset simulation, the long
 simulation, the scan shift of both levels, the forwarded-clock script
-(worst margin +0.062 ns, channel 1 at slow), idle power (9.94% of full
-load), the ready bound, the strict antenna deck (no gate at 200 or more),
-the channels between partitions (39.60 um), TopMetal2 spacing and current
-density pass. Flat timing meets every slack and the video clock's
-insertion and skew, and fails on two core clock figures at slow:
-`clk_core` skew 0.738 ns (limit 0.7; 0.711 ns in run `fit`) and insertion
-5.431 to 6.168 ns (limit 5.1 ns; 6.458 ns in run `fit`).
-`scripts/signoff.sh` ended with 12 passed and 3 failed: the two sign-off
-steps, which pass only on SIGNOFF PASS, and flat timing.
+(worst margin +0.067 ns), idle power (10.10% of full load), the ready
+bound, the strict antenna deck (worst ratio 203.8, none over 220), the
+channels between partitions (39.60 um), TopMetal2 spacing and current
+density pass. Flat timing meets every slack, the core clock's skew
+(0.529 ns, limit 0.7 ns; 0.738 ns in run `spacing`) and the video clock's
+insertion and skew, and fails on the core clock's insertion alone: 5.666 ns
+at slow against 5.1 ns. `scripts/signoff.sh` ended with 12 passed and 3
+failed: the two sign-off steps, which pass only on SIGNOFF PASS, and flat
+timing.
 
-### Flow after run `spacing`
+What changed since run `spacing`, the last run of the whole flow before this round that ended:
 
-Commit `4f622a9` changes the clock tree stage of both levels on what run
-`spacing` and scratch trials on its placement showed
-(`runs/clock_calibration.rst`), commit `00ce3f7` works round a global
-router fault that it met, and commit `616fbf7` adds a buffer at the core
-clock pin. Run `twopass` (`make signoff` from a clean clone of `00ce3f7`,
-moved forward to `daf8af0` at 02:22 while the partition was being routed,
-before any top stage) had not ended when this was written. So far it gave
-(`runs/depkt_signoff.rst`, section Run `twopass`):
-
-- Partition **SIGNOFF OPEN** on the mutants alone, 26 checks passed: setup
-  +0.107 ns, hold +0.041 ns, clock-pin slew 107.2 ps, utilization 51.7%.
-- Top **SIGNOFF FAIL**: 24 checks passed; routing, LVS and parasitics
-  failed on one open net (below), the mutants and the levels check are
-  open. Setup +0.057 ns, hold +0.027 ns, clock-pin slew 133.0 ps, port
-  skew 0.259 ns.
-- The project's flat timing script, run on its sign-off netlists and
-  parasitics while the top's sign-off ran: flat core skew **0.528 ns**
-  (limit 0.7 ns; 0.738 ns in run `spacing`), insertion 5.666 ns (limit
-  5.1 ns; 6.168 ns), video skew 0.309 ns, every slack met. It failed on
-  the insertion and on one net without parasitics: the eco stage's
-  incremental route left the net from a forwarded-window delay cell to
-  `vid1_data[9]`'s output buffer without a wire. Commit `8364665` makes
-  the eco stage stop on such a net; the cause is not fixed.
-
-The changes after run `spacing`:
-
-- The clock wire estimate misses each branch by its own amount: at the top
-  from 0.33 ns early (the register block's group) to 0.18 ns late (the
-  ingress group), in the partition from 0.18 ns early to 0.26 ns late. The
-  tree stage of each level now builds, routes and extracts a first tree in
+- Each level's clock tree stage builds, routes and extracts a first tree in
   processes of its own, writes each clock pin's routed arrival less its
   estimate, and balances its own tree on the estimate with those
-  corrections. On run `spacing`'s placement the routed partition's core
-  registers then spread 0.251 ns between the 1st and 99th percentiles
-  (0.502 ns in one pass) and the top's 0.184 ns (0.383 ns).
-- The top upsizes its tree buffers a step a round until no driver that can
-  grow sees over 0.2 ns of slew at its loads.
-- Commit `616fbf7` drives the `clk_core` port's loads from one
-  `sg13g2_buf_16` beside its pin. In run `spacing` the port's driver model
-  took 0.435 ns into 0.325 pF of trunk, tree root and test line wire; with
-  the buffer the partitions' pins arrived 0.3 ns earlier in a scratch trial
-  (`runs/top_clocks.rst`, section Faster core trunk).
-- Commit `00ce3f7` leaves the setup repair's buffer chains in place in the
-  partition's global route stage, as the top's already did: taking them out
-  after the global route stopped run `calibrate`'s partition with a
-  segmentation fault in the global router, twice on the same tree
-  (`runs/depkt_signoff.rst`, section Run `calibrate`). From that tree the
-  stage ends at setup -0.541 ns on its estimate, against -0.250 ns in run
-  `spacing` with the chains taken out.
+  corrections (`runs/clock_calibration.rst`). The clock wire estimate had
+  missed each branch by its own amount: at the top from 0.33 ns early to
+  0.18 ns late, in the partition from 0.18 ns early to 0.26 ns late. The
+  top also upsizes its tree buffers a step a round. This took the flat core
+  skew from 0.738 ns to 0.529 ns.
+- The `clk_core` port drives its loads through one `sg13g2_buf_16` beside
+  its pin (`runs/top_clocks.rst`, section Faster core trunk).
+- The partition's global route stage leaves the setup repair's buffer
+  chains in place, as the top's already did, because taking them out
+  stopped the global router with a segmentation fault (run `calibrate`).
+- The eco stage centres the forwarded-clock windows by trials in a step of
+  its own and then makes only the changes that it kept inside its
+  incremental route. The global router had left a net made after trial
+  cells were taken out without guides, which failed run `twopass`'s top on
+  routing, LVS and parasitics (`runs/depkt_signoff.rst`, section Window
+  nets in the eco stage). The stage also stops on any signal net left
+  without a wire.
 
 Records of this round: `runs/depkt_signoff.rst` (sections Run `spacing`,
-Run `calibrate` and Run `twopass`), `runs/clock_calibration.rst`,
-`runs/top_clocks.rst` (section Faster core trunk), `runs/skew_report.rst` (run `spacing`),
-`runs/signoff.csv` (run `spacing`'s record, written by sign-off; release
-1.1's stays at its tag) and the run table `runs/runs.csv`. Figures marked as
-estimates rest on the flow's own RC estimates, on ideal clocks or on
-synthesized netlists.
+Run `calibrate`, Run `twopass`, Window nets in the eco stage and Run
+`replay`), `runs/clock_calibration.rst`, `runs/top_clocks.rst`,
+`runs/mutants.rst` (section Reader under bank contention),
+`runs/skew_report.rst` and `runs/signoff.csv` (run `replay`'s record,
+written by sign-off; release 1.1's stays at its tag) and the run table
+`runs/runs.csv`. Figures marked as estimates rest on the flow's own RC
+estimates, on ideal clocks or on synthesized netlists.
 
 The RTL was frozen at commit `5d43719` (`doc/plan.rst`, section RTL
 freeze); the five RTL changes since then each record the report that
@@ -137,42 +98,42 @@ called for them in `runs/idle_gate.rst` and
 
 ## Targets against results
 
-Every figure is from run `spacing` (`make signoff` from a clean clone of
-`39b7f82`). Sign-off items are `signoff`'s; the others come from the
+Every figure is from run `replay` (`make signoff` from a clean clone of
+`fc3b680`). Sign-off items are `signoff`'s; the others come from the
 project's own scripts named in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.128 ns (slow, func); shift +0.298 ns; typical +1.678 ns, fast +2.244 ns | `spacing`, signoff |
-| partition hold slack | 0 or more | +0.019 ns (fast, func), +0.020 ns (fast, shift); +0.121 ns (slow, shift) | `spacing`, signoff |
-| partition clock-pin slew at typical | at most 150 ps | 101.8 ps | `spacing`, signoff |
-| partition utilization | 52% | 51.5% (510,788 um² of cells, 650,899 um² of SRAM) | `spacing`, signoff |
-| top setup slack | 0 or more at every corner | +0.066 ns (slow, func); typical +0.133 ns, fast +0.167 ns; every forwarded window's output setup meets | `spacing`, signoff |
-| top hold slack | 0 or more | +0.013 ns (fast, both modes); +0.052 ns at slow; every forwarded window's output hold meets | `spacing`, signoff |
-| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `spacing`, signoff |
-| top fanout | at most 8 | 8 at most | `spacing`, signoff |
-| top clock-pin slew at typical | at most 150 ps | 127.9 ps | `spacing`, signoff |
-| top port skew | 0.5 ns (func), 1.2 ns (shift) | 0.246 ns at worst (slow) | `spacing`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.188 to +0.174 ns, worst margin +0.062 ns (`vid1`); fast: -0.076 to +0.073 ns, margin +0.174 ns or more | `spacing`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | **5.431 to 6.168 ns, skew 0.738 ns** (slow) | `spacing`, scripts/flat_timing.tcl |
-| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 3.527 to 3.915 ns, skew 0.388 ns (slow) | `spacing`, scripts/flat_timing.tcl |
-| flat setup and hold | 0 or more | setup +0.066 ns, hold +0.052 ns (slow, func); setup +0.167 ns, hold +0.013 ns (fast, func); shift hold +0.013 ns (fast) | `spacing`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `spacing`, scripts/partition_report.tcl |
-| static IR drop | top 1%, partition 2% | partition 0.067%; top 0.352% | `spacing`, signoff |
-| current density | within the LEF's DC limits | worst 0.214 of the limit (top), 0.228 (partition) | `spacing`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `spacing`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 9.94% (typical corner, extracted parasitics) | `spacing`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, under injected queue stalls | `spacing`, scripts/ready_bound.sh |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `spacing`, signoff bench `burst` |
-| DRC and LVS | no marker | partition: 0 markers, LVS pass; top: 0 markers, LVS pass | `spacing`, signoff |
-| antenna, strict form of the kit's deck | ratio at most 220 | no gate at 200 or more, on the top's GDS with its partitions | `spacing`, scripts/strict_antenna.sh |
-| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `spacing`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | `spacing`, scripts/reset_sim.sh |
-| coverage of lines and branches | 90% | partition 99.4% and 98.6%; top 99.7% and 98.7% | `spacing`, signoff |
-| mutants, all modules | 26 of 30 | **partition 25, top 25** (open) | `spacing`, signoff |
-| mutants, control logic | 14 of 20 | partition 16; top 17 | `spacing`, signoff |
-| cells | top about 13,000, partition about 17,000 | top 11,483 at synthesis, partition 17,138 | `spacing`, synthesis |
-| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `spacing`, signoff |
+| partition setup slack | 0 or more at every corner | +0.107 ns (slow, func); shift +0.308 ns; typical +1.531 ns, fast +2.156 ns | `replay`, signoff |
+| partition hold slack | 0 or more | +0.041 ns (fast, both modes); +0.117 ns (slow, shift) | `replay`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 107.2 ps | `replay`, signoff |
+| partition utilization | 52% | 51.7% (515,885 um² of cells, 650,899 um² of SRAM) | `replay`, signoff |
+| top setup slack | 0 or more at every corner | +0.057 ns (slow, func); typical +0.128 ns, fast +0.166 ns; every forwarded window's output setup meets | `replay`, signoff |
+| top hold slack | 0 or more | +0.028 ns (fast, both modes); +0.057 ns at slow; every forwarded window's output hold meets | `replay`, signoff |
+| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `replay`, signoff |
+| top fanout | at most 8 | 8 at most | `replay`, signoff |
+| top clock-pin slew at typical | at most 150 ps | 133.0 ps | `replay`, signoff |
+| top port skew | 0.5 ns (func), 1.2 ns (shift) | 0.259 ns at worst (slow) | `replay`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.183 to +0.183 ns, worst margin +0.067 ns (`vid1`, `vid3`); fast: -0.073 to +0.074 ns, margin +0.176 ns or more | `replay`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | **5.138 to 5.666 ns** (insertion missed), skew 0.529 ns (slow) | `replay`, scripts/flat_timing.tcl |
+| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 3.689 to 3.998 ns, skew 0.309 ns (slow) | `replay`, scripts/flat_timing.tcl |
+| flat setup and hold | 0 or more | setup +0.057 ns, hold +0.057 ns (slow, func); setup +0.166 ns, hold +0.028 ns (fast, func); shift hold +0.028 ns (fast) | `replay`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `replay`, scripts/partition_report.tcl |
+| static IR drop | top 1%, partition 2% | partition 0.065%; top 0.352% | `replay`, signoff |
+| current density | within the LEF's DC limits | worst 0.220 of the limit (top), 0.218 (partition) | `replay`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `replay`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 10.10% (typical corner, extracted parasitics) | `replay`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, under injected queue stalls | `replay`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `replay`, signoff bench `burst` |
+| DRC and LVS | no marker | partition: 0 markers, LVS pass; top: 0 markers, LVS pass | `replay`, signoff |
+| antenna, strict form of the kit's deck | ratio at most 220 | worst 203.8; six gates at 200 or more, none over 220, on the top's GDS with its partitions | `replay`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `replay`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `replay`, scripts/reset_sim.sh |
+| coverage of lines and branches | 90% | partition 99.4% and 98.6%; top 99.7% and 98.7% | `replay`, signoff |
+| mutants, all modules | 26 of 30 | **partition 25, top 25** (open) | `replay`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `replay`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,483 at synthesis, partition 17,138 | `replay`, synthesis |
+| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `replay`, signoff |
 
 ## Open items
 
@@ -189,32 +150,25 @@ its figure and reason.
   before, so the partition, signed off in release 1.1, is now open. A rerun
   with `patience = 20` gave the same, because the command's proofs keep
   their CPU limits, and 900 s of ABC's `pdr` on the command's own models
-  decided none of the partition's survivors 8, 22 and 30.
-- Core clock skew over the whole block, measured flat: 0.738 ns at slow in
-  run `spacing` against 0.7 ns (0.711 ns in run `fit`, 1.565 ns in run
-  `guard`). Each partition spreads 0.557 ns and the trunk reaches the
-  partitions 0.18 ns apart (`runs/depkt_signoff.rst`, section Run
-  `spacing`). The flow after run `spacing` balances both levels' trees on
-  the routed arrivals of a first tree, which halved the routed spread of
-  both levels in scratch trials (`runs/clock_calibration.rst`); `make
-  signoff` has not run on it. The trunk's routing still moves the taps by
-  about 0.1 ns from one route to the next, and the top's five latest
-  registers (the register read path's status pipes and `u_loss.read_data`)
-  arrive 0.25 ns after the top's 99th percentile on leaves that carry 1.2
-  to 1.7 mm of wire, which the padding pass leaves alone.
-- Core clock insertion, measured flat: 5.431 to 6.168 ns at slow against
-  5.1 ns, after three attempts (the partition's root delay chains turned
-  off, the clock estimates fitted to the routed extraction, 500 um between
-  the partition's tree buffers). The trunk from the west pin takes 2.9 ns
-  to the partitions' pins and the partition's tree 3.2 ns to its latest
-  register. A buffer beside the core clock pin took 0.3 ns off the
-  partitions' pins in a scratch trial and is in the flow after run
-  `spacing`; it would still leave about 5.9 ns. It stands in
-  `signoff/pending`.
+  decided none of the partition's survivors 8, 22 and 30. The case
+  `contention`, kept outside the twelve runs, holds the write queue's head
+  on the reader's bank at the full ingress rate and passes on the RTL and
+  on survivor 30 (`runs/mutants.rst`, section Reader under bank
+  contention).
+- Core clock insertion, measured flat: 5.666 ns at slow against 5.1 ns in
+  run `replay`, after four attempts (the partition's root delay chains
+  turned off, the clock estimates fitted to the routed extraction, 500 um
+  between the partition's tree buffers, a buffer beside the core clock
+  pin). The trunk from the west-edge pin reaches the partitions' pins at
+  2.54 to 2.60 ns, and the partition's tree, with a root gate and leaf
+  gates under it and eight sinks at most on a buffer, takes about 3 ns more.
+  It stands in `signoff/pending`. The flat core skew now meets (0.529 ns).
+- The mutants also kept both levels open in run `replay`, so `make signoff`
+  from a clean checkout has not yet given SIGNOFF PASS at either level.
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
   routing to bring them to about 0.1 ns ahead. On run `guard`'s routed top
-  they arrived 0.237 to 0.016 ns ahead; runs `fit` and `spacing` were not
+  they arrived 0.237 to 0.016 ns ahead; runs `fit`, `spacing` and `replay` were not
   measured. Shift timing and port skew pass.
 - The ingress ready bound passes only under injected queue stalls: with the
   bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
@@ -225,16 +179,17 @@ its figure and reason.
 - A global route stop inside the incremental router (GRT-0183) met one
   trial layout of the partition; the flow has no guard against it
   (`runs/depkt_channel_resize.rst`).
-- Cells that the eco stage adds on the forwarded clock's path are left
-  unrouted by the incremental global router, so the window centring adds
-  cells on data bits only (`runs/depkt_signoff.rst`, section Run `gated`).
-  In run `twopass` a net from such a cell on a data bit (`vid1_data[9]`)
-  was left unrouted too; the eco stage now stops on any signal net without
-  a wire, so until the cause is fixed a run that meets it stops there.
+- The global router loses a net that is made after trial cells were taken
+  out in the same incremental route (run `twopass`, `runs/depkt_signoff.rst`,
+  section Window nets in the eco stage). The eco stage now runs the window
+  trials outside its incremental route, adds cells on data bits only, as it
+  did since run `gated`, and stops on any signal net left without a wire.
+  Whether cells on the forwarded clock's path would now route was not
+  tried.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make release` was not run on run `spacing`. It allows nothing open, so
+- `make release` was not run on run `replay`. It allows nothing open, so
   both levels' mutants would fail it.
 - Release 1.0's Liberty views of both levels carry no wire delay
   (`runs/timing_views.rst`); they are withdrawn.
