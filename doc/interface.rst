@@ -58,9 +58,10 @@ The minimum length of either reset is 16 periods of ``clk_video``
 (216 ns), with both clocks running. This covers the two-stage synchronizer
 of the slower clock, the cross-domain clear and the FIFO flush handshake.
 After ``rst_core_n`` rises, ``s_axis_tready`` stays low for at most 100
-``clk_core`` cycles while the coverage stores are cleared. The register
-port answers a request that is already pending when a reset ends, at the
-earliest three ``clk_core`` cycles after release.
+``clk_core`` cycles while the coverage stores are cleared. Counting the
+first rising edge of ``clk_core`` after release as cycle 1, ``reg_ack`` for a
+request already pending rises no earlier than cycle 3 and no later than
+cycle 11.
 
 While ``rst_core_n`` is asserted, ``s_axis_tready`` and ``reg_ack`` are low.
 From the first rising edge of ``clk_video`` after ``rst_video_n`` falls, and
@@ -256,25 +257,32 @@ hold:
 Bytes already passed to the channel before the fault was found stay written.
 A segment whose row is beyond the format's rows (or F = 1 in 720p) is not
 malformed, it is out of window. Bytes of a segment beyond the end of the
-line are dropped.
+line are dropped. An entry with no byte on the line is dropped without a
+count, whatever its row.
 
 Sequence numbers
 ----------------
 
 Each channel keeps the expected extended sequence number, the
 concatenation of the extended and the plain sequence number, for datagrams
-whose first 16 bytes pass the V, X and CC rules. The first such datagram
-after ``rst_core_n`` or after a counter clear only sets the expected number
-to its own plus one. For every later one, with ``d`` = received minus
-expected (modulo 2\ :sup:`32`):
+whose first 16 bytes arrive whole, with every byte enable set, and pass the
+V, X and CC rules. The first such datagram after ``rst_core_n`` or after a
+counter clear only sets the expected number to its own plus one. For every
+later one, with ``d`` = received minus expected (modulo 2\ :sup:`32`):
 
-* ``d`` = 0: in order; expected becomes received plus one,
-* 0 < ``d`` < 2\ :sup:`31`: ``LOST`` grows by ``d``; expected becomes received
-  plus one,
-* otherwise (duplicate or late): ``REORDER`` grows by one; expected is kept.
+* ``d`` = 0: in order, and expected becomes received plus one.
+* 0 < ``d`` < 2\ :sup:`16`: ``LOST`` grows by ``d``, and expected becomes
+  received plus one.
+* 2\ :sup:`32` − 2\ :sup:`16` ≤ ``d`` (duplicate or late by at most
+  2\ :sup:`16`): ``REORDER`` grows by one, and expected is kept.
+* Otherwise the datagram is a jump and counts nowhere. If the channel's next
+  such datagram has the jump's number plus one, the sender is taken to have
+  restarted its numbers, and expected becomes that datagram's number plus
+  one. Otherwise expected is kept, and that datagram is classified by these
+  rules in turn.
 
-The payload of a duplicate or late datagram is still written, subject to the
-write window. ``RX_COUNT``, ``LOST``, ``REORDER`` and ``MALFORMED`` are 32
+The payload of a duplicate, late or jumping datagram is still written,
+subject to the write window. ``RX_COUNT``, ``LOST``, ``REORDER`` and ``MALFORMED`` are 32
 bits, and every counter stops at its maximum.
 
 Line buffer, write window and concealment
@@ -319,20 +327,25 @@ change of ``FORMAT``, after ``UNLOCK_LIMIT`` consecutive segments out of
 window (a segment whose row is not R, R+1 or R+2 when it starts), and after a
 FIFO underrun. On unlocking, the channel stops its reader, flushes its FIFO,
 word converter and BT.1120 timing through a handshake with the video domain,
-and shows flat blanking with no timing references. Once the flush is done,
-it waits for a segment of row 0 of the first field (F = 0), at any pixel
-offset, with ``ENABLE`` set, and locks there. Entries before the
-lock are dropped and not counted.
+and shows flat blanking with no timing references from at most 8 cycles of
+``clk_video`` after ``stat_locked`` falls. Once the flush is done, it waits
+for a segment of row 0 of the first field (F = 0), at any pixel offset, with
+``ENABLE`` set, and locks there. That segment is written. Entries before the
+lock are dropped and not counted. The flush and coverage clear take at most
+150 ``clk_core`` cycles from the unlock, or from the end of the reset that
+caused it; a segment of row 0 that reaches the partition after that locks
+the channel.
 
 At the lock the reader stands at the row before stream row 0, with every
 word passed, so rows 0 and 1 are written. The video domain starts its
-timing so that the first active sample of row 0 comes ``LEAD`` cycles of
-``clk_video`` after the lock event reaches it. In each field the video domain
+timing so that ``pix_data`` shows the first active sample of row 0 from
+``LEAD`` + 1 to ``LEAD`` + 3 cycles of ``clk_video`` after ``stat_locked``
+rises (``vidN_data`` one cycle later). In each field the video domain
 signals the reader 1,024 samples before the field's first active sample, and
 only then does the reader move from the last row of the previous field to
 row 0 of the new one. ``LEAD`` must lie between 1,100 and the length of the
 vertical blanking before row 0 (48,680 samples in 1080i, 49,870 in 720p).
-Outside that range row 0 underruns.
+Below 1,100 row 0 can underrun, and above the vertical blanking it underruns.
 
 A sender whose fields are spaced by exactly half a frame arrives 0.5 line
 earlier, relative to the raster, in the second field of 1080i than in the
@@ -389,9 +402,18 @@ within 16 cycles with blanking until the channel locks. Once started,
 ``vidN_clk`` rises in every ``clk_video`` cycle until it stops, and it starts
 again only after ``ENABLE`` rises or a reset ends. This also holds when a core
 reset cuts ``ENABLE`` short within one ``clk_video`` cycle of its rise.
+After ``rst_video_n`` is released with ``ENABLE`` at 1, ``vidN_clk`` starts
+within 16 cycles.
 
-If the FIFO is empty when an active sample is due, the sample is black,
-``UNDERRUN`` is set and the channel unlocks.
+A timing reference is sent only whole. Where the timing starts after a lock
+inside an EAV or SAV, that reference is blanking, and where an unlock stops
+the timing inside one, the reference is finished before the blanking.
+
+A pixel group is taken from the FIFO at each even active sample and played
+over that sample and the next. If the FIFO is empty when a group is due, the
+sample is black, ``UNDERRUN`` is set and the channel unlocks. Where the
+timing starts at an odd active sample, that sample has no group and is
+black.
 
 Register port
 -------------
@@ -431,7 +453,8 @@ its registers at ``0x100 (N + 1)``.
      - ``CLEAR``
      - WO
      - 0
-     - bit N: write 1 to clear channel N's counters and its sequence state
+     - bit N: write 1 to clear channel N's counters and its sequence state;
+       reads 0
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -461,7 +484,7 @@ its registers at ``0x100 (N + 1)``.
      - ``RX_COUNT``
      - RO
      - 0
-     - datagrams received
+     - datagrams received, malformed ones included
    * - base + 0x14
      - ``LOST``
      - RO
@@ -481,7 +504,8 @@ its registers at ``0x100 (N + 1)``.
      - ``WINDOW_DROPS``
      - RO
      - 0
-     - bits 15:0: entries dropped by the write window while locked
+     - bits 15:0: entries dropped by the write window while locked. The
+       segment that reaches ``UNLOCK_LIMIT`` is not counted.
    * - base + 0x24
      - ``CONCEALED``
      - RO
@@ -496,9 +520,12 @@ its registers at ``0x100 (N + 1)``.
 Counters stop at their maximum. ``LEAD`` is sampled at each lock, so a write
 while locked takes effect at the next lock. A write of ``CTRL`` that changes
 ``FORMAT`` unlocks the channel. A ``CLEAR`` in the same cycle as a counter
-increment leaves the counter at 0. A channel's ``WINDOW_DROPS``,
-``CONCEALED`` and ``UNDERRUN`` reach the register block through pipeline
-registers, so a read shows them as they were up to 4 cycles earlier.
+increment leaves the counter at 0. A new ``UNLOCK_LIMIT`` applies within 4
+cycles of its write, also to a run of segments out of window in progress, so
+a run already at or past the new limit unlocks at its next segment out of
+window. A channel's lock state, ``WINDOW_DROPS``, ``CONCEALED`` and
+``UNDERRUN`` reach the register block through pipeline registers, so a read
+shows them as they were up to 4 cycles earlier.
 
 Requests that meet
 ------------------
@@ -681,12 +708,21 @@ channel treats both as beyond the format.
      - out
      - 1
      - north
-     - the coverage store is cleared after ``rst_core_n``
-   * - ``stat_locked``, ``stat_underrun``
+     - the coverage store is cleared after ``rst_core_n``; rises within
+       100 ``clk_core`` cycles of the release of ``rst_core_n``
+   * - ``stat_locked``
      - out
      - 1
      - north
-     - lock state, sticky underrun
+     - lock state; rises within 3 cycles of the beat that carries the
+       segment that locks, and falls within 3 cycles of a change of
+       ``cfg_enable`` or ``cfg_format``, or of the beat that reaches
+       ``UNLOCK_LIMIT``
+   * - ``stat_underrun``
+     - out
+     - 1
+     - north
+     - sticky underrun
    * - ``stat_window_drops``, ``stat_concealed``
      - out
      - 16
@@ -806,7 +842,7 @@ gap of any length, with every partition's gate closed.
    * - a write of ``CTRL``, ``LEAD`` or ``UNLOCK_LIMIT``
      - takes effect as given in section Register port, so a ``CTRL`` write
        that sets ``ENABLE`` starts ``vidN_clk`` within 16 cycles, and ``LEAD``
-       and ``UNLOCK_LIMIT`` hold from the next lock
+       holds from the next lock
    * - ``rst_video_n`` asserted and released
      - as given in section Clocks and resets, and the channel locks at the
        next row 0 once ``ENABLE`` is set

@@ -413,6 +413,10 @@ def datagram_entries(parsed, video):
 
 # Sequence numbers
 
+# Distance beyond which a datagram is a jump of the sender's numbers
+SEQUENCE_DISTANCE = 1 << 16
+
+
 class SequenceState:
     def __init__(self):
         self.clear()
@@ -422,21 +426,25 @@ class SequenceState:
         self.expected = 0
         self.lost = 0
         self.reorder = 0
+        self.restart = None
 
     def receive(self, number):
         number &= 0xFFFFFFFF
+        restart, self.restart = self.restart, None
         if not self.started:
             self.started = True
             self.expected = (number + 1) & 0xFFFFFFFF
             return
         difference = (number - self.expected) & 0xFFFFFFFF
-        if difference == 0:
-            self.expected = (number + 1) & 0xFFFFFFFF
-        elif difference < 1 << 31:
+        if difference < SEQUENCE_DISTANCE:
             self.lost = min(self.lost + difference, 0xFFFFFFFF)
             self.expected = (number + 1) & 0xFFFFFFFF
-        else:
+        elif difference >= (1 << 32) - SEQUENCE_DISTANCE:
             self.reorder = min(self.reorder + 1, 0xFFFFFFFF)
+        elif number == restart:
+            self.expected = (number + 1) & 0xFFFFFFFF
+        else:
+            self.restart = (number + 1) & 0xFFFFFFFF
 
 
 # Stream of AXI beats
@@ -1475,8 +1483,24 @@ def self_test():
     check('late datagram counts one reorder, keeps expected', (state.expected, state.reorder) == (5, 1))
     state.receive(4)
     check('duplicate counts one reorder', (state.expected, state.reorder, state.lost) == (5, 2, 3))
-    state.receive(5 + (1 << 31))
-    check('difference of 2^31 is late', state.reorder == 3 and state.expected == 5)
+    state.receive(5 - (1 << 16))
+    check('difference of -2^16 is late', (state.expected, state.reorder) == (5, 3))
+    state.receive(5 + 0xFFFF)
+    check('difference of 2^16 - 1 counts lost', (state.expected, state.lost) == (5 + 0x10000, 3 + 0xFFFF))
+    state.receive(0x10005 + 0x10000)
+    check('jump of 2^16 counts nowhere', (state.expected, state.lost, state.reorder) == (0x10005, 3 + 0xFFFF, 3))
+    state.receive(0x10005 + 0x10001)
+    check('datagram after a jump restarts', (state.expected, state.lost, state.reorder) == (0x20007, 3 + 0xFFFF, 3))
+    state.receive(0x80000000)
+    state.receive(0x20007)
+    state.receive(0x80000001)
+    check('restart needs the next datagram', (state.expected, state.reorder) == (0x20008, 3))
+    state.clear()
+    for number in range(1000000, 1000020):
+        state.receive(number)
+    for number in list(range(5, 25)) + list(range(35, 55)):
+        state.receive(number)
+    check('sender restart counts the loss after it', (state.expected, state.lost, state.reorder) == (55, 10, 0))
     state.clear()
     state.receive(1000)
     check('first after a clear only sets expected', (state.expected, state.lost, state.reorder) == (1001, 0, 0))

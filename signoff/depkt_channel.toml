@@ -80,8 +80,13 @@ reason = "each reset reaches the other domain as a synchronous clear through a t
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.enable", "u_control.flush_request", "u_control.lock_event", "u_output.flush_ack", "u_output.field_toggle", "u_output.underrun_toggle"]
-reason = "the output enable, the flush handshake and the lock, field and underrun toggles each pass a two-stage synchronizer"
+from = ["u_control.enable", "u_control.flush_request", "u_control.lock_event", "u_output.flush_ack"]
+reason = "the output enable, the flush handshake and the lock toggle each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_output.field_toggle", "u_output.underrun_toggle"]
+reason = "the field and underrun toggles each pass a two-stage synchronizer and one more clk_core register before they are compared, because a video reset clears them together with video_running, whose synchronizer can resolve a cycle later, and the reset must be seen first"
 
 [[crossing]]
 scheme = "synchroniser"

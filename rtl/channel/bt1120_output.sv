@@ -102,6 +102,13 @@ module bt1120_output (
   assign reference_word = (reference_index == 2'd0) ? 10'h3FF : ((reference_index == 2'd3) ? xyz : 10'h000);
   assign field_start_here = (sample == field_start_sample) & (line == first_line - 11'd1 | (!format_q & (line == 11'd583)));
 
+  // Show a reference only from its first word, so that a start or a stop
+  // inside one never sends part of it
+  logic reference_open;
+  logic show_reference;
+
+  assign show_reference = (eav | sav) & ((reference_index == 2'd0) | reference_open);
+
   // Take a group at each even active sample
   logic group_due;
 
@@ -132,7 +139,7 @@ module bt1120_output (
       lock_seen <= lock_event;
       flush_ack <= 1'b0;
       underrun <= 1'b0;
-    end else if (flush_pending) begin
+    end else if (flush_pending & !reference_open) begin
       if (state != STATE_FLUSH) begin
         state <= STATE_FLUSH;
         flush_count <= '0;
@@ -202,10 +209,14 @@ module bt1120_output (
   end
 
   // Register the sample kind one cycle ahead of the output
+  // An odd sample shows its group only if that group was popped for the
+  // sample before, because a run can start at an odd sample with an old
+  // group still in the register.
   logic [1:0] kind;
   logic [9:0] kind_reference;
   logic       kind_odd;
   logic       kind_black;
+  logic       popped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -213,11 +224,15 @@ module bt1120_output (
       kind_reference <= '0;
       kind_odd <= 1'b0;
       kind_black <= 1'b0;
+      popped <= 1'b0;
+      reference_open <= 1'b0;
     end else begin
-      kind <= !running ? KIND_BLANK : ((eav | sav) ? KIND_REFERENCE : (active ? KIND_ACTIVE : KIND_BLANK));
+      kind <= !running ? KIND_BLANK : (show_reference ? KIND_REFERENCE : (active ? KIND_ACTIVE : KIND_BLANK));
       kind_reference <= reference_word;
       kind_odd <= sample[0];
-      kind_black <= underrun | (group_due & fifo_empty);
+      kind_black <= underrun | (group_due & fifo_empty) | (sample[0] & !popped);
+      popped <= fifo_pop;
+      reference_open <= running & show_reference & (reference_index != 2'd3);
     end
   end
 

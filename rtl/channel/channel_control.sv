@@ -114,35 +114,54 @@ module channel_control (
     .q     (underrun_synced)
   );
 
+  // Delay both toggles one cycle behind their synchronizers. A video reset
+  // clears the toggles and the running flag at once, but the two crossings
+  // can resolve a cycle apart, so the reset must be seen before a toggle
+  // change that it caused.
+  logic field_delayed;
+  logic underrun_delayed;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      field_delayed <= 1'b0;
+      underrun_delayed <= 1'b0;
+    end else begin
+      field_delayed <= field_synced;
+      underrun_delayed <= underrun_synced;
+    end
+  end
+
   logic underrun_event;
 
-  assign field_start = locked & (field_synced != field_seen);
-  // Ignore the toggle while a video reset is seen, because that reset returns
-  // the toggle to 0 and would otherwise read as an underrun
-  assign underrun_event = locked & !video_reset & (underrun_synced != underrun_seen);
+  assign field_start = locked & !video_reset & (field_delayed != field_seen);
+  assign underrun_event = locked & !video_reset & (underrun_delayed != underrun_seen);
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       field_seen <= 1'b0;
       underrun_seen <= 1'b0;
     end else begin
-      field_seen <= field_synced;
-      underrun_seen <= underrun_synced;
+      field_seen <= field_delayed;
+      underrun_seen <= underrun_delayed;
     end
   end
 
   // Count consecutive segments outside the window
+  // The count stops at its maximum and is compared with at least the limit,
+  // so that a limit lowered below a run in progress unlocks at the next
+  // segment out of window.
   logic [7:0] outside_count;
   logic       limit_reached;
 
-  assign limit_reached = locked & segment_start & !segment_in_window & (unlock_limit != 8'd0) & (outside_count + 8'd1 == unlock_limit);
+  assign limit_reached = locked & segment_start & !segment_in_window & (unlock_limit != 8'd0) &
+                         ({1'b0, outside_count} + 9'd1 >= {1'b0, unlock_limit});
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       outside_count <= '0;
     end else if (!locked | (segment_start & segment_in_window)) begin
       outside_count <= '0;
-    end else if (segment_start) begin
+    end else if (segment_start & (outside_count != 8'hFF)) begin
       outside_count <= outside_count + 8'd1;
     end
   end

@@ -32,19 +32,27 @@ module loss_counter (
   logic [31:0] reorder_count [4];
   logic [31:0] malformed_count [4];
   logic [31:0] expected [4];
+  logic [31:0] restart [4];
+  logic [3:0]  restart_armed;
   logic [3:0]  started;
 
   logic [31:0] expected_selected;
   logic [31:0] lost_selected;
   logic [31:0] reorder_selected;
+  logic [31:0] restart_selected;
+  logic        restart_armed_selected;
 
   logic [3:0]  compare_hit;
   logic [31:0] compare_distance;
   logic [31:0] compare_next;
   logic [31:0] lost_base;
   logic [31:0] reorder_base;
+  logic        compare_restart;
 
   logic        compare_first;
+  logic        compare_near;
+  logic        compare_behind;
+  logic        compare_jump;
   logic        take_number;
   logic        step_lost;
   logic        step_reorder;
@@ -58,11 +66,15 @@ module loss_counter (
     expected_selected = '0;
     lost_selected = '0;
     reorder_selected = '0;
+    restart_selected = '0;
+    restart_armed_selected = 1'b0;
     for (int channel = 0; channel < 4; channel++) begin
       if (seq_hit[channel]) begin
         expected_selected = expected_selected | expected[channel];
         lost_selected = lost_selected | lost_count[channel];
         reorder_selected = reorder_selected | reorder_count[channel];
+        restart_selected = restart_selected | restart[channel];
+        restart_armed_selected = restart_armed_selected | restart_armed[channel];
       end
     end
   end
@@ -76,6 +88,7 @@ module loss_counter (
       compare_next     <= '0;
       lost_base        <= '0;
       reorder_base     <= '0;
+      compare_restart  <= 1'b0;
     end else begin
       compare_hit <= seq_hit;
       if (seq_hit != 4'd0) begin
@@ -83,15 +96,22 @@ module loss_counter (
         compare_next     <= seq_number + 32'd1;
         lost_base        <= lost_selected;
         reorder_base     <= reorder_selected;
+        compare_restart  <= restart_armed_selected & (seq_number == restart_selected);
       end
     end
   end
 
   // Classify against the state after any clear
+  // A jump of more than 2^16 either way counts nowhere. It arms a restart at
+  // the number after it, and a next datagram with that number restarts the
+  // sequence from there.
   assign compare_first = (~started & compare_hit) != 4'd0;
-  assign take_number = compare_first | ~compare_distance[31];
-  assign step_lost = ~compare_first & ~compare_distance[31] & (compare_distance != 32'd0);
-  assign step_reorder = ~compare_first & compare_distance[31];
+  assign compare_near = (compare_distance[31:16] == 16'h0000);
+  assign compare_behind = (compare_distance[31:16] == 16'hFFFF);
+  assign compare_jump = ~compare_first & ~compare_near & ~compare_behind;
+  assign take_number = compare_first | compare_near | (compare_jump & compare_restart);
+  assign step_lost = ~compare_first & compare_near & (compare_distance != 32'd0);
+  assign step_reorder = ~compare_first & compare_behind;
 
   assign lost_sum = {1'b0, lost_base} + {1'b0, compare_distance};
   assign lost_next = lost_sum[32] ? COUNT_MAX : lost_sum[31:0];
@@ -107,7 +127,9 @@ module loss_counter (
         reorder_count[channel]   <= '0;
         malformed_count[channel] <= '0;
         expected[channel]        <= '0;
+        restart[channel]         <= '0;
       end
+      restart_armed <= '0;
     end else begin
       for (int channel = 0; channel < 4; channel++) begin
         if (clear[channel]) begin
@@ -117,11 +139,16 @@ module loss_counter (
           reorder_count[channel]   <= '0;
           malformed_count[channel] <= '0;
           expected[channel]        <= '0;
+          restart_armed[channel]   <= 1'b0;
         end else begin
           if (compare_hit[channel]) begin
             if (take_number) begin
               started[channel]  <= 1'b1;
               expected[channel] <= compare_next;
+            end
+            restart_armed[channel] <= compare_jump & ~compare_restart;
+            if (compare_jump) begin
+              restart[channel] <= compare_next;
             end
             if (step_lost) begin
               lost_count[channel] <= lost_next;
