@@ -348,13 +348,16 @@ def idle():
 
 
 def lock():
-    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows, relock at pixel 0, a longer LEAD taken at the next lock and the largest LEAD (DR-1)')
+    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows with UNLOCK_LIMIT lowered during the run, relock at pixel 0, a longer LEAD taken at the next lock, the largest LEAD, and relocks whose timing starts inside a reference or at an odd active sample (DR-1)')
     lead = 1500
     longer = 5000
     largest = 0xFFFF
     first = Sender(0, FORMAT_1080I, 0x00FFFFF0)
     second = Sender(2, FORMAT_720P, 77)
     third = Sender(3, FORMAT_720P, 0x0ABC0000)
+    fourth = Sender(1, FORMAT_720P, 0x0001E000)
+    cut_leads = (1718, 1719, 1720)
+    odd_leads = (58444, 58445)
     packets = [preamble(first)]
 
     # Send rows 300 and 540 of channel 0 before the lock, then frames 1 and 2
@@ -363,10 +366,13 @@ def lock():
     packets += first.send(1, row_plan(FORMAT_1080I, range(3), 1200), 4000)
     lock_time = 4000
     unlock_time = row_end(FORMAT_1080I, lock_time, lead, 1) + 600
+    lowered = unlock_time + 250
     stray = []
-    for index in range(6):
-        chunks = [(5, 200 + 3 * index + part, 100 * part, 10) for part in range(3)]
-        stray.append(first.packet(unlock_time + 10 * index, chunks, 'out of window'))
+    for index, count in enumerate((3, 2)):
+        chunks = [(5, 200 + 3 * index + part, 100 * part, 10) for part in range(count)]
+        stray.append(first.packet(unlock_time + 10 * index, chunks, 'out of window, UNLOCK_LIMIT 16'))
+    chunks = [(5, 210 + part, 100 * part, 10) for part in range(3)]
+    stray.append(first.packet(lowered + 250, chunks, 'out of window, UNLOCK_LIMIT 3'))
     relock = unlock_time + 1100
     packets = stop(packets, 0, unlock_time)
     packets += stray
@@ -385,16 +391,44 @@ def lock():
 
     # Lock channel 3 with the largest LEAD, which starts the timing in active lines of the frame before
     packets.append(third.packet(1000, [(1, 0, 0, 1100)], 'row 0 lock, largest LEAD'))
+
+    # Relock channel 1 with LEADs that start its timing inside a reference, then at
+    # either parity of an active sample with an empty FIFO. Each out-of-window
+    # segment unlocks it at UNLOCK_LIMIT 1, the first inside a reference. Each
+    # relock waits a line, so that the flat blanking meets a timing reference.
+    relock_delay = 900 + FORMAT_720P.line_cycles
+    locks = [1000]
+    unlocks = []
+    packets += fourth.send(1, row_plan(FORMAT_720P, range(2), 1100), locks[0])
+
+    # Place the first unlock so that the stop falls inside an SAV.
+    # The offset was found by simulation and moves with the unlock latency.
+    unlocks.append(row_end(FORMAT_720P, locks[0], cut_leads[0], 1) + 743)
+    for index, cut_lead in enumerate(cut_leads[1:]):
+        locks.append(unlocks[-1] + relock_delay)
+        packets += fourth.send(2 + index, row_plan(FORMAT_720P, [0], 1100), locks[-1])
+        unlocks.append(locks[-1] + cut_lead * VIDEO_CYCLE + 1500)
+    for index, cycle in enumerate(unlocks):
+        packets.append(fourth.packet(cycle, [(5, 400 + index, 0, 10)], 'out of window, UNLOCK_LIMIT 1'))
+    locks.append(unlocks[-1] + relock_delay)
+    locks.append(locks[-1] + 2 * FORMAT_720P.line_cycles + 2500)
+    for index, cycle in enumerate(locks[-2:]):
+        packets.append(fourth.packet(cycle, [(6 + index, 0, 0, 1100)], 'row 0 lock, LEAD %d' % odd_leads[index]))
     emit(run, packets)
 
     write(run, model.register_address('LEAD', 0), lead)
     write(run, model.register_address('LEAD', 3), largest)
     write(run, model.register_address('CTRL', 3), control(FORMAT_720P))
+    write(run, model.register_address('LEAD', 1), cut_leads[0])
+    write(run, model.register_address('UNLOCK_LIMIT', 1), 1)
+    write(run, model.register_address('CTRL', 1), control(FORMAT_720P))
     run.command('wait', 600)
     run.command('stream')
     run.command('wait', 1500)
     write(run, model.register_address('CTRL', 0), control(FORMAT_1080I))
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
+    run.command('wait', 4500)
+    write(run, model.register_address('LEAD', 1), cut_leads[1])
     run.command('wait_rows', 2, 2)
     read(run, model.register_address('LOCKED'), 0xD)
     read_status(run, 3)
@@ -403,10 +437,18 @@ def lock():
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P, False))
     run.command('wait', 200)
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
-    run.command('wait', int(unlock_time + 400 - reenable - 230))
+
+    # Lower UNLOCK_LIMIT of channel 0 after five segments out of window, so the sixth unlocks
+    run.command('wait', int(lowered - reenable - 230))
+    write(run, model.register_address('UNLOCK_LIMIT', 0), 3)
+    run.command('wait', int(unlock_time + 700 - lowered - 12))
     read(run, model.register_address('LOCKED'), 0x1)
     read_status(run, 0)
-    run.command('wait', int(row_end(FORMAT_1080I, relock, lead, 1) + 600 - unlock_time - 450))
+    middle = (locks[1] + locks[2]) // 2 + 1200
+    run.command('wait', int(middle - unlock_time - 750))
+    write(run, model.register_address('LEAD', 1), cut_leads[2])
+    run.command('wait', int(row_end(FORMAT_1080I, relock, lead, 1) + 600 - middle - 24))
+    write(run, model.register_address('LEAD', 1), odd_leads[0])
     run.command('wait_rows', 2, 2)
     run.command('wait', 300)
     read(run, model.register_address('LOCKED'), 0xD)
@@ -414,9 +456,18 @@ def lock():
     read_counters(run, 0)
     read_counters(run, 2)
     read(run, model.register_address('LEAD', 2))
+
+    # Take the second LEAD of an underrun once the first has unlocked channel 1
+    second_shown = row_end(FORMAT_720P, relock_second, longer, 2) + 300 + 13 * 12
+    run.command('wait', int(locks[4] - 1000 - second_shown))
+    write(run, model.register_address('LEAD', 1), odd_leads[1])
+    run.command('wait', int(2 * FORMAT_720P.line_cycles + 1600 - 12))
+    read_status(run, 1)
+    read(run, model.register_address('LOCKED'), 0x2)
     run.command('end')
     run.check(0, 0, range(2))
     run.check(0, 1, range(2))
+    run.check(1, 0, range(2))
     run.check(2, 0, range(2))
     run.check(2, 1, range(2))
     return run
@@ -477,7 +528,7 @@ def swap(run, sender, first, second):
 
 
 def segments():
-    run = Run('segments', 'One, two and three segment headers per datagram, segments splitting lines across datagrams and rows, one datagram lost')
+    run = Run('segments', 'One, two and three segment headers per datagram, segments splitting lines across datagrams and rows, one datagram lost, and a sender that restarts its sequence numbers')
     generator = random.Random(2110)
     first = Sender(0, FORMAT_1080I, 0x00ABFFF0)
     second = Sender(3, FORMAT_720P, 0x55)
@@ -488,6 +539,7 @@ def segments():
     # Lose the second datagram of row 1 on channel 3
     [packet for packet in sent if packet.chunks[0][1] == 1][1].lost = True
     packets += sent
+    packets += restarts(Sender(1, FORMAT_1080I, 0), 400)
     emit(run, packets)
 
     enable(run, 0, FORMAT_1080I)
@@ -497,12 +549,30 @@ def segments():
     run.command('wait_rows', 3, 4)
     run.command('wait_stream')
     run.command('wait', 300)
-    for channel in (0, 3):
+    for channel in (0, 1, 3):
         read_counters(run, channel)
     run.command('end')
     run.check(0, 0, range(3))
     run.check(3, 0, range(4))
     return run
+
+
+def restarts(sender, start):
+    # Send short datagrams numbered as a sender that restarts its sequence twice
+    numbered = [(number, '') for number in range(1000000, 1000020)]
+    numbered += [(5, 'sender restart')] + [(number, '') for number in range(6, 25)]
+    numbered += [(35, '25 to 34 lost')] + [(number, '') for number in range(36, 55)]
+    numbered += [(0x40000000, 'jump without a restart'), (55, 'in order after the jump')]
+    numbered += [(0x00F00000, 'sender restart, upwards')] + [(number, '') for number in range(0x00F00001, 0x00F0000A)]
+    numbered += [(0x00F00003, 'late')]
+
+    # Send them in pairs back to back, so that each restart follows its jump at once
+    packets = []
+    for index, (number, label) in enumerate(numbered):
+        packet = sender.packet(start + 150 * (index // 2), [(0, 5, 0, 10)], label)
+        packet.sequence = number
+        packets.append(packet)
+    return packets
 
 
 def window():
@@ -564,7 +634,7 @@ def window():
 
 
 def gaps():
-    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate, unlock on out-of-window segments, then every opening of the partition core clock gate after thousands of idle cycles (DR-2)')
+    run = Run('gaps', 'Idle gaps of 1 to 20 cycles between words and datagrams, credit return across the write gate, unlock on out-of-window segments with UNLOCK_LIMIT lowered after the first, then every opening of the partition core clock gate after thousands of idle cycles (DR-2)')
     generator = random.Random(1120)
     senders = [Sender(1, FORMAT_1080I, 0x900), Sender(2, FORMAT_720P, 0xA00), Sender(0, FORMAT_720P, 0xB00)]
     short = Sender(3, FORMAT_720P, 0xC00)
@@ -581,11 +651,12 @@ def gaps():
         packet.gaps = [generator.randint(1, 20) if index == 0 or generator.random() < 0.1 else 0 for index in range(count)]
 
     # Unlock channel 2 with out-of-window segments once its row 2 has been shown. Its
-    # UNLOCK_LIMIT of 3 must take the third of the 18 segments, not the sixteenth.
+    # UNLOCK_LIMIT is lowered from 16 to 3 after the first segment, so the third unlocks.
     unlock_time = row_end(FORMAT_720P, 700, model.LEAD_RESET, 2) + 600
-    for index in range(6):
-        chunks = [(5, 300 + 3 * index + part, 100 * part, 10) for part in range(3)]
-        packets.append(senders[1].packet(unlock_time + 10 * index, chunks, 'out of window'))
+    lowered = unlock_time + 200
+    packets.append(senders[1].packet(unlock_time, [(5, 300, 0, 10)], 'out of window, UNLOCK_LIMIT 16'))
+    chunks = [(5, 301 + part, 100 * part, 10) for part in range(3)]
+    packets.append(senders[1].packet(lowered + 200, chunks, 'out of window, UNLOCK_LIMIT 3'))
 
     # Lock channel 3 with a LEAD too short for the field signal, so that it underruns
     packets.append(short.packet(1500, [(1, 0, 0, 400)], 'row 0, LEAD below the field signal'))
@@ -624,11 +695,12 @@ def gaps():
 
     for sender in senders:
         enable(run, sender.channel, sender.video)
-    write(run, model.register_address('UNLOCK_LIMIT', 2), 3)
     enable(run, 3, FORMAT_720P, 600)
     run.command('wait', 600)
     run.command('stream')
-    run.command('wait', idle_start)
+    run.command('wait', int(lowered))
+    write(run, model.register_address('UNLOCK_LIMIT', 2), 3)
+    run.command('wait', idle_start - int(lowered) - 12)
     read(run, model.register_address('LOCKED'), 0xF)
     for sender in senders:
         read_counters(run, sender.channel)

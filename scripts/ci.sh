@@ -52,8 +52,9 @@ step partition_function signoff_function depkt_channel lock,design,bench 4
 step synth_depkt make depkt-synth
 step early_depkt signoff run signoff/depkt.toml --early build/depkt/synth/depkt.v --out build/ci/early_depkt
 
-# Run the four-state reset simulation
+# Run the four-state reset simulation and the video reset crossing
 step reset_sim bash scripts/reset_sim.sh
+step control_sim bash scripts/control_sim.sh
 
 # Collect the background function checks
 wait "$function_pid"

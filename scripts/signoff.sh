@@ -59,6 +59,7 @@ fi
 # Run the project's own checks on the final layouts
 if [ "$part" != levels ]; then
   step reset_sim bash scripts/reset_sim.sh
+  step control_sim bash scripts/control_sim.sh
   step long_sim bash scripts/long_sim.sh
   step scan_shift_depkt_channel bash scripts/scan_shift.sh build/depkt_channel/final.odb depkt_channel \
     build/depkt_channel/reports/scan_chains.rpt

@@ -420,7 +420,10 @@ module video_monitor #(
         expected = reference_word_value(line_field(raster_format, line), line_vertical(raster_format, line), h);
       else
         expected = sample;
-      if (sample === BLANK)
+      // bt1120_reference_whole: an unlock stops the raster only between references
+      if (sample === BLANK && word > 0)
+        raster_fail($sformatf("bt1120_reference_whole: %s cut after word %0d on line %0d", reference_name(h), word - 1, line));
+      else if (sample === BLANK)
         drop_raster("flat blanking where a timing reference is due");
       else if (sample !== expected && sample === REFERENCE_START)
         begin_reference();
