@@ -439,7 +439,8 @@ def lock():
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
 
     # Lower UNLOCK_LIMIT of channel 0 after five segments out of window, so the sixth unlocks
-    run.command('wait', int(lowered - reenable - 230))
+    run.command('wait', int(lowered - reenable - 270))
+    read(run, model.register_address('LOCKED'), 0x1)
     write(run, model.register_address('UNLOCK_LIMIT', 0), 3)
     run.command('wait', int(unlock_time + 700 - lowered - 12))
     read(run, model.register_address('LOCKED'), 0x1)
@@ -698,7 +699,8 @@ def gaps():
     enable(run, 3, FORMAT_720P, 600)
     run.command('wait', 600)
     run.command('stream')
-    run.command('wait', int(lowered))
+    run.command('wait', int(lowered) - 40)
+    read(run, model.register_address('LOCKED'), 0xF)
     write(run, model.register_address('UNLOCK_LIMIT', 2), 3)
     run.command('wait', idle_start - int(lowered) - 12)
     read(run, model.register_address('LOCKED'), 0xF)
