@@ -20,16 +20,16 @@ depkt,wire_length_um,2.60804e+06
 depkt_channel,bench_burst_cycles,4088
 depkt_channel,bench_burst_datagrams,29
 depkt_channel,bench_burst_words,4088
-depkt_channel,cell_area_um2,515885
+depkt_channel,cell_area_um2,510481
 depkt_channel,core_area_um2,2.25541e+06
 depkt_channel,die_area_um2,2.29522e+06
-depkt_channel,excepted_endpoints,1288
+depkt_channel,excepted_endpoints,1302
 depkt_channel,exceptions,12
-depkt_channel,hold_slack_ns,0.040921
+depkt_channel,hold_slack_ns,0.0473
 depkt_channel,max_delays_ns,12.333
 depkt_channel,period_ns,8.333
-depkt_channel,power_mw,14.0158
-depkt_channel,setup_slack_ns,0.10656
-depkt_channel,synth_cells,17138
-depkt_channel,timed_endpoints,21270
-depkt_channel,wire_length_um,2.44068e+06
+depkt_channel,power_mw,13.9577
+depkt_channel,setup_slack_ns,0.177675
+depkt_channel,synth_cells,16990
+depkt_channel,timed_endpoints,21297
+depkt_channel,wire_length_um,2.44412e+06

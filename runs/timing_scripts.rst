@@ -17,11 +17,12 @@ linked with the partition netlist as a module for each of ``u_channel0`` to
    * - ``scripts/flat_timing.tcl``
      - setup and hold WNS and TNS in every mode at the slow and fast corner,
        the worst paths into and out of the partitions, and insertion and skew
-       of ``clk_core`` and ``clk_video`` over every flip-flop, with the SRAM
-       clock pins as an offset from the flip-flops' mean
-     - any negative slack, or in the functional mode at the slow corner an
-       insertion over 5.1 ns (core) or 4.6 ns (video) or a skew over 0.7 ns
-       or 0.5 ns
+       of ``clk_core`` and ``clk_video`` over every flip-flop with the
+       derates applied, with the SRAM clock pins as an offset from the
+       flip-flops' mean late arrival
+     - any negative slack, a clock of a mode that reaches no flip-flop, or in
+       the functional mode at the slow corner an insertion over 5.1 ns (core)
+       or 4.6 ns (video) or a skew over 0.7 ns or 0.5 ns
    * - ``scripts/forwarded_clock.tcl``
      - for each channel, every ``vidN_data`` bit against ``vidN_clk`` at the
        pins, rise and fall, at the slow and fast corner
@@ -113,14 +114,31 @@ no timing update has reduced in between (wire capacitance doubled, and the
 slow-corner WNS went from -2.64 to -6.15 ns). For the same reason the scripts
 refuse an SDC that sets a port load after it asks for a clock arrival.
 
-A register's clock latency is the mean of its early and late rise arrival, so
-the ±5% derates fall out. It counts from the clock port and includes the
-port's driving cell that the SDC sets. Insertion is the largest latency of the
-clock's flip-flops and skew the spread between them. Every flip-flop of the
-block is a sink here, all of them rising-edge. Note that in an OpenSTA
-session ``at_mean_arrival`` of the sign-off's ``sdc.tcl`` counts the SRAM clock
-pins among the registers, which moves the mean arrival that places the port
+Each flip-flop's late and early rise arrival is read from the timer's clock
+paths, with the ±5% derates applied, counted from the clock port and with the
+port's driving cell that the SDC sets. Insertion is the latest late arrival.
+The clock paths form one tree per clock, and a pair of flip-flops parts at the
+deepest pin on both paths. The credit there is the late less the early
+arrival at that pin, as the timer's common path pessimism removal gives it.
+At each branching pin the latest late arrival under one branch is paired with
+the earliest early arrival under another, less the pin's credit, and skew is
+the worst of these, which is the worst over every pair. The report also gives
+the spread (latest late less earliest early less the credit to the first
+split) and the worst pair with the pin where it parts. A tree that
+reconverges, flip-flops reached from both clock edges or a path tag that
+cannot be read stops the check. Every flip-flop of the block is a sink here,
+all of them rising-edge. Note that in an OpenSTA session
+``at_mean_arrival`` of the sign-off's ``sdc.tcl`` counts the SRAM clock pins
+among the registers, which moves the mean arrival that places the port
 budgets by about 1 ps.
+
+The tree figure equalled a search over all pairs on generated trees of 400 to
+500 flip-flops, and the credit matched the timer's own common path credit on
+1,111 setup paths of a clean layout of commit ``7903468`` to 0.000002 ns. On
+that layout the new measure gave ``clk_core`` 5.394 to 5.949 ns late and
+1.049 ns of skew, against the old mean-based 5.138 to 5.666 ns and 0.529 ns,
+and ``clk_video`` 0.700 ns of skew against 0.309 ns. A missing parasitics
+folder and a clock held at a constant each made the check fail.
 
 For the forwarded clock, the session replaces the output delays of each
 channel with 0 against ``vidN_clk`` and the clock's uncertainty with 0, and

@@ -16,7 +16,7 @@ coverage SRAM.
 
 ![Routed block top](runs/depkt_final.png)
 
-The picture shows the routed block top of run `replay` (6,800 x 1,700
+The picture shows the routed block top of run `mend` (6,800 x 1,700
 um): the four partitions in a row, the shared logic in the 267 um north
 strip under the AXI4-Stream pins, and the output stages in the south margin
 over the 84 video pins. The routed partition is in
@@ -25,151 +25,165 @@ over the 84 video pins. The routed partition is in
 ## Status
 
 The block is **not signed off**. The hand-off release is still
-**release 1.1** (tag `release-1.1`, run `wired`): partition SIGNOFF PASS,
-top SIGNOFF OPEN on its mutants alone. Never use views written before commit
-`6b75a7b` (`runs/timing_views.rst`).
+**release 1.1** (tag `release-1.1`, run `wired`), which predates the RTL
+mends below: partition SIGNOFF PASS, top SIGNOFF OPEN on its mutants alone.
+Never use views written before commit `6b75a7b` (`runs/timing_views.rst`).
 
-The figures below are those of run `replay`: `make signoff` once, from
-05:03 to 08:09 UTC, in a clean clone of commit `fc3b680` with an empty
-`build/` and an empty home folder, on seven flow threads and
-`SIGNOFF_THREADS=12` (`runs/depkt_signoff.rst`, section Run `replay`).
+The figures below are those of run `mend`, the one layout of both levels
+with the mended RTL. It ran in a clean clone with an empty `build/` and an
+empty home folder, on seven flow threads: `make views` from commit
+`ad1a4c7` (19:36 to 23:09 UTC), then the steps of `make signoff` in its
+order, by hand, so that each could start as soon as its inputs were
+written: `signoff` on the partition with `--record` (from 22:00, four
+threads, beside the top's layout), on the top with `--record` (from 23:26,
+twelve threads), and the project's own checks with the commands of
+`scripts/signoff.sh` at commit `3b06f7f` (`runs/depkt_signoff.rst`,
+section Run `mend`). No flow input changed after `ad1a4c7`.
 
-**Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (25 of
-30 against 26): 26 checks passed. Setup +0.107 ns (slow, functional), hold
-+0.041 ns (fast, both modes), clock-pin slew 107.2 ps at the typical
-corner, IR drop 0.065%, utilization 51.7%, DRC 0 markers, LVS pass.
+**Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (24 of
+30 against 26): 26 checks passed. Setup +0.178 ns (slow, functional), hold
++0.047 ns (fast, both modes), clock-pin slew 121 ps at the typical corner,
+IR drop 0.075%, DRC 0 markers, LVS pass.
 
-**Top.** `signoff` gave **SIGNOFF OPEN**: 27 checks passed; the mutants
-stay open at 25 of 30 (control logic 17 of 20), and the levels check is
-open because the partition's run is open rather than signed off. Every
-slack meets: setup +0.057 ns (slow, functional) and hold +0.028 ns (fast,
-both modes), with the forwarded-window output setup and hold of every
-channel. Clock-pin slew 133.0 ps, port skew 0.259 ns, DRC 0 markers, LVS
-pass, IR drop 0.352%, power 72.92 mW at full load.
+**Top.** `signoff` had not ended when this record was committed: its DRC
+check was still running after 105 minutes, so the top has no verdict from
+run `mend`. Every other check ended: 26 passed (among them routing, LVS,
+parasitics, slack, clocks, electrical, IR drop, power, antenna, crossings,
+equivalence, gate simulation, bench and coverage), and the mutants are
+open at 25 of 30 (control logic 17 of 20). The slack figures below are read
+from the timing tables that the slack check wrote: setup +0.056 ns (slow,
+functional, a forwarded window's output) and +0.287 ns between registers,
+hold +0.050 ns (fast, both modes). The top's figures of clock-pin slew,
+port skew, IR drop and power were not read, since `signoff` writes them at
+its end, and its `--record` rows in `runs/signoff.csv` are still run
+`replay`'s.
 
-Of the project's own checks, the four-state reset simulation, the long
-simulation, the scan shift of both levels, the forwarded-clock script
-(worst margin +0.067 ns), idle power (10.10% of full load), the ready
-bound, the strict antenna deck (worst ratio 203.8, none over 220), the
-channels between partitions (39.60 um), TopMetal2 spacing and current
-density pass. Flat timing meets every slack, the core clock's skew
-(0.529 ns, limit 0.7 ns; 0.738 ns in run `spacing`) and the video clock's
-insertion and skew, and fails on the core clock's insertion alone: 5.666 ns
-at slow against 5.1 ns. `scripts/signoff.sh` ended with 12 passed and 3
-failed: the two sign-off steps, which pass only on SIGNOFF PASS, and flat
-timing.
+Of the project's own checks, the four-state reset simulation, the video
+reset crossing simulation, the long simulation, the scan shift of both
+levels, the forwarded-clock script (worst margin +0.064 ns), idle power (10.06% of full load), the
+ready bound, the strict antenna deck (no gate at a ratio of 200 or more), the channels between partitions (39.60 um),
+TopMetal2 spacing and current density pass. Flat timing meets every slack
+(setup +0.056 ns, hold +0.047 ns) and the video clock's insertion, and
+fails on three clock targets now that it measures them with their OCV:
+core insertion 6.146 ns against 5.1 ns, core skew 1.292 ns against 0.7 ns
+and video skew 0.668 ns against 0.5 ns.
 
-What changed since run `spacing`, the last run of the whole flow before this round that ended:
+What changed since run `replay`:
 
-- Each level's clock tree stage builds, routes and extracts a first tree in
-  processes of its own, writes each clock pin's routed arrival less its
-  estimate, and balances its own tree on the estimate with those
-  corrections (`runs/clock_calibration.rst`). The clock wire estimate had
-  missed each branch by its own amount: at the top from 0.33 ns early to
-  0.18 ns late, in the partition from 0.18 ns early to 0.26 ns late. The
-  top also upsizes its tree buffers a step a round. This took the flat core
-  skew from 0.738 ns to 0.529 ns.
-- The `clk_core` port drives its loads through one `sg13g2_buf_16` beside
-  its pin (`runs/top_clocks.rst`, section Faster core trunk).
-- The partition's global route stage leaves the setup repair's buffer
-  chains in place, as the top's already did, because taking them out
-  stopped the global router with a segmentation fault (run `calibrate`).
-- The eco stage centres the forwarded-clock windows by trials in a step of
-  its own and then makes only the changes that it kept inside its
-  incremental route. The global router had left a net made after trial
-  cells were taken out without guides, which failed run `twopass`'s top on
-  routing, LVS and parasitics (`runs/depkt_signoff.rst`, section Window
-  nets in the eco stage). The stage also stops on any signal net left
-  without a wire.
+- Five RTL faults were mended (`runs/rtl_faults.rst`): an old pixel at an
+  underrun that starts at an odd sample, a timing reference cut by the
+  start or the stop of the timing, a loss counter that stopped counting
+  after a sender restarted its sequence numbers, an `UNDERRUN` that a video
+  reset alone could set through two crossings resolving a cycle apart, and
+  an `UNLOCK_LIMIT` lowered below a run in progress that did not unlock.
+  Each has a test that fails on the old RTL and passes on the new one. The
+  interface specification states the new rules, with the sequence rule's
+  distances.
+- The flat timing script judges the clock targets as the requirements
+  state them, at the slow corner with OCV: insertion is the latest late
+  arrival, and skew the worst pair of flip-flops, late against early, less
+  the credit where their clock paths part. Run `replay`'s nominal figures
+  (core 5.138 to 5.666 ns, skew 0.529 ns) become, on a clean layout of the
+  same commit, 5.949 ns and 1.049 ns, and the video skew 0.700 ns. No clock
+  tree was changed for these targets.
 
-Records of this round: `runs/depkt_signoff.rst` (sections Run `spacing`,
-Run `calibrate`, Run `twopass`, Window nets in the eco stage and Run
-`replay`), `runs/clock_calibration.rst`, `runs/top_clocks.rst`,
-`runs/mutants.rst` (section Reader under bank contention),
-`runs/skew_report.rst` and `runs/signoff.csv` (run `replay`'s record,
-written by sign-off; release 1.1's stays at its tag) and the run table
-`runs/runs.csv`. Figures marked as estimates rest on the flow's own RC
-estimates, on ideal clocks or on synthesized netlists.
+Records of this round: `runs/rtl_faults.rst`, `runs/depkt_signoff.rst`
+(section Run `mend`), `runs/mutants.rst` (section Draw on the mended RTL),
+`runs/timing_scripts.rst`, `runs/skew_report.rst` and `runs/signoff.csv`
+(written by sign-off: the partition's rows are run `mend`'s, the top's are
+still run `replay`'s; release 1.1's record stays at its tag)
+and the run table `runs/runs.csv`. Figures marked as estimates rest on the
+flow's own RC estimates, on ideal clocks or on synthesized netlists.
 
 The RTL was frozen at commit `5d43719` (`doc/plan.rst`, section RTL
-freeze); the five RTL changes since then each record the report that
-called for them in `runs/idle_gate.rst` and
-`runs/depkt_channel_closure.rst`. No RTL changed in this round.
+freeze). The changes since then each record the report or fault that
+called for them in `runs/idle_gate.rst`, `runs/depkt_channel_closure.rst`
+and `runs/rtl_faults.rst`.
 
 ## Targets against results
 
-Every figure is from run `replay` (`make signoff` from a clean clone of
-`fc3b680`). Sign-off items are `signoff`'s; the others come from the
-project's own scripts named in the last column.
+Every figure is from run `mend` (the mended RTL laid out from a clean clone
+of `ad1a4c7`, sign-off and own checks as given under Status). Sign-off items
+are `signoff`'s; the others come from the project's own scripts named in the
+last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.107 ns (slow, func); shift +0.308 ns; typical +1.531 ns, fast +2.156 ns | `replay`, signoff |
-| partition hold slack | 0 or more | +0.041 ns (fast, both modes); +0.117 ns (slow, shift) | `replay`, signoff |
-| partition clock-pin slew at typical | at most 150 ps | 107.2 ps | `replay`, signoff |
-| partition utilization | 52% | 51.7% (515,885 um² of cells, 650,899 um² of SRAM) | `replay`, signoff |
-| top setup slack | 0 or more at every corner | +0.057 ns (slow, func); typical +0.128 ns, fast +0.166 ns; every forwarded window's output setup meets | `replay`, signoff |
-| top hold slack | 0 or more | +0.028 ns (fast, both modes); +0.057 ns at slow; every forwarded window's output hold meets | `replay`, signoff |
-| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `replay`, signoff |
-| top fanout | at most 8 | 8 at most | `replay`, signoff |
-| top clock-pin slew at typical | at most 150 ps | 133.0 ps | `replay`, signoff |
-| top port skew | 0.5 ns (func), 1.2 ns (shift) | 0.259 ns at worst (slow) | `replay`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.183 to +0.183 ns, worst margin +0.067 ns (`vid1`, `vid3`); fast: -0.073 to +0.074 ns, margin +0.176 ns or more | `replay`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion and skew, flat | at most 5.1 ns and 0.7 ns | **5.138 to 5.666 ns** (insertion missed), skew 0.529 ns (slow) | `replay`, scripts/flat_timing.tcl |
-| video clock insertion and skew, flat | at most 4.6 ns and 0.5 ns | 3.689 to 3.998 ns, skew 0.309 ns (slow) | `replay`, scripts/flat_timing.tcl |
-| flat setup and hold | 0 or more | setup +0.057 ns, hold +0.057 ns (slow, func); setup +0.166 ns, hold +0.028 ns (fast, func); shift hold +0.028 ns (fast) | `replay`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `replay`, scripts/partition_report.tcl |
-| static IR drop | top 1%, partition 2% | partition 0.065%; top 0.352% | `replay`, signoff |
-| current density | within the LEF's DC limits | worst 0.220 of the limit (top), 0.218 (partition) | `replay`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `replay`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 10.10% (typical corner, extracted parasitics) | `replay`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, under injected queue stalls | `replay`, scripts/ready_bound.sh |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `replay`, signoff bench `burst` |
-| DRC and LVS | no marker | partition: 0 markers, LVS pass; top: 0 markers, LVS pass | `replay`, signoff |
-| antenna, strict form of the kit's deck | ratio at most 220 | worst 203.8; six gates at 200 or more, none over 220, on the top's GDS with its partitions | `replay`, scripts/strict_antenna.sh |
-| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `replay`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | `replay`, scripts/reset_sim.sh |
-| coverage of lines and branches | 90% | partition 99.4% and 98.6%; top 99.7% and 98.7% | `replay`, signoff |
-| mutants, all modules | 26 of 30 | **partition 25, top 25** (open) | `replay`, signoff |
-| mutants, control logic | 14 of 20 | partition 16; top 17 | `replay`, signoff |
-| cells | top about 13,000, partition about 17,000 | top 11,483 at synthesis, partition 17,138 | `replay`, synthesis |
-| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `replay`, signoff |
+| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +1.177 ns; typical +1.549 ns, fast +2.161 ns | `mend`, signoff |
+| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, both modes) | `mend`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 121 ps | `mend`, signoff |
+| partition utilization | 52% | 51.5% (510,480 um² of cells, 650,899 um² of SRAM) | `mend`, signoff |
+| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.127 ns (func), 0.508 ns (shift), slow | `mend`, signoff |
+| top setup slack | 0 or more at every corner | +0.056 ns (slow, func, forwarded window output); +0.287 ns between registers; typical +0.127 ns, fast +0.166 ns | `mend`, signoff slack check (timing tables) |
+| top hold slack | 0 or more | +0.050 ns (fast, both modes); +0.054 ns at slow | `mend`, signoff slack check (timing tables) |
+| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `mend`, signoff |
+| top clock-pin slew, port skew, fanout | at most 150 ps; 0.5 ns (func), 1.2 ns (shift); at most 8 | clocks and electrical checks pass; figures not read (sign-off not ended) | `mend`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.075%; top check passes, figure not read | `mend`, signoff |
+| DRC and LVS | no marker | partition: 0 markers, LVS pass; top: LVS pass, DRC not ended at landing | `mend`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.186 to +0.184 ns, worst margin +0.064 ns (`vid1`, `vid3`); fast: -0.075 to +0.074 ns, margin +0.175 ns or more | `mend`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **6.146 ns** latest late arrival (late 5.343 to 6.146 ns, earliest early 4.834 ns) | `mend`, scripts/flat_timing.tcl |
+| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.292 ns** worst pair, late against early, less 0.019 ns of common path credit | `mend`, scripts/flat_timing.tcl |
+| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.929 ns latest late arrival (late 3.612 to 3.929 ns) | `mend`, scripts/flat_timing.tcl |
+| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.668 ns** worst pair, parting at the `clk_video` port | `mend`, scripts/flat_timing.tcl |
+| flat setup and hold | 0 or more | setup +0.056 ns, hold +0.054 ns (slow, func); setup +0.166 ns, hold +0.047 ns (fast, func); shift hold +0.047 ns (fast) | `mend`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `mend`, scripts/partition_report.tcl |
+| current density | within the LEF's DC limits | worst 0.181 of the limit (top), 0.155 (partition) | `mend`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `mend`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 10.06% (typical corner, extracted parasitics) | `mend`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, under injected queue stalls | `mend`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `mend`, signoff bench `burst` |
+| antenna, strict form of the kit's deck | ratio at most 220 | below 200, no marker, on the top's GDS with its partitions | `mend`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `mend`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `mend`, scripts/reset_sim.sh |
+| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `mend`, scripts/control_sim.sh |
+| coverage of lines and branches | 90% | partition 99.2% and 98.3%; top check passes, figures not read | `mend`, signoff |
+| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `mend`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `mend`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,844 in the synthesis statistics, partition 16,990 at synthesis | `mend`, synthesis |
+| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `mend`, signoff |
 
 ## Open items
 
 Each target missed after several attempts stands in `signoff/pending` with
 its figure and reason.
 
-- Mutants 25 of 30 at both levels against 26 (`runs/mutants.rst`). At the
-  top, three of the five survivors change no output, each with a proof in
-  `tb/formal` (one of them by k-induction alone), one needs 2^24 datagrams,
-  and one moves only a relock time that the specification leaves free. In
-  the partition the dispatch gate moved the draw: its new survivor, the
-  gate's test enable inverted, holds the gate open and changes no output
-  (proved by `tb/formal/aligner_quiet.sby`), where a caught mutant stood
-  before, so the partition, signed off in release 1.1, is now open. A rerun
+- Mutants 24 of 30 in the partition and 25 of 30 at the top, against 26
+  (`runs/mutants.rst`, sections Survivors and Draw on the mended RTL). The
+  RTL mends moved the partition's draw, which gained survivor 31, a chain
+  clear in the aligner that no bench run reaches (lines 386 and 387 of
+  `pgroup_aligner.sv` are never run). That rests on reading the RTL, with
+  no proof. The other partition survivors are those of run `replay`. At
+  the top, three of the five survivors change no output, each with a proof
+  in `tb/formal` (one of them by k-induction alone), one needs 2^24
+  datagrams, and one moves only a relock time that the specification
+  leaves free. The partition's dispatch gate survivor holds the gate open
+  and changes no output (proved by `tb/formal/aligner_quiet.sby`). A rerun
   with `patience = 20` gave the same, because the command's proofs keep
   their CPU limits, and 900 s of ABC's `pdr` on the command's own models
   decided none of the partition's survivors 8, 22 and 30. The case
-  `contention`, kept outside the twelve runs, holds the write queue's head
-  on the reader's bank at the full ingress rate and passes on the RTL and
-  on survivor 30 (`runs/mutants.rst`, section Reader under bank
-  contention).
-- Core clock insertion, measured flat: 5.666 ns at slow against 5.1 ns in
-  run `replay`, after four attempts (the partition's root delay chains
-  turned off, the clock estimates fitted to the routed extraction, 500 um
-  between the partition's tree buffers, a buffer beside the core clock
-  pin). The trunk from the west-edge pin reaches the partitions' pins at
-  2.54 to 2.60 ns, and the partition's tree, with a root gate and leaf
-  gates under it and eight sinks at most on a buffer, takes about 3 ns more.
-  It stands in `signoff/pending`. The flat core skew now meets (0.529 ns).
-- The mutants also kept both levels open in run `replay`, so `make signoff`
-  from a clean checkout has not yet given SIGNOFF PASS at either level.
+  `contention`, kept outside the twelve runs, passes on the RTL and on
+  survivor 30. The mutants keep both levels open, so `make signoff` from a
+  clean checkout has not yet given SIGNOFF PASS at either level.
+- Flat clock targets with OCV (run `mend`): core insertion 6.146 ns against
+  5.1 ns, core skew 1.292 ns against 0.7 ns and video skew 0.668 ns against
+  0.5 ns. The ±5% derates act on about 5 ns of clock path that pairs in
+  different partitions share only up to the pin buffer, so OCV alone adds
+  about 0.5 ns to the nominal spread. The trunk from the west-edge pin,
+  which the plan fixes, reaches the partitions' pins at about 2.6 ns, and
+  the partition's tree, with a root gate, leaf gates and eight sinks at
+  most on a buffer, takes about 3 ns more. Insertion had four attempts on
+  the nominal measure; no clock tree change was tried against the targets
+  with OCV, so the skew misses have had none. They stand in
+  `signoff/pending`.
+- The test of a stop inside a timing reference in run `lock` depends on the
+  unlock's latency, and the crossing simulation of `channel_control` models
+  the partition's video reset synchronizer in its own bench
+  (`runs/rtl_faults.rst`, section Left unchecked).
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
   routing to bring them to about 0.1 ns ahead. On run `guard`'s routed top
-  they arrived 0.237 to 0.016 ns ahead; runs `fit`, `spacing` and `replay` were not
-  measured. Shift timing and port skew pass.
+  they arrived 0.237 to 0.016 ns ahead; runs `fit`, `spacing`, `replay` and
+  `mend` were not measured. Shift timing and port skew pass.
 - The ingress ready bound passes only under injected queue stalls: with the
   bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
 - Taking the setup repair's buffer chains out after a global route stops
@@ -189,7 +203,7 @@ its figure and reason.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make release` was not run on run `replay`. It allows nothing open, so
+- `make release` was not run on run `mend`. It allows nothing open, so
   both levels' mutants would fail it.
 - Release 1.0's Liberty views of both levels carry no wire delay
   (`runs/timing_views.rst`); they are withdrawn.
@@ -212,8 +226,9 @@ and coverage of the top and on the bench of the partition, takes the
 partition through placement, holds it to the floorplan and scan rules
 (`scripts/check_floorplan.tcl`), synthesizes the top, runs
 `signoff run --early` on the placed partition and on the top's netlist, and
-runs the four-state reset simulation. It ends with a line `N passed, M
-failed`.
+runs the four-state reset simulation and the video reset crossing
+simulation of `channel_control` (`scripts/control_sim.sh`). It ends with a
+line `N passed, M failed`.
 
 Other targets:
 
@@ -234,6 +249,7 @@ Other targets:
 | `make skew-report RUN=NAME` | the per-channel skew report of the forwarded clocks from both levels' sign-off folders |
 | `make strict-antenna` | the kit's antenna deck in its strict form on the top's GDS |
 | `scripts/long_sim.sh` | the long simulation into the second 1080i field (case `field2`) |
+| `scripts/control_sim.sh` | the video reset crossing of `channel_control`, with the two clears a fraction of a `clk_core` cycle apart in both orders |
 
 Every flow stage runs on seven threads (`FLOW_THREADS`), and a layout
 repeats exactly only at the same count. Build results go to `build/`,
