@@ -348,7 +348,7 @@ def idle():
 
 
 def lock():
-    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows with UNLOCK_LIMIT lowered during the run, relock at pixel 0, a longer LEAD taken at the next lock, the largest LEAD, and relocks whose timing starts inside a reference or at an odd active sample (DR-1)')
+    run = Run('lock', 'Outputs enabled mid-stream, lock at the next row 0 of field 0 and not of field 1, unlock after out-of-window rows with UNLOCK_LIMIT lowered during the run, relock at pixel 0, a longer LEAD taken at the next lock, the largest LEAD, relocks whose timing starts inside a reference or at an odd active sample, and an unlock that stops inside an SAV (DR-1)')
     lead = 1500
     longer = 5000
     largest = 0xFFFF
@@ -356,7 +356,7 @@ def lock():
     second = Sender(2, FORMAT_720P, 77)
     third = Sender(3, FORMAT_720P, 0x0ABC0000)
     fourth = Sender(1, FORMAT_720P, 0x0001E000)
-    cut_leads = (1718, 1719, 1720)
+    cut_leads = (1720, 1718, 1719)
     odd_leads = (58444, 58445)
     packets = [preamble(first)]
 
@@ -401,8 +401,11 @@ def lock():
     unlocks = []
     packets += fourth.send(1, row_plan(FORMAT_720P, range(2), 1100), locks[0])
 
-    # Place the first unlock so that the stop falls inside an SAV.
-    # The offset was found by simulation and moves with the unlock latency.
+    # Place the first unlock so that the stop falls on word 2 of the SAV of row 2.
+    # The segment queues behind a datagram of channel 2, so the offset only has to
+    # reach that datagram, and the first LEAD sets where in the raster the stop
+    # falls. Both were found by simulation and move with the unlock latency and the
+    # other channels' traffic, so the bench checks the stop (expect_stop below).
     unlocks.append(row_end(FORMAT_720P, locks[0], cut_leads[0], 1) + 743)
     for index, cut_lead in enumerate(cut_leads[1:]):
         locks.append(unlocks[-1] + relock_delay)
@@ -429,6 +432,9 @@ def lock():
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
     run.command('wait', 4500)
     write(run, model.register_address('LEAD', 1), cut_leads[1])
+
+    # Arm channel 1 for its first unlock, which must stop inside an SAV
+    run.command('expect_stop', 1)
     run.command('wait_rows', 2, 2)
     read(run, model.register_address('LOCKED'), 0xD)
     read_status(run, 3)
@@ -438,8 +444,11 @@ def lock():
     run.command('wait', 200)
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
 
+    # Check that the stop of channel 1 blanked the line after a whole SAV, with UNDERRUN clear
+    run.command('check_stop', 1)
+
     # Lower UNLOCK_LIMIT of channel 0 after five segments out of window, so the sixth unlocks
-    run.command('wait', int(lowered - reenable - 270))
+    run.command('wait', int(lowered - reenable - 282))
     read(run, model.register_address('LOCKED'), 0x1)
     write(run, model.register_address('UNLOCK_LIMIT', 0), 3)
     run.command('wait', int(unlock_time + 700 - lowered - 12))

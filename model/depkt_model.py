@@ -1091,7 +1091,7 @@ def play_epoch(prediction, state, epoch, horizon):
 def command_length(command, cursor, prediction):
     # Return the end interval of a command that starts at cursor
     word = command[0]
-    if word in ('write', 'read'):
+    if word in ('write', 'read', 'check_stop'):
         return (cursor[0] + REGISTER_ACCESS[0], cursor[1] + REGISTER_ACCESS[1])
     if word == 'wait':
         return (cursor[0] + int(command[1]), cursor[1] + int(command[1]) + 1)
@@ -1111,7 +1111,7 @@ def command_length(command, cursor, prediction):
     if word == 'reset_stopped':
         # No clk_core edge passes while the clocks are stopped
         return (cursor[0] + 1, cursor[1] + 3)
-    if word == 'offer':
+    if word in ('offer', 'expect_stop'):
         return cursor
     if word == 'wait_stream':
         last = prediction.accept[-1] if prediction.accept else (0.0, 0.0)
@@ -1252,6 +1252,7 @@ def check_script(run, prediction, times):
     prediction.commands = run.script
     captured = capture_reads(run, times)
     inside = False
+    armed = {}
     for position, (command, (start, end)) in enumerate(zip(run.script, times)):
         word = command[0]
         if word == 'capture':
@@ -1287,9 +1288,39 @@ def check_script(run, prediction, times):
             if not certain:
                 prediction.fail('read %03x at %.0f-%.0f is not certain' % (address, start[0], end[1]))
             resolved.append(('read', address, value & mask, mask))
+        elif word == 'expect_stop':
+            channel = int(command[1])
+            armed[channel] = armed_lock(prediction, channel, (start[0], end[1]))
+            resolved.append(command)
+        elif word == 'check_stop':
+            channel = int(command[1])
+            check_stop_time(prediction, channel, armed.pop(channel, None), (start[0], end[1]), position)
+            resolved.append(command)
         else:
             resolved.append(command)
     return resolved
+
+
+def armed_lock(prediction, channel, interval):
+    # Return the lock that expect_stop falls inside, which an unlock must end
+    for epoch in prediction.channels[channel].epochs:
+        if epoch.lock[1] + MARGIN < interval[0] and epoch.end is not None and interval[1] + MARGIN < epoch.end[0]:
+            return epoch
+    prediction.fail('expect_stop %d at %.0f-%.0f is not inside a lock that ends' % (channel, interval[0], interval[1]))
+    return None
+
+
+def check_stop_time(prediction, channel, epoch, interval, position):
+    # Place check_stop after the line of the stop has ended, where UNDERRUN is surely 0
+    if epoch is None:
+        prediction.fail('check_stop %d at %.0f has no lock armed by expect_stop' % (channel, interval[0]))
+        return
+    ended = epoch.end[1] + FLUSH_TIME + epoch.video.line_cycles
+    if ended + MARGIN >= interval[0]:
+        prediction.fail('check_stop %d at %.0f may come before the line of the stop ends (%.0f)' % (channel, interval[0], ended))
+    underrun, certain = prediction.channels[channel].underrun.value(interval[0] - 4, interval[1], 1, position)
+    if underrun or not certain:
+        prediction.fail('check_stop %d at %.0f-%.0f may read UNDERRUN' % (channel, interval[0], interval[1]))
 
 
 def register_value(prediction, address, interval, mask, position):
@@ -1509,6 +1540,7 @@ def self_test():
     check('concealment rule', concealment_check())
     check('prediction of a small run', small_run_check())
     check('LEAD outside the field signal and the blanking underruns', underrun_check())
+    check('check_stop only after the line of an armed stop', stop_check())
 
     # Line-rate pacing
     check('1080i line is 3,559 clk_core cycles', round(FORMAT_1080I.line_cycles) == 3559)
@@ -1566,6 +1598,31 @@ def underrun_check():
         run.command('end')
         reads = [command for command in predict(run).script if command[0] == 'read']
         results.append(reads[0][2] == expected)
+    return all(results)
+
+
+def stop_check():
+    # Unlock on an out-of-window segment and check the stop one line late and in time
+    results = []
+    for waited, good in ((400, False), (4000, True)):
+        run = Run('stop', 'self-test')
+        run.stream.add(0, 0, build_datagram(7, [Segment(0, 9, 0, row_payload(0, 0, 1, 9)[:40])]))
+        run.stream.add(300, 0, build_datagram(8, [Segment(0, 0, 0, row_payload(0, 0, 1, 0)[:400])]))
+        run.stream.add(6000, 0, build_datagram(9, [Segment(0, 400, 0, row_payload(0, 0, 1, 400)[:10])]))
+        run.command('write', register_address('UNLOCK_LIMIT', 0), 1)
+        run.command('write', register_address('CTRL', 0), 3)
+        run.command('wait', 600)
+        run.command('stream')
+        run.command('wait', 3000)
+        run.command('expect_stop', 0)
+        run.command('wait', 3000 + waited)
+        run.command('check_stop', 0)
+        run.command('end')
+        try:
+            predict(run)
+            results.append(good)
+        except ModelError as error:
+            results.append(not good and 'check_stop' in str(error))
     return all(results)
 
 

@@ -444,6 +444,7 @@ module depkt_tb;
       "enable_reset": return "dd";
       "shift", "capture": return "d";
       "offer": return "ddhx";
+      "expect_stop", "check_stop": return "d";
       "stream", "wait_stream", "reset_stopped", "figures", "end": return "";
       default: return "?";
     endcase
@@ -828,6 +829,54 @@ module depkt_tb;
     end
   endtask
 
+  // Arm a channel's monitor for a stop inside an SAV
+  task automatic expect_stop(input int channel);
+    case (channel)
+      0: u_video0.expect_stop();
+      1: u_video1.expect_stop();
+      2: u_video2.expect_stop();
+      3: u_video3.expect_stop();
+      default: fail($sformatf("case expects a stop on channel %0d", channel));
+    endcase
+  endtask
+
+  // Check that the armed stop was seen and left UNDERRUN clear
+  // A group due with an empty FIFO before the stop shows black, which has the value of
+  // flat blanking, so only UNDERRUN tells such a stop after the SAV from one inside it.
+  task automatic check_stop(input int channel);
+    bit armed;
+    bit seen;
+    logic [11:0] address;
+    logic [31:0] value;
+
+    case (channel)
+      0: u_video0.claim_stop(armed, seen);
+      1: u_video1.claim_stop(armed, seen);
+      2: u_video2.claim_stop(armed, seen);
+      3: u_video3.claim_stop(armed, seen);
+      default: fail($sformatf("case checks a stop on channel %0d", channel));
+    endcase
+
+    // stop_in_reference: the armed stop was judged, and no group was due before it
+    if (armed) begin
+      fail($sformatf("stop_in_reference: channel %0d has not stopped since expect_stop", channel));
+      return;
+    end
+    if (!seen) begin
+      fail($sformatf("stop_in_reference: channel %0d was never armed by expect_stop", channel));
+      return;
+    end
+    address = 12'(((channel + 1) << 8) | 12'h00C);
+    register_access(1'b0, address, 32'h0, value);
+    if (value[1]) begin
+      fail($sformatf("stop_in_reference: channel %0d reads UNDERRUN (STATUS %08h) after its stop, so a group was due before the stop, which fell after the SAV",
+                     channel, value));
+      return;
+    end
+    $display("stop_in_reference: channel %0d stopped inside an SAV or on the first active sample after it, STATUS %08h, %0.3f ns",
+             channel, value, $realtime);
+  endtask
+
   // Check the end of the run
   task automatic end_run();
     int open;
@@ -966,6 +1015,12 @@ module depkt_tb;
 
       end else if (command == "figures") begin
         print_figures();
+
+      end else if (command == "expect_stop") begin
+        expect_stop(words[1].atoi());
+
+      end else if (command == "check_stop") begin
+        check_stop(words[1].atoi());
 
       end else if (command == "end") begin
         end_run();

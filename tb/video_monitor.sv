@@ -86,6 +86,13 @@ module video_monitor #(
   int row_showing = 0;
   bit after_reset = 1'b0;
 
+  // last whole timing reference, for a stop that the case places inside an SAV
+  logic reference_vertical = 1'b1;
+  int reference_line = 0;
+  int shown_after_reference = -1;
+  bit stop_armed = 1'b0;
+  bit stop_seen = 1'b0;
+
   // clock and reset tracking
   logic reset_active;
   bit stop_checked = 1'b1;
@@ -114,6 +121,54 @@ module video_monitor #(
       fail({"dr5_reset_relock, ", reason});
     else
       fail(reason);
+  endtask
+
+  // Expect the next end of the raster to be a stop inside an SAV
+  task automatic expect_stop();
+    stop_armed = 1'b1;
+    stop_seen = 1'b0;
+    $display("channel %0d: the next stop must fall inside an SAV, %0.3f ns", CHANNEL, $realtime);
+  endtask
+
+  // Judge an armed stop where flat blanking replaces a timing reference
+  // A stop on words 1 to 3 of an SAV finishes the SAV and blanks the rest of its line,
+  // and so does a stop on the first active sample. The ports cannot tell these four
+  // apart, so the check takes them all. The SAV must open an active line, because only
+  // a group shown after it reveals a later stop.
+  task automatic judge_stop(input logic h);
+    string window;
+    if (!stop_armed || state != LOCKED)
+      return;
+    window = "(the check takes a stop from word 1 of an SAV to the first active sample after it, which the ports show alike)";
+
+    // stop_in_reference: the armed stop falls inside the SAV of an active line
+    if (!h) begin
+      raster_fail($sformatf("stop_in_reference: the SAV of line %0d was flat, so the stop fell before it %s", line, window));
+    end else if (reference_vertical) begin
+      raster_fail($sformatf("stop_in_reference: the last whole SAV was on blanking line %0d, where no sample places the stop %s",
+                            reference_line, window));
+    end else if (shown_after_reference >= 0) begin
+      raster_fail($sformatf("stop_in_reference: line %0d showed samples up to sample %0d after its SAV, so the stop fell after the SAV %s",
+                            reference_line, shown_after_reference, window));
+    end else begin
+      stop_armed = 1'b0;
+      stop_seen = 1'b1;
+      $display("stop_in_reference: channel %0d kept the SAV of line %0d whole and blanked the rest of the line, %0.3f ns",
+               CHANNEL, reference_line, $realtime);
+    end
+  endtask
+
+  // Report whether the armed stop is still awaited or was seen, and clear it
+  task automatic claim_stop(output bit armed, output bit seen);
+    armed = stop_armed;
+    seen = stop_seen;
+    stop_seen = 1'b0;
+  endtask
+
+  // Fail an armed stop on a raster that ends otherwise
+  task automatic refuse_stop(input string reason);
+    if (stop_armed && state == LOCKED)
+      raster_fail($sformatf("stop_in_reference: the raster ended on %s, not on an unlock inside an SAV", reason));
   endtask
 
   // Raster geometry
@@ -384,6 +439,13 @@ module video_monitor #(
     end
   endtask
 
+  // Note a whole timing reference
+  task automatic note_reference();
+    reference_vertical = line_vertical(raster_format, line);
+    reference_line = line;
+    shown_after_reference = -1;
+  endtask
+
   // Check one sample against the raster
   task automatic raster_sample(input logic [19:0] sample);
     int sav;
@@ -421,18 +483,26 @@ module video_monitor #(
       else
         expected = sample;
       // bt1120_reference_whole: an unlock stops the raster only between references
-      if (sample === BLANK && word > 0)
+      if (sample === BLANK && word > 0) begin
         raster_fail($sformatf("bt1120_reference_whole: %s cut after word %0d on line %0d", reference_name(h), word - 1, line));
-      else if (sample === BLANK)
+      end else if (sample === BLANK) begin
+        judge_stop(h);
         drop_raster("flat blanking where a timing reference is due");
-      else if (sample !== expected && sample === REFERENCE_START)
+      end else if (sample !== expected && sample === REFERENCE_START) begin
         begin_reference();
-      else if (sample !== expected)
+      end else if (sample !== expected) begin
         raster_fail($sformatf("bt1120_structure: line %0d sample %0d expected %05h seen %05h", line, position, expected, sample));
-      else if (word == 3 && state == SEEKING)
-        seek_reference(sample, h);
+      end else if (word == 3) begin
+        if (state == SEEKING)
+          seek_reference(sample, h);
+        note_reference();
+      end
       return;
     end
+
+    // Note a sample shown after the last whole reference
+    if (sample !== BLANK)
+      shown_after_reference = position;
 
     // Active samples and blanking
     if (state == LOCKED && !line_vertical(raster_format, line) && position >= active_position(raster_format)) begin
@@ -466,6 +536,7 @@ module video_monitor #(
           line = 0;
           state = SEEKING;
           seek_reference(sample, h);
+          note_reference();
         end
       end
       default: raster_sample(sample);
@@ -534,6 +605,7 @@ module video_monitor #(
       stop_checked = 1'b1;
 
       // dr5_reset_relock: a reset ends the raster, which must restart from a new lock
+      refuse_stop("a reset");
       drop_raster("reset");
       after_reset = judge;
     end else begin
@@ -547,6 +619,7 @@ module video_monitor #(
     if (enable) begin
       enable_rise_time = $realtime;
       stop_checked = 1'b1;
+      refuse_stop("an ENABLE write");
       drop_raster("output enabled");
     end else begin
       stop_checked = !rst_core_n || !rst_video_n;

@@ -175,10 +175,12 @@ its figure and reason.
   the nominal measure; no clock tree change was tried against the targets
   with OCV, so the skew misses have had none. They stand in
   `signoff/pending`.
-- The test of a stop inside a timing reference in run `lock` depends on the
-  unlock's latency, and the crossing simulation of `channel_control` models
-  the partition's video reset synchronizer in its own bench
-  (`runs/rtl_faults.rst`, section Left unchecked).
+- The check of a stop inside a timing reference in run `lock` sees the
+  ports only, so it takes a stop from word 1 of the SAV to the first active
+  sample, one sample wider than the reference (`runs/stop_in_reference.rst`).
+  The crossing simulation of `channel_control` models the partition's video
+  reset synchronizer in its own bench (`runs/rtl_faults.rst`, section Left
+  unchecked).
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
   routing to bring them to about 0.1 ns ahead. On run `guard`'s routed top
