@@ -92,9 +92,11 @@ part.
      - pass
    * - cut reference at the stop
      - ``lock`` with the new monitor check ``bt1120_reference_whole``:
-       channel 1's first unlock falls inside an SAV
+       channel 1's first unlock falls inside an SAV on the old RTL; the
+       check ``stop_in_reference`` places it there on the mended RTL
      - ``SAV cut after word 1 on line 29``
-     - pass
+     - pass; before ``stop_in_reference`` the stop fell on the first active
+       sample (``runs/stop_in_reference.rst``)
    * - stuck loss counter
      - ``segments``: the filed restart, a jump with a restart, an upward
        restart and one late datagram on channel 1
@@ -117,9 +119,11 @@ The model's self-test, ``cases.py --check``, the twelve bench runs,
 Left unchecked
 --------------
 
-The stop inside an SAV in ``lock`` depends on the unlock's latency, so a
-later change of that latency can move it out of the reference without a
-failure. The monitor's check stays general. The crossing simulation models
+The first form of the stop inside an SAV in ``lock`` depended on the
+unlock's latency. On the mended RTL its stop fell on the first active sample
+after the SAV, so the mended stop was not tested until the check
+``stop_in_reference`` moved it onto word 2 of the SAV and made the case fail
+when it leaves the reference (``runs/stop_in_reference.rst``). The crossing simulation models
 the partition's video reset synchronizer in its own bench rather than
 instantiating ``depkt_channel``. The bound of 4 cycles for a new
 ``UNLOCK_LIMIT`` is not timed closely, since the writes lie 100 cycles or
