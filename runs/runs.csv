@@ -78,4 +78,4 @@ topint,depkt,route,route extraction,0.011,not measured,0.000,-0.081,not measured
 replay,depkt_channel,signoff,signoff,0.107,not split,0.000,0.041,0,0,515885,51.7
 replay,depkt,signoff,signoff,0.057,not split,0.000,0.028,0,0,379186,not measured
 mend,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510480,51.5
-mend,depkt,signoff (DRC not ended),slack check timing tables,0.056,not split,0.000,0.050,0,not ended,not measured,not measured
+mend,depkt,signoff,signoff,0.056,not split,0.000,0.050,0,0,389149,not measured

@@ -45,18 +45,16 @@ section Run `mend`). No flow input changed after `ad1a4c7`.
 +0.047 ns (fast, both modes), clock-pin slew 121 ps at the typical corner,
 IR drop 0.075%, DRC 0 markers, LVS pass.
 
-**Top.** `signoff` had not ended when this record was committed: its DRC
-check was still running after 105 minutes, so the top has no verdict from
-run `mend`. Every other check ended: 26 passed (among them routing, LVS,
-parasitics, slack, clocks, electrical, IR drop, power, antenna, crossings,
-equivalence, gate simulation, bench and coverage), and the mutants are
-open at 25 of 30 (control logic 17 of 20). The slack figures below are read
-from the timing tables that the slack check wrote: setup +0.056 ns (slow,
-functional, a forwarded window's output) and +0.287 ns between registers,
-hold +0.050 ns (fast, both modes). The top's figures of clock-pin slew,
-port skew, IR drop and power were not read, since `signoff` writes them at
-its end, and its `--record` rows in `runs/signoff.csv` are still run
-`replay`'s.
+**Top.** `signoff` gave **SIGNOFF OPEN** on its mutants (25 of 30 against
+26; control logic 17 of 20) and on the levels check, which takes the
+partition's OPEN: 27 checks passed. Its DRC check alone runs for about 1 h 40 min,
+so the top's sign-off was run a second time on the same clone and layout
+(01:25 to 03:20 UTC the next day, twelve threads, nothing else running)
+after the first had not ended by the time the record of the layout was
+committed. Setup +0.056 ns (slow, functional, a forwarded window's output),
+hold +0.050 ns (fast, functional), clock-pin slew 133.7 ps at the typical
+corner, port skew 0.154 ns (functional) and 0.158 ns (shift), IR drop
+0.365%, DRC 0 markers, LVS pass, power 72.99 mW on the workload run.
 
 Of the project's own checks, the four-state reset simulation, the video
 reset crossing simulation, the long simulation, the scan shift of both
@@ -90,8 +88,8 @@ What changed since run `replay`:
 Records of this round: `runs/rtl_faults.rst`, `runs/depkt_signoff.rst`
 (section Run `mend`), `runs/mutants.rst` (section Draw on the mended RTL),
 `runs/timing_scripts.rst`, `runs/skew_report.rst` and `runs/signoff.csv`
-(written by sign-off: the partition's rows are run `mend`'s, the top's are
-still run `replay`'s; release 1.1's record stays at its tag)
+(written by sign-off for both levels of run `mend`; release 1.1's record
+stays at its tag), `runs/stop_in_reference.rst`
 and the run table `runs/runs.csv`. Figures marked as estimates rest on the
 flow's own RC estimates, on ideal clocks or on synthesized netlists.
 
@@ -114,12 +112,12 @@ last column.
 | partition clock-pin slew at typical | at most 150 ps | 121 ps | `mend`, signoff |
 | partition utilization | 52% | 51.5% (510,480 um² of cells, 650,899 um² of SRAM) | `mend`, signoff |
 | partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.127 ns (func), 0.508 ns (shift), slow | `mend`, signoff |
-| top setup slack | 0 or more at every corner | +0.056 ns (slow, func, forwarded window output); +0.287 ns between registers; typical +0.127 ns, fast +0.166 ns | `mend`, signoff slack check (timing tables) |
-| top hold slack | 0 or more | +0.050 ns (fast, both modes); +0.054 ns at slow | `mend`, signoff slack check (timing tables) |
+| top setup slack | 0 or more at every corner | +0.056 ns (slow, func, forwarded window output); +0.287 ns between registers; typical +0.127 ns, fast +0.166 ns | `mend`, signoff |
+| top hold slack | 0 or more | +0.050 ns (fast, both modes); +0.054 ns at slow | `mend`, signoff |
 | top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `mend`, signoff |
-| top clock-pin slew, port skew, fanout | at most 150 ps; 0.5 ns (func), 1.2 ns (shift); at most 8 | clocks and electrical checks pass; figures not read (sign-off not ended) | `mend`, signoff |
-| static IR drop | top 1%, partition 2% | partition 0.075%; top check passes, figure not read | `mend`, signoff |
-| DRC and LVS | no marker | partition: 0 markers, LVS pass; top: LVS pass, DRC not ended at landing | `mend`, signoff |
+| top clock-pin slew, port skew, fanout | at most 150 ps; 0.5 ns (func), 1.2 ns (shift); at most 8 | slew 133.7 ps (typical), port skew 0.154 ns (func) and 0.158 ns (shift) at slow, fanout 8 | `mend`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.365% | `mend`, signoff |
+| DRC and LVS | no marker | 0 markers and LVS pass at both levels | `mend`, signoff |
 | forwarded clock window, each channel | ±250 ps at both corners | slow: -0.186 to +0.184 ns, worst margin +0.064 ns (`vid1`, `vid3`); fast: -0.075 to +0.074 ns, margin +0.175 ns or more | `mend`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
 | core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **6.146 ns** latest late arrival (late 5.343 to 6.146 ns, earliest early 4.834 ns) | `mend`, scripts/flat_timing.tcl |
 | core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.292 ns** worst pair, late against early, less 0.019 ns of common path credit | `mend`, scripts/flat_timing.tcl |
@@ -136,7 +134,7 @@ last column.
 | scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `mend`, scripts/scan_shift.sh |
 | four-state reset simulation | no control output unknown | pass | `mend`, scripts/reset_sim.sh |
 | video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `mend`, scripts/control_sim.sh |
-| coverage of lines and branches | 90% | partition 99.2% and 98.3%; top check passes, figures not read | `mend`, signoff |
+| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `mend`, signoff |
 | mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `mend`, signoff |
 | mutants, control logic | 14 of 20 | partition 16; top 17 | `mend`, signoff |
 | cells | top about 13,000, partition about 17,000 | top 11,844 in the synthesis statistics, partition 16,990 at synthesis | `mend`, synthesis |
