@@ -119,4 +119,17 @@ locked, and the flush reaches the video domain after the unlock, so a stop
 after the SAV with an empty FIFO would not set ``UNDERRUN``. The check then
 relies on the FIFO holding groups at the first active sample, which it does
 in this run because the reader fills it during the horizontal blanking.
-Gate-level runs and mutants were not repeated.
+The case places the stop through the first ``LEAD`` and the queue behind
+channel 2's datagram, so a change of the other channels' traffic moves it,
+and the check then fails rather than passing.
+
+Runs on the layout of run ``mend``
+----------------------------------
+
+With this case, ``signoff`` ran the bench, coverage and mutants from the
+repository (``--only lock,design,bench,coverage,mutants``, four threads
+each) and the gate-level simulations on run ``mend``'s netlists in its clone
+(``--only lock,design,gatesim``). Bench and coverage pass at both levels,
+gate simulation passes 24 of 24 items at each level, and the mutants are
+those of run ``mend``: 24 of 30 in the partition and 25 of 30 at the top,
+with the same survivors.
