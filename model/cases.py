@@ -357,6 +357,11 @@ def lock():
     third = Sender(3, FORMAT_720P, 0x0ABC0000)
     fourth = Sender(1, FORMAT_720P, 0x0001E000)
     cut_leads = (1720, 1718, 1719)
+    # Clear ENABLE of channel 2 this many cycles before the line's blanking, so that the
+    # output stage's synchronized ENABLE falls on word 1 of the SAV of line 28. Found by
+    # simulation: offsets from 229 to 225 fall on words 0 to 2, and the bench checks the
+    # stop (expect_stop below).
+    enable_cut = 227
     odd_leads = (58444, 58445)
     packets = [preamble(first)]
 
@@ -439,12 +444,16 @@ def lock():
     read(run, model.register_address('LOCKED'), 0xD)
     read_status(run, 3)
     write(run, model.register_address('LEAD', 2), longer)
-    run.command('wait', int(reenable - row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1)) - 20)
+
+    # Arm channel 2 for a stop inside an SAV by ENABLE, which must finish the SAV
+    run.command('expect_stop', 2)
+    run.command('wait', int(reenable - row_end(FORMAT_720P, 3000, model.LEAD_RESET, 1)) - 20 - enable_cut)
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P, False))
     run.command('wait', 200)
     write(run, model.register_address('CTRL', 2), control(FORMAT_720P))
 
     # Check that the stop of channel 1 blanked the line after a whole SAV, with UNDERRUN clear
+    run.command('wait', enable_cut)
     run.command('check_stop', 1)
 
     # Lower UNLOCK_LIMIT of channel 0 after five segments out of window, so the sixth unlocks
@@ -456,6 +465,9 @@ def lock():
     read_status(run, 0)
     middle = (locks[1] + locks[2]) // 2 + 1200
     run.command('wait', int(middle - unlock_time - 750))
+
+    # Check that channel 2's output finished its SAV before it stopped, with UNDERRUN clear
+    run.command('check_stop', 2)
     write(run, model.register_address('LEAD', 1), cut_leads[2])
     run.command('wait', int(row_end(FORMAT_1080I, relock, lead, 1) + 600 - middle - 24))
     write(run, model.register_address('LEAD', 1), odd_leads[0])

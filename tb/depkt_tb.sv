@@ -829,7 +829,7 @@ module depkt_tb;
     end
   endtask
 
-  // Arm a channel's monitor for a stop inside an SAV
+  // Arm a channel's monitor for a stop inside a timing reference
   task automatic expect_stop(input int channel);
     case (channel)
       0: u_video0.expect_stop();
@@ -873,7 +873,7 @@ module depkt_tb;
                      channel, value));
       return;
     end
-    $display("stop_in_reference: channel %0d stopped inside an SAV or on the first active sample after it, STATUS %08h, %0.3f ns",
+    $display("stop_in_reference: channel %0d stopped inside a timing reference or on the sample after it, STATUS %08h, %0.3f ns",
              channel, value, $realtime);
   endtask
 

@@ -86,12 +86,14 @@ module video_monitor #(
   int row_showing = 0;
   bit after_reset = 1'b0;
 
-  // last whole timing reference, for a stop that the case places inside an SAV
+  // last whole timing reference, for a stop that the case places inside one
   logic reference_vertical = 1'b1;
   int reference_line = 0;
   int shown_after_reference = -1;
+  int samples_after_reference = 0;
   bit stop_armed = 1'b0;
   bit stop_seen = 1'b0;
+  bit stop_by_enable = 1'b0;
 
   // clock and reset tracking
   logic reset_active;
@@ -123,11 +125,13 @@ module video_monitor #(
       fail(reason);
   endtask
 
-  // Expect the next end of the raster to be a stop inside an SAV
+  // Expect the next end of the raster to be a stop inside a timing reference:
+  // an SAV for an unlock, an EAV or SAV for ENABLE falling
   task automatic expect_stop();
     stop_armed = 1'b1;
     stop_seen = 1'b0;
-    $display("channel %0d: the next stop must fall inside an SAV, %0.3f ns", CHANNEL, $realtime);
+    stop_by_enable = 1'b0;
+    $display("channel %0d: the next stop must fall inside a timing reference, %0.3f ns", CHANNEL, $realtime);
   endtask
 
   // Judge an armed stop where flat blanking replaces a timing reference
@@ -139,6 +143,12 @@ module video_monitor #(
     string window;
     if (!stop_armed || state != LOCKED)
       return;
+
+    // stop_in_reference: ENABLE fell before a reference, which the output left flat
+    if (stop_by_enable) begin
+      raster_fail($sformatf("stop_in_reference: the %s of line %0d was flat, so ENABLE fell before it", reference_name(h), line));
+      return;
+    end
     window = "(the check takes a stop from word 1 of an SAV to the first active sample after it, which the ports show alike)";
 
     // stop_in_reference: the armed stop falls inside the SAV of an active line
@@ -158,6 +168,32 @@ module video_monitor #(
     end
   endtask
 
+  // Judge an armed stop where the forwarded clock stopped after ENABLE fell
+  // ENABLE falling on words 1 to 3 of a reference or on the sample after it leaves the
+  // whole reference and then the stage's three cycles of blanking at the ports, so the
+  // check takes a stop that shows only blanking for at most three samples after the
+  // last word of a whole reference.
+  task automatic judge_enable_stop();
+    string window;
+    window = "(the check takes a stop at most three samples of blanking after the last word of a whole reference)";
+
+    // stop_in_reference: the clock stopped just after a whole reference, with nothing shown after it
+    if (state != LOCKED) begin
+      raster_fail($sformatf("stop_in_reference: no raster was running when ENABLE stopped the clock %s", window));
+    end else if (shown_after_reference >= 0) begin
+      raster_fail($sformatf("stop_in_reference: line %0d showed samples up to sample %0d after its last whole reference, so ENABLE fell after it %s",
+                            line, shown_after_reference, window));
+    end else if (samples_after_reference > 3) begin
+      raster_fail($sformatf("stop_in_reference: the clock stopped %0d samples after the last whole reference, on line %0d, so ENABLE fell after it %s",
+                            samples_after_reference, line, window));
+    end else begin
+      stop_armed = 1'b0;
+      stop_seen = 1'b1;
+      $display("stop_in_reference: channel %0d finished the reference before line %0d sample %0d and blanked %0d samples before its clock stopped, %0.3f ns",
+               CHANNEL, line, position, samples_after_reference, $realtime);
+    end
+  endtask
+
   // Report whether the armed stop is still awaited or was seen, and clear it
   task automatic claim_stop(output bit armed, output bit seen);
     armed = stop_armed;
@@ -168,7 +204,7 @@ module video_monitor #(
   // Fail an armed stop on a raster that ends otherwise
   task automatic refuse_stop(input string reason);
     if (stop_armed && state == LOCKED)
-      raster_fail($sformatf("stop_in_reference: the raster ended on %s, not on an unlock inside an SAV", reason));
+      raster_fail($sformatf("stop_in_reference: the raster ended on %s, not on a stop inside a reference", reason));
   endtask
 
   // Raster geometry
@@ -444,6 +480,7 @@ module video_monitor #(
     reference_vertical = line_vertical(raster_format, line);
     reference_line = line;
     shown_after_reference = -1;
+    samples_after_reference = 0;
   endtask
 
   // Check one sample against the raster
@@ -454,6 +491,7 @@ module video_monitor #(
     logic [19:0] expected;
 
     position++;
+    samples_after_reference++;
     if (position == line_samples(raster_format)) begin
       position = 0;
       if (state == LOCKED)
@@ -623,6 +661,8 @@ module video_monitor #(
       drop_raster("output enabled");
     end else begin
       stop_checked = !rst_core_n || !rst_video_n;
+      if (stop_armed && !stop_checked)
+        stop_by_enable = 1'b1;
     end
   end
 
@@ -695,6 +735,8 @@ module video_monitor #(
         if (!stop_checked && !reset_active) begin
           if (previous_sample[0] !== BLANK || previous_sample[1] !== BLANK)
             fail($sformatf("enable_stop_blanking: last samples before the stop %05h %05h", previous_sample[1], previous_sample[0]));
+          if (stop_armed && stop_by_enable)
+            judge_enable_stop();
           stop_checked = 1'b1;
         end
       end else if (must_run(now) && now - last_clock_rise > VIDEO_PERIOD) begin
