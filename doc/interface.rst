@@ -276,8 +276,8 @@ later one, with ``d`` = received minus expected (modulo 2\ :sup:`32`):
 * 2\ :sup:`32` − 2\ :sup:`16` ≤ ``d`` (duplicate or late by at most
   2\ :sup:`16`): ``REORDER`` grows by one, and expected is kept.
 * Otherwise the datagram is a jump and counts nowhere. If the channel's next
-  such datagram has the jump's number plus one, the sender is taken to have
-  restarted its numbers, and expected becomes that datagram's number plus
+  such datagram is also a jump and has the jump's number plus one, the sender
+  is taken to have restarted its numbers, and expected becomes that datagram's number plus
   one. Otherwise expected is kept, and that datagram is classified by these
   rules in turn.
 
@@ -504,8 +504,9 @@ its registers at ``0x100 (N + 1)``.
      - ``WINDOW_DROPS``
      - RO
      - 0
-     - bits 15:0: entries dropped by the write window while locked. The
-       segment that reaches ``UNLOCK_LIMIT`` is not counted.
+     - bits 15:0: entries dropped by the write window while locked. Of the
+       segment that reaches ``UNLOCK_LIMIT``, only its first entry is
+       counted.
    * - base + 0x24
      - ``CONCEALED``
      - RO
