@@ -413,6 +413,16 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 foreach clock {clk_core clk_video} {
   use_clock_wire_scale [clock_wire_scale_of $clock]
+
+  # Name the latest registers, which the padding leaves alone
+  set latest [lrange [lsort -real -decreasing -index 1 [lmap {pin corners} [clock_latencies $clock] {
+    if {![dict exists $corners slow]} {
+      continue
+    }
+    list [get_full_name $pin] [dict get $corners slow]
+  }]] 0 2]
+  progress "$clock latest registers before padding: [join [lmap item $latest {format {%s %.3f ns} [lindex $item 0] [expr {1e9 * [lindex $item 1]}]}] {, }]"
+  set ::balance_quantile [dict get $balance_quantiles $clock]
   pad_early_leaves $clock [[$block findBTerm $clock] getNet]
   report_arrivals $clock slow
 }
