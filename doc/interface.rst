@@ -406,8 +406,10 @@ After ``rst_video_n`` is released with ``ENABLE`` at 1, ``vidN_clk`` starts
 within 16 cycles.
 
 A timing reference is sent only whole. Where the timing starts after a lock
-inside an EAV or SAV, that reference is blanking, and where an unlock stops
-the timing inside one, the reference is finished before the blanking.
+inside an EAV or SAV, or the output's blanking after ``ENABLE`` rises ends
+inside one, that reference is blanking. Where an unlock stops the timing
+inside one, or ``ENABLE`` falls inside one, the reference is finished before
+the blanking.
 
 A pixel group is taken from the FIFO at each even active sample and played
 over that sample and the next. If the FIFO is empty when a group is due, the

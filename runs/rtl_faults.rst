@@ -1,5 +1,5 @@
-Five RTL faults after the freeze
-================================
+RTL faults after the freeze
+===========================
 
 Reason
 ------
@@ -128,3 +128,63 @@ the partition's video reset synchronizer in its own bench rather than
 instantiating ``depkt_channel``. The bound of 4 cycles for a new
 ``UNLOCK_LIMIT`` is not timed closely, since the writes lie 100 cycles or
 more away from the segments.
+
+A reference cut when ENABLE falls
+---------------------------------
+
+A sixth fault lay in the top's output stage, ``video_output``, and was
+mended in commit ``2b06698``. Clearing ``ENABLE`` so that the stage's
+synchronized ``ENABLE`` fell while ``vidN_data`` sent an EAV or SAV cut
+the reference: on the SAV of line 26 of a 720p channel ``vidN_data`` gave
+0xFFFFF and then blanking. The stage launched blanking from the first
+``clk_video`` edge after the fall, whatever ``pix_data`` held, and
+``ENABLE`` reaches its synchronizer before the partition's unlock and flush
+reach ``bt1120_output``, so the partition's wait for an open reference never
+governed ``vidN_data``.
+
+The stage now counts the words of a reference on ``pix_data`` (0x3FF,
+0x000, 0x000, XYZ) on the ungated clock. Inside a reference it keeps showing
+``pix_data`` if the reference's first word was shown and blanking if it was
+not, so a stop finishes a reference that has begun and a start, with its
+three blanking samples after ``ENABLE`` rises, never opens inside one. The
+clock is kept for three cycles of blanking after the last sample of
+``pix_data`` shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Stage of ``19d35d5``
+     - Mended stage
+   * - ``lock``: channel 2's ``ENABLE`` is cleared 227 cycles earlier, so
+       that the synchronized ``ENABLE`` falls on word 1 of the SAV of line
+       28; ``stop_in_reference`` judges the stop (Verilator)
+     - ``SAV cut after word 1 on line 28`` (``bt1120_reference_whole``)
+     - pass, and the other twelve top cases pass
+   * - ``tb/formal/output_reference.sby``: whole references on
+       ``vid_data``, no entry inside one, at least two samples of blanking
+       before each stop, no launch from the 16th edge after the fall
+     - fails: PDR at step 15 (0x00000 launched without its 0xFFFFF),
+       k-induction's base case at step 15 (an XYZ word launched alone)
+     - PDR passes in 1.9 s, k-induction (depth 16) in 1.1 s; covers reach
+       a stop on words 1 and 2 and a start on words 1 to 3; the task
+       ``cut``, without the rule that references on ``pix_data`` are whole,
+       fails as it must
+
+The wait of 227 cycles was found by moving it on the old stage: 229 to 225
+cycles earlier cut the SAV after word 0, 1 or 2, 234 to 230 left it flat,
+and 224 and later fell after it. The check was seen to fail on bad stops:
+moved 5 and 7 cycles earlier it fails with ``SAV of line 28 was flat, so
+ENABLE fell before it``, and 5 and 10 cycles later with samples shown after
+the last whole reference. Moved 3 cycles later it passes on both stages,
+since the fall then comes on the sample after the SAV, which looks the same
+at the ports.
+
+The proof assumes that ``rst_n`` is held low for three steps and then
+high, that ``scan_en`` is 0 and that the synchronizer has no metastability;
+``ENABLE`` is free in both phases of ``clk_video``. It models the kit's
+delay gate as a buffer. It shows one weakness that the old stage had too:
+a synchronized ``ENABLE`` low for only one or two cycles neither stops the
+clock nor gives three samples of blanking when it rises again, because the
+history of ``ENABLE`` still holds a 1. No test or requirement covers such a
+short pulse, and the stage was not changed for it.

@@ -68,13 +68,16 @@ and video skew 0.668 ns against 0.5 ns.
 
 What changed since run `replay`:
 
-- Five RTL faults were mended (`runs/rtl_faults.rst`): an old pixel at an
+- Six RTL faults were mended (`runs/rtl_faults.rst`): an old pixel at an
   underrun that starts at an odd sample, a timing reference cut by the
   start or the stop of the timing, a loss counter that stopped counting
   after a sender restarted its sequence numbers, an `UNDERRUN` that a video
-  reset alone could set through two crossings resolving a cycle apart, and
-  an `UNLOCK_LIMIT` lowered below a run in progress that did not unlock.
-  Each has a test that fails on the old RTL and passes on the new one. The
+  reset alone could set through two crossings resolving a cycle apart, an
+  `UNLOCK_LIMIT` lowered below a run in progress that did not unlock, and,
+  in the top's output stage, a timing reference on `vidN_data` cut when
+  `ENABLE` falls. Each has a test that fails on the old RTL and passes on
+  the new one; the output stage also has a proof,
+  `tb/formal/output_reference.sby`, that fails on the old stage. The
   interface specification states the new rules, with the sequence rule's
   distances.
 - The flat timing script judges the clock targets as the requirements
@@ -179,6 +182,11 @@ its figure and reason.
   The crossing simulation of `channel_control` models the partition's video
   reset synchronizer in its own bench (`runs/rtl_faults.rst`, section Left
   unchecked).
+- A synchronized `ENABLE` low for only one or two `clk_video` cycles
+  neither stops the output clock nor gives three samples of blanking when
+  it rises again; the proof of the output stage found it, the stage before
+  the mend did the same, and no test covers such a pulse
+  (`runs/rtl_faults.rst`, section A reference cut when ENABLE falls).
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
   routing to bring them to about 0.1 ns ahead. On run `guard`'s routed top
