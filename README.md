@@ -152,8 +152,9 @@ its figure and reason.
   (`runs/mutants.rst`, sections Survivors and Draw on the mended RTL). The
   RTL mends moved the partition's draw, which gained survivor 31, a chain
   clear in the aligner that no bench run reaches (lines 386 and 387 of
-  `pgroup_aligner.sv` are never run). That rests on reading the RTL, with
-  no proof. The other partition survivors are those of run `replay`. At
+  `pgroup_aligner.sv` are never run) and that changes no output of the
+  aligner after a core reset (proved by `tb/formal/aligner_segment_valid.sby`).
+  The other partition survivors are those of run `replay`. At
   the top, three of the five survivors change no output, each with a proof
   in `tb/formal` (one of them by k-induction alone), one needs 2^24
   datagrams, and one moves only a relock time that the specification
