@@ -242,12 +242,9 @@ set clock_cluster_groups {
 }
 set clock_group_buffer sg13g2_buf_16
 set balance_rounds 8
-# Pad the top's core registers up to the latest of them. Padded to the 97th
-# percentile in run enable, the latest 3% stood up to 0.44 ns above the mean
-# at the slow corner, so once the tree was aligned to the partitions their
-# tail stood 0.27 ns above the partitions' latest registers. In run mend the
-# flat core insertion was such a register (a config pipe of route 3).
-set balance_quantiles {clk_core 1.0 clk_video 0.97}
+# Pad the top's registers of each clock up to the 97th percentile of their
+# arrivals
+set balance_quantiles {clk_core 0.97 clk_video 0.97}
 set balance_step 0.12
 set balance_buffer sg13g2_buf_4
 set clock_mux_master sg13g2_mux2_2
