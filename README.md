@@ -29,42 +29,42 @@ The block is **not signed off**. The hand-off release is still
 mends below: partition SIGNOFF PASS, top SIGNOFF OPEN on its mutants alone.
 Never use views written before commit `6b75a7b` (`runs/timing_views.rst`).
 
-The figures below are those of run `mend`, the one layout of both levels
-with the mended RTL. It ran in a clean clone with an empty `build/` and an
-empty home folder, on seven flow threads: `make views` from commit
-`ad1a4c7` (19:36 to 23:09 UTC), then the steps of `make signoff` in its
-order, by hand, so that each could start as soon as its inputs were
-written: `signoff` on the partition with `--record` (from 22:00, four
-threads, beside the top's layout), on the top with `--record` (from 23:26,
-twelve threads), and the project's own checks with the commands of
-`scripts/signoff.sh` at commit `3b06f7f` (`runs/depkt_signoff.rst`,
-section Run `mend`). No flow input changed after `ad1a4c7`.
+The figures below are those of run `latest`, the layout of both levels
+with the output stage that sends a timing reference whole when `ENABLE`
+falls. It ran in a clean clone of commit `fe0bf63` with an empty `build/`
+and an empty home folder, on seven flow threads: `make views` (20:31 to
+23:51 UTC), `signoff` on the partition and on the top with `--record`,
+and the project's own checks by `bash scripts/signoff.sh own`
+(`runs/depkt_signoff.rst`, section Runs `enable`, `latest` and `revert`).
+Its top tree padded the core registers up to the latest of them, which
+made the flat core clock later, so commit `594089d` took that setting back
+to the 97th percentile of run `mend`. That flow was laid out only as the
+scratch trial `revert`, timed flat as an estimate, and has had no sign-off.
 
 **Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (24 of
-30 against 26): 26 checks passed. Setup +0.178 ns (slow, functional), hold
-+0.047 ns (fast, both modes), clock-pin slew 121 ps at the typical corner,
-IR drop 0.075%, DRC 0 markers, LVS pass.
+30 against 26): 26 checks passed. The partition's layout and figures equal
+run `mend`'s. Setup +0.178 ns (slow, functional), hold +0.047 ns (fast,
+both modes), clock-pin slew 121 ps at the typical corner, IR drop 0.075%,
+DRC 0 markers, LVS pass.
 
 **Top.** `signoff` gave **SIGNOFF OPEN** on its mutants (25 of 30 against
 26; control logic 17 of 20) and on the levels check, which takes the
-partition's OPEN: 27 checks passed. Its DRC check alone runs for about 1 h 40 min,
-so the top's sign-off was run a second time on the same clone and layout
-(01:25 to 03:20 UTC the next day, twelve threads, nothing else running)
-after the first had not ended by the time the record of the layout was
-committed. Setup +0.056 ns (slow, functional, a forwarded window's output),
-hold +0.050 ns (fast, functional), clock-pin slew 133.7 ps at the typical
-corner, port skew 0.154 ns (functional) and 0.158 ns (shift), IR drop
-0.365%, DRC 0 markers, LVS pass, power 72.99 mW on the workload run.
+partition's OPEN: 27 checks passed. Setup +0.052 ns (slow, functional),
+hold +0.018 ns (slow, functional), clock-pin slew 114.6 ps at the typical
+corner, port skew 0.438 ns, IR drop 0.382%, DRC pass, LVS pass, power
+73.68 mW on the workload run.
 
 Of the project's own checks, the four-state reset simulation, the video
 reset crossing simulation, the long simulation, the scan shift of both
-levels, the forwarded-clock script (worst margin +0.064 ns), idle power (10.06% of full load), the
-ready bound, the strict antenna deck (no gate at a ratio of 200 or more), the channels between partitions (39.60 um),
-TopMetal2 spacing and current density pass. Flat timing meets every slack
-(setup +0.056 ns, hold +0.047 ns) and the video clock's insertion, and
-fails on three clock targets now that it measures them with their OCV:
-core insertion 6.146 ns against 5.1 ns, core skew 1.292 ns against 0.7 ns
-and video skew 0.668 ns against 0.5 ns.
+levels, the forwarded-clock script (worst margin +0.028 ns), idle power
+(10.76% of full load), the ready bound, the strict antenna deck, the
+channels between partitions (39.60 um), TopMetal2 spacing and current
+density pass. Flat timing fails: core insertion 6.214 ns against 5.1 ns,
+core skew 1.389 ns against 0.7 ns, video skew 0.628 ns against 0.5 ns, and
+a hold of -0.002 ns at the fast corner on the top's output `reg_rdata[27]`.
+Run `revert` estimates 5.982 ns, 1.288 ns and 0.679 ns for the flow of
+`594089d`, against 5.949 ns, 1.049 ns and 0.700 ns before the RTL mends
+and 6.146 ns, 1.292 ns and 0.668 ns in run `mend`.
 
 What changed since run `replay`:
 
@@ -85,13 +85,15 @@ What changed since run `replay`:
   arrival, and skew the worst pair of flip-flops, late against early, less
   the credit where their clock paths part. Run `replay`'s nominal figures
   (core 5.138 to 5.666 ns, skew 0.529 ns) become, on a clean layout of the
-  same commit, 5.949 ns and 1.049 ns, and the video skew 0.700 ns. No clock
-  tree was changed for these targets.
+  same commit, 5.949 ns and 1.049 ns, and the video skew 0.700 ns. One
+  clock tree change was tried for these targets (run `latest`) and taken
+  back.
 
 Records of this round: `runs/rtl_faults.rst`, `runs/depkt_signoff.rst`
-(section Run `mend`), `runs/mutants.rst` (section Draw on the mended RTL),
+(sections Run `mend` and Runs `enable`, `latest` and `revert`),
+`runs/mutants.rst` (section Draw on the mended RTL),
 `runs/timing_scripts.rst`, `runs/skew_report.rst` and `runs/signoff.csv`
-(written by sign-off for both levels of run `mend`; release 1.1's record
+(written by sign-off for both levels of run `latest`; release 1.1's record
 stays at its tag), `runs/stop_in_reference.rst`
 and the run table `runs/runs.csv`. Figures marked as estimates rest on the
 flow's own RC estimates, on ideal clocks or on synthesized netlists.
@@ -103,45 +105,45 @@ and `runs/rtl_faults.rst`.
 
 ## Targets against results
 
-Every figure is from run `mend` (the mended RTL laid out from a clean clone
-of `ad1a4c7`, sign-off and own checks as given under Status). Sign-off items
-are `signoff`'s; the others come from the project's own scripts named in the
-last column.
+Every figure is from run `latest` (commit `fe0bf63` laid out from a clean
+clone, sign-off and own checks as given under Status); the partition's
+figures equal run `mend`'s. Sign-off items are `signoff`'s; the others come
+from the project's own scripts named in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +1.177 ns; typical +1.549 ns, fast +2.161 ns | `mend`, signoff |
-| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, both modes) | `mend`, signoff |
-| partition clock-pin slew at typical | at most 150 ps | 121 ps | `mend`, signoff |
-| partition utilization | 52% | 51.5% (510,480 um² of cells, 650,899 um² of SRAM) | `mend`, signoff |
-| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.127 ns (func), 0.508 ns (shift), slow | `mend`, signoff |
-| top setup slack | 0 or more at every corner | +0.056 ns (slow, func, forwarded window output); +0.287 ns between registers; typical +0.127 ns, fast +0.166 ns | `mend`, signoff |
-| top hold slack | 0 or more | +0.050 ns (fast, both modes); +0.054 ns at slow | `mend`, signoff |
-| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `mend`, signoff |
-| top clock-pin slew, port skew, fanout | at most 150 ps; 0.5 ns (func), 1.2 ns (shift); at most 8 | slew 133.7 ps (typical), port skew 0.154 ns (func) and 0.158 ns (shift) at slow, fanout 8 | `mend`, signoff |
-| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.365% | `mend`, signoff |
-| DRC and LVS | no marker | 0 markers and LVS pass at both levels | `mend`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.186 to +0.184 ns, worst margin +0.064 ns (`vid1`, `vid3`); fast: -0.075 to +0.074 ns, margin +0.175 ns or more | `mend`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **6.146 ns** latest late arrival (late 5.343 to 6.146 ns, earliest early 4.834 ns) | `mend`, scripts/flat_timing.tcl |
-| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.292 ns** worst pair, late against early, less 0.019 ns of common path credit | `mend`, scripts/flat_timing.tcl |
-| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.929 ns latest late arrival (late 3.612 to 3.929 ns) | `mend`, scripts/flat_timing.tcl |
-| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.668 ns** worst pair, parting at the `clk_video` port | `mend`, scripts/flat_timing.tcl |
-| flat setup and hold | 0 or more | setup +0.056 ns, hold +0.054 ns (slow, func); setup +0.166 ns, hold +0.047 ns (fast, func); shift hold +0.047 ns (fast) | `mend`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `mend`, scripts/partition_report.tcl |
-| current density | within the LEF's DC limits | worst 0.181 of the limit (top), 0.155 (partition) | `mend`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | 10.0 um worst, no violation | `mend`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 10.06% (typical corner, extracted parasitics) | `mend`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | 0 cycles: `s_axis_tready` is low at every fill, under injected queue stalls | `mend`, scripts/ready_bound.sh |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `mend`, signoff bench `burst` |
-| antenna, strict form of the kit's deck | ratio at most 220 | below 200, no marker, on the top's GDS with its partitions | `mend`, scripts/strict_antenna.sh |
-| scan shift through every chain | all eleven chains | pass (chains 0, 1 of the partition; 8, 9, 10 of the top) | `mend`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | `mend`, scripts/reset_sim.sh |
-| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `mend`, scripts/control_sim.sh |
-| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `mend`, signoff |
-| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `mend`, signoff |
-| mutants, control logic | 14 of 20 | partition 16; top 17 | `mend`, signoff |
-| cells | top about 13,000, partition about 17,000 | top 11,844 in the synthesis statistics, partition 16,990 at synthesis | `mend`, synthesis |
-| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `mend`, signoff |
+| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +0.280 ns; typical +1.549 ns, fast +2.161 ns | `latest`, signoff |
+| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `latest`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 121 ps | `latest`, signoff |
+| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `latest`, signoff |
+| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `latest`, signoff |
+| top setup slack | 0 or more at every corner | +0.052 ns (slow, func); typical +0.122 ns, fast +0.163 ns | `latest`, signoff |
+| top hold slack | 0 or more | +0.018 ns (slow, func); +0.040 ns (fast, both modes) | `latest`, signoff |
+| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `latest`, signoff |
+| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | slew 114.6 ps (typical), port skew 0.438 ns worst at slow | `latest`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.382% | `latest`, signoff |
+| DRC and LVS | no marker | pass at both levels | `latest`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.222 to +0.188 ns, worst margin +0.028 ns (`vid2`); fast: -0.103 to +0.077 ns, margin +0.147 ns or more | `latest`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **6.214 ns** latest late arrival (late 5.311 to 6.214 ns, earliest early 4.805 ns); estimate for `594089d` 5.982 ns | `latest`, scripts/flat_timing.tcl; `revert` |
+| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.389 ns** worst pair, late against early, less 0.019 ns of common path credit; estimate for `594089d` 1.288 ns | `latest`, scripts/flat_timing.tcl; `revert` |
+| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 4.011 ns latest late arrival (late 3.746 to 4.011 ns) | `latest`, scripts/flat_timing.tcl |
+| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.628 ns** worst pair, parting at the `clk_video` port; estimate for `594089d` 0.679 ns | `latest`, scripts/flat_timing.tcl; `revert` |
+| flat setup and hold | 0 or more | setup +0.038 ns, hold +0.018 ns (slow, func); setup +0.163 ns, **hold -0.002 ns** (fast, func, `reg_rdata[27]`); shift hold +0.001 ns (fast) | `latest`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `latest`, scripts/partition_report.tcl |
+| current density | within the LEF's DC limits | worst 0.227 of the limit (top), 0.155 (partition) | `latest`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `latest`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 10.76% (typical corner, extracted parasitics) | `latest`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `latest`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `latest`, signoff bench `burst` |
+| antenna, strict form of the kit's deck | ratio at most 220 | pass | `latest`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass | `latest`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `latest`, scripts/reset_sim.sh |
+| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `latest`, scripts/control_sim.sh |
+| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `latest`, signoff |
+| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `latest`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `latest`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `latest`, synthesis |
+| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `latest`, signoff |
 
 ## Open items
 
@@ -166,16 +168,24 @@ its figure and reason.
   `contention`, kept outside the twelve runs, passes on the RTL and on
   survivor 30. The mutants keep both levels open, so `make signoff` from a
   clean checkout has not yet given SIGNOFF PASS at either level.
-- Flat clock targets with OCV (run `mend`): core insertion 6.146 ns against
-  5.1 ns, core skew 1.292 ns against 0.7 ns and video skew 0.668 ns against
-  0.5 ns. The ±5% derates act on about 5 ns of clock path that pairs in
+- Flat clock targets with OCV: core insertion 6.214 ns against 5.1 ns,
+  core skew 1.389 ns against 0.7 ns and video skew 0.628 ns against 0.5 ns
+  in run `latest`, and an estimate of 5.982 ns, 1.288 ns and 0.679 ns in
+  the scratch run `revert` for the flow of `594089d`. Neither is back at
+  the figures before the RTL mends (5.949 ns and 1.049 ns); run `mend` gave
+  6.146 ns, 1.292 ns and 0.668 ns. Run `latest`'s padding of the top's
+  core registers to their latest made the trunk reach the partitions
+  0.244 ns later, for a reason not found, and was taken back.
+  Run `latest` also has a flat hold of -0.002 ns at the fast corner on the
+  output `reg_rdata[27]`, which the top's sign-off passes within its port
+  budgets. The full flow of `594089d` has had no sign-off. The ±5% derates act on about 5 ns of clock path that pairs in
   different partitions share only up to the pin buffer, so OCV alone adds
   about 0.5 ns to the nominal spread. The trunk from the west-edge pin,
   which the plan fixes, reaches the partitions' pins at about 2.6 ns, and
   the partition's tree, with a root gate, leaf gates and eight sinks at
   most on a buffer, takes about 3 ns more. Insertion had four attempts on
-  the nominal measure; no clock tree change was tried against the targets
-  with OCV, so the skew misses have had none. They stand in
+  the nominal measure and one against the targets with OCV (run
+  `latest`). A faster trunk on wider metal is the next step. They stand in
   `signoff/pending`.
 - The check of a stop inside a timing reference in run `lock` sees the
   ports only, so it takes a stop from word 1 of the SAV to the first active
@@ -191,8 +201,8 @@ its figure and reason.
 - In shift mode the top's tree step aims the video launch registers 0.9 ns
   behind the core registers' mean on its estimate; its settings expect
   routing to bring them to about 0.1 ns ahead. On run `guard`'s routed top
-  they arrived 0.237 to 0.016 ns ahead; runs `fit`, `spacing`, `replay` and
-  `mend` were not measured. Shift timing and port skew pass.
+  they arrived 0.237 to 0.016 ns ahead; the runs after it were not
+  measured. Shift timing and port skew pass.
 - The ingress ready bound passes only under injected queue stalls: with the
   bench's traffic no write queue fills at depth 12 (`runs/ready_bound.rst`).
 - Taking the setup repair's buffer chains out after a global route stops
@@ -212,7 +222,7 @@ its figure and reason.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make release` was not run on run `mend`. It allows nothing open, so
+- `make release` was not run on run `latest`. It allows nothing open, so
   both levels' mutants would fail it.
 - Release 1.0's Liberty views of both levels carry no wire delay
   (`runs/timing_views.rst`); they are withdrawn.
