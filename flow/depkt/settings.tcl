@@ -214,9 +214,10 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 
 # Clock trees
 # The top's own register trees are built as in the partition. Each
-# partition's clock pins hang on a trunk of their own, a buffer every
-# 1,000 um along the lowest row of the north strip (clk_core) or the south
-# margin (clk_video) and a tap buffer over each pin. Near taps get delay
+# partition's clock pins hang on a trunk of their own along the lowest row
+# of the north strip (clk_core) or the south margin (clk_video), with a
+# repeater over each pin but the farthest, repeaters at most 1,000 um apart
+# between them, and a tap buffer over each pin. Near taps get delay
 # cells until they match the farthest, and the top's register trees are
 # then delayed at their roots until their mean arrival matches the
 # partitions' registers.
@@ -250,7 +251,9 @@ set balance_buffer sg13g2_buf_4
 set clock_mux_master sg13g2_mux2_2
 set clock_mux_test_pin A1
 set trunk_buffer sg13g2_buf_16
-set tap_buffer sg13g2_buf_8
+# Each partition's clk_core pin loads its tap with 0.36 pF, and a
+# sg13g2_buf_8 gave it 0.27 ns of slew at slow in run revert
+set tap_buffer sg13g2_buf_16
 set trunk_spacing 1000.0
 # The clk_core port drives one buffer beside its pin, which drives the core
 # trunk, the top's tree root and the test line
@@ -262,9 +265,19 @@ set video_trunk_y 30.24
 # chosen by the least gap in ns that it fills at the slow corner
 set tap_pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.06 sg13g2_buf_2}
 set tap_delay_limit 16
-# Share of each clock's flat skew limit (0.7 and 0.5 ns) that the partition
-# keeps for its own registers, below the latest one that its view gives
-set partition_skew_share {clk_core 0.35 clk_video 0.25}
+# How far in ns below the latest partition register that the view gives
+# the top's register mean of each clock is aimed. In run revert, aimed
+# 0.175 ns below it, the top's core registers came out 0.39 ns ahead of the
+# partitions' registers' mean on the flat routed extraction (5.05 against
+# 5.44 ns at slow, nominal): there the partitions' registers lay on average
+# only 0.03 ns ahead of the latest one of the view, because their clock
+# pins see the tap's slew, and the routed top tree came 0.12 to 0.17 ns
+# earlier than its estimate. The worst flat core pair is a late
+# partition register against an early top register, or the top's latest
+# registers against the partitions' earliest; the two balance with the top's
+# mean about 0.18 ns ahead of the partitions' mean, so the top aims at the
+# latest register of the view. The video registers keep 0.125 ns.
+set partition_aim {clk_core 0.0 clk_video 0.125}
 # The video multiplexer's test clock runs from the clk_core pin down the
 # west margin and along the south margin
 set test_clock_margin_x 20.0
@@ -314,6 +327,9 @@ set macro_masters [list $partition_master]
 # they are estimated. On Metal3 and Metal4, with about four times Metal5's
 # resistance and capacitance per um, the global router's clock wires made
 # the partitions' taps spread by 0.33 ns after they were matched to 0.06 ns.
+# The range binds the global router only where Metal5 has room: over the
+# partitions' north edges it is full of signal wires, and in run revert
+# two core trunk segments ran 340 and 600 um on Metal3.
 set min_clock_routing_layer Metal5
 set clock_wire_layer Metal5
 # Scale Metal5's resistance and capacitance for the clock estimates by the

@@ -494,33 +494,48 @@ proc build_trunk {name source_net start_x y pins} {
     dict set pin_xs $pin [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   }
   set direction [expr {[lindex [dict values $pin_xs] 0] > $start_x ? 1 : -1}]
-  set far_x [expr {$direction > 0 ? [tcl::mathfunc::max {*}[dict values $pin_xs]] : [tcl::mathfunc::min {*}[dict values $pin_xs]]}]
 
-  # Place repeaters along the row, and one at each pin's x
-  set stops [dict values $pin_xs]
-  for {set x [expr {$start_x + $direction * $::trunk_spacing}]} {$direction * ($far_x - $x) > 0} \
-    {set x [expr {$x + $direction * $::trunk_spacing}]} {
-    lappend stops $x
+  # Stop at each pin's x, and evenly between two stops that lie more than
+  # the spacing apart. The spacing counts from the last stop, not from the
+  # start: counted from the start, run revert's core trunk put repeaters
+  # 150 um and 230 um past a pin's stop, two buffers of about 0.17 ns each
+  # at slow that drove almost no wire.
+  set pin_stops [lsort -real [expr {$direction > 0 ? "-increasing" : "-decreasing"}] [dict values $pin_xs]]
+  set stops {}
+  set previous $start_x
+  foreach pin_x $pin_stops {
+    set count [expr {max(1, int(ceil(abs($pin_x - $previous) / $::trunk_spacing)))}]
+    for {set i 1} {$i < $count} {incr i} {
+      lappend stops [expr {$previous + ($pin_x - $previous) * $i / double($count)}]
+    }
+    lappend stops $pin_x
+    set previous $pin_x
   }
-  set stops [lsort -real [expr {$direction > 0 ? "-increasing" : "-decreasing"}] $stops]
+
+  # Put a repeater at every stop but the farthest, and a tap buffer beside
+  # each pin. The farthest pin's tap hangs on the last repeater's wire: a
+  # repeater there drove only the tap beside it, 0.17 ns at slow in run
+  # revert on the path to the latest partition.
   set net $source_net
   set taps {}
   set index 0
   foreach x $stops {
-    set buffer [odb::dbInst_create $block $trunk_master ${name}_trunk_$index]
-    set output [odb::dbNet_create $block ${name}_trunk_${index}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [dbu $x] [dbu $y]
-    $buffer setPlacementStatus PLACED
-    set net $output
+    if {$index < [llength $stops] - 1} {
+      set buffer [odb::dbInst_create $block $trunk_master ${name}_trunk_$index]
+      set output [odb::dbNet_create $block ${name}_trunk_${index}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [dbu $x] [dbu $y]
+      $buffer setPlacementStatus PLACED
+      set net $output
+    }
     dict for {pin pin_x} $pin_xs {
       if {abs($pin_x - $x) < 0.01} {
         set tap [odb::dbInst_create $block $tap_master ${name}_tap_$index]
         set tap_net [odb::dbNet_create $block ${name}_tap_${index}_net]
         $tap_net setSigType CLOCK
-        [$tap findITerm A] connect $output
+        [$tap findITerm A] connect $net
         [$tap findITerm X] connect $tap_net
         $pin connect $tap_net
         $tap setLocation [dbu $x] [dbu $y]
@@ -676,12 +691,11 @@ proc align_tree {clock root_net target} {
   error "$clock register tree still early after $::root_delay_limit rounds"
 }
 
-# Return the arrival at a partition's pin that puts its registers' mean
-# level with a target. The views give the latest register behind each pin,
-# and the partition keeps its registers within its share of the skew below
-# that, so the top's mean goes to the middle of the share.
+# Return the arrival at a partition's pin that puts the top's register mean
+# at a target: the latest register that the partition's view gives, moved
+# by the clock's aim
 proc partition_offset {clock} {
-  expr {1e-9 * ([dict get $::partition_insertion $clock slow max] - [dict get $::partition_skew_share $clock] / 2)}
+  expr {1e-9 * ([dict get $::partition_insertion $clock slow max] - [dict get $::partition_aim $clock])}
 }
 
 # Meet the partitions' and the top's video registers at the later of the
