@@ -275,9 +275,18 @@ set tap_delay_limit 16
 # the first pair set the skew; aimed at the latest register itself (run
 # trunk), 0.21 ns behind it, and the second pair set it. The two pairs
 # balance with the top's mean about 0.07 ns ahead of the partitions' mean,
-# which run trunk's layout puts at 0.3 ns below the view's latest
-# register. The video registers keep 0.125 ns.
-set partition_aim {clk_core 0.3 clk_video 0.125}
+# which run trunk's layout, whose mean landed 0.077 ns over its aim, puts
+# at 0.17 ns below the view's latest register, with the mean landing up
+# to the alignment step under its aim. The video registers keep
+# 0.125 ns.
+set partition_aim {clk_core 0.17 clk_video 0.125}
+# The register trees' roots are delayed until their mean is within this
+# many ns of the aim, each delay cell chosen by the least gap in ns that it
+# fills at the slow corner. With the leaves' 0.12 ns step the mean landed
+# 0.077 ns over its aim in run trunk and 0.066 ns under it in the scratch
+# run aim, which moved the worst flat pair by more than the skew's margin.
+set align_step 0.06
+set align_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4 0.06 sg13g2_buf_2}
 # The video multiplexer's test clock runs from the clk_core pin down the
 # west margin and along the south margin
 set test_clock_margin_x 20.0

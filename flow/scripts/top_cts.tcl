@@ -653,7 +653,7 @@ progress [format "partition clock pins at slow: clk_core %.3f ns, clk_video %.3f
   [expr {1e9 * $core_tap_arrival}] [expr {1e9 * $video_tap_arrival}]]
 
 # Delay the root of a register tree until its registers' mean arrival is
-# within a buffer's delay of the partitions' registers. Each load of the
+# within the alignment step of the partitions' registers. Each load of the
 # root net that is not a trunk or test line buffer gets its own delay cell
 # beside it, chosen by the gap, so the long root wire keeps its strong
 # driver.
@@ -663,11 +663,11 @@ proc align_tree {clock root_net target} {
     lassign [register_arrivals $clock slow] mean
     set gap [expr {1e9 * ($target - $mean)}]
     progress [format "%s register mean %.3f ns against %.3f ns" $clock [expr {1e9 * $mean}] [expr {1e9 * $target}]]
-    if {$gap < $::balance_step} {
+    if {$gap < $::align_step} {
       return $mean
     }
     set delay_cell ""
-    foreach {least cell} $::pad_cells {
+    foreach {least cell} $::align_cells {
       if {$gap >= $least} {
         set delay_cell $cell
         break
