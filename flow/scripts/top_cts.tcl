@@ -691,10 +691,9 @@ proc align_tree {clock root_net target} {
       }
       set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       lassign [[$iterm getInst] getLocation] x y
-      set name ${clock}_root_delay_${round}_[llength $inserted]
       insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell $delay_cell \
-        -location [list [microns $x] [microns $y]] -buffer_name $name
-      lappend inserted $name
+        -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_delay_${round}_[llength $inserted]
+      lappend inserted [[[$iterm getNet] getFirstOutput] getInst]
     }
     detailed_placement
     estimate_parasitics -placement
@@ -704,8 +703,7 @@ proc align_tree {clock root_net target} {
     lassign [register_arrivals $clock slow] after
     set past [expr {1e9 * ($after - $target)}]
     if {$past > $::align_step} {
-      foreach name $inserted {
-        set inst [$block findInst $name]
+      foreach inst $inserted {
         set input_net [[$inst findITerm A] getNet]
         set output_net [[$inst findITerm X] getNet]
         set loads {}
