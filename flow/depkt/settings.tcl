@@ -266,27 +266,18 @@ set video_trunk_y 30.24
 set tap_pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.06 sg13g2_buf_2}
 set tap_delay_limit 16
 # How far in ns below the latest partition register that the view gives
-# the top's register mean of each clock is aimed. The worst flat core pair
-# is a late partition register against an early top register, or the
-# top's latest registers (the loss counters' read registers, about 0.3 ns
-# behind the top's mean) against the partitions' earliest. On the flat
-# routed extraction at slow, aimed 0.175 ns below it (run revert), the
-# top's core registers came out 0.39 ns ahead of the partitions' mean and
-# the first pair set the skew; aimed at the latest register itself (run
-# trunk), 0.21 ns behind it, and the second pair set it. The two pairs
-# balance with the top's mean about 0.07 ns ahead of the partitions' mean,
-# which run trunk's layout, whose mean landed 0.077 ns over its aim, puts
-# at 0.17 ns below the view's latest register, with the mean landing up
-# to the alignment step under its aim. The video registers keep
-# 0.125 ns.
-set partition_aim {clk_core 0.17 clk_video 0.125}
-# The register trees' roots are delayed until their mean is within this
-# many ns of the aim, each delay cell chosen by the least gap in ns that it
-# fills at the slow corner. With the leaves' 0.12 ns step the mean landed
-# 0.077 ns over its aim in run trunk and 0.066 ns under it in the scratch
-# run aim, which moved the worst flat pair by more than the skew's margin.
-set align_step 0.06
-set align_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4 0.06 sg13g2_buf_2}
+# the top's register mean of each clock is aimed. In run revert, aimed
+# 0.175 ns below it, the top's core registers came out 0.39 ns ahead of the
+# partitions' registers' mean on the flat routed extraction (5.05 against
+# 5.44 ns at slow, nominal): there the partitions' registers lay on average
+# only 0.03 ns ahead of the latest one of the view, because their clock
+# pins see the tap's slew, and the routed top tree came 0.12 to 0.17 ns
+# earlier than its estimate. The worst flat core pair is a late
+# partition register against an early top register, or the top's latest
+# registers against the partitions' earliest; the two balance with the top's
+# mean about 0.18 ns ahead of the partitions' mean, so the top aims at the
+# latest register of the view. The video registers keep 0.125 ns.
+set partition_aim {clk_core 0.0 clk_video 0.125}
 # The video multiplexer's test clock runs from the clk_core pin down the
 # west margin and along the south margin
 set test_clock_margin_x 20.0

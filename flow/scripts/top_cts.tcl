@@ -653,37 +653,27 @@ progress [format "partition clock pins at slow: clk_core %.3f ns, clk_video %.3f
   [expr {1e9 * $core_tap_arrival}] [expr {1e9 * $video_tap_arrival}]]
 
 # Delay the root of a register tree until its registers' mean arrival is
-# within the alignment step under the target. Each load of the root net
-# that is not a trunk or test line buffer gets its own delay cell beside
-# it, chosen by the gap, so the long root wire keeps its strong driver. A
-# round whose cells take the mean more than the step past the target is
-# taken out again, and the next round tries the next smaller cell: in runs
-# trunk and align a sg13g2_dlygate4sd3_1 chosen for a gap of 0.62 ns took
-# the mean 0.077 ns past it.
+# within a buffer's delay of the partitions' registers. Each load of the
+# root net that is not a trunk or test line buffer gets its own delay cell
+# beside it, chosen by the gap, so the long root wire keeps its strong
+# driver.
 proc align_tree {clock root_net target} {
   set block [ord::get_db_block]
-  set cells $::align_cells
   for {set round 0} {$round < $::root_delay_limit} {incr round} {
     lassign [register_arrivals $clock slow] mean
     set gap [expr {1e9 * ($target - $mean)}]
     progress [format "%s register mean %.3f ns against %.3f ns" $clock [expr {1e9 * $mean}] [expr {1e9 * $target}]]
-    if {$gap < $::align_step} {
+    if {$gap < $::balance_step} {
       return $mean
     }
     set delay_cell ""
-    set smaller {}
-    foreach {least cell} $cells {
-      if {$delay_cell ne ""} {
-        lappend smaller $least $cell
-      } elseif {$gap >= $least} {
+    foreach {least cell} $::pad_cells {
+      if {$gap >= $least} {
         set delay_cell $cell
+        break
       }
     }
-    if {$delay_cell eq ""} {
-      progress [format "%s register mean %.3f ns under its target, with no smaller delay cell" $clock $gap]
-      return $mean
-    }
-    set inserted {}
+    set index 0
     foreach iterm [$root_net getITerms] {
       if {![$iterm isInputSignal] || [string match *_trunk_* [[$iterm getInst] getName]]
           || [string match test_clock_* [[$iterm getInst] getName]]} {
@@ -692,37 +682,11 @@ proc align_tree {clock root_net target} {
       set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       lassign [[$iterm getInst] getLocation] x y
       insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell $delay_cell \
-        -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_delay_${round}_[llength $inserted]
-      lappend inserted [[[$iterm getNet] getFirstOutput] getInst]
+        -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_delay_${round}_$index
+      incr index
     }
     detailed_placement
     estimate_parasitics -placement
-
-    # Take the round out again where it went past the target by more than
-    # the step, and leave its cell out from now on
-    lassign [register_arrivals $clock slow] after
-    set past [expr {1e9 * ($after - $target)}]
-    if {$past > $::align_step} {
-      foreach inst $inserted {
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm X] getNet]
-        set loads {}
-        foreach load [$output_net getITerms] {
-          if {[$load isInputSignal]} {
-            lappend loads $load
-          }
-        }
-        odb::dbInst_destroy $inst
-        foreach load $loads {
-          $load connect $input_net
-        }
-        odb::dbNet_destroy $output_net
-      }
-      detailed_placement
-      estimate_parasitics -placement
-      progress [format "%s: %s went %.3f ns past the target, taken out" $clock $delay_cell $past]
-      set cells $smaller
-    }
   }
   error "$clock register tree still early after $::root_delay_limit rounds"
 }
