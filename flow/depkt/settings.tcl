@@ -272,11 +272,11 @@ set tap_delay_limit 16
 # 5.44 ns at slow, nominal): there the partitions' registers lay on average
 # only 0.03 ns ahead of the latest one of the view, because their clock
 # pins see the tap's slew, and the routed top tree came 0.12 to 0.17 ns
-# earlier than its estimate. The worst flat core pair is a late
-# partition register against an early top register, or the top's latest
-# registers against the partitions' earliest; the two balance with the top's
-# mean about 0.18 ns ahead of the partitions' mean, so the top aims at the
-# latest register of the view. The video registers keep 0.125 ns.
+# earlier than its estimate. Aimed at the latest register of the view, in
+# run trunk, the top's core registers came out 0.21 ns behind the
+# partitions' mean, and the worst flat pair became the top's latest
+# registers (the loss counters' read registers) against the partitions'
+# earliest. The video registers keep 0.125 ns.
 set partition_aim {clk_core 0.0 clk_video 0.125}
 # The video multiplexer's test clock runs from the clk_core pin down the
 # west margin and along the south margin
