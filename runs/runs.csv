@@ -81,3 +81,5 @@ mend,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510480,51.5
 mend,depkt,signoff,signoff,0.056,not split,0.000,0.050,0,0,389149,not measured
 latest,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
 latest,depkt,signoff,signoff,0.052,not split,0.000,0.018,0,0,395532,not measured
+trunk,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
+trunk,depkt,signoff,signoff,0.052,not split,0.000,0.041,0,0,393968,not measured

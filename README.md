@@ -16,11 +16,11 @@ coverage SRAM.
 
 ![Routed block top](runs/depkt_final.png)
 
-The picture shows the routed block top of run `mend` (6,800 x 1,700
+The picture shows the routed block top of run `trunk` (6,800 x 1,700
 um): the four partitions in a row, the shared logic in the 267 um north
 strip under the AXI4-Stream pins, and the output stages in the south margin
-over the 84 video pins. The routed partition is in
-`runs/depkt_channel_final.png`.
+over the 84 video pins. The routed partition, the same in every run since
+run `mend`, is in `runs/depkt_channel_final.png`.
 
 ## Status
 
@@ -29,17 +29,14 @@ The block is **not signed off**. The hand-off release is still
 mends below: partition SIGNOFF PASS, top SIGNOFF OPEN on its mutants alone.
 Never use views written before commit `6b75a7b` (`runs/timing_views.rst`).
 
-The figures below are those of run `latest`, the layout of both levels
-with the output stage that sends a timing reference whole when `ENABLE`
-falls. It ran in a clean clone of commit `fe0bf63` with an empty `build/`
-and an empty home folder, on seven flow threads: `make views` (20:31 to
-23:51 UTC), `signoff` on the partition and on the top with `--record`,
-and the project's own checks by `bash scripts/signoff.sh own`
-(`runs/depkt_signoff.rst`, section Runs `enable`, `latest` and `revert`).
-Its top tree padded the core registers up to the latest of them, which
-made the flat core clock later, so commit `594089d` took that setting back
-to the 97th percentile of run `mend`. That flow was laid out only as the
-scratch trial `revert`, timed flat as an estimate, and has had no sign-off.
+The figures below are those of run `trunk`, the layout of commit `aefff93`,
+whose clock tree flow is the one at the head of `main` (`runs/depkt_signoff.rst`,
+section Runs `trunk`, `quick`, `aim`, `align` and `step`). The top was laid
+out again from synthesis in a clone of `aefff93` on seven flow threads;
+the partition, whose inputs did not change, is run `latest`'s, copied into
+the clone with its stage records rewritten for the new folder, and `make`
+found it current. `signoff` ran with `--record` on both levels, and the
+project's own checks by `bash scripts/signoff.sh own`.
 
 **Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (24 of
 30 against 26): 26 checks passed. The partition's layout and figures equal
@@ -50,21 +47,21 @@ DRC 0 markers, LVS pass.
 **Top.** `signoff` gave **SIGNOFF OPEN** on its mutants (25 of 30 against
 26; control logic 17 of 20) and on the levels check, which takes the
 partition's OPEN: 27 checks passed. Setup +0.052 ns (slow, functional),
-hold +0.018 ns (slow, functional), clock-pin slew 114.6 ps at the typical
-corner, port skew 0.438 ns, IR drop 0.382%, DRC pass, LVS pass, power
-73.68 mW on the workload run.
+hold +0.041 ns (slow, functional), clock-pin slew 119.4 ps at the typical
+corner, port skew 0.465 ns, IR drop 0.372%, DRC pass, LVS pass, power
+73.34 mW on the workload run.
 
 Of the project's own checks, the four-state reset simulation, the video
 reset crossing simulation, the long simulation, the scan shift of both
-levels, the forwarded-clock script (worst margin +0.028 ns), idle power
-(10.76% of full load), the ready bound, the strict antenna deck, the
+levels, the forwarded-clock script (worst margin +0.051 ns), idle power
+(10.63% of full load), the ready bound, the strict antenna deck, the
 channels between partitions (39.60 um), TopMetal2 spacing and current
-density pass. Flat timing fails: core insertion 6.214 ns against 5.1 ns,
-core skew 1.389 ns against 0.7 ns, video skew 0.628 ns against 0.5 ns, and
-a hold of -0.002 ns at the fast corner on the top's output `reg_rdata[27]`.
-Run `revert` estimates 5.982 ns, 1.288 ns and 0.679 ns for the flow of
-`594089d`, against 5.949 ns, 1.049 ns and 0.700 ns before the RTL mends
-and 6.146 ns, 1.292 ns and 0.668 ns in run `mend`.
+density pass. Flat timing fails on three clock targets: core insertion
+5.836 ns against 5.1 ns, core skew 1.283 ns against 0.7 ns and video skew
+0.615 ns against 0.5 ns. The core insertion is now below the 5.949 ns of
+the layout before the RTL mends (run `mend` 6.146 ns, run `latest`
+6.214 ns); the core skew is below run `mend`'s 1.292 ns but not back at the
+1.049 ns before the mends.
 
 What changed since run `replay`:
 
@@ -85,15 +82,19 @@ What changed since run `replay`:
   arrival, and skew the worst pair of flip-flops, late against early, less
   the credit where their clock paths part. Run `replay`'s nominal figures
   (core 5.138 to 5.666 ns, skew 0.529 ns) become, on a clean layout of the
-  same commit, 5.949 ns and 1.049 ns, and the video skew 0.700 ns. One
-  clock tree change was tried for these targets (run `latest`) and taken
-  back.
+  same commit, 5.949 ns and 1.049 ns, and the video skew 0.700 ns.
+- The top's clock trunks stop at each partition pin and evenly between,
+  with no repeater at the farthest pin, and drive each pin from a
+  `sg13g2_buf_16` tap; the top's core registers are aimed at the latest
+  partition register that the view gives (`aefff93`). Run `latest`'s
+  padding of the top's core registers to their latest was taken back.
 
 Records of this round: `runs/rtl_faults.rst`, `runs/depkt_signoff.rst`
-(sections Run `mend` and Runs `enable`, `latest` and `revert`),
+(sections Run `mend`, Runs `enable`, `latest` and `revert`, and Runs
+`trunk`, `quick`, `aim`, `align` and `step`),
 `runs/mutants.rst` (section Draw on the mended RTL),
 `runs/timing_scripts.rst`, `runs/skew_report.rst` and `runs/signoff.csv`
-(written by sign-off for both levels of run `latest`; release 1.1's record
+(written by sign-off for both levels of run `trunk`; release 1.1's record
 stays at its tag), `runs/stop_in_reference.rst`
 and the run table `runs/runs.csv`. Figures marked as estimates rest on the
 flow's own RC estimates, on ideal clocks or on synthesized netlists.
@@ -105,45 +106,45 @@ and `runs/rtl_faults.rst`.
 
 ## Targets against results
 
-Every figure is from run `latest` (commit `fe0bf63` laid out from a clean
-clone, sign-off and own checks as given under Status); the partition's
-figures equal run `mend`'s. Sign-off items are `signoff`'s; the others come
-from the project's own scripts named in the last column.
+Every figure is from run `trunk` (commit `aefff93`, sign-off and own checks
+as given under Status); the partition's figures equal run `mend`'s. Sign-off
+items are `signoff`'s; the others come from the project's own scripts named
+in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +0.280 ns; typical +1.549 ns, fast +2.161 ns | `latest`, signoff |
-| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `latest`, signoff |
-| partition clock-pin slew at typical | at most 150 ps | 121 ps | `latest`, signoff |
-| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `latest`, signoff |
-| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `latest`, signoff |
-| top setup slack | 0 or more at every corner | +0.052 ns (slow, func); typical +0.122 ns, fast +0.163 ns | `latest`, signoff |
-| top hold slack | 0 or more | +0.018 ns (slow, func); +0.040 ns (fast, both modes) | `latest`, signoff |
-| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `latest`, signoff |
-| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | slew 114.6 ps (typical), port skew 0.438 ns worst at slow | `latest`, signoff |
-| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.382% | `latest`, signoff |
-| DRC and LVS | no marker | pass at both levels | `latest`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.222 to +0.188 ns, worst margin +0.028 ns (`vid2`); fast: -0.103 to +0.077 ns, margin +0.147 ns or more | `latest`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **6.214 ns** latest late arrival (late 5.311 to 6.214 ns, earliest early 4.805 ns); estimate for `594089d` 5.982 ns | `latest`, scripts/flat_timing.tcl; `revert` |
-| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.389 ns** worst pair, late against early, less 0.019 ns of common path credit; estimate for `594089d` 1.288 ns | `latest`, scripts/flat_timing.tcl; `revert` |
-| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 4.011 ns latest late arrival (late 3.746 to 4.011 ns) | `latest`, scripts/flat_timing.tcl |
-| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.628 ns** worst pair, parting at the `clk_video` port; estimate for `594089d` 0.679 ns | `latest`, scripts/flat_timing.tcl; `revert` |
-| flat setup and hold | 0 or more | setup +0.038 ns, hold +0.018 ns (slow, func); setup +0.163 ns, **hold -0.002 ns** (fast, func, `reg_rdata[27]`); shift hold +0.001 ns (fast) | `latest`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `latest`, scripts/partition_report.tcl |
-| current density | within the LEF's DC limits | worst 0.227 of the limit (top), 0.155 (partition) | `latest`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `latest`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 10.76% (typical corner, extracted parasitics) | `latest`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `latest`, scripts/ready_bound.sh |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `latest`, signoff bench `burst` |
-| antenna, strict form of the kit's deck | ratio at most 220 | pass | `latest`, scripts/strict_antenna.sh |
-| scan shift through every chain | all eleven chains | pass | `latest`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | `latest`, scripts/reset_sim.sh |
-| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `latest`, scripts/control_sim.sh |
-| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `latest`, signoff |
-| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `latest`, signoff |
-| mutants, control logic | 14 of 20 | partition 16; top 17 | `latest`, signoff |
-| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `latest`, synthesis |
-| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `latest`, signoff |
+| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +0.280 ns; typical +1.549 ns, fast +2.161 ns | `trunk`, signoff |
+| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `trunk`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 121 ps | `trunk`, signoff |
+| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `trunk`, signoff |
+| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `trunk`, signoff |
+| top setup slack | 0 or more at every corner | +0.052 ns (slow, func); typical +0.123 ns, fast +0.163 ns | `trunk`, signoff |
+| top hold slack | 0 or more | +0.041 ns (slow, func); +0.044 ns (fast, both modes) | `trunk`, signoff |
+| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `trunk`, signoff |
+| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | slew 119.4 ps (typical), port skew 0.465 ns worst at slow | `trunk`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.372% | `trunk`, signoff |
+| DRC and LVS | no marker | pass at both levels | `trunk`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.199 to +0.188 ns, worst margin +0.051 ns (`vid2`, `vid3`); fast: -0.087 to +0.077 ns, margin +0.163 ns or more | `trunk`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **5.836 ns** latest late arrival, a top loss counter read register (partitions 5.011 to 5.572 ns, top 5.327 to 5.836 ns) | `trunk`, scripts/flat_timing.tcl |
+| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.283 ns** worst pair, `u_loss.read_data[26]` late against a channel 1 write queue register early, less 0.019 ns of common path credit | `trunk`, scripts/flat_timing.tcl |
+| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.888 ns latest late arrival (late 3.623 to 3.888 ns) | `trunk`, scripts/flat_timing.tcl |
+| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.615 ns** worst pair, parting at the `clk_video` port | `trunk`, scripts/flat_timing.tcl |
+| flat setup and hold | 0 or more | setup +0.052 ns, hold +0.041 ns (slow, func); setup +0.163 ns, hold +0.026 ns (fast, func); shift hold +0.023 ns (fast) | `trunk`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `trunk`, scripts/partition_report.tcl |
+| current density | within the LEF's DC limits | worst 0.226 of the limit (top), 0.155 (partition) | `trunk`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `trunk`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 10.63% (typical corner, extracted parasitics) | `trunk`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `trunk`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `trunk`, signoff bench `burst` |
+| antenna, strict form of the kit's deck | ratio at most 220 | pass | `trunk`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass | `trunk`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `trunk`, scripts/reset_sim.sh |
+| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `trunk`, scripts/control_sim.sh |
+| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `trunk`, signoff |
+| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `trunk`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `trunk`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `trunk`, synthesis |
+| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `trunk`, signoff |
 
 ## Open items
 
@@ -168,24 +169,26 @@ its figure and reason.
   `contention`, kept outside the twelve runs, passes on the RTL and on
   survivor 30. The mutants keep both levels open, so `make signoff` from a
   clean checkout has not yet given SIGNOFF PASS at either level.
-- Flat clock targets with OCV: core insertion 6.214 ns against 5.1 ns,
-  core skew 1.389 ns against 0.7 ns and video skew 0.628 ns against 0.5 ns
-  in run `latest`, and an estimate of 5.982 ns, 1.288 ns and 0.679 ns in
-  the scratch run `revert` for the flow of `594089d`. Neither is back at
-  the figures before the RTL mends (5.949 ns and 1.049 ns); run `mend` gave
-  6.146 ns, 1.292 ns and 0.668 ns. Run `latest`'s padding of the top's
-  core registers to their latest made the trunk reach the partitions
-  0.244 ns later, for a reason not found, and was taken back.
-  Run `latest` also has a flat hold of -0.002 ns at the fast corner on the
-  output `reg_rdata[27]`, which the top's sign-off passes within its port
-  budgets. The full flow of `594089d` has had no sign-off. The ±5% derates act on about 5 ns of clock path that pairs in
-  different partitions share only up to the pin buffer, so OCV alone adds
-  about 0.5 ns to the nominal spread. The trunk from the west-edge pin,
-  which the plan fixes, reaches the partitions' pins at about 2.6 ns, and
-  the partition's tree, with a root gate, leaf gates and eight sinks at
-  most on a buffer, takes about 3 ns more. Insertion had four attempts on
-  the nominal measure and one against the targets with OCV (run
-  `latest`). A faster trunk on wider metal is the next step. They stand in
+- Flat clock targets with OCV: core insertion 5.836 ns against 5.1 ns,
+  core skew 1.283 ns against 0.7 ns and video skew 0.615 ns against 0.5 ns
+  in run `trunk`. The insertion is below the 5.949 ns of the layout before
+  the RTL mends, the skew is not back at its 1.049 ns (run `mend` gave
+  6.146 ns, 1.292 ns and 0.668 ns; run `latest` 6.214 ns, 1.389 ns and
+  0.628 ns). Run `trunk`'s worst core pair is the top's loss counter read
+  registers, 0.3 ns behind the top's mean, against the partitions'
+  earliest write queue registers: the top's core registers came out
+  0.21 ns behind the partitions' mean. Aiming them lower balances that pair
+  against a late partition register and an early top register.
+  The scratch run `step` aimed them so (commit `e4a0b52`, taken back at
+  the head since it had no sign-off) and gave 5.871 ns, 1.204 ns and
+  0.594 ns on the flat script: the top's mean came 0.08 ns ahead of the
+  partitions' as aimed, but its latest registers stand 0.52 ns behind its
+  own mean, which the padding to the 97th percentile leaves alone; that
+  tail is the next step. The ±5% derates act on
+  about 5 ns of clock path that pairs in different partitions share only up
+  to the pin buffer, so OCV alone adds about 0.5 ns to the nominal spread.
+  The partition's tree, with a root gate, leaf gates and eight sinks at
+  most on a buffer, takes about 3 ns from its pin. The targets stand in
   `signoff/pending`.
 - The check of a stop inside a timing reference in run `lock` sees the
   ports only, so it takes a stop from word 1 of the SAV to the first active
@@ -222,7 +225,7 @@ its figure and reason.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make release` was not run on run `latest`. It allows nothing open, so
+- `make release` was not run on run `trunk`. It allows nothing open, so
   both levels' mutants would fail it.
 - Release 1.0's Liberty views of both levels carry no wire delay
   (`runs/timing_views.rst`); they are withdrawn.
