@@ -136,7 +136,14 @@ set gate_splits {*u_capture_gate.u_cell* 8}
 # one gate in the west group its tree clocked the east repeater's credit
 # return registers at 7.11 ns at slow, 0.9 ns behind the top's register
 # mean (scratch run rootgate), so it also gets a copy for each group.
-set group_gate_splits {*u_ingress_gate.u_cell* *u_credit_gate.u_cell*}
+# The register gate drives 616 registers: the register block in the
+# registers group, the loss counters' read registers in the centre and the
+# routes' pipeline stages out to the repeaters. As one gate its tree
+# spanned the core, and the read registers and far pipeline stages were
+# the top's latest core registers, 0.52 ns behind the top's mean on the
+# flat routed extraction (scratch run step), above the 97th percentile that
+# the padding reaches. It gets a copy for each group too.
+set group_gate_splits {*u_ingress_gate.u_cell* *u_credit_gate.u_cell* *u_register_gate.u_cell*}
 
 # Output stages
 # Every video pin, the forwarded clock's too, is driven by the same buffer
@@ -266,18 +273,27 @@ set video_trunk_y 30.24
 set tap_pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.06 sg13g2_buf_2}
 set tap_delay_limit 16
 # How far in ns below the latest partition register that the view gives
-# the top's register mean of each clock is aimed. In run revert, aimed
-# 0.175 ns below it, the top's core registers came out 0.39 ns ahead of the
-# partitions' registers' mean on the flat routed extraction (5.05 against
-# 5.44 ns at slow, nominal): there the partitions' registers lay on average
-# only 0.03 ns ahead of the latest one of the view, because their clock
-# pins see the tap's slew, and the routed top tree came 0.12 to 0.17 ns
-# earlier than its estimate. Aimed at the latest register of the view, in
-# run trunk, the top's core registers came out 0.21 ns behind the
-# partitions' mean, and the worst flat pair became the top's latest
-# registers (the loss counters' read registers) against the partitions'
-# earliest. The video registers keep 0.125 ns.
-set partition_aim {clk_core 0.0 clk_video 0.125}
+# the top's register mean of each clock is aimed. The worst flat core pair
+# is a late partition register against an early top register, or the
+# top's latest registers (the loss counters' read registers, about 0.3 ns
+# behind the top's mean) against the partitions' earliest. On the flat
+# routed extraction at slow, aimed 0.175 ns below it (run revert), the
+# top's core registers came out 0.39 ns ahead of the partitions' mean and
+# the first pair set the skew; aimed at the latest register itself (run
+# trunk), 0.21 ns behind it, and the second pair set it. The two pairs
+# balance with the top's mean about 0.07 ns ahead of the partitions' mean,
+# which run trunk's layout, whose mean landed 0.077 ns over its aim, puts
+# at 0.17 ns below the view's latest register, with the mean landing up
+# to the alignment step under its aim. The video registers keep
+# 0.125 ns.
+set partition_aim {clk_core 0.17 clk_video 0.125}
+# The register trees' roots are delayed until their mean is within this
+# many ns of the aim, each delay cell chosen by the least gap in ns that it
+# fills at the slow corner. With the leaves' 0.12 ns step the mean landed
+# 0.077 ns over its aim in run trunk and 0.066 ns under it in the scratch
+# run aim, which moved the worst flat pair by more than the skew's margin.
+set align_step 0.06
+set align_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_4 0.06 sg13g2_buf_2}
 # The video multiplexer's test clock runs from the clk_core pin down the
 # west margin and along the south margin
 set test_clock_margin_x 20.0

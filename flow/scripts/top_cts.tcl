@@ -93,9 +93,10 @@ progress "took [llength $partitions] partitions' clock pins and [dict size $forw
 
 # Split each root gate whose registers lie in several groups into one copy
 # for each group, so that each group's tree below the gate starts from a
-# copy near its registers and the gate still stops the whole tree
-proc group_of_load {iterm} {
-  set cluster [cluster_of_name [[$iterm getInst] getName]]
+# copy near its registers and the gate still stops the whole tree. A load
+# whose cluster is in no group, such as a register route's pipeline stage,
+# joins the group whose registers' centre lies nearest to it.
+proc group_of_cluster {cluster} {
   foreach {group clusters} $::clock_cluster_groups {
     if {$cluster in $clusters} {
       return $group
@@ -103,6 +104,39 @@ proc group_of_load {iterm} {
   }
   return ""
 }
+set group_centres {}
+foreach inst [$block getInsts] {
+  set group [group_of_cluster [cluster_of_name [$inst getName]]]
+  if {$group ne "" && [is_register [$inst getMaster]]} {
+    lassign [$inst getLocation] x y
+    dict lappend group_centres $group [list $x $y]
+  }
+}
+dict for {group points} $group_centres {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  dict set group_centres $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+proc group_of_load {iterm} {
+  set inst [$iterm getInst]
+  set group [group_of_cluster [cluster_of_name [$inst getName]]]
+  if {$group ne ""} {
+    return $group
+  }
+  lassign [$inst getLocation] x y
+  set nearest ""
+  dict for {candidate centre} $::group_centres {
+    lassign $centre cx cy
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$nearest eq "" || $distance < $least} {
+      set nearest $candidate
+      set least $distance
+    }
+  }
+  return $nearest
+}
+set copy_groups {}
 foreach pattern $group_gate_splits {
   set gates {}
   foreach inst [$block getInsts] {
@@ -115,6 +149,9 @@ foreach pattern $group_gate_splits {
   }
   foreach gate $gates {
     set copies [split_clock_gate_by_group $gate group_of_load]
+    dict for {group copy} $copies {
+      dict set copy_groups $copy $group
+    }
     progress "split $gate into one copy for each of the groups [dict keys $copies]"
   }
 }
@@ -145,6 +182,11 @@ foreach iterm [$core_port_net getITerms] {
         }
       }
     }
+  }
+  # Put each gate copy in the group it was made for
+  if {[dict exists $copy_groups [$inst getName]]} {
+    dict lappend group_sinks [dict get $copy_groups [$inst getName]] $iterm
+    continue
   }
   set cluster [cluster_of_name $name]
   foreach {group clusters} $clock_cluster_groups {
@@ -653,27 +695,37 @@ progress [format "partition clock pins at slow: clk_core %.3f ns, clk_video %.3f
   [expr {1e9 * $core_tap_arrival}] [expr {1e9 * $video_tap_arrival}]]
 
 # Delay the root of a register tree until its registers' mean arrival is
-# within a buffer's delay of the partitions' registers. Each load of the
-# root net that is not a trunk or test line buffer gets its own delay cell
-# beside it, chosen by the gap, so the long root wire keeps its strong
-# driver.
+# within the alignment step under the target. Each load of the root net
+# that is not a trunk or test line buffer gets its own delay cell beside
+# it, chosen by the gap, so the long root wire keeps its strong driver. A
+# round whose cells take the mean more than the step past the target is
+# taken out again, and the next round tries the next smaller cell: in runs
+# trunk and align a sg13g2_dlygate4sd3_1 chosen for a gap of 0.62 ns took
+# the mean 0.077 ns past it.
 proc align_tree {clock root_net target} {
   set block [ord::get_db_block]
+  set cells $::align_cells
   for {set round 0} {$round < $::root_delay_limit} {incr round} {
     lassign [register_arrivals $clock slow] mean
     set gap [expr {1e9 * ($target - $mean)}]
     progress [format "%s register mean %.3f ns against %.3f ns" $clock [expr {1e9 * $mean}] [expr {1e9 * $target}]]
-    if {$gap < $::balance_step} {
+    if {$gap < $::align_step} {
       return $mean
     }
     set delay_cell ""
-    foreach {least cell} $::pad_cells {
-      if {$gap >= $least} {
+    set smaller {}
+    foreach {least cell} $cells {
+      if {$delay_cell ne ""} {
+        lappend smaller $least $cell
+      } elseif {$gap >= $least} {
         set delay_cell $cell
-        break
       }
     }
-    set index 0
+    if {$delay_cell eq ""} {
+      progress [format "%s register mean %.3f ns under its target, with no smaller delay cell" $clock $gap]
+      return $mean
+    }
+    set inserted {}
     foreach iterm [$root_net getITerms] {
       if {![$iterm isInputSignal] || [string match *_trunk_* [[$iterm getInst] getName]]
           || [string match test_clock_* [[$iterm getInst] getName]]} {
@@ -682,11 +734,37 @@ proc align_tree {clock root_net target} {
       set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       lassign [[$iterm getInst] getLocation] x y
       insert_buffer -net [get_nets -of_objects $load] -load_pins $load -buffer_cell $delay_cell \
-        -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_delay_${round}_$index
-      incr index
+        -location [list [microns $x] [microns $y]] -buffer_name ${clock}_root_delay_${round}_[llength $inserted]
+      lappend inserted [[[$iterm getNet] getFirstOutput] getInst]
     }
     detailed_placement
     estimate_parasitics -placement
+
+    # Take the round out again where it went past the target by more than
+    # the step, and leave its cell out from now on
+    lassign [register_arrivals $clock slow] after
+    set past [expr {1e9 * ($after - $target)}]
+    if {$past > $::align_step} {
+      foreach inst $inserted {
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm X] getNet]
+        set loads {}
+        foreach load [$output_net getITerms] {
+          if {[$load isInputSignal]} {
+            lappend loads $load
+          }
+        }
+        odb::dbInst_destroy $inst
+        foreach load $loads {
+          $load connect $input_net
+        }
+        odb::dbNet_destroy $output_net
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      progress [format "%s: %s went %.3f ns past the target, taken out" $clock $delay_cell $past]
+      set cells $smaller
+    }
   }
   error "$clock register tree still early after $::root_delay_limit rounds"
 }
