@@ -162,6 +162,11 @@ foreach pattern $group_gate_splits {
 # neighbouring registers met only at the tree's root and differed by up to
 # 0.9 ns at the slow corner after routing, with the derates on ten levels
 # of tree apart. A gate copy joins the cluster of the registers it drives.
+# A sink in no group, such as the core reset synchronizer, joins the group
+# whose registers' centre is nearest: left on the port's own tree in run
+# split, the synchronizer's output register hung on a branch that the tree
+# builder ran 1.3 mm east of it, and its clock pin saw 261 ps of slew at
+# the typical corner.
 set core_port_net [[$block findBTerm clk_core] getNet]
 set group_sinks {}
 foreach iterm [$core_port_net getITerms] {
@@ -188,12 +193,11 @@ foreach iterm [$core_port_net getITerms] {
     dict lappend group_sinks [dict get $copy_groups [$inst getName]] $iterm
     continue
   }
-  set cluster [cluster_of_name $name]
-  foreach {group clusters} $clock_cluster_groups {
-    if {$cluster in $clusters} {
-      dict lappend group_sinks $group $iterm
-    }
+  set group [group_of_cluster [cluster_of_name $name]]
+  if {$group eq ""} {
+    set group [group_of_load $iterm]
   }
+  dict lappend group_sinks $group $iterm
 }
 set group_master [$db findMaster $clock_group_buffer]
 dict for {group sinks} $group_sinks {
