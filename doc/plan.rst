@@ -425,7 +425,7 @@ cycle of each request. The credit gate's enable takes the parser's beat
 valid and one flag per channel that is set while credits are out. With the
 gate's clock pin 2 ns ahead of its registers, each enable still has about
 5 ns of the cycle for its route, so neither gate is split into leaf copies;
-the credit gate gets one copy for each clock group (section Clock trees).
+each gets one copy for each clock group (section Clock trees).
 The rules are in
 the interface specification (section Top core clock gates).
 
@@ -760,10 +760,12 @@ The trees are built in the clock tree stage of each level
    block) first gets a ``clk_core`` root buffer of its own at the centre of
    its sinks, and the builder makes one tree under each, so that
    neighbouring registers share their clock down to the group's root. The
-   ingress gate and the credit gate, whose registers lie in several groups,
-   first get one copy for each group, placed at the centre of that group's
-   registers, so that each group's tree below the gate starts from its own
-   copy. In
+   ingress, credit and register gates, whose registers lie in several
+   groups, first get one copy for each group, placed at the centre of that
+   group's registers, so that each group's tree below the gate starts from
+   its own copy. A sink or gate load in no cluster group, such as a
+   register route's pipeline stage or the core reset synchronizer, joins
+   the group whose registers' centre is nearest. In
    the partition, a register leaf whose sinks lie on both sides of a memory
    is split, and the far sinks get a buffer of their own on that side.
 2. A padding pass then takes the 97th percentile of the register arrivals

@@ -83,3 +83,6 @@ latest,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
 latest,depkt,signoff,signoff,0.052,not split,0.000,0.018,0,0,395532,not measured
 trunk,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
 trunk,depkt,signoff,signoff,0.052,not split,0.000,0.041,0,0,393968,not measured
+split,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
+split,depkt,signoff,signoff,0.052,not split,0.000,0.036,0,0,396615,not measured
+free,depkt,final,signoff timing only,0.052,not split,0.000,0.035,not measured,not run,not measured,not measured

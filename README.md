@@ -16,7 +16,7 @@ coverage SRAM.
 
 ![Routed block top](runs/depkt_final.png)
 
-The picture shows the routed block top of run `trunk` (6,800 x 1,700
+The picture shows the routed block top of run `split` (6,800 x 1,700
 um): the four partitions in a row, the shared logic in the 267 um north
 strip under the AXI4-Stream pins, and the output stages in the south margin
 over the 84 video pins. The routed partition, the same in every run since
@@ -29,14 +29,17 @@ The block is **not signed off**. The hand-off release is still
 mends below: partition SIGNOFF PASS, top SIGNOFF OPEN on its mutants alone.
 Never use views written before commit `6b75a7b` (`runs/timing_views.rst`).
 
-The figures below are those of run `trunk`, the layout of commit `aefff93`,
-whose clock tree flow is the one at the head of `main` (`runs/depkt_signoff.rst`,
-section Runs `trunk`, `quick`, `aim`, `align` and `step`). The top was laid
-out again from synthesis in a clone of `aefff93` on seven flow threads;
-the partition, whose inputs did not change, is run `latest`'s, copied into
-the clone with its stage records rewritten for the new folder, and `make`
-found it current. `signoff` ran with `--record` on both levels, and the
-project's own checks by `bash scripts/signoff.sh own`.
+The figures below are those of run `split`, the layout of commit
+`916c0d8` (`runs/depkt_signoff.rst`, section Runs `split` and `free`). Both
+levels were laid out again in a clone on seven flow threads: the
+partition from synthesis, the top from synthesis up to placement at
+`dec4a66` (whose placement inputs equal `916c0d8`'s) and from its clock
+tree stage on at `916c0d8`, with the stage records rewritten for the
+clone. `signoff` ran with `--record` on both levels, and the project's own
+checks by `bash scripts/signoff.sh own`. The flow at the head of `main`
+is that of commit `97061b3`, which mends run `split`'s clock slew failure;
+its layout, run `free`, had only `signoff run --only timing` and the flat
+timing script.
 
 **Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (24 of
 30 against 26): 26 checks passed. The partition's layout and figures equal
@@ -44,24 +47,29 @@ run `mend`'s. Setup +0.178 ns (slow, functional), hold +0.047 ns (fast,
 both modes), clock-pin slew 121 ps at the typical corner, IR drop 0.075%,
 DRC 0 markers, LVS pass.
 
-**Top.** `signoff` gave **SIGNOFF OPEN** on its mutants (25 of 30 against
-26; control logic 17 of 20) and on the levels check, which takes the
-partition's OPEN: 27 checks passed. Setup +0.052 ns (slow, functional),
-hold +0.041 ns (slow, functional), clock-pin slew 119.4 ps at the typical
-corner, port skew 0.465 ns, IR drop 0.372%, DRC pass, LVS pass, power
-73.34 mW on the workload run.
+**Top, run `split`.** `signoff` gave **SIGNOFF FAIL** on its clock checks:
+the core reset synchronizer's output register saw 261.4 ps of clock slew
+at the typical corner, against 150 ps, on a branch of the port's own tree
+1.3 mm long. It is also open on its mutants (25 of 30 against 26; control
+logic 17 of 20) and on the levels check, which takes the partition's OPEN:
+26 checks passed. Setup +0.052 ns (slow, functional), hold +0.036 ns (slow,
+functional), port skew 0.485 ns, IR drop 0.376%, DRC pass, LVS pass,
+power 73.98 mW on the workload run.
 
-Of the project's own checks, the four-state reset simulation, the video
-reset crossing simulation, the long simulation, the scan shift of both
-levels, the forwarded-clock script (worst margin +0.051 ns), idle power
-(10.63% of full load), the ready bound, the strict antenna deck, the
-channels between partitions (39.60 um), TopMetal2 spacing and current
-density pass. Flat timing fails on three clock targets: core insertion
-5.836 ns against 5.1 ns, core skew 1.283 ns against 0.7 ns and video skew
-0.615 ns against 0.5 ns. The core insertion is now below the 5.949 ns of
-the layout before the RTL mends (run `mend` 6.146 ns, run `latest`
-6.214 ns); the core skew is below run `mend`'s 1.292 ns but not back at the
-1.049 ns before the mends.
+**Top, run `free` (the head's flow).** The clock checks pass, setup
++0.052 ns, hold +0.035 ns; the rest of sign-off was not run on it.
+
+Of the project's own checks on run `split`, the four-state reset
+simulation, the video reset crossing simulation, the long simulation, the
+scan shift of both levels, the forwarded-clock script (worst margin
++0.046 ns), idle power (11.00% of full load), the ready bound, the strict
+antenna deck, the channels between partitions (39.60 um), TopMetal2
+spacing and current density pass. Flat timing fails on three clock
+targets: core insertion 5.742 ns against 5.1 ns, core skew 1.028 ns
+against 0.7 ns and video skew 0.615 ns against 0.5 ns. Both core figures
+are now at or below those of the layout before the RTL mends (5.949 ns
+and 1.049 ns). On run `free` the flat script gives 5.633 ns, 1.085 ns and
+0.623 ns: its core skew is 0.036 ns over the figure before the mends.
 
 What changed since run `replay`:
 
@@ -85,16 +93,20 @@ What changed since run `replay`:
   same commit, 5.949 ns and 1.049 ns, and the video skew 0.700 ns.
 - The top's clock trunks stop at each partition pin and evenly between,
   with no repeater at the farthest pin, and drive each pin from a
-  `sg13g2_buf_16` tap; the top's core registers are aimed at the latest
-  partition register that the view gives (`aefff93`). Run `latest`'s
-  padding of the top's core registers to their latest was taken back.
+  `sg13g2_buf_16` tap (`aefff93`). Run `latest`'s padding of the top's
+  core registers to their latest was taken back.
+- The register gate is split into one copy for each clock group, as the
+  ingress and credit gates were, and the top's core mean is aimed 0.17 ns
+  below the view's latest partition register with its roots aligned to
+  within 0.06 ns (`916c0d8`); every `clk_core` sink in no group joins the
+  nearest group (`97061b3`).
 
 Records of this round: `runs/rtl_faults.rst`, `runs/depkt_signoff.rst`
 (sections Run `mend`, Runs `enable`, `latest` and `revert`, and Runs
-`trunk`, `quick`, `aim`, `align` and `step`),
+`trunk`, `quick`, `aim`, `align` and `step`, and Runs `split` and `free`),
 `runs/mutants.rst` (section Draw on the mended RTL),
 `runs/timing_scripts.rst`, `runs/skew_report.rst` and `runs/signoff.csv`
-(written by sign-off for both levels of run `trunk`; release 1.1's record
+(written by sign-off for both levels of run `split`; release 1.1's record
 stays at its tag), `runs/stop_in_reference.rst`
 and the run table `runs/runs.csv`. Figures marked as estimates rest on the
 flow's own RC estimates, on ideal clocks or on synthesized netlists.
@@ -106,45 +118,47 @@ and `runs/rtl_faults.rst`.
 
 ## Targets against results
 
-Every figure is from run `trunk` (commit `aefff93`, sign-off and own checks
-as given under Status); the partition's figures equal run `mend`'s. Sign-off
+Every figure is from run `split` (commit `916c0d8`, sign-off and own checks
+as given under Status); the partition's figures equal run `mend`'s. Run
+`free`, the head's flow, changes the rows marked so; its other rows were
+not measured. Sign-off
 items are `signoff`'s; the others come from the project's own scripts named
 in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +0.280 ns; typical +1.549 ns, fast +2.161 ns | `trunk`, signoff |
-| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `trunk`, signoff |
-| partition clock-pin slew at typical | at most 150 ps | 121 ps | `trunk`, signoff |
-| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `trunk`, signoff |
-| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `trunk`, signoff |
-| top setup slack | 0 or more at every corner | +0.052 ns (slow, func); typical +0.123 ns, fast +0.163 ns | `trunk`, signoff |
-| top hold slack | 0 or more | +0.041 ns (slow, func); +0.044 ns (fast, both modes) | `trunk`, signoff |
-| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `trunk`, signoff |
-| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | slew 119.4 ps (typical), port skew 0.465 ns worst at slow | `trunk`, signoff |
-| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.372% | `trunk`, signoff |
-| DRC and LVS | no marker | pass at both levels | `trunk`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.199 to +0.188 ns, worst margin +0.051 ns (`vid2`, `vid3`); fast: -0.087 to +0.077 ns, margin +0.163 ns or more | `trunk`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **5.836 ns** latest late arrival, a top loss counter read register (partitions 5.011 to 5.572 ns, top 5.327 to 5.836 ns) | `trunk`, scripts/flat_timing.tcl |
-| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.283 ns** worst pair, `u_loss.read_data[26]` late against a channel 1 write queue register early, less 0.019 ns of common path credit | `trunk`, scripts/flat_timing.tcl |
-| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.888 ns latest late arrival (late 3.623 to 3.888 ns) | `trunk`, scripts/flat_timing.tcl |
-| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.615 ns** worst pair, parting at the `clk_video` port | `trunk`, scripts/flat_timing.tcl |
-| flat setup and hold | 0 or more | setup +0.052 ns, hold +0.041 ns (slow, func); setup +0.163 ns, hold +0.026 ns (fast, func); shift hold +0.023 ns (fast) | `trunk`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `trunk`, scripts/partition_report.tcl |
-| current density | within the LEF's DC limits | worst 0.226 of the limit (top), 0.155 (partition) | `trunk`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `trunk`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 10.63% (typical corner, extracted parasitics) | `trunk`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `trunk`, scripts/ready_bound.sh |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `trunk`, signoff bench `burst` |
-| antenna, strict form of the kit's deck | ratio at most 220 | pass | `trunk`, scripts/strict_antenna.sh |
-| scan shift through every chain | all eleven chains | pass | `trunk`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | `trunk`, scripts/reset_sim.sh |
-| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `trunk`, scripts/control_sim.sh |
-| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `trunk`, signoff |
-| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `trunk`, signoff |
-| mutants, control logic | 14 of 20 | partition 16; top 17 | `trunk`, signoff |
-| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `trunk`, synthesis |
-| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `trunk`, signoff |
+| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +0.280 ns; typical +1.549 ns, fast +2.161 ns | `split`, signoff |
+| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `split`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 121 ps | `split`, signoff |
+| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `split`, signoff |
+| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `split`, signoff |
+| top setup slack | 0 or more at every corner | +0.052 ns (slow, func); typical +0.122 ns, fast +0.163 ns; run `free` +0.052 ns (slow) | `split`, signoff |
+| top hold slack | 0 or more | +0.036 ns (slow, func); +0.056 ns (fast, both modes); run `free` +0.035 ns (slow) | `split`, signoff |
+| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `split`, signoff |
+| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | **slew 261.4 ps** (typical) on `u_core_reset.rst_out_n`, one pin of 3,076 (fail; run `free` passes); port skew 0.485 ns worst, in shift mode, at slow | `split`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.376% | `split`, signoff |
+| DRC and LVS | no marker | pass at both levels | `split`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.204 to +0.188 ns, worst margin +0.046 ns (`vid3`); fast: -0.087 to +0.077 ns, margin +0.163 ns or more | `split`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **5.742 ns** latest late arrival, a top register block `write_data` register (partitions 5.216 to 5.715 ns, top 5.160 to 5.742 ns); run `free` **5.633 ns** | `split`, scripts/flat_timing.tcl |
+| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.028 ns** worst pair, a channel 2 write queue register late against an east repeater register early, less 0.019 ns of common path credit; run `free` **1.085 ns** | `split`, scripts/flat_timing.tcl |
+| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.944 ns latest late arrival (late 3.684 to 3.944 ns) | `split`, scripts/flat_timing.tcl |
+| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.615 ns** worst pair, parting at the `clk_video` port; run `free` **0.623 ns** | `split`, scripts/flat_timing.tcl |
+| flat setup and hold | 0 or more | setup +0.052 ns, hold +0.036 ns (slow, func); setup +0.163 ns, hold +0.047 ns (fast, func); shift hold +0.047 ns (fast); run `free` +0.052 and +0.035 ns (slow, func) | `split`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `split`, scripts/partition_report.tcl |
+| current density | within the LEF's DC limits | worst 0.218 of the limit (top), 0.155 (partition) | `split`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `split`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 11.00% (typical corner, extracted parasitics) | `split`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `split`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `split`, signoff bench `burst` |
+| antenna, strict form of the kit's deck | ratio at most 220 | pass | `split`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass | `split`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `split`, scripts/reset_sim.sh |
+| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `split`, scripts/control_sim.sh |
+| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `split`, signoff |
+| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `split`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `split`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `split`, synthesis |
+| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `split`, signoff |
 
 ## Open items
 
@@ -169,27 +183,24 @@ its figure and reason.
   `contention`, kept outside the twelve runs, passes on the RTL and on
   survivor 30. The mutants keep both levels open, so `make signoff` from a
   clean checkout has not yet given SIGNOFF PASS at either level.
-- Flat clock targets with OCV: core insertion 5.836 ns against 5.1 ns,
-  core skew 1.283 ns against 0.7 ns and video skew 0.615 ns against 0.5 ns
-  in run `trunk`. The insertion is below the 5.949 ns of the layout before
-  the RTL mends, the skew is not back at its 1.049 ns (run `mend` gave
-  6.146 ns, 1.292 ns and 0.668 ns; run `latest` 6.214 ns, 1.389 ns and
-  0.628 ns). Run `trunk`'s worst core pair is the top's loss counter read
-  registers, 0.3 ns behind the top's mean, against the partitions'
-  earliest write queue registers: the top's core registers came out
-  0.21 ns behind the partitions' mean. Aiming them lower balances that pair
-  against a late partition register and an early top register.
-  The scratch run `step` aimed them so (commit `e4a0b52`, taken back at
-  the head since it had no sign-off) and gave 5.871 ns, 1.204 ns and
-  0.594 ns on the flat script: the top's mean came 0.08 ns ahead of the
-  partitions' as aimed, but its latest registers stand 0.52 ns behind its
-  own mean, which the padding to the 97th percentile leaves alone; that
-  tail is the next step. The ±5% derates act on
-  about 5 ns of clock path that pairs in different partitions share only up
-  to the pin buffer, so OCV alone adds about 0.5 ns to the nominal spread.
-  The partition's tree, with a root gate, leaf gates and eight sinks at
-  most on a buffer, takes about 3 ns from its pin. The targets stand in
-  `signoff/pending`.
+- Flat clock targets with OCV: core insertion 5.742 ns against 5.1 ns,
+  core skew 1.028 ns against 0.7 ns and video skew 0.615 ns against 0.5 ns
+  in run `split`; 5.633 ns, 1.085 ns and 0.623 ns in run `free`, the
+  head's flow. The layout before the RTL mends gave 5.949 ns and 1.049 ns
+  for the core clock (run `mend` 6.146 ns and 1.292 ns, run `trunk`
+  5.836 ns and 1.283 ns). Run `split` meets both of those figures but
+  fails the clock slew limit on one pin; run `free` mends the slew and
+  gives the lower insertion, but its skew is 0.036 ns over 1.049 ns, and
+  it has had no full sign-off. With the register gate split by clock
+  group, the top's latest registers stand 0.34 ns behind the top's mean
+  (0.52 ns in the scratch run `step`), and the worst pair is a top
+  register against a partition register, which way round depending on
+  where the top's mean lands against the partitions'. The ±5% derates act
+  on about 5 ns of clock path that pairs in different partitions share only
+  up to the pin buffer, so OCV alone adds about 0.5 ns to the nominal
+  spread. The partition's tree, with a root gate, leaf gates and eight
+  sinks at most on a buffer, takes about 3 ns from its pin. The targets
+  stand in `signoff/pending`.
 - The check of a stop inside a timing reference in run `lock` sees the
   ports only, so it takes a stop from word 1 of the SAV to the first active
   sample, one sample wider than the reference (`runs/stop_in_reference.rst`).
@@ -225,7 +236,7 @@ its figure and reason.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make release` was not run on run `trunk`. It allows nothing open, so
+- `make release` was not run on run `split`. It allows nothing open, so
   both levels' mutants would fail it.
 - Release 1.0's Liberty views of both levels carry no wire delay
   (`runs/timing_views.rst`); they are withdrawn.
