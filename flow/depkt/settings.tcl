@@ -274,19 +274,18 @@ set tap_pad_cells {0.6 sg13g2_dlygate4sd3_1 0.25 sg13g2_dlygate4sd1_1 0.06 sg13g
 set tap_delay_limit 16
 # How far in ns below the latest partition register that the view gives
 # the top's register mean of each clock is aimed. The worst flat core pair
-# is a late partition register against an early top register, or the
-# top's latest registers (the loss counters' read registers, about 0.3 ns
-# behind the top's mean) against the partitions' earliest. On the flat
-# routed extraction at slow, aimed 0.175 ns below it (run revert), the
-# top's core registers came out 0.39 ns ahead of the partitions' mean and
-# the first pair set the skew; aimed at the latest register itself (run
-# trunk), 0.21 ns behind it, and the second pair set it. The two pairs
-# balance with the top's mean about 0.07 ns ahead of the partitions' mean,
-# which run trunk's layout, whose mean landed 0.077 ns over its aim, puts
-# at 0.17 ns below the view's latest register, with the mean landing up
-# to the alignment step under its aim. The video registers keep
-# 0.125 ns.
-set partition_aim {clk_core 0.17 clk_video 0.125}
+# is a late partition register against an early top register, or one of
+# the top's latest registers against the partitions' earliest. With every
+# clk_core sink in no group moved into a group, the flat routed extraction
+# at slow put the top's mean 0.05 ns later than the partitions' mean at an
+# aim of 0.17 ns (run free), 0.15 ns earlier at 0.29 ns (scratch run
+# aim29) and 0.22 ns earlier at 0.25 ns (run aim25). The stage's
+# calibration builds and routes its first tree at the same aim, so the
+# landing does not follow the aim step for step: the trunk taps came to
+# 2.334 ns at 0.29 ns and 2.080 ns at 0.25 ns on the estimate. Of the
+# three, 0.25 ns gave the lowest core skew and insertion. The video
+# registers keep 0.125 ns.
+set partition_aim {clk_core 0.25 clk_video 0.125}
 # The register trees' roots are delayed until their mean is within this
 # many ns of the aim, each delay cell chosen by the least gap in ns that it
 # fills at the slow corner. With the leaves' 0.12 ns step the mean landed
