@@ -792,7 +792,8 @@ The trees are built in the clock tree stage of each level
    behind each clock pin (its ``max_clock_tree_path``), and the partition
    keeps its registers within its share of the skew below that, so the
    target for the top's mean is the tap arrival plus that latest arrival,
-   less half the share. A top tree that is early is delayed at its root,
+   less an aim from the flow's settings (0.25 ns for ``clk_core``,
+   0.125 ns for ``clk_video``). A top tree that is early is delayed at its root,
    with a delay cell beside each load of the root net. Where the top's tree
    is already later than the target, the taps are delayed instead.
 6. In shift mode the video multiplexers select ``clk_core``. The top's

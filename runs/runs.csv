@@ -86,3 +86,6 @@ trunk,depkt,signoff,signoff,0.052,not split,0.000,0.041,0,0,393968,not measured
 split,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
 split,depkt,signoff,signoff,0.052,not split,0.000,0.036,0,0,396615,not measured
 free,depkt,final,signoff timing only,0.052,not split,0.000,0.035,not measured,not run,not measured,not measured
+aim29,depkt,final,signoff timing only,0.044,not split,0.000,0.041,not measured,not run,not measured,not measured
+aim25,depkt_channel,signoff,signoff,0.178,not split,0.000,0.047,0,0,510481,51.5
+aim25,depkt,signoff,signoff,0.060,not split,0.000,0.027,0,0,395693,not measured

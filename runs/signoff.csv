@@ -3,20 +3,20 @@ depkt,bench_burst_cycles,4088
 depkt,bench_burst_datagrams,29
 depkt,bench_burst_words,4088
 depkt,burst_overhead_cycles,-29
-depkt,cell_area_um2,396615
+depkt,cell_area_um2,395693
 depkt,core_area_um2,1.142e+07
 depkt,die_area_um2,1.156e+07
 depkt,excepted_endpoints,4956
 depkt,exceptions,15
-depkt,hold_slack_ns,0.035625
+depkt,hold_slack_ns,0.026673
 depkt,max_delays_ns,28.333
 depkt,multicycles,-1
 depkt,period_ns,8.333
-depkt,power_mw,73.9793
-depkt,setup_slack_ns,0.051795
+depkt,power_mw,73.7686
+depkt,setup_slack_ns,0.059972
 depkt,synth_cells,11950
 depkt,timed_endpoints,18291
-depkt,wire_length_um,2.69405e+06
+depkt,wire_length_um,2.68313e+06
 depkt_channel,bench_burst_cycles,4088
 depkt_channel,bench_burst_datagrams,29
 depkt_channel,bench_burst_words,4088

@@ -16,7 +16,7 @@ coverage SRAM.
 
 ![Routed block top](runs/depkt_final.png)
 
-The picture shows the routed block top of run `split` (6,800 x 1,700
+The picture shows the routed block top of run `aim25` (6,800 x 1,700
 um): the four partitions in a row, the shared logic in the 267 um north
 strip under the AXI4-Stream pins, and the output stages in the south margin
 over the 84 video pins. The routed partition, the same in every run since
@@ -29,47 +29,40 @@ The block is **not signed off**. The hand-off release is still
 mends below: partition SIGNOFF PASS, top SIGNOFF OPEN on its mutants alone.
 Never use views written before commit `6b75a7b` (`runs/timing_views.rst`).
 
-The figures below are those of run `split`, the layout of commit
-`916c0d8` (`runs/depkt_signoff.rst`, section Runs `split` and `free`). Both
-levels were laid out again in a clone on seven flow threads: the
-partition from synthesis, the top from synthesis up to placement at
-`dec4a66` (whose placement inputs equal `916c0d8`'s) and from its clock
-tree stage on at `916c0d8`, with the stage records rewritten for the
-clone. `signoff` ran with `--record` on both levels, and the project's own
-checks by `bash scripts/signoff.sh own`. The flow at the head of `main`
-is that of commit `97061b3`, which mends run `split`'s clock slew failure;
-its layout, run `free`, had only `signoff run --only timing` and the flat
-timing script.
+The figures below are those of run `aim25`, the layout of commit
+`49a88c6`, which is the flow at the head of `main` (`runs/depkt_signoff.rst`,
+section Runs `aim29` and `aim25`). Both levels were laid out again on a
+new machine: the partition from synthesis on seven flow threads, the top
+from synthesis on six flow threads in a clone, whose top build was then
+copied into the checkout with its stage records rewritten (the settings
+file it read differed from `49a88c6`'s only in the comment above the core
+aim). `signoff` ran with `--record` on both levels, and the project's own
+checks by `bash scripts/signoff.sh own`.
 
 **Partition.** `signoff` gave **SIGNOFF OPEN** on the mutants alone (24 of
-30 against 26): 26 checks passed. The partition's layout and figures equal
+30 against 26): 27 checks passed. The partition's layout and figures equal
 run `mend`'s. Setup +0.178 ns (slow, functional), hold +0.047 ns (fast,
 both modes), clock-pin slew 121 ps at the typical corner, IR drop 0.075%,
 DRC 0 markers, LVS pass.
 
-**Top, run `split`.** `signoff` gave **SIGNOFF FAIL** on its clock checks:
-the core reset synchronizer's output register saw 261.4 ps of clock slew
-at the typical corner, against 150 ps, on a branch of the port's own tree
-1.3 mm long. It is also open on its mutants (25 of 30 against 26; control
-logic 17 of 20) and on the levels check, which takes the partition's OPEN:
-26 checks passed. Setup +0.052 ns (slow, functional), hold +0.036 ns (slow,
-functional), port skew 0.485 ns, IR drop 0.376%, DRC pass, LVS pass,
-power 73.98 mW on the workload run.
+**Top.** `signoff` gave **SIGNOFF OPEN**: open on its mutants (25 of 30 against 26;
+control logic 17 of 20) and on the levels check, which takes the
+partition's OPEN; 28 checks passed. Every clock pin is
+within the 150 ps slew limit at the typical corner in both modes (worst
+129.7 ps). Setup +0.060 ns (slow, functional), hold +0.027 ns (slow,
+functional), port skew 0.574 ns (shift mode, slow), IR drop 0.368%, DRC pass, LVS pass, power 73.77 mW on the
+workload run.
 
-**Top, run `free` (the head's flow).** The clock checks pass, setup
-+0.052 ns, hold +0.035 ns; the rest of sign-off was not run on it.
-
-Of the project's own checks on run `split`, the four-state reset
-simulation, the video reset crossing simulation, the long simulation, the
-scan shift of both levels, the forwarded-clock script (worst margin
-+0.046 ns), idle power (11.00% of full load), the ready bound, the strict
+Of the project's own checks, the four-state reset simulation, the video
+reset crossing simulation, the long simulation, the scan shift of both
+levels, the forwarded-clock script (worst margin +0.037 ns), idle power
+(10.85% of full load), the ready bound, the strict
 antenna deck, the channels between partitions (39.60 um), TopMetal2
-spacing and current density pass. Flat timing fails on three clock
-targets: core insertion 5.742 ns against 5.1 ns, core skew 1.028 ns
-against 0.7 ns and video skew 0.615 ns against 0.5 ns. Both core figures
-are now at or below those of the layout before the RTL mends (5.949 ns
-and 1.049 ns). On run `free` the flat script gives 5.633 ns, 1.085 ns and
-0.623 ns: its core skew is 0.036 ns over the figure before the mends.
+spacing and current density pass: 13 passed, 1 failed. Flat timing fails on
+three clock targets: core insertion 5.533 ns against 5.1 ns, core skew
+1.075 ns against 0.7 ns and video skew 0.605 ns against 0.5 ns. Core
+insertion and video skew are below those of the layout before the RTL
+mends (5.949 ns and 0.700 ns); core skew is 0.026 ns over its 1.049 ns.
 
 What changed since run `replay`:
 
@@ -96,17 +89,18 @@ What changed since run `replay`:
   `sg13g2_buf_16` tap (`aefff93`). Run `latest`'s padding of the top's
   core registers to their latest was taken back.
 - The register gate is split into one copy for each clock group, as the
-  ingress and credit gates were, and the top's core mean is aimed 0.17 ns
-  below the view's latest partition register with its roots aligned to
-  within 0.06 ns (`916c0d8`); every `clk_core` sink in no group joins the
-  nearest group (`97061b3`).
+  ingress and credit gates were, with the top's roots aligned to within
+  0.06 ns (`916c0d8`); every `clk_core` sink in no group joins the
+  nearest group (`97061b3`); the top's core mean is aimed 0.25 ns below
+  the view's latest partition register (`49a88c6`).
 
 Records of this round: `runs/rtl_faults.rst`, `runs/depkt_signoff.rst`
 (sections Run `mend`, Runs `enable`, `latest` and `revert`, and Runs
-`trunk`, `quick`, `aim`, `align` and `step`, and Runs `split` and `free`),
+`trunk`, `quick`, `aim`, `align` and `step`, Runs `split` and `free`, and
+Runs `aim29` and `aim25`),
 `runs/mutants.rst` (section Draw on the mended RTL),
 `runs/timing_scripts.rst`, `runs/skew_report.rst` and `runs/signoff.csv`
-(written by sign-off for both levels of run `split`; release 1.1's record
+(written by sign-off for both levels of run `aim25`; release 1.1's record
 stays at its tag), `runs/stop_in_reference.rst`
 and the run table `runs/runs.csv`. Figures marked as estimates rest on the
 flow's own RC estimates, on ideal clocks or on synthesized netlists.
@@ -118,47 +112,45 @@ and `runs/rtl_faults.rst`.
 
 ## Targets against results
 
-Every figure is from run `split` (commit `916c0d8`, sign-off and own checks
-as given under Status); the partition's figures equal run `mend`'s. Run
-`free`, the head's flow, changes the rows marked so; its other rows were
-not measured. Sign-off
-items are `signoff`'s; the others come from the project's own scripts named
-in the last column.
+Every figure is from run `aim25` (commit `49a88c6`, sign-off and own
+checks as given under Status); the partition's figures equal run `mend`'s.
+Sign-off items are `signoff`'s; the others come from the project's own
+scripts named in the last column.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +0.280 ns; typical +1.549 ns, fast +2.161 ns | `split`, signoff |
-| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `split`, signoff |
-| partition clock-pin slew at typical | at most 150 ps | 121 ps | `split`, signoff |
-| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `split`, signoff |
-| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `split`, signoff |
-| top setup slack | 0 or more at every corner | +0.052 ns (slow, func); typical +0.122 ns, fast +0.163 ns; run `free` +0.052 ns (slow) | `split`, signoff |
-| top hold slack | 0 or more | +0.036 ns (slow, func); +0.056 ns (fast, both modes); run `free` +0.035 ns (slow) | `split`, signoff |
-| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `split`, signoff |
-| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | **slew 261.4 ps** (typical) on `u_core_reset.rst_out_n`, one pin of 3,076 (fail; run `free` passes); port skew 0.485 ns worst, in shift mode, at slow | `split`, signoff |
-| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.376% | `split`, signoff |
-| DRC and LVS | no marker | pass at both levels | `split`, signoff |
-| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.204 to +0.188 ns, worst margin +0.046 ns (`vid3`); fast: -0.087 to +0.077 ns, margin +0.163 ns or more | `split`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
-| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **5.742 ns** latest late arrival, a top register block `write_data` register (partitions 5.216 to 5.715 ns, top 5.160 to 5.742 ns); run `free` **5.633 ns** | `split`, scripts/flat_timing.tcl |
-| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.028 ns** worst pair, a channel 2 write queue register late against an east repeater register early, less 0.019 ns of common path credit; run `free` **1.085 ns** | `split`, scripts/flat_timing.tcl |
-| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.944 ns latest late arrival (late 3.684 to 3.944 ns) | `split`, scripts/flat_timing.tcl |
-| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.615 ns** worst pair, parting at the `clk_video` port; run `free` **0.623 ns** | `split`, scripts/flat_timing.tcl |
-| flat setup and hold | 0 or more | setup +0.052 ns, hold +0.036 ns (slow, func); setup +0.163 ns, hold +0.047 ns (fast, func); shift hold +0.047 ns (fast); run `free` +0.052 and +0.035 ns (slow, func) | `split`, scripts/flat_timing.tcl |
-| channels between partitions | at most 40 um | 39.60 um | `split`, scripts/partition_report.tcl |
-| current density | within the LEF's DC limits | worst 0.218 of the limit (top), 0.155 (partition) | `split`, scripts/current_density.py |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `split`, scripts/tm2_spacing.py |
-| idle standard-cell power | at most 15% of full load | 11.00% (typical corner, extracted parasitics) | `split`, scripts/idle_power.sh |
-| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `split`, scripts/ready_bound.sh |
-| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `split`, signoff bench `burst` |
-| antenna, strict form of the kit's deck | ratio at most 220 | pass | `split`, scripts/strict_antenna.sh |
-| scan shift through every chain | all eleven chains | pass | `split`, scripts/scan_shift.sh |
-| four-state reset simulation | no control output unknown | pass | `split`, scripts/reset_sim.sh |
-| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `split`, scripts/control_sim.sh |
-| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `split`, signoff |
-| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `split`, signoff |
-| mutants, control logic | 14 of 20 | partition 16; top 17 | `split`, signoff |
-| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `split`, synthesis |
-| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `split`, signoff |
+| partition setup slack | 0 or more at every corner | +0.178 ns (slow, func); shift +1.177 ns (slow); typical +1.549 ns, fast +2.161 ns | `aim25`, signoff |
+| partition hold slack | 0 or more | +0.047 ns (fast, both modes); +0.156 ns (slow, func) | `aim25`, signoff |
+| partition clock-pin slew at typical | at most 150 ps | 121 ps | `aim25`, signoff |
+| partition utilization | 52% | 51.5% (510,481 um² of cells, 650,899 um² of SRAM) | `aim25`, signoff |
+| partition port skew | 0.5 ns (func), 1.2 ns (shift) | 0.508 ns worst, in shift mode, at slow | `aim25`, signoff |
+| top setup slack | 0 or more at every corner | +0.060 ns (slow, func); typical +0.131 ns, fast +0.171 ns; shift +2.161 ns (slow) | `aim25`, signoff |
+| top hold slack | 0 or more | +0.027 ns (slow, func); +0.063 ns (fast, both modes) | `aim25`, signoff |
+| top structure, equivalence, constraints | no loop, no fighting drivers, equivalent, every endpoint constrained | pass | `aim25`, signoff |
+| top clock-pin slew, port skew | at most 150 ps; 0.5 ns (func), 1.2 ns (shift) | slew 129.7 ps (typical), no pin over; port skew 0.574 ns worst, in shift mode, at slow | `aim25`, signoff |
+| static IR drop | top 1%, partition 2% | partition 0.075%, top 0.368% | `aim25`, signoff |
+| DRC and LVS | no marker | pass at both levels | `aim25`, signoff |
+| forwarded clock window, each channel | ±250 ps at both corners | slow: -0.213 to +0.180 ns, worst margin +0.037 ns (`vid2`); fast: -0.099 to +0.069 ns, margin +0.151 ns or more | `aim25`, scripts/forwarded_clock.tcl, `runs/skew_report.rst` |
+| core clock insertion, flat | at most 5.1 ns (slow, with OCV) | **5.533 ns** latest late arrival, a channel 3 write queue register (partitions 5.019 to 5.533 ns, top 4.906 to 5.484 ns) | `aim25`, scripts/flat_timing.tcl |
+| core clock skew, flat | at most 0.7 ns (slow, with OCV) | **1.075 ns** worst pair, a channel 3 write queue register late against a route 3 configuration pipeline stage early, less 0.019 ns of common path credit | `aim25`, scripts/flat_timing.tcl |
+| video clock insertion, flat | at most 4.6 ns (slow, with OCV) | 3.959 ns latest late arrival (late 3.694 to 3.959 ns) | `aim25`, scripts/flat_timing.tcl |
+| video clock skew, flat | at most 0.5 ns (slow, with OCV) | **0.605 ns** worst pair, parting at the `clk_video` port | `aim25`, scripts/flat_timing.tcl |
+| flat setup and hold | 0 or more | setup +0.060 ns, hold +0.027 ns (slow, func); setup +0.171 ns, hold +0.047 ns (fast, func); shift hold +0.047 ns (fast) | `aim25`, scripts/flat_timing.tcl |
+| channels between partitions | at most 40 um | 39.60 um | `aim25`, scripts/partition_report.tcl |
+| current density | within the LEF's DC limits | worst 0.221 of the limit (top), 0.155 (partition) | `aim25`, scripts/current_density.py |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines over 50 um | no violation | `aim25`, scripts/tm2_spacing.py |
+| idle standard-cell power | at most 15% of full load | 10.85% (typical corner, extracted parasitics) | `aim25`, scripts/idle_power.sh |
+| ingress ready after a partition fills | within 4 core cycles | pass, under injected queue stalls | `aim25`, scripts/ready_bound.sh |
+| sustained rate, cycles - words - datagrams | at most 0 | -29 (4,088 cycles, 4,088 words, 29 datagrams) | `aim25`, signoff bench `burst` |
+| antenna, strict form of the kit's deck | ratio at most 220 | pass | `aim25`, scripts/strict_antenna.sh |
+| scan shift through every chain | all eleven chains | pass | `aim25`, scripts/scan_shift.sh |
+| four-state reset simulation | no control output unknown | pass | `aim25`, scripts/reset_sim.sh |
+| video reset alone | `UNDERRUN` never set | pass, with the clears 0.1 ns either side of a `clk_core` edge | `aim25`, scripts/control_sim.sh |
+| coverage of lines and branches | 90% | partition 99.2% and 98.3%, top 99.5% and 98.6% | `aim25`, signoff |
+| mutants, all modules | 26 of 30 | **partition 24, top 25** (open) | `aim25`, signoff |
+| mutants, control logic | 14 of 20 | partition 16; top 17 | `aim25`, signoff |
+| cells | top about 13,000, partition about 17,000 | top 11,950 in the synthesis statistics, partition 16,990 at synthesis | `aim25`, synthesis |
+| die area | at most 11,560,000 um² | 11,560,000 um² (6,800 x 1,700 um) | `aim25`, signoff |
 
 ## Open items
 
@@ -183,24 +175,26 @@ its figure and reason.
   `contention`, kept outside the twelve runs, passes on the RTL and on
   survivor 30. The mutants keep both levels open, so `make signoff` from a
   clean checkout has not yet given SIGNOFF PASS at either level.
-- Flat clock targets with OCV: core insertion 5.742 ns against 5.1 ns,
-  core skew 1.028 ns against 0.7 ns and video skew 0.615 ns against 0.5 ns
-  in run `split`; 5.633 ns, 1.085 ns and 0.623 ns in run `free`, the
-  head's flow. The layout before the RTL mends gave 5.949 ns and 1.049 ns
-  for the core clock (run `mend` 6.146 ns and 1.292 ns, run `trunk`
-  5.836 ns and 1.283 ns). Run `split` meets both of those figures but
-  fails the clock slew limit on one pin; run `free` mends the slew and
-  gives the lower insertion, but its skew is 0.036 ns over 1.049 ns, and
-  it has had no full sign-off. With the register gate split by clock
-  group, the top's latest registers stand 0.34 ns behind the top's mean
-  (0.52 ns in the scratch run `step`), and the worst pair is a top
-  register against a partition register, which way round depending on
-  where the top's mean lands against the partitions'. The ±5% derates act
-  on about 5 ns of clock path that pairs in different partitions share only
-  up to the pin buffer, so OCV alone adds about 0.5 ns to the nominal
-  spread. The partition's tree, with a root gate, leaf gates and eight
-  sinks at most on a buffer, takes about 3 ns from its pin. The targets
-  stand in `signoff/pending`.
+- Flat clock targets with OCV: core insertion 5.533 ns against 5.1 ns,
+  core skew 1.075 ns against 0.7 ns and video skew 0.605 ns against 0.5 ns
+  in run `aim25`, the head's layout. The layout before the RTL mends gave
+  5.949 ns, 1.049 ns and 0.700 ns: insertion and video skew are below
+  those, core skew is 0.026 ns over (run `split` 1.028 ns with a clock
+  slew failure, run `free` 1.085 ns, scratch run `aim29` 1.109 ns). The
+  worst pair is a top register against a partition register, which way
+  round depending on where the top's registers land against the
+  partitions'. In run `aim25` a late channel 3 register against an early
+  route 3 configuration pipeline stage sets it; the two pairs would both
+  stay within 1.049 ns with the top's registers 0.03 to 0.12 ns later
+  against the partitions', but the core aim does not move the landing step
+  for step, because the tree stage's calibration builds its first tree at
+  the aim too (aims of 0.17, 0.29 and 0.25 ns landed the top's mean
+  0.05 ns later, 0.15 and 0.22 ns earlier than the partitions'). The ±5%
+  derates act on about 5 ns of clock path that pairs in different
+  partitions share only up to the pin buffer, so OCV alone adds about
+  0.5 ns to the nominal spread. The partition's tree, with a root gate,
+  leaf gates and eight sinks at most on a buffer, takes about 3 ns from
+  its pin. The targets stand in `signoff/pending`.
 - The check of a stop inside a timing reference in run `lock` sees the
   ports only, so it takes a stop from word 1 of the SAV to the first active
   sample, one sample wider than the reference (`runs/stop_in_reference.rst`).
@@ -236,7 +230,7 @@ its figure and reason.
 - The kit's Liberty for the SRAMs states `A_DOUT`'s capacitance limit in the
   wrong unit. The flow reads a corrected run-time copy; sign-off reads the
   kit's files.
-- `make release` was not run on run `split`. It allows nothing open, so
+- `make release` was not run on run `aim25`. It allows nothing open, so
   both levels' mutants would fail it.
 - Release 1.0's Liberty views of both levels carry no wire delay
   (`runs/timing_views.rst`); they are withdrawn.
